@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who worked concrete cases through it. The first round gave findings R1 to R13. A second round, from the requirements and the plan alone, gave cases S1 to S5. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose covering test or run has not yet passed says so.
+
+The testbench runs are named by their ``+test`` plusarg. The run records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A drain queued behind a convolution on the same region starts at once and sends stale words, and a stalled drain is overwritten by the next kernel.
+     - serious
+     - Operations take effect in acceptance order. The sequencer holds an operation whose address ranges meet a running one's (read after write, write after read, write after write), and a kernel holds its write range until its last bank write.
+     - ``ordering``
+   * - R2
+     - Two copies of the configuration with different resets, and a toggle handshake that replayed or lost a write under ``presetn``.
+     - serious
+     - One copy of the registers, in the compute domain. Four-phase request and acknowledge. An access during compute reset ends at once with ``apb_slverr``. Either reset returns the handshake to idle, and the minimum reset lengths cover it.
+     - ``resets``
+   * - R3
+     - An APB write of a new shift count landed in the middle of a queued convolution.
+     - serious
+     - The shift count is a field of the operation word, and descriptors are captured when the operation is accepted.
+     - ``config``
+   * - R4
+     - Four 64-block strip regions are exactly one 3x3 kernel's working set, so streaming cannot overlap a kernel at that length.
+     - serious
+     - Regions are named by descriptors and placed by the host. The specification's memory plan gives each named kernel's regions at 32-block strips, where loads and drains overlap kernels, and the workload run measures the sustained rate.
+     - ``workload``
+   * - R5
+     - Asynchronous assertion of ``rst_n`` changed SRAM inputs inside their sampling windows.
+     - serious
+     - SRAM pin registers take a reset applied on clock edges, one cycle ahead of the rest of the domain (see S2).
+     - ``resets``; timing run with no asynchronous reset arc into SRAM pin registers
+   * - R6
+     - At three PE rows the word layout and the SRAM stacks no longer fit.
+     - serious
+     - ``PE_ROWS`` stays at four (see the first synthesis record), so the four-pixel word and the stacks over two tiles hold as planned.
+     - first synthesis record; every bench run at four rows
+   * - R7
+     - The top cannot be 52% utilized and 1.5:1 with six tiles in a row.
+     - serious
+     - Tiles of 2.0:1 to 2.2:1, feeders in the tile band, side strips of about 40 um, and utilization over the top's own area. The aspect is reported with its figures.
+     - floorplan check; outline record
+   * - R8
+     - An early SRAM clock tap used most of the skew budget.
+     - serious
+     - No tap. Each SRAM is clocked with its bank registers, and SRAM input hold is met with delay cells.
+     - clock and hold-buffer share scripts (not yet run)
+   * - R9
+     - Write-back rounding wrapped at full scale, and shift counts of 40 or more were undefined.
+     - minor
+     - Rounding on 41 bits before saturation. Counts above 39 are taken as 39.
+     - ``writeback``
+   * - R10
+     - The convolution time counted queueing behind an earlier operation.
+     - minor
+     - KCYCLES counts from the sequencer's start of the operation, and back-to-back kernels start with no idle cycle.
+     - ``workload`` (``FIGURE conv3x3_cycles``)
+   * - R11
+     - The weight banks hold 256 taps and leave no cycle for reloading.
+     - minor
+     - Larger layers run in passes with KEEP and NOWB, and the weights are reloaded between passes.
+     - ``cnn``
+   * - R12
+     - SRAM enable setup times were called negative, and the fast SRAM model is at -55 C.
+     - minor
+     - Every SRAM input is registered beside the SRAM, and fast-corner SRAM figures are marked as estimates.
+     - sign-off timing at both corners (not yet run)
+   * - R13
+     - The insertion budget gave two figures for one check.
+     - minor
+     - The budget table gives nominal figures and the limit once.
+     - clock script (not yet run)
+   * - S1
+     - A convolution followed by a CNN operation on other regions: the CNN's activation reads and the convolution's last result writes need the same single-port bank in one cycle, and neither can wait.
+     - serious
+     - The sequencer reserves every kernel bank cycle ahead, across operations, and issues idle micro-operations until a micro-operation's accesses fit. Streams use only free cycles.
+     - ``ordering``
+   * - S2
+     - Asserting ``rst_n`` during a bank write: the registers feeding the SRAM pin registers clear at slightly different times, and an enabled write lands at a partly cleared address.
+     - serious
+     - ``rst_n`` is synchronized, the SRAM pin registers are reset synchronously first, and the rest of the domain one cycle later.
+     - ``resets``
+   * - S3
+     - Planes written by a kernel cannot supply the halo rows of the next kernel, since the plan allowed one halo read per block and a packed halo word.
+     - serious
+     - Each source descriptor names the strips above and below, and the sequencer reads both halo words of every column (two reads per block).
+     - ``harris``
+   * - S4
+     - A drain names a descriptor that the host rewrites after the drain was accepted but before it started.
+     - serious
+     - Descriptors are captured with the operation at acceptance.
+     - ``config``
+   * - S5
+     - ALU overflow is undefined, and a wrapped absolute difference makes the worst stereo match look best.
+     - serious
+     - Add, subtract and absolute difference are computed on 17 bits and saturated to 16 bits.
+     - ``writeback``

@@ -1,0 +1,428 @@
+Kinghorn-VPA interface
+======================
+
+Kinghorn-VPA is driven by three streams and an APB port. Decoded operations arrive on the op stream, pixels and weights arrive on the pixel stream, and results leave on the result stream. Region descriptors and status live in configuration registers reached over APB. This document gives everything that can be seen at the ports of ``vpa_top`` and is the reference for verification. The micro-architecture behind it is in the Kinghorn-VPA specification.
+
+Ports
+-----
+
+All signals are active high unless the name ends in ``_n``. Every stream uses a valid and ready handshake: a word is transferred at a rising edge of ``clk`` where both valid and ready are 1. A source that raises valid holds it and its data unchanged until the transfer.
+
+.. list-table:: Top-level ports
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - compute clock, 7.5 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - compute domain reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 20 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB domain reset, active low
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB select, enable and direction (PSEL, PENABLE, PWRITE)
+   * - ``apb_addr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address; bits 1:0 are ignored
+   * - ``apb_wdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_rdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data, valid while ``apb_ready`` is 1 in the access phase of a read
+   * - ``apb_ready``
+     - out
+     - 1
+     - ``pclk``
+     - PREADY; low inserts wait states
+   * - ``apb_slverr``
+     - out
+     - 1
+     - ``pclk``
+     - PSLVERR, valid while ``apb_ready`` is 1
+   * - ``op_valid``, ``op_ready``
+     - in, out
+     - 1 each
+     - ``clk``
+     - op stream handshake
+   * - ``op_data``
+     - in
+     - 32
+     - ``clk``
+     - operation word
+   * - ``pix_valid``, ``pix_ready``
+     - in, out
+     - 1 each
+     - ``clk``
+     - pixel stream handshake
+   * - ``pix_data``
+     - in
+     - 64
+     - ``clk``
+     - one bank word
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1 each
+     - ``clk``
+     - result stream handshake
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - one bank word
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - holds both internal resets inactive; 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - ``clk``, ``pclk``
+     - scan chains (see Scan below)
+
+Port timing in functional mode, counted from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - input delay
+     - output delay
+   * - op stream
+     - 3.8 ns
+     - 3.8 ns
+   * - pixel stream
+     - 3.4 ns
+     - 3.4 ns
+   * - result stream
+     - 3.0 ns
+     - 3.0 ns
+   * - APB (against ``pclk``)
+     - 9.0 ns
+     - 9.0 ns
+   * - scan in shift mode (40 ns)
+     - 10.0 ns
+     - 10.0 ns
+
+Every port is driven by the equivalent of ``sg13g2_buf_4`` and loaded with 20 fF.
+
+Words and lanes
+---------------
+
+A bank word is 64 bits and holds four 16-bit two's complement values in lanes. Lane r occupies bits ``16r+15`` to ``16r``. In an image word, lane r holds the pixel of block row r in one image column. In a weight word of weight bank 0, lane c holds the weight of output column c (c = 0 to 3). In a weight word of weight bank 1, lanes 0 and 1 hold the weights of output columns 4 and 5, and lanes 2 and 3 are not used.
+
+An image is kept in strips. A strip is a row of blocks, and a block is 4 rows by 6 columns of pixels. Block b of a region is held at address ``base + b`` of all six column banks, column c of the block in column bank c. A region in the weight banks holds one tap at each address: tap k is at address ``base + k`` of both weight banks. Addresses are 8 bits. A region must not run past address 255, and an operation whose region does would give an undefined result.
+
+Operation word
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:28
+     - ``opcode``
+     - see the table of operations
+   * - 27:25
+     - ``src``
+     - descriptor index of the source region
+   * - 24:22
+     - ``aux``
+     - descriptor index of the second source, the coefficients or the weights
+   * - 21:19
+     - ``dst``
+     - descriptor index of the destination region
+   * - 18:13
+     - ``shift``
+     - write-back shift count, 0 to 39; a larger value is taken as 39
+   * - 12:10
+     - ``func``
+     - function, by operation
+   * - 9:8
+     -
+     - reserved, write 0
+   * - 7:0
+     - ``count``
+     - number of blocks (or taps for a weight region); 0 means 256
+
+.. list-table:: Operations
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - fields used
+     - result
+   * - 0
+     - NOP
+     -
+     - nothing
+   * - 1
+     - LOAD
+     - ``dst``, ``count``
+     - writes the next words of the pixel stream into region ``dst``
+   * - 2
+     - DRAIN
+     - ``src``, ``count``
+     - sends region ``src`` on the result stream
+   * - 3
+     - CONV3X3
+     - ``src``, ``aux``, ``dst``, ``shift``, ``count``
+     - 3x3 convolution with nine coefficients
+   * - 4
+     - WINDOW
+     - ``src``, ``dst``, ``func``, ``count``
+     - minimum (``func`` = 3) or maximum (``func`` = 4) over each 3x3 window
+   * - 5
+     - EWISE
+     - ``src``, ``aux``, ``dst``, ``shift``, ``func``, ``count``
+     - element-wise function of two regions, or of one for the shifts
+   * - 6
+     - CNN
+     - ``src``, ``aux``, ``dst``, ``shift``, ``func``, ``count``
+     - one output-channel-parallel CNN pass
+   * - 7 to 15
+     -
+     -
+     - taken as NOP, and STATUS.BADOP is set
+
+LOAD and DRAIN move words in stream order. For a column region, word i of the stream is column bank ``i mod 6`` at address ``base + i div 6``, and the operation moves ``6 x count`` words. For a weight region, word i is weight bank ``i mod 2`` at address ``base + i div 2``, and the operation moves ``2 x count`` words.
+
+Arithmetic
+~~~~~~~~~~
+
+Products are exact 32-bit products of 16-bit operands. Sums are kept in 40 bits and wrap. Write-back with count n (0 to 39) takes a 40-bit sum S and gives ``sat16((S >>> n) + S[n-1])``, evaluated on 41 bits, where ``S[n-1]`` is 0 for n = 0 and ``sat16`` clips to -32768 and 32767. This rounds half up. ALU functions are computed on 17 bits and saturate to 16 bits.
+
+Results
+~~~~~~~
+
+In the formulas below, ``I(y, x)`` is a pixel of the source image around block b, with y from -1 to 4 and x from -1 to 6. Rows 0 to 3 and columns 0 to 5 are the block itself. Row -1 is lane 3 of the word at the same column in the strip above (address ``north + b``), and row 4 is lane 0 of the word in the strip below (address ``south + b``). Column -1 is column 5 of block b-1, and column 6 is column 0 of block b+1, with their rows -1 and 4 taken the same way. A pixel outside the strip ends (b-1 < 0 or b+1 >= ``count``) or in an absent strip above or below (descriptor flag clear) is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - result word of block b, column c, lane r
+   * - CONV3X3
+     - ``wb(sum over dy, dx of K(dy, dx) x I(r+dy, c+dx), shift)``, where ``K(dy, dx)`` is lane 0 of weight bank 0 at address ``base + 3(dy+1) + (dx+1)`` of region ``aux``
+   * - WINDOW
+     - the minimum or maximum of ``I(r+dy, c+dx)`` over dy, dx in -1, 0, 1
+   * - EWISE add, sub, absdiff, min, max (``func`` 0 to 4)
+     - ``f(A, B)`` on 17 bits, saturated, where A is from ``src`` and B from ``aux``; sub gives ``A - B``; the shift count is not used
+   * - EWISE mul (``func`` 5)
+     - ``wb(A x B, shift)``
+   * - EWISE shl, asr (``func`` 6, 7)
+     - ``sat16(A << min(shift, 15))`` or ``A >>> min(shift, 15)``; ``aux`` is not read
+   * - CNN
+     - ``wb(S, shift)`` with ``S = S0 + sum over k of act(b, k, r) x W(c, k)``
+   * - LOAD, DRAIN
+     - the word itself
+
+For CNN, region ``aux`` is a weight region and its descriptor's ``south`` field gives the number of taps K (0 means 256). ``W(c, k)`` is the weight of output column c at tap k. ``act(b, k, r)`` is lane r of the activation word at address ``base + K x b + k`` of column bank ``abank`` of region ``src``. ``S0`` is 0 unless ``func`` bit 0 (KEEP) is set, in which case it is the sum that the PE holds from the previous CNN operation. With ``func`` bit 1 (NOWB) set, no result is written and the sums are kept for the next operation. KEEP and NOWB are meant for layers of more than 256 taps, in passes of one block (``count`` = 1) between which the weight banks are reloaded. With a larger count, every block of the operation starts from the previous block's sum when KEEP is set.
+
+Region descriptors
+------------------
+
+Eight descriptors, DESC0 to DESC7, are held in the configuration registers. An operation captures the descriptors it names when it is accepted on the op stream, so an APB write to a descriptor affects only operations accepted after the write has completed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - ``base``
+     - first address of the region
+   * - 15:8
+     - ``north``
+     - first address of the strip above (CONV3X3, WINDOW)
+   * - 23:16
+     - ``south``
+     - first address of the strip below (CONV3X3, WINDOW), or the number of taps of a weight region (CNN)
+   * - 24
+     - ``has_north``
+     - the strip above is present; otherwise row -1 reads as 0
+   * - 25
+     - ``has_south``
+     - the strip below is present; otherwise row 4 reads as 0
+   * - 26
+     - ``weights``
+     - the region is in the weight banks
+   * - 29:27
+     - ``abank``
+     - column bank of the activation words (CNN source, 0 to 5)
+   * - 31:30
+     -
+     - reserved, read as written
+
+Registers
+---------
+
+The registers are in the compute domain and are reached through the APB bridge. Addresses are byte offsets on ``apb_addr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - function
+   * - 0x000
+     - ID
+     - read
+     - 0x56504104
+     - block identifier, with the PE row count in bits 3:0
+   * - 0x004
+     - STATUS
+     - read, bit 8 write 1 to clear
+     - 0
+     - see below
+   * - 0x008
+     - KCYCLES
+     - read
+     - 0
+     - bits 15:0: cycles of the last kernel operation that finished
+   * - 0x00C
+     - CONVMAX
+     - read, write clears
+     - 0
+     - bits 15:0: the largest KCYCLES of any CONV3X3 since reset or the last write
+   * - 0x010
+     - SCRATCH
+     - read and write
+     - 0
+     - no function
+   * - 0x040 + 4i
+     - DESCi (i = 0 to 7)
+     - read and write
+     - 0
+     - region descriptor i
+
+.. list-table:: STATUS fields
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 0
+     - KBUSY
+     - a kernel operation is running or its last bank writes are pending
+   * - 1
+     - LBUSY
+     - a LOAD is running
+   * - 2
+     - DBUSY
+     - a DRAIN is running or its words are not all sent
+   * - 3
+     - QUEUED
+     - an accepted operation has not started
+   * - 4
+     - IDLE
+     - bits 0 to 3 are all 0
+   * - 8
+     - BADOP
+     - an operation with a reserved opcode was accepted; sticky
+   * - 31:16
+     - DONE
+     - count of operations finished since reset, modulo 65536
+
+KCYCLES counts from the cycle in which the sequencer starts a kernel operation to the cycle in which its last result word is written to its bank, both included. An access to any other offset has no effect, returns 0 and ends with ``apb_slverr``.
+
+An APB access takes a few cycles of both clocks, because it is forwarded to the compute domain by a four-phase request and acknowledge. ``apb_ready`` stays 0 until the acknowledge returns. Each access takes effect exactly once.
+
+Kernel timing
+-------------
+
+A kernel operation expands into micro-operations that the array executes at one per cycle, with idle cycles where a bank is busy. In steady state CONV3X3 takes 10 cycles per block, WINDOW 11, EWISE 3 to 5, and CNN K cycles plus about one per block. A CONV3X3 of 64 blocks on resident data takes at most 700 cycles by KCYCLES, and two such operations issued back to back start with no idle cycle between them.
+
+Ordering
+--------
+
+Operations take effect in the order in which they are accepted. The sequencer starts them in that order. A kernel operation, a LOAD and a DRAIN can run at the same time, and a later operation starts only when no earlier unfinished operation writes an address that it reads or writes, or reads an address that it writes. Results therefore always equal those of strictly sequential execution. The column banks and the weight banks are separate address spaces, and an activation region of CNN counts as its addresses in every column bank.
+
+.. list-table:: Outcome where requests meet
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - kernel, then LOAD into a region that the kernel reads or writes
+     - the LOAD waits until the kernel has finished; its words stay on the pixel stream (``pix_ready`` 0)
+   * - LOAD, then kernel reading the loaded region
+     - the kernel waits for the LOAD's last word
+   * - kernel, then DRAIN of its destination
+     - the DRAIN starts after the kernel's last bank write and sends the new results
+   * - DRAIN stalled by ``res_ready`` 0, then kernel writing the drained region
+     - the kernel waits until the DRAIN has read its last word; the drain sends the old words
+   * - LOAD and DRAIN on the same region
+     - the later one waits for the earlier one
+   * - operations on disjoint regions
+     - run together; their order is free, and the results are the same
+   * - two accesses to one bank in one cycle
+     - never happens: kernel accesses are reserved ahead, and streams use the bank cycles left free
+   * - APB write to a descriptor, op accepted in the same ``clk`` cycle as the write takes effect
+     - the operation captures the old value
+   * - APB write to a descriptor while an operation that names it runs or waits
+     - no effect on that operation
+   * - APB read of STATUS, KCYCLES or CONVMAX while operations run
+     - returns the value at the ``clk`` cycle in which the read is performed
+
+Resets
+------
+
+``rst_n`` resets the compute domain. It may be asserted at any time. The block samples it on ``clk``, and the reset takes effect three ``clk`` cycles after the first edge that sees it low. From then on every compute register is cleared, the queues, the streams and the running operations are dropped, the configuration registers return to their reset values, and ``op_ready``, ``pix_ready`` and ``res_valid`` are 0. The bank contents survive: a bank write either completes with its whole word at its own address or does not happen, and no other word changes. A transfer accepted in the cycles between ``rst_n`` falling and the reset taking effect is dropped. After ``rst_n`` rises, the domain leaves reset four ``clk`` cycles later, and the ports accept transfers from then on. ``rst_n`` must stay low for at least 10 ``clk`` cycles and 3 ``pclk`` cycles, whichever is longer.
+
+``presetn`` resets the APB domain alone. It returns the bridge's handshake to idle, and a forwarded access that the compute domain has already performed keeps its effect, while one that it has not performed has none. ``presetn`` must stay low for at least 2 ``pclk`` cycles and 3 ``clk`` cycles. The first access after ``presetn`` rises completes normally.
+
+While the compute domain is in reset, an APB access completes at once with ``apb_slverr``, reads 0 and has no effect. An access that is waiting for its acknowledge when the compute domain enters reset completes the same way.
+
+Scan
+----
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clock ports carry the tester's 25 MHz shift clock. Each chain shifts one bit per rising edge from its ``scan_in`` bit to its ``scan_out`` bit. In functional mode both are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - registers
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - the top's ``clk`` registers
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - the top's ``pclk`` registers
+   * - ``scan_in[4+2c+1:4+2c]``, ``scan_out[4+2c+1:4+2c]``
+     - the two chains of tile c

@@ -1,0 +1,436 @@
+Kinghorn-VPA specification
+==========================
+
+Kinghorn-VPA is the pixel-parallel vision and CNN array of a micro-robot navigation SoC, hardened on IHP SG13G2 at 133 MHz. It has 24 processing elements (PEs) in four rows and six columns. Each column is one tile, ``vpa_tile``, a hard partition placed six times. The top, ``vpa_top``, holds the six tiles, six column banks and two weight banks (single-port SRAMs of 256 words of 64 bits) and the control logic. The ports, operation word, registers and ordering rules are in the Kinghorn-VPA interface document. This document describes how the design produces them.
+
+Array
+-----
+
+``PE_ROWS`` is 4 (see Size below). PE row 0 is at the north. A block is 4 x 6 pixels, one pixel per PE, and a bank word holds one column of a block.
+
+.. list-table:: PE registers
+   :header-rows: 1
+
+   * - register
+     - bits
+     - function
+   * - X
+     - 16
+     - operand register, loaded from a neighbour, the bank lane, the register file or the ALU
+   * - XE
+     - 16
+     - X as it stood one cycle earlier; this is what the east neighbour reads
+   * - A
+     - 16
+     - activation register of the west-to-east CNN chain
+   * - RF0 to RF7
+     - 8 x 16
+     - register file with two read ports (``ra``, ``rb``) and one write port
+   * - P
+     - 32
+     - registered product
+   * - ACC
+     - 40
+     - accumulator, wraps
+   * - R
+     - 16
+     - write-back result, sent north as one lane of ``n_wdata``
+
+The tile adds the op register (the micro-operation it executes), the north input registers (``n_rdata``, ``n_halo_n``, ``n_halo_s`` and ``n_weight``, loaded in the cycle before use), the weight register that goes with each MAC, the delayed MAC and write-back controls, and the ``n_wvalid`` register. Every register of the compute domain, the register file included, is cleared by reset.
+
+Micro-operations
+----------------
+
+The sequencer issues one micro-operation per cycle on the op bus into tile 0 (``w_op_in``). Each tile loads the bus into its op register, executes the micro-operation in the next cycle, and drives its op register on ``e_op_out``. If tile 0 sees micro-operation k on ``w_op_in`` in cycle t, tile c executes it in cycle ``E = t + 1 + c``.
+
+.. list-table:: Micro-operation fields (30 bits, ``uop_t`` in the package)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - values
+   * - 0
+     - ``valid``
+     - 0 is an idle micro-operation, which changes no register
+   * - 3:1
+     - ``xsel``
+     - X source: 0 hold, 1 bank lane, 2 north, 3 south, 4 west, 5 east, 6 ALU, 7 RF[``ra``]
+   * - 4
+     - ``asel``
+     - 1 loads A from ``w_act_in`` (the west neighbour's A)
+   * - 6:5
+     - ``mac``
+     - 0 none, 1 start (ACC <= P), 2 accumulate (ACC <= ACC + P)
+   * - 8:7
+     - ``msrc``
+     - multiplier operands: 0 X x W, 1 A x W, 2 X x RF[``rb``], 3 X alone (P is X sign-extended)
+   * - 11:9
+     - ``alu``
+     - 0 add, 1 sub, 2 absdiff, 3 min, 4 max, 5 shl, 6 asr, 7 pass
+   * - 14:12
+     - ``ra``
+     - register file read address A
+   * - 17:15
+     - ``rb``
+     - register file read address B
+   * - 18
+     - ``rf_we``
+     - register file write enable
+   * - 21:19
+     - ``rf_wa``
+     - register file write address
+   * - 22
+     - ``rf_wsrc``
+     - write data: 0 X, 1 ALU result
+   * - 23
+     - ``wb``
+     - write back ACC into R and send it north
+   * - 29:24
+     - ``shift``
+     - write-back count, and the ALU's shift count (its low four bits)
+
+Execution of micro-operation k in tile c, with ``E`` as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - ``E - 1``
+     - the north input registers load ``n_rdata``, ``n_halo_n``, ``n_halo_s`` and ``n_weight``; the op register loads k
+   * - ``E``
+     - X, A and the register file are written from the values at the start of the cycle; the weight register loads the north weight input
+   * - ``E + 1``
+     - P is written from X, A and RF[``rb``] as they stand after k, and the weight register
+   * - ``E + 2``
+     - ACC is written
+   * - ``E + 3``
+     - R is written with the write-back of ACC when ``wb`` is set, and ``n_wvalid`` is set for one cycle
+   * - ``E + 4``
+     - ``n_wvalid`` is 1 and ``n_wdata`` carries R (lane r is row r)
+
+The ALU takes ``a`` = RF[``ra``] and ``b`` = X. Add, sub (``a - b``) and absdiff are computed on 17 bits and saturated. Min and max are signed. Shl gives ``sat16(a << shift[3:0])`` and asr ``a >>> shift[3:0]``. Pass gives ``a``.
+
+In X selection, north is the X of the PE one row up (for row 0, the north halo input register), south the X of the PE one row down (for row 3, the south halo input register), west is lane r of ``w_x_in`` (the west neighbour's XE) and east is lane r of ``e_x_in`` (the east neighbour's X). ``w_x_out`` carries X and ``e_x_out`` carries XE. ``e_act_out`` carries A.
+
+Wavefront
+~~~~~~~~~
+
+Tile c runs one cycle behind tile c-1, so the three directions of exchange behave differently. A north or south neighbour is in the same tile and the same cycle. A PE reading its west neighbour's XE sees that neighbour's X as it stood before the same micro-operation, because the west tile has already executed it. A PE reading its east neighbour's X sees the east tile's X after the micro-operation issued two cycles earlier. A read from the east is therefore correct only when the previous micro-operation wrote no X, and the sequencer places an idle micro-operation (or one that writes no X) before each one. An idle micro-operation inserted anywhere changes no result, because every tile sees it in the same order. The activation chain needs no copy: A of column c-1 already holds the value of micro-operation k when column c executes it.
+
+Kernel programs
+---------------
+
+Each kernel operation runs its program once per block, for ``count`` blocks. Steps are listed as micro-operations m0, m1 and so on. Fields not listed are 0, and ``valid`` is 1 except in idle steps.
+
+CONV3X3 walks the window through its nine offsets. After step m0, X of PE (r, c) holds ``I(r, c)``, and each later step moves the whole plane by one pixel, so that X holds ``I(r + dy, c + dx)`` at the offset shown. Each step multiplies X by the coefficient of its offset.
+
+.. list-table:: CONV3X3 (10 cycles)
+   :header-rows: 1
+
+   * - step
+     - offset (dy, dx)
+     - xsel
+     - mac
+     - coefficient tap
+   * - m0
+     - (0, 0)
+     - bank
+     - start
+     - 4
+   * - m1
+     - (-1, 0)
+     - north
+     - accumulate
+     - 1
+   * - m2
+     - idle
+     -
+     -
+     -
+   * - m3
+     - (-1, +1)
+     - east
+     - accumulate
+     - 2
+   * - m4
+     - (0, +1)
+     - south
+     - accumulate
+     - 5
+   * - m5
+     - (+1, +1)
+     - south
+     - accumulate
+     - 8
+   * - m6
+     - (+1, 0)
+     - west
+     - accumulate
+     - 7
+   * - m7
+     - (+1, -1)
+     - west
+     - accumulate
+     - 6
+   * - m8
+     - (0, -1)
+     - north
+     - accumulate
+     - 3
+   * - m9
+     - (-1, -1)
+     - north
+     - accumulate, ``wb``
+     - 0
+
+The coefficient of tap j is lane 0 of weight bank 0 at address ``base + j`` of region ``aux``, and ``msrc`` is 0 (X x W). ``shift`` carries the operation's count.
+
+WINDOW takes the same walk with ``msrc``, ``mac`` and the coefficients left out, and keeps the running minimum or maximum in RF1. The ALU function is min for ``func`` 3 and max otherwise.
+
+.. list-table:: WINDOW (11 cycles)
+   :header-rows: 1
+
+   * - step
+     - xsel
+     - register file and result
+   * - m0
+     - bank
+     -
+   * - m1
+     - north
+     - RF1 <= X
+   * - m2
+     - hold
+     - RF1 <= ALU(RF1, X)
+   * - m3
+     - east
+     -
+   * - m4 to m9
+     - south, south, west, west, north, north
+     - RF1 <= ALU(RF1, X)
+   * - m10
+     - ALU (``ra`` = 1)
+     - mac start, ``msrc`` 3, ``wb``, ``shift`` 0
+
+EWISE loads the first source into RF0 and the second into X. For add, sub, absdiff, min and max: m0 X <= bank (``src``), m1 X <= bank (``aux``) and RF0 <= X, m2 X <= ALU(RF0, X) with mac start, ``msrc`` 3, ``wb`` and ``shift`` 0. For mul, m2 is mac start with ``msrc`` 2, ``rb`` 0, ``wb`` and the operation's shift. For shl and asr, m1 only writes RF0 <= X, m2 is X <= ALU(RF0) with the operation's shift, and m3 is mac start, ``msrc`` 3, ``wb``, ``shift`` 0.
+
+CNN runs K steps per block, one per tap k. Each step loads A from the activation chain (``asel`` 1) and multiplies A by the column's weight (``msrc`` 1). Step 0 starts the sum (or accumulates when KEEP is set), the other steps accumulate, and step K-1 carries ``wb`` unless NOWB is set.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - op input
+     - two-entry skid buffer on the op stream; captures the three named descriptors with each accepted operation
+   * - sequencer
+     - starts operations in order under the ordering rule, expands kernels into micro-operations, reserves bank cycles, and runs the LOAD and DRAIN engines
+   * - bank ports (8)
+     - address, data and enable registers beside each SRAM, its read data register, and the choice between a reserved kernel access and a stream access
+   * - tile band
+     - the band register of each column bank's read data, and the band register that takes each tile's result word
+   * - halo feeders
+     - north and south halo inputs of each tile, the west input of tile 0 and the east input of tile 5
+   * - activation feed
+     - the activation word into tile 0's ``w_act_in``
+   * - weight feed
+     - reads the weight banks and delays each column's weight by its column
+   * - pixel input, result output
+     - buffers between the streams and the bank ports
+   * - APB bridge, configuration registers
+     - request and acknowledge crossing, registers in the compute domain
+   * - reset block
+     - synchronizes ``rst_n`` and orders its assertion
+
+SRAMs, clock gates, synchronizers and reset synchronizers are instantiated only through their wrapper modules (``vpa_sram``, ``vpa_clock_gate``, ``vpa_sync``, ``vpa_reset_sync``).
+
+Bank cycles
+~~~~~~~~~~~
+
+A bank access is said to happen in SRAM cycle s when its address is on the SRAM pins during cycle s. The SRAM samples at the end of s, the read data register beside the SRAM loads DOUT at the end of ``s + 1``, and the band register loads it at the end of ``s + 2`` and holds it during ``s + 3``. The tile's north input register loads it at the end of ``s + 3`` and X loads it at the end of ``s + 4``. The path from the address register (loaded at the end of ``s - 1``) to X is therefore five cycles.
+
+With micro-operation k on ``w_op_in`` in cycle t, its accesses are placed in these SRAM cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - bank
+     - SRAM cycle
+   * - X load from the bank (m0 of CONV3X3 and WINDOW, m0 and m1 of EWISE)
+     - column bank c, address ``base + b``
+     - ``t + c - 3``
+   * - strip above (with m0 of CONV3X3 and WINDOW, when present)
+     - column bank c, address ``north + b``
+     - ``t + c - 7``
+   * - strip below (with m0, when present)
+     - column bank c, address ``south + b``
+     - ``t + c - 6``
+   * - next block's column 0 (with m0, when b + 1 < count)
+     - column bank 0, addresses ``base + b + 1``, ``north + b + 1``, ``south + b + 1``
+     - ``t``, ``t + 1``, ``t + 2``
+   * - coefficient or weight (each micro-operation with ``msrc`` 0 or 1)
+     - weight bank 0, and weight bank 1 for CNN
+     - ``t - 4``
+   * - activation word (each CNN step)
+     - column bank ``abank``
+     - ``t - 3``
+   * - result write (each micro-operation with ``wb``)
+     - column bank c, address ``dst`` base ``+ b``
+     - ``t + c + 7``
+
+The result word of tile c is on ``n_wdata`` in cycle ``t + c + 5``. The band register takes it at the end of that cycle and the SRAM input registers at the end of the next, so the SRAM writes it in cycle ``t + c + 7``.
+
+Reservation
+~~~~~~~~~~~
+
+The sequencer decides each micro-operation ten cycles before it appears on ``w_op_in``, so its earliest access (the strip above for column 0, at ``t - 7``) is three cycles after the decision. It keeps a reservation table of the coming SRAM cycles of every bank. A micro-operation is issued only when every SRAM cycle it needs is free, and then it reserves them. Otherwise the sequencer issues an idle micro-operation and tries again in the next cycle. Because the reservations span operations, a new kernel's reads never meet the previous kernel's last writes, and a kernel's own writes never meet its own reads. The result of a wavefront that cannot stall is thus never lost, because ``n_wvalid`` has no ready.
+
+In steady state a CONV3X3 block uses SRAM cycles ``c + 3``, ``c + 4``, ``c + 6`` and ``c + 7`` of every ten on column bank c, and cycles 0, 1, 2, 3, 4, 6 and 7 on column bank 0. Consecutive blocks therefore need no idle cycle. CNN needs one activation read per step on one bank, and its result writes take about one idle cycle per block.
+
+The LOAD and DRAIN engines use only SRAM cycles that are not reserved. They claim an SRAM cycle two cycles ahead, when the kernel's reservations for it are final, so a stream access never meets a kernel access.
+
+Halo feeders
+~~~~~~~~~~~~
+
+The feeders keep the extended column of each block column in registers ``EXT[j]``, rows -1 to 4, for j = -1 to 6. For j = 0 to 5, rows 0 to 3 load from column bank j's band register in the cycle after it carries the block's own word (the end of cycle ``t0 + j``, where ``t0`` is the cycle of m0 on ``w_op_in``), and rows -1 and 4 load at the same edge from holding registers that took lane 3 of the strip above and lane 0 of the strip below as they passed. When ``EXT[5]`` loads, ``EXT[-1]`` takes its previous contents (zero for block 0). ``EXT[6]`` loads at the end of ``t0 + 6`` from the three words of the next block's column 0 (zero for the last block). An absent strip loads zero.
+
+Each step code of the walk selects the feeder outputs for the cycle in which the tile's input registers load them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - feeder
+     - value (for column c, row r)
+   * - m1 (north)
+     - ``n_halo_n`` of tile c
+     - ``EXT[c]`` row -1
+   * - m8 (west)
+     - ``n_halo_n`` of tile c
+     - ``EXT[c-1]`` row 0
+   * - m9 (north-west)
+     - ``n_halo_n`` of tile c
+     - ``EXT[c-1]`` row -1
+   * - m4 (east)
+     - ``n_halo_s`` of tile c
+     - ``EXT[c+1]`` row 3
+   * - m5 (south-east)
+     - ``n_halo_s`` of tile c
+     - ``EXT[c+1]`` row 4
+   * - m6 (south)
+     - ``w_x_in`` of tile 0
+     - ``EXT[0]`` row r+1
+   * - m7 (south-west)
+     - ``w_x_in`` of tile 0
+     - ``EXT[-1]`` row r+1
+   * - m3 (north-east)
+     - ``e_x_in`` of tile 5
+     - ``EXT[6]`` row r-1
+
+The halo inputs of tile c carry the value during cycle ``t + c`` for micro-operation k on ``w_op_in`` in cycle t. The west input of tile 0 is a register that holds its value during cycle ``t + 1``, and the east input of tile 5 a register that holds it during ``t + 6``. These feeds stand in for the PEs beyond the block's edge, which would hold those pixels at that point of the walk. Some of them are interior pixels of the neighbouring column, because the walk has moved the plane past the edge.
+
+Weight and activation feeds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The weight feed holds, for column c, a chain of c + 1 registers that delivers the column's weight on ``n_weight`` during cycle ``t + c``. For CONV3X3 every column takes lane 0 of weight bank 0. For CNN column c takes lane c of weight bank 0 (c < 4) or lane c - 4 of weight bank 1. The activation feed drives ``w_act_in`` of tile 0 from a register that holds the activation word during cycle ``t + 1``.
+
+Streams
+~~~~~~~
+
+The LOAD engine takes words from the pixel input and writes each to its bank in the next free SRAM cycle of that bank. ``pix_ready`` is 1 only while a LOAD is running and has room for the word, so a LOAD accepts exactly its words. The DRAIN engine reads its words in order in free SRAM cycles of their banks, and issues a read only when the result output has room for the word, so ``res_ready`` at 0 stalls it without losing data.
+
+Ordering
+~~~~~~~~
+
+The sequencer keeps the address ranges of each running operation: what it reads and what it writes, in the column space and in the weight space. A kernel keeps its write range until its last bank write has happened, about 15 cycles after its last micro-operation. The operation at the head of the queue starts when its engine is free and none of its ranges meets a range of a running operation in the way that the Ordering section of the interface forbids. Operations start in acceptance order. A new kernel can start while the previous kernel's writes are still pending, so back-to-back kernels follow each other without an idle cycle.
+
+Resets
+------
+
+The reset block samples ``rst_n`` through a two-stage synchronizer on ``clk``. Its output drives a third register, the reset of the SRAM pin registers, which is applied synchronously. A fourth register, one cycle later, drives the reset of the rest of the compute domain and of the tiles. Both are released in the same order. The SRAM enables are thus cleared one cycle before the logic that feeds them, so an asynchronous assertion of ``rst_n`` can never leave a partly cleared address or data word in front of an enabled SRAM. In shift mode ``test_mode`` holds both resets inactive.
+
+``presetn`` resets the APB bridge through a reset synchronizer on ``pclk``. The bridge forwards each access by a request that is held until the acknowledge returns, through two-stage synchronizers in both directions, with the address, write data and read data held stable while they cross. The compute domain's reset state reaches the bridge through another synchronizer, and the bridge then ends any access at once with ``apb_slverr``. After an access it lowers the request and waits for the acknowledge to fall before it takes the next one. The minimum reset lengths of the interface cover both synchronizers and the handshake's return to idle.
+
+Throughput
+----------
+
+A CONV3X3 of 64 blocks on resident data issues 640 micro-operations at one per cycle. Counting from its start, the first micro-operation appears on the op bus after the ten cycles of look-ahead, and the last result word is written ``7 + 5`` cycles after the last micro-operation leaves for tile 0 (tile 5 is five cycles behind). The total is about 10 + 640 + 12 = 662 cycles against the limit of 700. Two back-to-back convolutions overlap their look-ahead with the previous one's walk, so each still takes about 662 cycles from its own start.
+
+The peak rate is 24 MACs per cycle, reached by CNN. A CONV3X3 does 9 MACs per PE in 10 cycles, 21.6 MACs per cycle.
+
+Memory plan
+~~~~~~~~~~~
+
+A column bank holds 256 words, which is four strips of 64 blocks. For a 3x3 kernel on a 64-block strip the strips above and below, the strip itself and the destination fill all four. Shorter strips leave room: at 32 blocks a bank holds eight strip regions, so the next strip can be loaded and the last results drained while a kernel runs. A kernel may also write in place over its own source strip when no later block reads it, as with EWISE. The table gives the regions of the named kernels at a strip of up to 32 blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kernel
+     - operations per strip
+     - regions
+   * - Harris corners
+     - CONV3X3 for Ix and Iy, EWISE mul for Ixx, Iyy and Ixy, CONV3X3 box sums of each, EWISE for the response, WINDOW max for suppression
+     - image strip with its neighbours, and up to four intermediate planes, each with its strips above and below for the window operations
+   * - optical flow
+     - CONV3X3 gradients of the current frame, EWISE sub for the temporal difference, EWISE mul and CONV3X3 box sums
+     - two frames, gradients and products
+   * - stereo matching
+     - per disparity, EWISE absdiff of the left strip and the shifted right strip (loaded at its offset), CONV3X3 box sum, EWISE min against the best so far
+     - left, shifted right, difference and best cost
+   * - CNN layer
+     - CNN per block row, with LOAD of the next weights between passes of large layers
+     - activation words, 256 weight taps, destination
+
+The sustained rate of a workload is measured by the testbench's workload run, which streams a strip in, runs a CONV3X3 and drains the result, and reports the cycles taken.
+
+Size
+----
+
+``PE_ROWS`` is chosen after the first synthesis, at the value whose total of six tiles plus the top's own logic comes nearest 98,000 cells. The choice and the counts are recorded in the run records.
+
+Floorplan
+---------
+
+The tile is a tall rectangle of 2.0:1 to 2.2:1 at 58% utilization, PE row 0 at the north and each PE row a horizontal band across it. The op register sits at mid-height with its pins at mid-height on both edges. Each east pin is at the same offset from the lower edge as the west pin it meets in the next tile. Signals route on Metal1 to Metal4, and the grid is Metal1 rails, Metal4 stripes and Metal5 straps, which are the tile's supply pins.
+
+The top places the six tiles in one row along the south edge with channels of at most 20 um. Above them the tile band holds the band registers, the feeders and the weight feed. The SRAMs stand above in three stacks of two back to back: column banks 0, 2 and 4 face down into the tile band, column banks 1, 3 and 5 are mirrored to face up into a second band, and the weight banks stand above that band facing down. Each stack lies over the two tiles it serves. The sequencer, op input and APB bridge are in the north-west, the pixel stream pins in the south-west corner and the result stream pins in the south-east corner. The top routes on Metal1 to Metal5 with a grid of Metal5 and TopMetal1 straps, and TopMetal2 is left to the SoC.
+
+Utilization at a level is its standard-cell area plus its SRAM area over its core area less the tile outlines and the channels between them, measured on the routed database. At 58% a tile of about 222,000 um2 of cells needs a core of about 383,000 um2, or about 417 x 917 um at 2.2:1. The outline is derived again from each synthesis, and the run records give the figures.
+
+Clocking
+--------
+
+The ``clk`` pin is on the west edge at the height of the tile band. A balanced trunk runs east along the band and taps each tile's clock pin, so the six tiles see equal arrival, and the top's registers are balanced to the tiles' internal latency. Each SRAM is clocked from the branch of its bank registers.
+
+.. list-table:: Clock budget (slow corner)
+   :header-rows: 1
+
+   * - item
+     - tile
+     - top
+     - total
+   * - insertion delay, nominal
+     - 1.5 ns
+     - 1.9 ns to the tile pins
+     - 3.4 ns; with 5% late derate 3.57 ns against 4.6 ns
+   * - spread, nominal
+     - 0.1 ns
+     - 0.1 ns
+     - 0.2 ns; with OCV (0.1 of 3.4 ns) 0.54 ns against 0.6 ns
+   * - static IR drop
+     - 1.0%
+     - 2.0%
+     - 3.0% of each rail
+
+Leaves have a fanout of 8 at most. Every register bank is clocked through a ``vpa_clock_gate`` whose enable is the bank's load condition, and whose test enable is ``scan_en``.
+
+Scan
+----
+
+Each chain holds the registers of one clock domain, so shift needs no lockup latch, and no chain ends on the first stage of a synchronizer. Each tile has two chains, and the top has three on ``clk`` and one on ``pclk``.
