@@ -1,0 +1,64 @@
+# tools of each step
+SYNTHESIS = gatesyn
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+EQUIVALENCE = eqcheck
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
+
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# $(call synthesize): netlist of the level into $(BUILD)/synth.v
+define synthesize
+	mkdir -p $(BUILD)/logs
+	TOP=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) LIB_FILES="$(SLOW_LIBS) $(MACRO_SLOW_LIBS)" \
+	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" BLACKBOXES="$(BLACKBOXES)" \
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC) RESETS="$(RESETS)" \
+	$(SYNTHESIS) tools/synth.tcl > $(BUILD)/logs/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(BUILD)/logs/synth.log
+endef
+
+# $(call layout,SCRIPT,STAGE[,SETTINGS]): one layout stage, logged under the stage name
+define layout
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(3) $(LAYOUT) -log $(BUILD)/logs/$(2).log $(1) > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
+endef
+
+# $(call layout_check,SCRIPT): a check run in the layout tool, whose exit code is its verdict
+layout_check = $(LAYOUT) $(1)
+
+# $(call equivalence,NETLIST): the layout netlist against the RTL, with scan held
+# off and the scan outputs left out of both. eqcheck refuses paths through links
+# and inputs in its own folder, so it runs in the resolved folder.
+EQ_DIR = $(BUILD)/eqcheck
+define equivalence
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(SYNTHESIS) ref --top $(LEVEL) --lib $(SLOW_LIBS) $(MACRO_SLOW_LIBS:%=--lib %) $(BLACKBOXES:%=--blackbox %) \
+	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQ_DIR)/ref.log 2>&1 || { tail $(EQ_DIR)/ref.log; exit 1; }
+	python3 scripts/remove_ports.py $(1) $(EQ_DIR)/in/net.v scan_out
+	cp -r $(BUILD)/synth_stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(LEVEL)'" \
+	  "verilog_design2_top: '$(LEVEL)'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SLOW_LIBS) $(MACRO_SLOW_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(subst $(eval) ,$(comma) ,$(CLOCKS))]" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  $(if $(word 2,$(CLOCKS)),"control_rule: off") \
+	  > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+comma := ,
