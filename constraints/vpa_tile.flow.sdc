@@ -1,0 +1,15 @@
+create_clock -name clk -period 7.5 [get_ports clk]
+set_clock_uncertainty -setup 0.225 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+source constraints/vpa_tile.ports.sdc
+
+# scan ports
+# synthesis and layout leave scan_en free, so that its buffer tree and the
+# shift paths are timed and repaired at the functional period. scan_en crosses
+# the whole top and arrives later than the other inputs.
+set_input_delay {*}$outside -max 3.5 [get_ports scan_en]
+set_input_delay {*}$outside -max 3.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 3.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

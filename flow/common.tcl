@@ -1,0 +1,26 @@
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set tech_lef $kit/lef/sg13g2_tech.lef
+set cell_lef $kit/lef/sg13g2_stdcell.lef
+set slow_libs [concat $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(MACRO_SLOW_LIBS)]
+
+set_thread_count $::env(THREADS)
+source flow/$level/settings.tcl
+
+proc read_timing {} {
+  foreach lib $::slow_libs { read_liberty $lib }
+  read_sdc $::env(SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {$::env(LAYOUT_HOOKS) ne ""} { source $::env(LAYOUT_HOOKS) }
+}
+
+proc load_stage {name} {
+  read_db $::build/$name.odb
+  read_timing
+  set_routing_layers -signal $::signal_layers
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+}

@@ -1,0 +1,26 @@
+source flow/common.tcl
+load_stage 6_scan_stitch
+
+# ports and electrical rules
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+
+# setup repair on placed wires with ideal clocks
+estimate_parasitics -placement
+puts "before setup repair:"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+file mkdir $build/reports
+report_checks -path_delay max -group_path_count 20 -format end > $build/reports/endpoints_before_repair.txt
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "after setup repair:"
+source flow/report.tcl
+write_verilog $build/7_detail_place.v
+write_def $build/7_detail_place.def
+save_stage 7_detail_place
