@@ -62,3 +62,9 @@ define equivalence
 	  status=$$?; tail -5 eqcheck.log; exit $$status
 endef
 comma := ,
+
+# $(call simulate,TOP): the simulator on a harness, four-state from X, which
+# exits 1 on $error or a failed assertion; netlists run without cell timing
+simulate = poppy sim --threads $(THREADS) --seed 1 --top $(1)
+simulate_define = +define+$(1)
+SIMULATE_NETLIST = -nospecify
