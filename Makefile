@@ -2,6 +2,8 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export THREADS ?= 4
+export PYTHON_EXE ?= python3
+VIEW_CORNERS := slow typ fast
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -33,7 +35,7 @@ export MACRO_SLOW_LIBS ?=
 include tools/tools.mk
 
 .PHONY: synth-tile place-tile synth-top place-top ci-flow eqcheck-tile check-floorplan-fails flow-checks-fails
-.PHONY: views-tile synth place views flow-checks check-floorplan eqcheck FORCE
+.PHONY: route-tile gds-tile views-tile synth place route gds views flow-checks check-floorplan eqcheck FORCE
 
 synth-tile:
 	$(MAKE) LEVEL=vpa_tile synth
@@ -46,6 +48,10 @@ place-top:
 
 eqcheck-tile:
 	$(MAKE) LEVEL=vpa_tile eqcheck
+route-tile:
+	$(MAKE) LEVEL=vpa_tile route
+gds-tile:
+	$(MAKE) LEVEL=vpa_tile gds
 views-tile:
 	$(MAKE) LEVEL=vpa_tile views
 
@@ -56,9 +62,11 @@ ci-flow:
 
 synth: $(BUILD)/synth.v
 place: $(BUILD)/7_detail_place.odb
-views: $(BUILD)/$(LEVEL).lef
+route: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
+views: $(BUILD)/$(LEVEL).lef $(addprefix $(BUILD)/$(LEVEL)_,$(addsuffix .lib,$(VIEW_CORNERS)))
 
-# the top reads the tile's placed views
+# the top reads the tile's routed views
 ifeq ($(LEVEL),vpa_top)
 build/tile/vpa_tile.lef build/tile/vpa_tile_slow.lib:
 	$(MAKE) LEVEL=vpa_tile views
@@ -157,12 +165,55 @@ $(BUILD)/7_detail_place.inputs: flow/detail_place.tcl flow/report.tcl $(BUILD)/6
 $(BUILD)/7_detail_place.odb: $(BUILD)/7_detail_place.inputs $(BUILD)/6_scan_stitch.odb
 	$(call layout,flow/detail_place.tcl,7_detail_place)
 
-$(BUILD)/views.inputs: flow/views.tcl $(BUILD)/7_detail_place.inputs FORCE
+BACK_END_FILES := flow/corners.tcl flow/report_corners.tcl
+
+$(BUILD)/8_clock_tree.inputs: flow/clock_tree.tcl $(BACK_END_FILES) $(BUILD)/7_detail_place.inputs FORCE
 	$(call stamp)
-$(BUILD)/$(LEVEL).lef: $(BUILD)/views.inputs $(BUILD)/7_detail_place.odb
-	$(call layout,flow/views.tcl,views)
+$(BUILD)/8_clock_tree.odb: $(BUILD)/8_clock_tree.inputs $(BUILD)/7_detail_place.odb
+	$(call layout,flow/clock_tree.tcl,8_clock_tree)
+
+$(BUILD)/9_global_route.inputs: flow/global_route.tcl $(BUILD)/8_clock_tree.inputs FORCE
+	$(call stamp)
+$(BUILD)/9_global_route.odb: $(BUILD)/9_global_route.inputs $(BUILD)/8_clock_tree.odb
+	$(call layout,flow/global_route.tcl,9_global_route)
+
+# the router's thread count is pinned, so that its result repeats
+$(BUILD)/10_detail_route.inputs: flow/detail_route.tcl $(BUILD)/9_global_route.inputs FORCE
+	$(call stamp)
+$(BUILD)/10_detail_route.odb: THREADS = 8
+$(BUILD)/10_detail_route.odb: $(BUILD)/10_detail_route.inputs $(BUILD)/9_global_route.odb
+	$(call layout,flow/detail_route.tcl,10_detail_route)
+
+$(BUILD)/11_final.inputs: flow/finish.tcl $(BUILD)/10_detail_route.inputs FORCE
+	$(call stamp)
+$(BUILD)/final.def: $(BUILD)/11_final.inputs $(BUILD)/10_detail_route.odb
+	$(call layout,flow/finish.tcl,11_final)
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $< $@ $(LEVEL) > $(BUILD)/logs/merge_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/merge_gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/merge_gds.log
+
+# views of the routed level, one corner a session
+$(BUILD)/views.inputs: flow/views.tcl $(BUILD)/11_final.inputs FORCE
+	$(call stamp)
+$(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib &: $(BUILD)/views.inputs $(BUILD)/final.def
+	$(call layout,flow/views.tcl,views_slow,CORNER=slow)
+$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/views.inputs $(BUILD)/final.def
+	$(call layout,flow/views.tcl,views_$*,CORNER=$*)
 
 FORCE:
+
+# picture of the routed tile for the run records, with fewer colours so
+# that it stays small
+.PHONY: image-tile
+image-tile: runs/vpa_tile.png
+
+runs/vpa_tile.png: build/tile/final.def flow/picture.tcl flow/shrink_png.py
+	DESIGN=$< PICTURE=build/tile/vpa_tile_full.png WIDTH=400 MACRO_LEFS= QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > build/tile/logs/picture.log 2>&1 \
+	  || { tail -20 build/tile/logs/picture.log; exit 1; }
+	$(PYTHON_EXE) flow/shrink_png.py build/tile/vpa_tile_full.png $@
 
 # picture of the placed top
 .PHONY: image-top
@@ -173,3 +224,251 @@ build/top/vpa_top.png: build/top/7_detail_place.odb flow/vpa_top/image.tcl
 	DESIGN=build/top/7_detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/vpa_top/image.tcl > build/top/logs/image.log 2>&1 \
 	  || { tail -20 build/top/logs/image.log; exit 1; }
+
+# own checks beside the sign-off command, on the newest databases of both
+# levels; own-checks runs them all and own-checks-fail shows each failing on
+# its bad input in tests/cases
+CHECKS := build/checks
+OWN_CHECKS := own-flat-timing own-clock-tree own-clock-slew own-floorplan own-hold-share \
+  own-ir-drop own-top-metal2 own-scan-shift own-reset-x
+.PHONY: own-checks own-checks-fail $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) own-floorplan-level
+
+# the specification's limits
+INSERTION_LIMIT := 4.6
+SKEW_LIMIT := 0.6
+HOLD_SHARE_LIMIT := 8
+IR_LIMIT := 3
+
+own-checks:
+	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+own-checks-fail:
+	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
+	  echo "== $$check-fails"; \
+	  if $(MAKE) --no-print-directory $$check-fails; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# the top is judged on its routed database once it has one, else on its placement
+TOP_ROUTED := $(wildcard build/top/final.def)
+TOP_DEF := $(if $(TOP_ROUTED),build/top/final.def,build/top/7_detail_place.def)
+TOP_DATABASE := $(if $(TOP_ROUTED),build/top/11_final.odb,build/top/7_detail_place.odb)
+TOP_NETLIST := $(if $(TOP_ROUTED),build/top/final.v,build/top/7_detail_place.v)
+TOP_TREE := $(if $(TOP_ROUTED),built,none)
+TOP_STAGE_NOTE := vpa_top netlist $(notdir $(TOP_NETLIST))$(if $(TOP_ROUTED),, (placed, not yet routed))
+
+OWN_LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+OWN_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+OWN_LIBS_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(SRAM).lef build/tile/vpa_tile.lef
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/sg13g2_sram/verilog/$(SRAM).v
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+# parasitics of a level: the newest sign-off run's when it read the DEF as it
+# is now, else extracted from the routed database or estimated from the placement
+# $(call own_parasitics,LEVEL,DEF,DATABASE,LIBS)
+define own_parasitics
+	mkdir -p $(@D)
+	status=0; $(PYTHON_EXE) scripts/signoff_parasitics.py $(1) $(2) $(@D) || status=$$?; \
+	if [ $$status -eq 3 ]; then \
+	  LEVEL_NAME=$(1) DESIGN=$(3) OUT=$(@D) LIBS="$(4)" $(call layout_check,scripts/level_parasitics.tcl) \
+	    > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }; \
+	elif [ $$status -ne 0 ]; then exit 1; fi
+	@cat $@
+endef
+
+$(CHECKS)/parasitics/vpa_tile.source: build/tile/final.def build/tile/11_final.odb scripts/signoff_parasitics.py scripts/level_parasitics.tcl
+	$(call own_parasitics,vpa_tile,build/tile/final.def,build/tile/11_final.odb,$(OWN_LIBS_slow))
+
+$(CHECKS)/parasitics/vpa_top.source: $(TOP_DEF) $(TOP_DATABASE) scripts/signoff_parasitics.py scripts/level_parasitics.tcl
+	$(call own_parasitics,vpa_top,$(TOP_DEF),$(TOP_DATABASE),$(OWN_LIBS_slow) build/tile/vpa_tile_slow.lib)
+
+# flat timing of the top with every tile, by mode and corner; each report
+# holds the timing, clock and slew sections
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+FLAT_REPORTS := $(addprefix $(CHECKS)/flat/,$(addsuffix .rpt,$(FLAT_RUNS)))
+
+# $(call own_flat,MODE,CORNER)
+define own_flat
+	mkdir -p $(@D)
+	MODE=$(1) CORNER=$(2) REPORT=$@ LIBS="$(OWN_LIBS_$(2))" NETLISTS="$(TOP_NETLIST) build/tile/final.v" \
+	TOP=vpa_top PART=vpa_tile CLOCK_PORT=clk SDC=constraints/vpa_top.$(1).sdc PART_SDC=constraints/vpa_tile.$(1).sdc \
+	TOP_SPEF=$(CHECKS)/parasitics/vpa_top_$(2).spef PART_SPEF=$(CHECKS)/parasitics/vpa_tile_$(2).spef \
+	NOTES="$(TOP_STAGE_NOTE); $$(cat $(CHECKS)/parasitics/vpa_top.source); $$(cat $(CHECKS)/parasitics/vpa_tile.source)" \
+	CLOCK_TREE=$(TOP_TREE) CHECK_CLOCK=$(if $(filter func_slow,$(1)_$(2)),1,0) \
+	INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+	  $(call layout_check,scripts/flat_timing.tcl) > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
+endef
+
+$(FLAT_REPORTS): $(CHECKS)/flat/%.rpt: $(TOP_NETLIST) build/tile/final.v scripts/flat_timing.tcl \
+    $(CHECKS)/parasitics/vpa_top.source $(CHECKS)/parasitics/vpa_tile.source $(wildcard constraints/*.sdc)
+	$(call own_flat,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+# $(call own_verdict,CHECK,REPORTS): the check's lines of each report, passing only on its verdict
+define own_verdict
+	@status=0; for report in $(2); do \
+	  echo "$$report:"; grep -E '^(design|note:|$(1) )' $$report | sed 's/^/  /'; \
+	  grep -q '^$(1) verdict: pass$$' $$report || status=1; \
+	done; exit $$status
+endef
+
+own-flat-timing: $(FLAT_REPORTS)
+	$(call own_verdict,timing,$^)
+own-clock-tree: $(CHECKS)/flat/func_slow.rpt
+	$(call own_verdict,clock,$^)
+own-clock-slew: $(FLAT_REPORTS)
+	$(call own_verdict,slew,$^)
+
+# two copies of a small part with a long hop, a late clock and a clock slew
+# limit that no pin meets
+FLAT_BAD := tests/cases/flat_bad
+$(CHECKS)/cases/flat_bad.rpt: $(wildcard $(FLAT_BAD)/*) scripts/flat_timing.tcl
+	mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLAT_BAD)/lumped_spef.py $(FLAT_BAD)/part.v part > $(@D)/part.spef
+	$(PYTHON_EXE) $(FLAT_BAD)/lumped_spef.py $(FLAT_BAD)/top.v top q_out > $(@D)/top.spef
+	MODE=func CORNER=slow REPORT=$@ LIBS="$(word 1,$(OWN_LIBS_slow))" NETLISTS="$(FLAT_BAD)/part.v $(FLAT_BAD)/top.v" \
+	TOP=top PART=part CLOCK_PORT=clk SDC=$(FLAT_BAD)/top.sdc PART_SDC= TOP_SPEF=$(@D)/top.spef PART_SPEF=$(@D)/part.spef \
+	NOTES= CLOCK_TREE=built CHECK_CLOCK=1 INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+	  $(call layout_check,scripts/flat_timing.tcl) > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
+
+own-flat-timing-fails: $(CHECKS)/cases/flat_bad.rpt
+	grep -E '^timing FAIL  hop u_part_0 to u_part_1 (setup|hold)' $<
+	test $$(grep -c '^timing FAIL  hop' $<) -eq 2
+	grep -q '^timing verdict: FAIL$$' $<
+own-clock-tree-fails: $(CHECKS)/cases/flat_bad.rpt
+	grep -E '^clock FAIL  (insertion|skew)' $<
+	test $$(grep -c '^clock FAIL' $<) -eq 2
+	grep -q '^clock verdict: FAIL$$' $<
+own-clock-slew-fails: $(CHECKS)/cases/flat_bad.rpt
+	grep -E '^slew FAIL  clock clk' $<
+	grep -q '^slew verdict: FAIL$$' $<
+
+# utilization, aspect and the rest of the floorplan check, on each level's
+# routed database
+own-floorplan:
+	@status=0; for level in vpa_tile vpa_top; do \
+	  $(MAKE) --no-print-directory LEVEL=$$level own-floorplan-level || status=1; \
+	done; exit $$status
+own-floorplan-level:
+	@mkdir -p $(CHECKS)
+	@test -f $(BUILD)/11_final.odb || { echo "FAIL  $(LEVEL) has no routed database ($(BUILD)/11_final.odb)"; exit 1; }
+	@DESIGN=$(BUILD)/11_final.odb CHAINS=$(BUILD)/chains.json $(call layout_check,scripts/check_floorplan.tcl) \
+	  > $(CHECKS)/floorplan_$(LEVEL).txt 2>&1 || { grep -E '^(FAIL|Error)' $(CHECKS)/floorplan_$(LEVEL).txt; exit 1; }
+	@grep -E '^pass  .*(utilization|outline)' $(CHECKS)/floorplan_$(LEVEL).txt
+	@tail -1 $(CHECKS)/floorplan_$(LEVEL).txt
+own-floorplan-fails:
+	mkdir -p $(CHECKS)/cases
+	if LEVEL=vpa_tile DESIGN=tests/cases/floorplan_bad/vpa_tile.def CHAINS=tests/cases/floorplan_bad/chains.json \
+	    $(call layout_check,scripts/check_floorplan.tcl) > $(CHECKS)/cases/floorplan_bad.txt 2>&1; then \
+	  echo "the floorplan check passed a bad floorplan"; exit 1; fi
+	grep -E '^FAIL  (utilization|outline)' $(CHECKS)/cases/floorplan_bad.txt
+	test $$(grep -c -E '^FAIL  (utilization|outline)' $(CHECKS)/cases/floorplan_bad.txt) -eq 2
+
+# cells of hold repair over the standard-cell area of each routed level
+own-hold-share:
+	@status=0; \
+	$(PYTHON_EXE) scripts/check_hold_share.py --level vpa_tile --def build/tile/final.def --before build/tile/7_detail_place.def \
+	  --lef $(TECH_LEF) $(CELL_LEF) --limit $(HOLD_SHARE_LIMIT) || status=1; \
+	$(PYTHON_EXE) scripts/check_hold_share.py --level vpa_top --def build/top/final.def --before build/top/7_detail_place.def \
+	  --lef $(TOP_LEFS) --limit $(HOLD_SHARE_LIMIT) || status=1; \
+	exit $$status
+own-hold-share-fails:
+	mkdir -p $(CHECKS)/cases
+	if $(PYTHON_EXE) scripts/check_hold_share.py --level vpa_tile --def tests/cases/hold_bad/vpa_tile.def \
+	    --lef $(TECH_LEF) $(CELL_LEF) --limit $(HOLD_SHARE_LIMIT) > $(CHECKS)/cases/hold_bad.txt; then \
+	  cat $(CHECKS)/cases/hold_bad.txt; echo "the hold share check passed a bad layout"; exit 1; fi
+	grep '^FAIL  vpa_tile: 2 hold cells' $(CHECKS)/cases/hold_bad.txt
+
+# static IR drop of the levels added per rail; the layout tool's analysis
+# stands in for a level that sign-off has not measured, with the tile's own
+# power on each tile of the top
+$(CHECKS)/ir/vpa_tile.txt: build/tile/11_final.odb scripts/level_ir.tcl
+	mkdir -p $(@D)
+	LEVEL_NAME=vpa_tile DESIGN=$< LIBS="$(word 1,$(OWN_LIBS_typ))" SDC=constraints/vpa_tile.func.sdc PART_POWER= REPORT=$@ \
+	  $(call layout_check,scripts/level_ir.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+$(CHECKS)/ir/vpa_top.txt: $(TOP_DATABASE) $(CHECKS)/ir/vpa_tile.txt scripts/level_ir.tcl
+	mkdir -p $(@D)
+	LEVEL_NAME=vpa_top DESIGN=$< LIBS="$(OWN_LIBS_typ) build/tile/vpa_tile_typ.lib" SDC=constraints/vpa_top.func.sdc \
+	PART_POWER="vpa_tile $$(sed -n 's/^vpa_tile power \([0-9.]*\) W.*/\1/p' $(CHECKS)/ir/vpa_tile.txt)" REPORT=$@ \
+	  $(call layout_check,scripts/level_ir.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+
+own-ir-drop: $(CHECKS)/ir/vpa_tile.txt $(CHECKS)/ir/vpa_top.txt
+	$(PYTHON_EXE) scripts/check_ir_sum.py --levels vpa_tile vpa_top --limit $(IR_LIMIT)
+own-ir-drop-fails:
+	mkdir -p $(CHECKS)/cases
+	if $(PYTHON_EXE) scripts/check_ir_sum.py --runs 'tests/cases/ir_bad/*/report.json' --reports tests/cases/ir_bad \
+	    --levels vpa_tile vpa_top --limit $(IR_LIMIT) > $(CHECKS)/cases/ir_bad.txt; then \
+	  cat $(CHECKS)/cases/ir_bad.txt; echo "the IR check passed drops over the limit"; exit 1; fi
+	grep '^FAIL  VDD' $(CHECKS)/cases/ir_bad.txt
+
+# TopMetal2 is left to the SoC: no shape on it in either level's GDS or DEF
+own-top-metal2:
+	@status=0; \
+	for layout in build/tile/final.gds build/top/final.gds; do $(PYTHON_EXE) scripts/check_top_metal2.py $$layout || status=1; done; \
+	$(PYTHON_EXE) scripts/check_top_metal2.py build/tile/final.def --map $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEF) || status=1; \
+	$(PYTHON_EXE) scripts/check_top_metal2.py $(TOP_DEF) --map $(LAYER_MAP) --lef $(TOP_LEFS) || status=1; \
+	exit $$status
+own-top-metal2-fails:
+	mkdir -p $(CHECKS)/cases
+	$(PYTHON_EXE) tests/cases/top_metal2_bad/to_gds.py tests/cases/top_metal2_bad/vpa_top.def $(TECH_LEF) $(CELL_LEF) \
+	  $(LAYER_MAP) $(CHECKS)/cases/top_metal2_bad.gds
+	for layout in tests/cases/top_metal2_bad/vpa_top.def $(CHECKS)/cases/top_metal2_bad.gds; do \
+	  if $(PYTHON_EXE) scripts/check_top_metal2.py $$layout --map $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEF); then \
+	    echo "the TopMetal2 check passed $$layout"; exit 1; fi; \
+	done
+
+# every scan chain of both levels' netlists shifted through, top and tiles
+$(CHECKS)/scan/vpa_tile.log: build/tile/final.v build/tile/chains.json tb/scan_shift_tb.sv scripts/scan_lengths.py
+	mkdir -p $(@D)
+	$(call simulate,scan_shift_tb) $(SIMULATE_NETLIST) $(CELL_MODELS) $< tb/scan_shift_tb.sv \
+	  $$($(PYTHON_EXE) scripts/scan_lengths.py build/tile/chains.json) > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+$(CHECKS)/scan/vpa_top.log: $(TOP_NETLIST) build/tile/final.v build/top/chains.json build/tile/chains.json tb/scan_shift_tb.sv scripts/scan_lengths.py
+	mkdir -p $(@D)
+	$(call simulate,scan_shift_tb) $(call simulate_define,SCAN_TOP) $(SIMULATE_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
+	  $(TOP_NETLIST) build/tile/final.v tb/scan_shift_tb.sv \
+	  $$($(PYTHON_EXE) scripts/scan_lengths.py build/top/chains.json $(TOP_NETLIST) vpa_tile build/tile/chains.json) \
+	  > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+own-scan-shift: $(CHECKS)/scan/vpa_tile.log $(CHECKS)/scan/vpa_top.log
+	@echo "$(TOP_STAGE_NOTE)"
+	@for log in $^; do echo "$$log:"; grep -E '^chain|PASS' $$log | sed 's/^/  /'; done
+own-scan-shift-fails:
+	mkdir -p $(CHECKS)/cases
+	$(PYTHON_EXE) tests/cases/scan_cut/cut_link.py build/tile/final.v build/tile/chains.json $(CHECKS)/cases/vpa_tile_cut.v
+	if $(call simulate,scan_shift_tb) $(SIMULATE_NETLIST) $(CELL_MODELS) $(CHECKS)/cases/vpa_tile_cut.v tb/scan_shift_tb.sv \
+	    $$($(PYTHON_EXE) scripts/scan_lengths.py build/tile/chains.json) > $(CHECKS)/cases/scan_cut.log 2>&1; then \
+	  echo "the scan shift passed a cut chain"; exit 1; fi
+	grep -E 'bits came out wrong' $(CHECKS)/cases/scan_cut.log
+
+# no control output unknown after reset, from X, in the RTL and the netlists
+TOP_RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+$(CHECKS)/reset_x/rtl.log: $(TOP_RTL_FILES) tb/reset_x_tb.sv design.json
+	mkdir -p $(@D)
+	$(call simulate,reset_x_tb) $(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL_FILES) tb/reset_x_tb.sv > $@.part 2>&1 \
+	  || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+$(CHECKS)/reset_x/netlist.log: $(TOP_NETLIST) build/tile/final.v tb/reset_x_tb.sv
+	mkdir -p $(@D)
+	$(call simulate,reset_x_tb) $(SIMULATE_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(TOP_NETLIST) build/tile/final.v \
+	  tb/reset_x_tb.sv > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+own-reset-x: $(CHECKS)/reset_x/rtl.log $(CHECKS)/reset_x/netlist.log
+	@echo "$(TOP_STAGE_NOTE)"
+	@for log in $^; do echo "$$log:"; grep -E 'APB read|PASS' $$log | sed 's/^/  /'; done
+own-reset-x-fails:
+	rm -rf $(CHECKS)/cases/reset_x
+	mkdir -p $(CHECKS)/cases/reset_x/rtl
+	cp rtl/vpa_op_input.sv $(CHECKS)/cases/reset_x/rtl/
+	patch -s -d $(CHECKS)/cases/reset_x -p1 < tests/cases/reset_x/op_ready_without_reset.patch
+	if $(call simulate,reset_x_tb) $(CELL_MODELS) $(SRAM_MODELS) \
+	    $(patsubst rtl/vpa_op_input.sv,$(CHECKS)/cases/reset_x/rtl/vpa_op_input.sv,$(TOP_RTL_FILES)) tb/reset_x_tb.sv \
+	    > $(CHECKS)/cases/reset_x.log 2>&1; then \
+	  echo "the reset check passed a register without reset"; exit 1; fi
+	grep -E 'op_ready x' $(CHECKS)/cases/reset_x.log | head -3
+	grep 'control outputs were unknown after reset' $(CHECKS)/cases/reset_x.log
