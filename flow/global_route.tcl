@@ -1,0 +1,35 @@
+source flow/common.tcl
+source flow/corners.tcl
+source flow/report_corners.tcl
+set ::clock_tree_built 1
+load_corners 8_clock_tree {slow fast}
+set_propagated_clock [all_clocks]
+
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "at global route:"
+report_corners $build/reports/corners_9_before.txt
+
+# repair on the routes, which follow the moved cells
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# antennas
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+check_antennas -report_file $build/reports/antennas_9.txt
+
+estimate_parasitics -global_routing
+puts "after repair:"
+source flow/report.tcl
+report_clock_tree $build/reports/clock_tree_9.txt
+report_corners $build/reports/corners_9.txt
+report_hold_cells $build/reports/hold_cells_9.txt
+save_stage 9_global_route

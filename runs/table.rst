@@ -1,0 +1,48 @@
+Runs
+====
+
+Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. Overflow is that of the global route, in tracks over the adjusted capacity. The DRC count is the router's, or the kit's deck where it ran. Area is the standard-cell area and its share of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC count
+     - area (um2)
+     - inputs
+   * - :doc:`01_tile_first_route`
+     - vpa_tile
+     - routed DEF, sign-off timing
+     - +0.356
+     - 0
+     - +0.066
+     - 0, 1 after repair
+     - 0 (router)
+     - 207,371 (57.4%)
+     - 68d0436 with the back-end stages uncommitted
+   * - :doc:`02_tile_metal4_pitch`
+     - vpa_tile
+     - GDS, sign-off timing, layout, DRC and LVS
+     - +0.362
+     - 0
+     - +0.081
+     - 11, 12 after repair
+     - 0 (deck)
+     - 207,010 (57.3%)
+     - 68d0436 with the back-end stages uncommitted
+   * - :doc:`03_tile_metal2_adjustment`
+     - vpa_tile
+     - GDS and views, whole sign-off run
+     - +0.375
+     - 0
+     - +0.091
+     - 0
+     - 0 (deck)
+     - 206,589 (57.2%)
+     - 4cba519 with the back-end stages uncommitted
