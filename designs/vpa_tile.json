@@ -49,13 +49,26 @@
       "rtl/vpa_top.sv",
       "rtl/vpa_weight_feed.sv",
       "model/vpa_model_pkg.sv",
+      "tb/vpa_tb_if.sv",
       "tb/vpa_tb_pkg.sv",
+      "tb/vpa_tests_pkg.sv",
       "tb/vpa_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=kernels +seed=1",
+      "+test=kernels +seed=2",
+      "+test=ordering",
+      "+test=resets",
+      "+test=config",
+      "+test=writeback",
+      "+test=cnn",
+      "+test=backpressure",
+      "+test=apb",
+      "+test=harris",
+      "+test=model"
     ]
   },
   "spec": "doc/plan.rst",

@@ -144,7 +144,7 @@ module vpa_apb_bridge (
 
   // a transfer starts on apb_sel alone, and its ready pulse always falls in the access phase
   /* verilator lint_off SYNCASYNCNET */
-  ready_in_access : assert property (@(posedge pclk) disable iff (!presetn) !apb_ready || (apb_sel && apb_enable));
+  ready_in_access : assert property (@(posedge pclk) disable iff (presetn !== 1'b1) !apb_ready || (apb_sel && apb_enable));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

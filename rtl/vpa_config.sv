@@ -75,7 +75,8 @@ module vpa_config (
   logic [31:0] read_value;
 
   assign busy = {queued, drain_busy, load_busy, kernel_busy};
-  assign status = {done_count, 7'd0, badop, 3'd0, busy == 4'd0, busy};
+  // an operation that finishes in this cycle is no longer busy, so count it here too
+  assign status = {done_count + 16'(ops_finished), 7'd0, badop, 3'd0, busy == 4'd0, busy};
 
   always_comb begin
     case (addr)
