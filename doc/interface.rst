@@ -310,7 +310,7 @@ The registers are in the compute domain and are reached through the APB bridge. 
    * - 0x004
      - STATUS
      - read, bit 8 write 1 to clear
-     - 0
+     - 0x00000010
      - see below
    * - 0x008
      - KCYCLES
@@ -359,7 +359,7 @@ The registers are in the compute domain and are reached through the APB bridge. 
      - an operation with a reserved opcode was accepted; sticky
    * - 31:16
      - DONE
-     - count of operations finished since reset, modulo 65536
+     - count of operations finished since reset, NOPs and reserved opcodes included, modulo 65536
 
 KCYCLES counts from the cycle in which the sequencer starts a kernel operation to the cycle in which its last result word is written to its bank, both included. An access to any other offset has no effect, returns 0 and ends with ``apb_slverr``.
 
@@ -404,7 +404,7 @@ Operations take effect in the order in which they are accepted. The sequencer st
 Resets
 ------
 
-``rst_n`` resets the compute domain. It may be asserted at any time. The block samples it on ``clk``, and the reset takes effect three ``clk`` cycles after the first edge that sees it low. From then on every compute register is cleared, the queues, the streams and the running operations are dropped, the configuration registers return to their reset values, and ``op_ready``, ``pix_ready`` and ``res_valid`` are 0. The bank contents survive: a bank write either completes with its whole word at its own address or does not happen, and no other word changes. A transfer accepted in the cycles between ``rst_n`` falling and the reset taking effect is dropped. After ``rst_n`` rises, the domain leaves reset at the fourth ``clk`` edge that sees it high. ``op_ready`` rises after that edge, so the first transfer can happen at the fifth. An APB access is served normally once its setup phase ends at or after the third ``pclk`` edge after the domain has left reset, which is at most four ``clk`` and three ``pclk`` cycles after ``rst_n`` rises. ``rst_n`` must stay low for at least 10 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer.
+``rst_n`` resets the compute domain. It may be asserted at any time. The block samples it on ``clk``, and the reset takes effect three ``clk`` cycles after the first edge that sees it low. From then on every compute register is cleared, the queues, the streams and the running operations are dropped, the configuration registers return to their reset values, and ``op_ready``, ``pix_ready`` and ``res_valid`` are 0. The bank contents survive: a bank write either completes with its whole word at its own address or does not happen, and no other word changes. A transfer accepted in the cycles between ``rst_n`` falling and the reset taking effect is dropped. After ``rst_n`` rises, the domain leaves reset at the fourth ``clk`` edge that sees it high. ``op_ready`` rises after the fifth, so the first transfer can happen at the sixth. An APB access is served normally once its setup phase ends at or after the third ``pclk`` edge after the domain has left reset, which is at most four ``clk`` and three ``pclk`` cycles after ``rst_n`` rises. ``rst_n`` must stay low for at least 10 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer.
 
 ``presetn`` resets the APB domain alone. It returns the bridge's handshake to idle, and a forwarded access that the compute domain has already performed keeps its effect, while one that it has not performed has none. ``presetn`` must stay low for at least 2 ``pclk`` cycles and 3 ``clk`` cycles. The first access after ``presetn`` rises completes normally.
 
