@@ -28,14 +28,16 @@ CLOCKS := clk pclk
 BLACKBOXES := vpa_tile
 export MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM).lef build/tile/vpa_tile.lef
 export MACRO_SLOW_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib build/tile/vpa_tile_slow.lib
+export MACRO_FAST_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib build/tile/vpa_tile_fast.lib
+export MACRO_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds build/tile/final.gds
 endif
 export MACRO_LEFS ?=
 export MACRO_SLOW_LIBS ?=
 
 include tools/tools.mk
 
-.PHONY: synth-tile place-tile synth-top place-top ci-flow eqcheck-tile check-floorplan-fails flow-checks-fails
-.PHONY: route-tile gds-tile views-tile synth place route gds views flow-checks check-floorplan eqcheck FORCE
+.PHONY: synth-tile place-tile synth-top place-top ci-flow equiv-tile check-floorplan-fails flow-checks-fails
+.PHONY: route-tile gds-tile views-tile synth place route gds views flow-checks check-floorplan equiv FORCE
 
 synth-tile:
 	$(MAKE) LEVEL=vpa_tile synth
@@ -46,8 +48,8 @@ synth-top:
 place-top:
 	$(MAKE) LEVEL=vpa_top place
 
-eqcheck-tile:
-	$(MAKE) LEVEL=vpa_tile eqcheck
+equiv-tile:
+	$(MAKE) LEVEL=vpa_tile equiv
 route-tile:
 	$(MAKE) LEVEL=vpa_tile route
 gds-tile:
@@ -88,7 +90,7 @@ check-floorplan: $(BUILD)/7_detail_place.odb
 	  || { grep -E '^(FAIL|Error)' $(BUILD)/reports/check_floorplan.txt; exit 1; }
 	@tail -1 $(BUILD)/reports/check_floorplan.txt
 
-eqcheck: $(BUILD)/7_detail_place.odb
+equiv: $(BUILD)/7_detail_place.odb
 	$(call equivalence,$(BUILD)/7_detail_place.v)
 
 # each check must fail on a bad input
@@ -189,7 +191,7 @@ $(BUILD)/11_final.inputs: flow/finish.tcl $(BUILD)/10_detail_route.inputs FORCE
 $(BUILD)/final.def: $(BUILD)/11_final.inputs $(BUILD)/10_detail_route.odb
 	$(call layout,flow/finish.tcl,11_final)
 
-$(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
+$(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py $(MACRO_GDS)
 	$(PYTHON_EXE) flow/merge_gds.py $< $@ $(LEVEL) > $(BUILD)/logs/merge_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/merge_gds.log; exit 1; }
 	@tail -1 $(BUILD)/logs/merge_gds.log
@@ -472,3 +474,17 @@ own-reset-x-fails:
 	  echo "the reset check passed a register without reset"; exit 1; fi
 	grep -E 'op_ready x' $(CHECKS)/cases/reset_x.log | head -3
 	grep 'control outputs were unknown after reset' $(CHECKS)/cases/reset_x.log
+
+# landing checks
+.PHONY: ci early-tile early-top
+ci:
+	scripts/ci.sh
+
+# early sign-off: constraints and taps before routing
+early-tile:
+	$(MAKE) LEVEL=vpa_tile place
+	signoff run signoff/vpa_tile.toml --early build/tile/7_detail_place.def --out build/signoff/early_tile
+
+early-top:
+	$(MAKE) LEVEL=vpa_top synth
+	signoff run signoff/vpa_top.toml --early build/top/synth.v --out build/signoff/early_top

@@ -1,0 +1,84 @@
+include = "signoff/vpa_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vpa_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vpa_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "vpa_tile"
+lef = "build/tile/vpa_tile.lef"
+gds = "build/tile/final.gds"
+lib = { slow = "build/tile/vpa_tile_slow.lib", typical = "build/tile/vpa_tile_typ.lib", fast = "build/tile/vpa_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside resets, each sampled by its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req", "u_config.ack", "u_compute_reset.logic_rst_n"]
+reason = "four-phase request and acknowledge of the APB bridge, and the compute reset state seen by the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.write", "u_apb_bridge.addr", "u_apb_bridge.wdata", "u_config.rdata", "u_config.error"]
+reason = "held stable while the request or acknowledge that the listed synchronizers carry is high"
+
+# scan ports, and the stream budgets carried into shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "op_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
