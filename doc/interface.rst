@@ -6,7 +6,7 @@ Kinghorn-VPA is driven by three streams and an APB port. Decoded operations arri
 Ports
 -----
 
-All signals are active high unless the name ends in ``_n``. Every stream uses a valid and ready handshake: a word is transferred at a rising edge of ``clk`` where both valid and ready are 1. A source that raises valid holds it and its data unchanged until the transfer.
+All signals are active high unless the name ends in ``_n``. Every stream uses a valid and ready handshake: a word is transferred at a rising edge of ``clk`` where both valid and ready are 1. A source that raises valid holds it and its data unchanged until the transfer. The pixel stream accepts a word only for a LOAD that has been accepted on the op stream and has started, and exactly as many words as that LOAD moves.
 
 .. list-table:: Top-level ports
    :header-rows: 1
@@ -406,7 +406,7 @@ Resets
 
 ``rst_n`` resets the compute domain. It may be asserted at any time. The block samples it on ``clk``, and the reset takes effect three ``clk`` cycles after the first edge that sees it low. From then on every compute register is cleared, the queues, the streams and the running operations are dropped, the configuration registers return to their reset values, and ``op_ready``, ``pix_ready`` and ``res_valid`` are 0. The bank contents survive: a bank write either completes with its whole word at its own address or does not happen, and no other word changes. A transfer accepted in the cycles between ``rst_n`` falling and the reset taking effect is dropped. After ``rst_n`` rises, the domain leaves reset at the fourth ``clk`` edge that sees it high. ``op_ready`` rises after the fifth, so the first transfer can happen at the sixth. An APB access is served normally once its setup phase ends at or after the third ``pclk`` edge after the domain has left reset, which is at most four ``clk`` and three ``pclk`` cycles after ``rst_n`` rises. ``rst_n`` must stay low for at least 10 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer.
 
-``presetn`` resets the APB domain alone. It returns the bridge's handshake to idle, and a forwarded access that the compute domain has already performed keeps its effect, while one that it has not performed has none. ``presetn`` must stay low for at least 2 ``pclk`` cycles and 3 ``clk`` cycles. The first access after ``presetn`` rises completes normally.
+``presetn`` resets the APB domain alone. The bridge is cleared as soon as ``presetn`` falls, so ``apb_ready`` is 0 while it is low. It returns the bridge's handshake to idle, and a forwarded access that the compute domain has already performed keeps its effect, while one that it has not performed has none. ``presetn`` must stay low for at least 2 ``pclk`` cycles and 3 ``clk`` cycles. The first access after ``presetn`` rises completes normally.
 
 While the compute domain is in reset, an APB access completes at once with ``apb_slverr``, reads 0 and has no effect. An access that is waiting for its acknowledge when the compute domain enters reset completes the same way.
 

@@ -266,6 +266,7 @@ package vpa_tb_pkg;
     int pix_stall_percent;
     int pix_stall_max;
     int pix_words;
+    int pix_owed;
     bit pix_hold;
 
     // result stream
@@ -418,6 +419,7 @@ package vpa_tb_pkg;
       op_presenting = 0;
       pix_pending.delete();
       model.pixels.delete();
+      pix_owed = 0;
       pix_transfer = 0;
       pix_presenting = 0;
       model.results.delete();
@@ -469,6 +471,7 @@ package vpa_tb_pkg;
       end
       label = $sformatf("op %0d %s", ops_accepted, entry.label);
       if (verbose) $display("%0t: accepted %s (%h)", $time, label, entry.word);
+      if (f.opcode == OP_LOAD) pix_owed += (regs.desc[f.dst][26] ? 2 : COLUMNS) * f.count;
       regs.note_accept(entry.word);
       model.execute(entry.word, regs.desc, label);
     endfunction
@@ -521,6 +524,8 @@ package vpa_tb_pkg;
         if (pix_presenting && bus.pix_valid === 1'b1 && pix_ready === 1'b1) begin
           pix_transfer = 1;
           pix_words++;
+          if (pix_owed <= 0) fail($sformatf("pixel word %0d went in with no accepted LOAD waiting for it", pix_words));
+          pix_owed--;
         end
       end
     endtask
@@ -667,6 +672,9 @@ package vpa_tb_pkg;
         @(negedge bus.presetn);
         bus.apb_sel = 1'b0;
         bus.apb_enable = 1'b0;
+        #0.5;
+        if (bus.presetn === 1'b0 && apb_ready !== 1'b0)
+          fail("apb_ready stayed 1 after presetn fell, so the bridge was not held in reset");
       end
     endtask
 
