@@ -49,7 +49,7 @@ module vpa_kernel_pipe
   output logic kernel_done
 );
 
-  // stage s holds what was decided s cycles earlier; the op reaches tile 0 at stage 10,
+  // stage s holds what was decided s cycles earlier, the op reaches tile 0 at stage 10,
   // and a request shown at stage s is on the SRAM pins at s + 1
   localparam int OP_STAGE = 10;
   localparam int HALO_STAGES = 15;

@@ -48,7 +48,8 @@ module vpa_pixel_input (
     .q({lane, block})
   );
 
-  // two-word buffer; pix_ready is a register, so it counts this cycle's transfers
+  // two-word buffer
+  // pix_ready is a register, so its next value counts this cycle's transfers
   logic accepting;
   logic accepting_next;
   logic [1:0] occupancy;

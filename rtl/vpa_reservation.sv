@@ -19,7 +19,7 @@ module vpa_reservation
   output logic [7:0] stream_free
 );
 
-  // bit i of a bank's vector stands for the SRAM cycle i cycles ahead of the decision;
+  // bit i of a bank's vector stands for the SRAM cycle i cycles ahead of the decision, and
   // the last offset that a decision can mark is never held yet, so it is not stored
   localparam int WEIGHT_OFFSET = 6;
 

@@ -15,7 +15,8 @@ module vpa_result_output (
   input  logic res_ready
 );
 
-  // four words cover most of the seven cycles from a read's claim to its word leaving
+  // a read holds its entry for seven cycles from its claim to its word leaving, so four
+  // entries let a DRAIN send about four words in seven cycles
   localparam int DEPTH = 4;
 
   // reads claimed and not yet sent, so the buffer can never overflow
@@ -88,7 +89,7 @@ module vpa_result_output (
   );
 
   // the reads claimed never exceed the room left
-  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !valid[DEPTH-1] || pop);
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && valid[DEPTH-1] && !pop));
 
   assign res_valid = valid[0];
   assign res_data = entry[0][63:0];

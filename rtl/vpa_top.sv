@@ -31,7 +31,8 @@ module vpa_top
   output logic [15:0] scan_out
 );
 
-  // resets; the bridge also samples logic_rst_n as data, through its own synchronizer
+  // resets
+  // the bridge also samples logic_rst_n as data, through its own synchronizer
   logic mem_rst_n;
   /* verilator lint_off SYNCASYNCNET */
   logic logic_rst_n;
