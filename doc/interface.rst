@@ -204,7 +204,7 @@ Operation word
      - 3x3 convolution with nine coefficients
    * - 4
      - WINDOW
-     - ``src``, ``dst``, ``func``, ``count``
+     - ``src``, ``aux``, ``dst``, ``func``, ``count``
      - minimum (``func`` = 3) or maximum (``func`` = 4) over each 3x3 window
    * - 5
      - EWISE
@@ -239,7 +239,7 @@ In the formulas below, ``I(y, x)`` is a pixel of the source image around block b
    * - CONV3X3
      - ``wb(sum over dy, dx of K(dy, dx) x I(r+dy, c+dx), shift)``, where ``K(dy, dx)`` is lane 0 of weight bank 0 at address ``base + 3(dy+1) + (dx+1)`` of region ``aux``
    * - WINDOW
-     - the minimum or maximum of ``I(r+dy, c+dx)`` over dy, dx in -1, 0, 1
+     - the minimum or maximum of ``I(r+dy, c+dx)`` over dy, dx in -1, 0, 1; ``aux`` names the register-file entry that holds the running value and does not change the result
    * - EWISE add, sub, absdiff, min, max (``func`` 0 to 4)
      - ``f(A, B)`` on 17 bits, saturated, where A is from ``src`` and B from ``aux``; sub gives ``A - B``; the shift count is not used
    * - EWISE mul (``func`` 5)

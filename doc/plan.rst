@@ -186,7 +186,7 @@ CONV3X3 walks the window through its nine offsets. After step m0, X of PE (r, c)
 
 The coefficient of tap j is lane 0 of weight bank 0 at address ``base + j`` of region ``aux``, and ``msrc`` is 0 (X x W). ``shift`` carries the operation's count.
 
-WINDOW takes the same walk with ``msrc``, ``mac`` and the coefficients left out, and keeps the running minimum or maximum in RF1. The ALU function is min for ``func`` 3 and max otherwise.
+WINDOW takes the same walk with ``msrc``, ``mac`` and the coefficients left out, and keeps the running minimum or maximum in the register-file entry that the operation's ``aux`` field names (RFa below). The ALU function is min for ``func`` 3 and max otherwise.
 
 .. list-table:: WINDOW (11 cycles)
    :header-rows: 1
@@ -199,18 +199,18 @@ WINDOW takes the same walk with ``msrc``, ``mac`` and the coefficients left out,
      -
    * - m1
      - north
-     - RF1 <= X
+     - RFa <= X
    * - m2
      - hold
-     - RF1 <= ALU(RF1, X)
+     - RFa <= ALU(RFa, X)
    * - m3
      - east
      -
    * - m4 to m9
      - south, south, west, west, north, north
-     - RF1 <= ALU(RF1, X)
+     - RFa <= ALU(RFa, X)
    * - m10
-     - ALU (``ra`` = 1)
+     - ALU (``ra`` = a)
      - mac start, ``msrc`` 3, ``wb``, ``shift`` 0
 
 EWISE loads the first source into RF0 and the second into X. For add, sub, absdiff, min and max: m0 X <= bank (``src``), m1 X <= bank (``aux``) and RF0 <= X, m2 X <= ALU(RF0, X) with mac start, ``msrc`` 3, ``wb`` and ``shift`` 0. For mul, m2 is mac start with ``msrc`` 2, ``rb`` 0, ``wb`` and the operation's shift. For shl and asr, m1 only writes RF0 <= X, m2 is X <= ALU(RF0) with the operation's shift, and m3 is mac start, ``msrc`` 3, ``wb``, ``shift`` 0.

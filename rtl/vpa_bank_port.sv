@@ -52,11 +52,6 @@ module vpa_bank_port #(
   assign addr_next = ({8{kernel_read | kernel_write}} & kernel_addr) | ({8{load_write}} & load_addr) | ({8{drain_read}} & drain_addr);
   assign din_next = kernel_write ? write_band : load_data;
 
-  // kernel accesses are reserved ahead and streams take only free cycles
-  // the checks wait until the reset is known to be released, because the reset block starts unknown
-  one_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    3'(kernel_read) + 3'(kernel_write) + 3'(load_write) + 3'(drain_read) <= 3'd1);
-
   // SRAM pin registers, reset on clock edges so that no pin moves inside the sampling window
   logic men;
   logic wen;

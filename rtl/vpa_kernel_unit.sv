@@ -107,6 +107,11 @@ module vpa_kernel_unit
         shift, count_last, taps_last, weight_base, act_bank})
   );
 
+  // WINDOW keeps its running value in the register-file entry that the aux field names
+  logic [2:0] window_entry;
+
+  assign window_entry = weight_base[2:0];
+
   // progress through the program
   logic active;
   logic [3:0] step;
@@ -262,18 +267,18 @@ module vpa_kernel_unit
       uop.xsel = walk_xsel;
       if (step == 4'd1) begin
         uop.rf_we = 1'b1;
-        uop.rf_wa = 3'd1;
+        uop.rf_wa = window_entry;
       end
       if (window_fold) begin
         uop.rf_we = 1'b1;
-        uop.rf_wa = 3'd1;
+        uop.rf_wa = window_entry;
         uop.rf_wsrc = 1'b1;
         uop.alu = alu;
-        uop.ra = 3'd1;
+        uop.ra = window_entry;
       end
       if (step == 4'd10) begin
         uop.alu = alu;
-        uop.ra = 3'd1;
+        uop.ra = window_entry;
         uop.mac = MAC_START;
         uop.msrc = MSRC_X_PASS;
         uop.wb = 1'b1;

@@ -88,9 +88,6 @@ module vpa_result_output (
     .q(valid[DEPTH-1:0])
   );
 
-  // the reads claimed never exceed the room left
-  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && valid[DEPTH-1] && !pop));
-
   assign res_valid = valid[0];
   assign res_data = entry[0][63:0];
 

@@ -46,7 +46,6 @@ module vpa_sequencer
   output logic kernel_is_conv
 );
 
-  localparam logic [5:0] SHIFT_LIMIT = 6'(ACC_BITS - 1);
 
   // address range in the column space, or in the weight space
   typedef struct packed {
@@ -101,7 +100,8 @@ module vpa_sequencer
   assign range_next[0] = {src.weights & is_drain, src.base, src.base + span - 8'd1};
   assign range_next[1] = {1'b0, second_low, second_low + op.count - 8'd1};
   assign range_next[2] = {1'b0, src.south, src.south + op.count - 8'd1};
-  assign range_next[3] = {1'b1, aux.base, aux.base + (is_cnn ? aux.south - 8'd1 : 8'd8)};
+  // WINDOW reads no second region, so this slot carries its register-file entry instead
+  assign range_next[3] = {1'b1, op.opcode == OPC_WINDOW ? {5'd0, op.aux} : aux.base, aux.base + (is_cnn ? aux.south - 8'd1 : 8'd8)};
   assign range_next[4] = {dst.weights & is_load, dst.base, dst.base + op.count - 8'd1};
 
   assign range_valid_next[0] = is_kernel | is_drain;
@@ -142,7 +142,7 @@ module vpa_sequencer
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(head_take),
-    .d({is_kernel, is_load, is_drain, op.opcode > OPC_CNN, op.opcode, op.func, op.shift > SHIFT_LIMIT ? SHIFT_LIMIT : op.shift,
+    .d({is_kernel, is_load, is_drain, op.opcode > OPC_CNN, op.opcode, op.func, op.shift,
         op.count, src.has_north, src.has_south, src.abank, aux.south, range_valid_next, range_next}),
     .q({head_kernel, head_load, head_drain, head_bad, start_opcode, start_func, start_shift,
         start_count, start_has_north, start_has_south, start_act_bank, start_taps, head_range_valid, head_bounds})
