@@ -661,19 +661,19 @@ package vpa_model_pkg;
                 function_code = f.func == 3 ? ALU_MIN : ALU_MAX;
                 if (step == 1) begin
                   beat.uop.rf_we = 1;
-                  beat.uop.rf_wa = 1;
+                  beat.uop.rf_wa = f.aux[2:0];
                   beat.uop.rf_wsrc = 0;
                 end
                 if (step == 2 || (step >= 4 && step <= 9)) begin
                   beat.uop.rf_we = 1;
-                  beat.uop.rf_wa = 1;
+                  beat.uop.rf_wa = f.aux[2:0];
                   beat.uop.rf_wsrc = 1;
-                  beat.uop.ra = 1;
+                  beat.uop.ra = f.aux[2:0];
                   beat.uop.alu = function_code[2:0];
                 end
                 if (step == 10) begin
                   beat.uop = walk_uop(X_ALU);
-                  beat.uop.ra = 1;
+                  beat.uop.ra = f.aux[2:0];
                   beat.uop.alu = function_code[2:0];
                   beat.uop.mac = MAC_START;
                   beat.uop.msrc = MSRC_X;
