@@ -46,3 +46,13 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (deck)
      - 206,589 (57.2%)
      - 4cba519 with the back-end stages uncommitted
+   * - :doc:`11_tile_signoff`
+     - vpa_tile
+     - whole sign-off run, SIGNOFF PASS
+     - +0.375
+     - 0
+     - +0.091
+     - 0
+     - 0 (deck)
+     - 206,590 (57.2%)
+     - 37c7148
