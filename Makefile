@@ -70,8 +70,9 @@ views: $(BUILD)/$(LEVEL).lef $(addprefix $(BUILD)/$(LEVEL)_,$(addsuffix .lib,$(V
 
 # the top reads the tile's routed views
 ifeq ($(LEVEL),vpa_top)
+# the top's macro lists are exported, so the tile's own run starts without them
 build/tile/vpa_tile.lef build/tile/vpa_tile_slow.lib:
-	$(MAKE) LEVEL=vpa_tile views
+	$(MAKE) LEVEL=vpa_tile MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS= MACRO_GDS= views
 endif
 
 # constraints that match nothing, unconstrained endpoints, illegal macros and
@@ -188,8 +189,9 @@ $(BUILD)/10_detail_route.odb: $(BUILD)/10_detail_route.inputs $(BUILD)/9_global_
 
 $(BUILD)/11_final.inputs: flow/finish.tcl $(BUILD)/10_detail_route.inputs FORCE
 	$(call stamp)
-$(BUILD)/final.def: $(BUILD)/11_final.inputs $(BUILD)/10_detail_route.odb
+$(BUILD)/final.def: $(BUILD)/11_final.inputs $(BUILD)/10_detail_route.odb flow/def_vias.py
 	$(call layout,flow/finish.tcl,11_final)
+	$(PYTHON_EXE) flow/def_vias.py $@ $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
 $(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py $(MACRO_GDS)
 	$(PYTHON_EXE) flow/merge_gds.py $< $@ $(LEVEL) > $(BUILD)/logs/merge_gds.log 2>&1 \
@@ -218,9 +220,22 @@ runs/vpa_tile.png: build/tile/final.def flow/picture.tcl flow/shrink_png.py
 	$(PYTHON_EXE) flow/shrink_png.py build/tile/vpa_tile_full.png $@
 
 # picture of the placed top
-.PHONY: image-top
+.PHONY: image-top images-top
 image-top:
 	$(MAKE) LEVEL=vpa_top build/top/vpa_top.png
+
+# pictures of the placed and the routed top for the run records
+images-top:
+	$(MAKE) LEVEL=vpa_top runs/vpa_top_placed.png runs/vpa_top.png
+
+runs/vpa_top_placed.png: build/top/vpa_top.png flow/shrink_png.py
+	$(PYTHON_EXE) flow/shrink_png.py $< $@
+
+runs/vpa_top.png: build/top/final.def flow/picture.tcl flow/shrink_png.py
+	DESIGN=$< PICTURE=build/top/vpa_top_full.png WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > build/top/logs/picture.log 2>&1 \
+	  || { tail -20 build/top/logs/picture.log; exit 1; }
+	$(PYTHON_EXE) flow/shrink_png.py build/top/vpa_top_full.png $@
 
 build/top/vpa_top.png: build/top/7_detail_place.odb flow/vpa_top/image.tcl
 	DESIGN=build/top/7_detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
@@ -486,5 +501,6 @@ early-tile:
 	signoff run signoff/vpa_tile.toml --early build/tile/7_detail_place.def --out build/signoff/early_tile
 
 early-top:
+	$(MAKE) LEVEL=vpa_tile views
 	$(MAKE) LEVEL=vpa_top synth
 	signoff run signoff/vpa_top.toml --early build/top/synth.v --out build/signoff/early_top

@@ -8,11 +8,24 @@ set_case_analysis 0 [get_ports test_mode]
 
 source constraints/vpa_top.ports.sdc
 
+# Long nets across the bands were left on small buffers with slews of 1 to
+# 1.6 ns, which read 0.5 ns slower at sign-off's slow corner than here. The
+# layout holds every net to 1.0 ns so that repair drives them properly.
+set_max_transition 1.0 [current_design]
+
 # scan ports
-# synthesis and layout leave scan_en free, so that its buffer tree and the
-# shift paths are timed and repaired at the functional period. scan_en and
-# scan_in must reach the tile pins by 3.5 ns and 3.0 ns.
-set_input_delay {*}$compute -max 1.0 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$compute -min 0.0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$compute -max 3.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$compute -min 0.0 [get_ports {scan_out[*]}]
+# Synthesis and layout leave scan_en free, so that its buffer tree and the
+# shift paths are timed and repaired at the functional period. scan_en enters
+# at 1.0 ns because the tiles want it by 3.5 ns. scan_in takes the functional
+# mode's 3.0 ns, because the tiles' views keep its setup check in that mode
+# and the farthest tile lies 2.5 mm from the pins.
+set_input_delay {*}$compute -max 1.0 [get_ports scan_en]
+set_input_delay {*}$compute -min 0.0 [get_ports scan_en]
+set_input_delay {*}$compute -max 3.0 $clk_scan_in
+set_input_delay {*}$compute -min 0.0 $clk_scan_in
+set_output_delay {*}$compute -max 3.0 $clk_scan_out
+set_output_delay {*}$compute -min 0.0 $clk_scan_out
+set_input_delay {*}$bus -max 3.0 $pclk_scan_in
+set_input_delay {*}$bus -min 0.0 $pclk_scan_in
+set_output_delay {*}$bus -max 3.0 $pclk_scan_out
+set_output_delay {*}$bus -min 0.0 $pclk_scan_out

@@ -11,7 +11,11 @@ set_case_analysis 0 [get_ports test_mode]
 source constraints/vpa_top.ports.sdc
 
 # scan ports
-set_input_delay {*}$compute -max 3.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$compute -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$compute -max 3.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$compute -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$compute -max 3.0 $clk_scan_in
+set_input_delay {*}$compute -min 0.0 $clk_scan_in
+set_output_delay {*}$compute -max 3.0 $clk_scan_out
+set_output_delay {*}$compute -min 0.0 $clk_scan_out
+set_input_delay {*}$bus -max 3.0 $pclk_scan_in
+set_input_delay {*}$bus -min 0.0 $pclk_scan_in
+set_output_delay {*}$bus -max 3.0 $pclk_scan_out
+set_output_delay {*}$bus -min 0.0 $pclk_scan_out

@@ -10,6 +10,13 @@ source /opt/signoff/sdc.tcl
 set compute [at_mean_arrival clk]
 set bus [at_mean_arrival pclk]
 
+# scan chains by clock: chain 3 is the top's own pclk chain, the others shift on clk
+set clk_chains {0 1 2 4 5 6 7 8 9 10 11 12 13 14 15}
+set clk_scan_in [get_ports [lmap chain $clk_chains {string cat scan_in \[ $chain \]}]]
+set clk_scan_out [get_ports [lmap chain $clk_chains {string cat scan_out \[ $chain \]}]]
+set pclk_scan_in [get_ports {scan_in[3]}]
+set pclk_scan_out [get_ports {scan_out[3]}]
+
 # op stream
 set op_inputs [get_ports {op_valid op_data[*]}]
 set_input_delay {*}$compute -max 3.8 $op_inputs
@@ -50,6 +57,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # asynchronous resets
 # rst_n is sampled by a two-stage synchronizer on clk and presetn clears the
-# APB reset synchronizer at any time, so both are bounded and have no hold check
+# APB reset synchronizer at any time, so both are bounded and have no hold check.
+# An input without a clock leaves the synchronizer's data pin unconstrained, so
+# each reset takes its own domain's clock with no delay, and the bound replaces
+# the setup and recovery checks.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports presetn]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -12,7 +12,11 @@ set_case_analysis 1 [get_ports test_mode]
 source constraints/vpa_top.ports.sdc
 
 # scan ports, 10 ns of the 40 ns shift period on the tester side
-set_input_delay {*}$compute -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$compute -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$compute -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$compute -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$compute -max 10.0 $clk_scan_in
+set_input_delay {*}$compute -min 0.0 $clk_scan_in
+set_output_delay {*}$compute -max 10.0 $clk_scan_out
+set_output_delay {*}$compute -min 0.0 $clk_scan_out
+set_input_delay {*}$bus -max 10.0 $pclk_scan_in
+set_input_delay {*}$bus -min 0.0 $pclk_scan_in
+set_output_delay {*}$bus -max 10.0 $pclk_scan_out
+set_output_delay {*}$bus -min 0.0 $pclk_scan_out

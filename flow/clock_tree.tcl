@@ -3,9 +3,13 @@ source flow/corners.tcl
 source flow/report_corners.tcl
 load_corners 7_detail_place {slow fast}
 
-# tree
+# tree, with the level's own rules for sinks that join it afterwards
+if {[file exists flow/$level/clock.tcl]} { source flow/$level/clock.tcl }
+if {[llength [info procs before_tree]]} { before_tree }
+lappend clock_tree_options {*}$clock_tree_extra
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_fanout {*}$clock_tree_options
+if {[llength [info procs after_tree]]} { after_tree }
 report_cts -out_file $build/reports/clock_tree.txt
 
 # the port budgets move with the mean arrival of the built tree

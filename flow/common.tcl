@@ -6,13 +6,26 @@ set cell_lef $kit/lef/sg13g2_stdcell.lef
 set slow_libs [concat $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(MACRO_SLOW_LIBS)]
 
 set_thread_count $::env(THREADS)
+set design_margins {}
+set setup_margins {}
+set clock_tree_extra {}
+set via_resistances {}
 source flow/$level/settings.tcl
 
 proc read_timing {} {
   foreach lib $::slow_libs { read_liberty $lib }
   read_sdc $::env(SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_via_resistances
   if {$::env(LAYOUT_HOOKS) ne ""} { source $::env(LAYOUT_HOOKS) }
+}
+
+# a level's own resistance of each cut, in kilohms, for estimates and extraction
+proc set_via_resistances {} {
+  foreach {via resistance} $::via_resistances {
+    set_layer_rc -via $via -resistance $resistance
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$resistance * 1000.0}]
+  }
 }
 
 proc load_stage {name} {

@@ -21,6 +21,7 @@ proc read_corners {corners sdc} {
   }
   read_sdc $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_via_resistances
   if {$::env(LAYOUT_HOOKS) ne ""} { source $::env(LAYOUT_HOOKS) }
   set_routing_layers -signal $::signal_layers
 }

@@ -6,4 +6,10 @@ if {[file exists flow/$level/place.tcl]} { source flow/$level/place.tcl }
 
 global_placement -timing_driven -density $place_density
 
+# Placement groups steer the global placement alone. Legalization keeps every
+# cell out of a group's region but its own, which would push the later repair
+# buffers away from the pins that they serve.
+foreach group [[ord::get_db_block] getGroups] { odb::dbGroup_destroy $group }
+foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region }
+
 save_stage 5_global_place

@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+if {[file exists flow/$level/route.tcl]} { source flow/$level/route.tcl }
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -16,11 +17,19 @@ report_corners $build/reports/corners_9_before.txt
 
 # repair on the routes, which follow the moved cells
 global_route -start_incremental
-repair_design
-repair_timing -setup
+repair_design {*}$design_margins
+repair_timing -setup {*}$setup_margins
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# cells that the level adds to the repaired nets, such as diodes at block pins
+if {[llength [info procs after_repair]]} {
+  global_route -start_incremental
+  after_repair
+  detailed_placement
+  global_route -end_incremental
+}
 
 # antennas
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin

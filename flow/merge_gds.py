@@ -8,10 +8,16 @@ kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_std
 macro_lefs = os.environ.get("MACRO_LEFS", "").split()
 macro_gds = os.environ.get("MACRO_GDS", "").split()
 
-# cell layouts
+# Cell layouts. A macro's GDS holds its own copy of the standard cells it uses,
+# and its cells are skipped where the kit's cell of that name is already read,
+# so that no cell carries its shapes twice.
 cells = db.Layout()
-for path in [os.path.join(kit, "gds", "sg13g2_stdcell.gds")] + macro_gds:
-    cells.read(path)
+cells.read(os.path.join(kit, "gds", "sg13g2_stdcell.gds"))
+macro_options = db.LoadLayoutOptions()
+macro_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+for path in macro_gds:
+    cells.read(path, macro_options)
+    print(f"merge_gds: macro layouts from {path}")
 
 # every cell of the DEF is taken from those layouts, none from its LEF outline
 options = db.LoadLayoutOptions()
@@ -53,5 +59,8 @@ for index in layout.layer_indexes():
     copied += missing.count()
     print(f"merge_gds: layer {info.layer}: {pins.count()} pin shapes, {missing.count()} added to drawing")
 
-layout.write(gds_file)
+# no time stamp, so that a rebuilt layout is the same file as the one signed off
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"merge_gds: {top_name} with {len(used)} cell kinds and {copied} pin shapes added, written to {gds_file}")

@@ -82,3 +82,8 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
+
+# The top holds over 10,000 cells, so its runs leave out the kit's extra rules
+# as a release does; those run on one core and would take hours on this die.
+[decks]
+extra_rules = false

@@ -46,8 +46,8 @@ set row_width [expr {5 * $tile_pitch + $tile_width}]
 set core_width [expr {$west + $row_width + $east}]
 set tile_x0 [expr {$margin_x + $west}]
 
-# each stack is centred over its two tiles, so the stack pitch is two tile pitches
-set stack_gap [expr {2 * $tile_pitch - $sram_width}]
+# each stack is centred over its two tiles and then moved by its stack offset
+set stack_gap [expr {2 * $tile_pitch - $sram_width + min([lindex $stack_offsets 1] - [lindex $stack_offsets 0], [lindex $stack_offsets 2] - [lindex $stack_offsets 1])}]
 if {$stack_gap < 20.0} {
   error "SRAM stacks of [format %.2f $sram_width] um leave a gap of [format %.2f $stack_gap] um over two tiles"
 }
@@ -100,7 +100,7 @@ foreach tile $column_tiles column {0 1 2 3 4 5} {
 # stack k over tiles 2k and 2k+1, lower bank facing down and upper bank mirrored to face up
 set stack_x {}
 foreach stack {0 1 2} {
-  set centre [expr {$tile_x0 + 2 * $stack * $tile_pitch + ($tile_pitch + $tile_width) / 2.0}]
+  set centre [expr {$tile_x0 + 2 * $stack * $tile_pitch + ($tile_pitch + $tile_width) / 2.0 + [lindex $stack_offsets $stack]}]
   lappend stack_x [snap [expr {$centre - $sram_width / 2.0}] $site_width]
 }
 foreach column {0 1 2 3 4 5} {
@@ -137,6 +137,13 @@ set tile_top [expr {$margin_y + $tile_height}]
 create_blockage -region [list $margin_x $margin_y $tile_x0 $tile_top] -max_density $strip_density
 set east_x [expr {$tile_x0 + $row_width}]
 create_blockage -region [list $east_x $margin_y [expr {$east_x + $east}] $tile_top] -max_density $strip_density
+
+# Cells crowding the mouths of the strips and gaps would take the vertical tracks
+# that the nets leaving the bands need there.
+source flow/vpa_top/mouths.tcl
+foreach mouth [band_mouths] {
+  create_blockage -region $mouth -max_density $mouth_density
+}
 
 # Every signal between the two bands crosses the stack row in the gaps beside the
 # stacks, on Metal2 and Metal4 alone. The rows there go, so that neither cells nor

@@ -1,0 +1,82 @@
+source flow/vpa_top/columns.tcl
+
+# The tree builder would give the SRAMs a branch of their own, which OCV then
+# parts from their pin registers. Their clock pins leave the clock net while
+# the tree is built, and then join the leaf net of their own bank's clock gates.
+# Buffers go in front of each clock pin until it is clocked within half a
+# buffer's delay of its registers, which sit behind those gates.
+proc before_tree {} {
+  set ::sram_clocks {}
+  foreach sram [instances_of $::sram_master] {
+    set pin [$sram findITerm A_CLK]
+    lappend ::sram_clocks $sram
+    $pin disconnect
+  }
+}
+
+proc mean_arrival {pins} {
+  set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# a buffer in front of a clock pin, placed beside it on the side away from its block
+proc buffer_pin {inst pin_name cell name above} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$inst findITerm $pin_name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {$above ? [$box yMax] / double($dbu) + 4.0 : [$box yMin] / double($dbu) - 8.0}]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/$pin_name] \
+    -buffer_name $name -net_name $name -location [list $x $y]
+}
+
+proc after_tree {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach sram $::sram_clocks {
+    regexp {^(.*)\.u_sram\.u_macro$} [$sram getName] -> bank
+    set best ""
+    foreach gate {u_addr_gate u_control_gate u_din_gate} {
+      set inst [$block findInst $bank.$gate.u_cell]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm CLK] getNet]
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$best eq "" || $loads < [lindex $best 1]} { set best [list $net $loads] }
+    }
+    if {$best eq ""} { error "clock tree: no clock gate of $bank for [$sram getName]" }
+    lassign $best net loads
+    if {$loads >= $::clock_fanout} {
+      error "clock tree: the leaf net [$net getName] of $bank already drives $loads pins"
+    }
+    [$sram findITerm A_CLK] connect $net
+    dict set registers $sram [get_pins -of_objects [get_cells [list $bank.addr* $bank.din* $bank.men* $bank.wen* $bank.ren*]] -filter "name == CLK"]
+    puts "clock tree: [$sram getName] joins [$net getName] beside its bank's gates"
+  }
+
+  # Sign-off reads the top's own tree later than the flow does, against the
+  # tiles' views, so each tile's clock pin takes one buffer more.
+  foreach tile [instances_of $::tile_master] {
+    if {$::tile_clock_buffer ne ""} { buffer_pin $tile clk $::tile_clock_buffer [$tile getName]_clock 1 }
+  }
+
+  set stages [dict create]
+  for {set round 0} {$round < $::sram_clock_stages} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    foreach sram $::sram_clocks {
+      set pin [get_pins [$sram getName]/A_CLK]
+      set early [expr {[mean_arrival [dict get $registers $sram]] - [get_property $pin arrival_max_rise]}]
+      if {$early < $::sram_clock_step / 2} continue
+      dict incr stages $sram
+      buffer_pin $sram A_CLK $::sram_clock_buffer [string map {. _} [$sram getName]]_clock [expr {[$sram getOrient] eq "MX"}]
+      incr added
+    }
+    if {!$added} break
+  }
+  estimate_parasitics -placement
+  foreach sram $::sram_clocks {
+    set pin [get_pins [$sram getName]/A_CLK]
+    puts [format "clock tree: %s through %d buffers, %.3f ns before its registers" [$sram getName] \
+      [expr {[dict exists $stages $sram] ? [dict get $stages $sram] : 0}] \
+      [expr {[mean_arrival [dict get $registers $sram]] - [get_property $pin arrival_max_rise]}]]
+  }
+}
