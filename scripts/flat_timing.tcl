@@ -27,6 +27,15 @@ set parts [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $::env(P
 if {[llength $parts] < 2} { error "fewer than two instances of $::env(PART) in $::env(TOP)" }
 say "design $::env(TOP) with [llength $parts] instances of $::env(PART), mode $mode, corner $corner"
 
+# an input port that the design leaves unread has no wire
+proc unloaded_port {name} {
+  set port [get_ports -quiet $name]
+  if {$port eq ""} { return 0 }
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} { return 1 }
+  return [expr {[llength [get_pins -quiet -of_objects $net]] == 0}]
+}
+
 # parasitics, the top's own and one file for every copy of the part
 read_spef $::env(TOP_SPEF)
 foreach part $parts { read_spef -path $part $::env(PART_SPEF) }
@@ -40,7 +49,15 @@ foreach line [split $text \n] {
   if {[regexp {^Found (\d+) (partially )?unannotated drivers} $name -> count]} {
     incr counted $count
   } elseif {$name ne ""} {
-    if {[lsearch -glob $parts [lindex [split $name /] 0]] >= 0} { incr inside } else { incr outside }
+    if {[lsearch -glob $parts [lindex [split $name /] 0]] >= 0} {
+      incr inside
+    } elseif {[unloaded_port $name]} {
+      say "note: input $name drives no pin, so it has no wire to annotate"
+      incr counted -1
+    } else {
+      incr outside
+      if {$outside <= 10} { say "unannotated: $name" }
+    }
   }
 }
 if {$counted != $inside + $outside} { error "parasitic annotation report not understood" }
