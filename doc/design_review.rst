@@ -38,7 +38,7 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
      - Asynchronous assertion of ``rst_n`` changed SRAM inputs inside their sampling windows.
      - serious
      - SRAM pin registers take a reset applied on clock edges, one cycle ahead of the rest of the domain (see S2).
-     - ``resets``; timing run with no asynchronous reset arc into SRAM pin registers
+     - ``resets``; the top's sign-off timing groups (recovery and removal met, the SRAM pin registers on a synchronous reset), run 07
    * - R6
      - At three PE rows the word layout and the SRAM stacks no longer fit.
      - serious
@@ -48,12 +48,12 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
      - The top cannot be 52% utilized and 1.5:1 with six tiles in a row.
      - serious
      - Tiles of 2.0:1 to 2.2:1, feeders in the tile band, side strips of about 40 um, and utilization over the top's own area. The aspect is reported with its figures.
-     - floorplan check; outline record
+     - floorplan check on the routed top: 2747 x 1769 um, 1.55:1, 56.1% of the top's own area, runs 04 and 07
    * - R8
      - An early SRAM clock tap used most of the skew budget.
      - serious
      - No tap. Each SRAM is clocked with its bank registers, and SRAM input hold is met with delay cells.
-     - clock and hold-buffer share scripts (not yet run)
+     - own clock check on the routed levels (insertion 2.485 ns, skew 0.579 ns) and hold-buffer share (top 4.83%, tile 0.36%)
    * - R9
      - Write-back rounding wrapped at full scale, and shift counts of 40 or more were undefined.
      - minor
@@ -73,12 +73,12 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
      - SRAM enable setup times were called negative, and the fast SRAM model is at -55 C.
      - minor
      - Every SRAM input is registered beside the SRAM, and fast-corner SRAM figures are marked as estimates.
-     - sign-off timing at both corners (not yet run)
+     - sign-off timing at the slow and fast corners, tile run 11 and top run 07
    * - R13
      - The insertion budget gave two figures for one check.
      - minor
      - The budget table gives nominal figures and the limit once.
-     - clock script (not yet run)
+     - own clock check (one figure for each limit)
    * - S1
      - A convolution followed by a CNN operation on other regions: the CNN's activation reads and the convolution's last result writes need the same single-port bank in one cycle, and neither can wait.
      - serious
