@@ -83,9 +83,9 @@ In the routed run (run 07) the global route after the tree and repairs ends with
 
 .. code-block:: text
 
-   [INFO GRT-9010] 369 gcell edges exceed the adjusted capacity by 439 tracks; all have free tracks.
+   [INFO GRT-9010] 387 gcell edges exceed the adjusted capacity by 443 tracks; all have free tracks.
    [INFO DRT-0199]   Number of violations = 0.
 
 A pipeline register at a gap would not reduce the number of crossing nets, only move the point where they cross, so no RTL change is proposed. The crossing is set by the data widths: each upper bank takes a 64-bit result word up and sends a 64-bit read word down, the weight banks send 96 bits down, and the shared 64-bit ``load_data`` bus crosses once.
 
-Unchecked: the placed setup slack was +1.13 ns before and after, on ideal clocks. The trial at 40 um used a copy of the flow and is not kept.
+The placed setup slack on ideal clocks was +1.14 ns before and +1.12 ns after. The trial at 40 um ran on a copy of the flow that is not kept.

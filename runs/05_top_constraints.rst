@@ -36,6 +36,6 @@ The scan input budget of the layout's constraints was raised in a later run. The
      - on ``pclk``
    * - ``scan_in[15]`` to ``u_tile_5/scan_in[1]``, sign-off setup
      - -0.499 ns
-     - met (worst setup of the run +0.79 ns)
+     - met (worst setup of run 07 +0.77 ns)
 
 Unchecked: the shift-mode paths of the ``pclk`` chain were only seen in the sign-off slack groups of run 07, not traced through the chain by simulation.

@@ -56,3 +56,43 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (deck)
      - 206,590 (57.2%)
      - 37c7148
+   * - :doc:`04_top_congestion`
+     - vpa_top
+     - placed, global route trials
+     - not run
+     - not run
+     - not run
+     - 943 before, 17 after (placed)
+     - not routed
+     - 56.3% of the own area (placed)
+     - 000194f with the top's back end uncommitted
+   * - :doc:`05_top_constraints`
+     - vpa_top
+     - placed, flow checks; routed for the scan budget
+     - -0.499 before the scan budget
+     - -0.499
+     - not run
+     - not judged
+     - not judged
+     - not judged
+     - 000194f with the top's back end uncommitted
+   * - :doc:`06_top_clock_tree`
+     - vpa_top
+     - routed DEF, own clock check
+     - +0.766
+     - 0
+     - +0.090
+     - 443
+     - 0 (router)
+     - 633,362 (56.1%)
+     - 1bd2452 with its clock settings tidied, uncommitted
+   * - :doc:`07_top_route_signoff`
+     - vpa_top
+     - GDS, sign-off timing and layout groups, decks
+     - +0.766
+     - 0
+     - +0.090
+     - 443
+     - 0 (deck)
+     - 633,362 (56.1%)
+     - 1bd2452 with its clock settings tidied, uncommitted

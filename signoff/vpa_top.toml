@@ -38,12 +38,17 @@ reason = "outside resets, each sampled by its own synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.req", "u_config.ack", "u_compute_reset.logic_rst_n"]
-reason = "four-phase request and acknowledge of the APB bridge, and the compute reset state seen by the bridge"
+from = ["u_bridge.req", "u_config.ack"]
+reason = "four-phase request and acknowledge of the APB bridge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.logic_stage"]
+reason = "the compute domain's reset state, synchronized into the APB domain so that the bridge ends accesses during a compute reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_bridge.write", "u_apb_bridge.addr", "u_apb_bridge.wdata", "u_config.rdata", "u_config.error"]
+from = ["u_bridge.write", "u_bridge.addr", "u_bridge.wdata", "u_config.rdata", "u_config.error"]
 reason = "held stable while the request or acknowledge that the listed synchronizers carry is high"
 
 # scan ports, and the stream budgets carried into shift mode
@@ -87,3 +92,8 @@ output_ns = [0.0, 9.0]
 # as a release does; those run on one core and would take hours on this die.
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_enable", "op_data[8]", "op_data[9]"]
+reason = "APB accesses are word aligned, the bridge starts an access on apb_sel at the end of the setup phase, and bits 9:8 of the operation word are reserved"

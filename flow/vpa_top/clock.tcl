@@ -52,10 +52,9 @@ proc after_tree {} {
     puts "clock tree: [$sram getName] joins [$net getName] beside its bank's gates"
   }
 
-  # Sign-off reads the top's own tree later than the flow does, against the
-  # tiles' views, so each tile's clock pin takes one buffer more.
+  # each tile's clock pin
   foreach tile [instances_of $::tile_master] {
-    if {$::tile_clock_buffer ne ""} { buffer_pin $tile clk $::tile_clock_buffer [$tile getName]_clock 1 }
+    buffer_pin $tile clk $::tile_clock_buffer [$tile getName]_clock 1
   }
 
   set stages [dict create]

@@ -9,6 +9,9 @@ set core_margin {9.6 7.56}
 set channel_max 20.0
 set west_strip 70.0
 set east_strip 40.0
+# The tile band holds the band registers, the feeders and the lower banks'
+# ports, about 350,000 um2 with their buffers. At 160 um the placer spread
+# the rest over the stack row into the upper band.
 set tile_band 230.0
 # Every signal between the bands crosses the stack row beside the stacks, and
 # most of them in the two gaps between the stacks. The stacks move by these
@@ -55,6 +58,8 @@ set clock_skew 0.1
 # Small buffers made branches whose delay grew up to 0.5 ns more than the
 # rest of the tree on sign-off's extracted wires, so the tree leaves them out.
 set clock_tree_extra {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_max_diameter 60}
+# Each tile's clock pin takes this buffer after the tree, since the top's
+# registers read later on extracted wires than the tiles' extracted views.
 set tile_clock_buffer sg13g2_buf_4
 # buffers in front of an SRAM's clock pin, at most this many, with about this
 # delay each at the slow corner
