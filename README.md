@@ -6,9 +6,9 @@ Kinghorn-VPA is the pixel-parallel vision and CNN array of a micro-robot navigat
 
 ## Status
 
-The tile is signed off: its whole sign-off run gives SIGNOFF PASS (run 11). The top is routed to GDS and its timing and layout groups pass at sign-off, but its whole run has not finished yet, so the design as a whole is not signed off. The RTL, the testbench and the reference model are complete, and every bench run passes at sign-off on both levels, with coverage and mutants passing.
+The tile is signed off: its whole sign-off run gives SIGNOFF PASS (run 11). The top is routed to GDS, and its timing, layout, structure, crossings, equivalence, RTL, DRC and LVS checks pass at sign-off. The top is not signed off: the bench fails in sign-off's netlist simulation of the top, so gate simulation, power and IR drop stay open (`signoff/pending`), and the design as a whole is not signed off. The RTL bench, coverage and mutants pass on both levels.
 
-Figures are from commit 1bd2452 and the runs named; the own scripts are `make own-checks`.
+Figures are from commit 627e1f4 and the runs named; the own scripts are `make own-checks`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -28,6 +28,7 @@ Figures are from commit 1bd2452 and the runs named; the own scripts are `make ow
 | scan | 2 chains a tile, 4 at the top | 16 chains shift through the routed netlists | own scan check |
 
 Weaknesses found and not yet closed:
+- The top's netlist simulation fails while its RTL passes and the netlist is proved equal to the RTL; the cause is open (see `signoff/pending`).
 - Mutants that survive while the bars pass: the second stages of the APB bridge's reset synchronizer and of the configuration request synchronizer left without reset (neither shows at the specified minimum reset lengths; a bench check on `apb_ready` during `presetn` catches the first in RTL simulation but fails sign-off's mutant build with no mutant on, so it is not in the bench), the SRAM pin registers' reset held inactive (one write may then complete during the reset's assertion, which the interface allows), the tile's own shift clamp, and three clock-enable and MAC-issue mutants in the tile that change only which registers load.
 - The result output holds four words, so a DRAIN sends about 0.56 words per cycle.
 - The top's west side strip is 70 um, not the plan's 40 um, because tile 0's west inputs and the pixel stream share it (run 04).
