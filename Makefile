@@ -29,6 +29,7 @@ BLACKBOXES := vpa_tile
 export MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM).lef build/tile/vpa_tile.lef
 export MACRO_SLOW_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib build/tile/vpa_tile_slow.lib
 export MACRO_FAST_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib build/tile/vpa_tile_fast.lib
+export MACRO_TYP_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib build/tile/vpa_tile_typ.lib
 export MACRO_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds build/tile/final.gds
 endif
 export MACRO_LEFS ?=
@@ -72,7 +73,7 @@ views: $(BUILD)/$(LEVEL).lef $(addprefix $(BUILD)/$(LEVEL)_,$(addsuffix .lib,$(V
 ifeq ($(LEVEL),vpa_top)
 # the top's macro lists are exported, so the tile's own run starts without them
 build/tile/vpa_tile.lef build/tile/vpa_tile_slow.lib:
-	$(MAKE) LEVEL=vpa_tile MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS= MACRO_GDS= views
+	$(MAKE) LEVEL=vpa_tile MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS= MACRO_TYP_LIBS= MACRO_GDS= views
 endif
 
 # constraints that match nothing, unconstrained endpoints, illegal macros and
@@ -504,3 +505,28 @@ early-top:
 	$(MAKE) LEVEL=vpa_tile views
 	$(MAKE) LEVEL=vpa_top synth
 	signoff run signoff/vpa_top.toml --early build/top/synth.v --out build/signoff/early_top
+
+# every level from a clean checkout to GDS, then sign-off and the own checks
+.PHONY: signoff handoff
+signoff:
+	$(MAKE) LEVEL=vpa_tile gds views
+	signoff run signoff/vpa_tile.toml --out build/signoff/vpa_tile
+	$(MAKE) LEVEL=vpa_top gds views
+	signoff run signoff/vpa_top.toml --out build/signoff/vpa_top
+	$(MAKE) own-checks
+
+# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and constraints
+HANDOFF := build/handoff
+handoff:
+	$(MAKE) LEVEL=vpa_tile gds views
+	$(MAKE) LEVEL=vpa_top gds views
+	mkdir -p $(HANDOFF)
+	for level in tile top; do \
+	  cp build/$$level/final.gds $(HANDOFF)/vpa_$${level}.gds; \
+	  cp build/$$level/vpa_$${level}.lef build/$$level/vpa_$${level}_slow.lib build/$$level/vpa_$${level}_typ.lib \
+	    build/$$level/vpa_$${level}_fast.lib $(HANDOFF)/; \
+	  cp build/$$level/final.v $(HANDOFF)/vpa_$${level}.v; \
+	  cp build/$$level/final.spef $(HANDOFF)/vpa_$${level}.spef; \
+	  cp constraints/vpa_$${level}.*.sdc $(HANDOFF)/; \
+	done
+	ls $(HANDOFF)
