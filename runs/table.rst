@@ -16,6 +16,16 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - DRC count
      - area (um2)
      - inputs
+   * - :doc:`00_first_synthesis`
+     - both
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - tile 166,017; top own 320,176
+     - b84b56d
    * - :doc:`01_tile_first_route`
      - vpa_tile
      - routed DEF, sign-off timing
@@ -46,16 +56,6 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (deck)
      - 206,589 (57.2%)
      - 4cba519 with the back-end stages uncommitted
-   * - :doc:`11_tile_signoff`
-     - vpa_tile
-     - whole sign-off run, SIGNOFF PASS
-     - +0.375
-     - 0
-     - +0.091
-     - 0
-     - 0 (deck)
-     - 206,590 (57.2%)
-     - 37c7148
    * - :doc:`04_top_congestion`
      - vpa_top
      - placed, global route trials
@@ -96,3 +96,33 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (deck)
      - 633,362 (56.1%)
      - 1bd2452 with its clock settings tidied, uncommitted
+   * - :doc:`10_bench_and_mutants`
+     - both
+     - bench, mutants and netlist simulation at sign-off
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not judged
+     - 196ae2a
+   * - :doc:`11_tile_signoff`
+     - vpa_tile
+     - whole sign-off run, SIGNOFF PASS
+     - +0.375
+     - 0
+     - +0.091
+     - 0
+     - 0 (deck)
+     - 206,590 (57.2%)
+     - 37c7148
+   * - :doc:`12_top_signoff`
+     - vpa_top
+     - whole sign-off run, SIGNOFF FAIL on record only; gatesim, power, ir open
+     - +0.766
+     - 0
+     - +0.090
+     - 443 global, 0 after detailed route
+     - 0 (deck)
+     - 633,360 (56.1%)
+     - fffcdd7
