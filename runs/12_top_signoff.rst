@@ -1,7 +1,7 @@
 Top whole sign-off run
 ======================
 
-The routed top of run 07 was signed off as a whole with ``signoff run signoff/vpa_top.toml`` at commit fffcdd7, after the tile's whole run had passed on the same GDS and RTL (run 11). A second whole run with ``--record`` wrote the top's figures into ``runs/signoff.csv``.
+The routed top of run 07 was signed off as a whole with ``signoff run signoff/vpa_top.toml`` at commit fffcdd7, after the tile's whole run had passed on the same GDS and RTL (run 11). A second whole run with ``--record`` wrote the top's figures into ``runs/signoff.csv`` and ended ``SIGNOFF OPEN vpa_top (not signed off): 27 passed; open: gatesim, power, ir``.
 
 ::
 

@@ -6,7 +6,7 @@ Kinghorn-VPA is the pixel-parallel vision and CNN array of a micro-robot navigat
 
 ## Status
 
-The tile is signed off: its whole sign-off run gives SIGNOFF PASS (run 11). The top is routed to GDS, and in its whole sign-off run (run 12) its timing, layout, structure, crossings, equivalence, RTL, DRC, LVS, levels and mutants checks pass. The top is not signed off: the bench fails in sign-off's netlist simulation of the top, so gate simulation, power and IR drop stay open (`signoff/pending`), and the design as a whole is not signed off. The RTL bench, coverage and mutants pass on both levels.
+The tile is signed off: its whole sign-off run gives SIGNOFF PASS (run 11). The top is routed to GDS, and in its whole sign-off run (run 12, SIGNOFF OPEN) its timing, layout, structure, crossings, equivalence, RTL, DRC, LVS, levels and mutants checks pass. The top is not signed off: the bench fails in sign-off's netlist simulation of the top, so gate simulation, power and IR drop stay open (`signoff/pending`), and the design as a whole is not signed off. The RTL bench, coverage and mutants pass on both levels.
 
 Figures are from commit 627e1f4 and the runs named; the own scripts are `make own-checks`.
 
