@@ -50,31 +50,102 @@ module vpa_tb;
   always @(clk) bus.clk = clk;
   always @(pclk) bus.pclk = pclk;
 
+  // the design's inputs, copied from the interface by this module's processes:
+  // the simulator that runs the bench at sign-off does not always evaluate a
+  // netlist's gates again when a class writes an interface member that they
+  // read, so the design never reads the interface. The bench changes the
+  // stream inputs at the falling edge of clk, and the APB inputs at the
+  // falling edge of pclk or as presetn changes; each group is copied 1 ps
+  // after such an event. The resets and test controls are copied 1 ps after
+  // they change, and at the latest 1 ps after the next falling edge of clk,
+  // which comes before the rising edge that the bench expects to see them.
+  logic rst_n;
+  logic presetn;
+  logic apb_sel;
+  logic apb_enable;
+  logic apb_write;
+  logic [11:0] apb_addr;
+  logic [31:0] apb_wdata;
+  logic op_valid;
+  logic [31:0] op_data;
+  logic pix_valid;
+  logic [63:0] pix_data;
+  logic res_ready;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+
+  task automatic copy_streams();
+    op_valid = bus.op_valid;
+    op_data = bus.op_data;
+    pix_valid = bus.pix_valid;
+    pix_data = bus.pix_data;
+    res_ready = bus.res_ready;
+  endtask
+
+  task automatic copy_apb();
+    apb_sel = bus.apb_sel;
+    apb_enable = bus.apb_enable;
+    apb_write = bus.apb_write;
+    apb_addr = bus.apb_addr;
+    apb_wdata = bus.apb_wdata;
+  endtask
+
+  task automatic copy_controls();
+    rst_n = bus.rst_n;
+    presetn = bus.presetn;
+    scan_en = bus.scan_en;
+    test_mode = bus.test_mode;
+    scan_in = bus.scan_in;
+  endtask
+
+  initial begin
+    #0.001;
+    copy_streams();
+    copy_apb();
+    copy_controls();
+  end
+
+  always @(negedge clk) begin
+    #0.001;
+    copy_streams();
+  end
+
+  always @(negedge pclk, bus.presetn) begin
+    #0.001;
+    copy_apb();
+  end
+
+  always @(negedge clk, bus.rst_n, bus.presetn, bus.scan_en, bus.test_mode, bus.scan_in) begin
+    #0.001;
+    copy_controls();
+  end
+
   vpa_top dut (
     .clk(clk),
-    .rst_n(bus.rst_n),
+    .rst_n(rst_n),
     .pclk(pclk),
-    .presetn(bus.presetn),
-    .apb_sel(bus.apb_sel),
-    .apb_enable(bus.apb_enable),
-    .apb_write(bus.apb_write),
-    .apb_addr(bus.apb_addr),
-    .apb_wdata(bus.apb_wdata),
+    .presetn(presetn),
+    .apb_sel(apb_sel),
+    .apb_enable(apb_enable),
+    .apb_write(apb_write),
+    .apb_addr(apb_addr),
+    .apb_wdata(apb_wdata),
     .apb_rdata(apb_rdata),
     .apb_ready(apb_ready),
     .apb_slverr(apb_slverr),
-    .op_valid(bus.op_valid),
+    .op_valid(op_valid),
     .op_ready(op_ready),
-    .op_data(bus.op_data),
-    .pix_valid(bus.pix_valid),
+    .op_data(op_data),
+    .pix_valid(pix_valid),
     .pix_ready(pix_ready),
-    .pix_data(bus.pix_data),
+    .pix_data(pix_data),
     .res_valid(res_valid),
-    .res_ready(bus.res_ready),
+    .res_ready(res_ready),
     .res_data(res_data),
-    .scan_en(bus.scan_en),
-    .test_mode(bus.test_mode),
-    .scan_in(bus.scan_in),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 

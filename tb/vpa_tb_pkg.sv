@@ -672,6 +672,9 @@ package vpa_tb_pkg;
         @(negedge bus.presetn);
         bus.apb_sel = 1'b0;
         bus.apb_enable = 1'b0;
+        #0.5;
+        if (bus.presetn === 1'b0 && apb_ready !== 1'b0)
+          fail("apb_ready stayed 1 after presetn fell, so the bridge was not held in reset");
       end
     endtask
 
