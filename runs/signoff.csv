@@ -25,6 +25,7 @@ vpa_top,exceptions,10
 vpa_top,hold_slack_ns,0.089823
 vpa_top,max_delays_ns,12.5
 vpa_top,period_ns,7.5
+vpa_top,power_mw,47.5141
 vpa_top,setup_slack_ns,0.76604
 vpa_top,synth_cells,14506
 vpa_top,timed_endpoints,36878

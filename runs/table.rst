@@ -126,3 +126,23 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (deck)
      - 633,360 (56.1%)
      - fffcdd7
+   * - :doc:`13_top_gatesim`
+     - vpa_top
+     - bench, gatesim, power, ir and mutants at sign-off, layout of run 07
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not judged
+     - 50830d5
+   * - :doc:`14_clean_signoff`
+     - both
+     - make signoff from a clean checkout; both whole runs SIGNOFF PASS (the top's after --record)
+     - tile +0.375, top +0.766
+     - 0
+     - tile +0.091, top +0.090
+     - tile 0; top 443 global, 0 after detailed route
+     - 0 (deck)
+     - tile 206,589 (57.2%); top 633,360 (56.1%)
+     - 50830d5

@@ -6,33 +6,38 @@ Kinghorn-VPA is the pixel-parallel vision and CNN array of a micro-robot navigat
 
 ## Status
 
-The tile is signed off: its whole sign-off run gives SIGNOFF PASS (run 11). The top is routed to GDS, and in its whole sign-off run (run 12, SIGNOFF OPEN) its timing, layout, structure, crossings, equivalence, RTL, DRC, LVS, levels and mutants checks pass. The top is not signed off: the bench fails in sign-off's netlist simulation of the top, so gate simulation, power and IR drop stay open (`signoff/pending`), and the design as a whole is not signed off. The RTL bench, coverage and mutants pass on both levels.
+Both levels are signed off: `make signoff` from a clean checkout of commit 50830d5 rebuilt the tile and the top to GDS and views, and their whole sign-off runs gave SIGNOFF PASS for `vpa_tile` and, once the top's power figure was recorded in `runs/signoff.csv`, for `vpa_top` (run 14). `signoff/pending` is empty. The own checks run beside sign-off with `make own-checks` (run 14).
 
-Figures are from commit 627e1f4 and the runs named; the own scripts are `make own-checks`.
+Figures are from commit 50830d5 and the runs named; the layout is that of runs 03 (tile) and 07 (top), rebuilt unchanged.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| compute clock, slow corner, 5% OCV | 7.5 ns | tile WNS +0.375 ns; top WNS +0.77 ns; flat, tiles and top together, +0.168 ns | runs 11, 07; own flat timing |
-| hold, fast corner | 0 ns | tile +0.091 ns; top +0.090 ns; flat +0.068 ns | runs 11, 07; own flat timing |
+| compute clock, slow corner, 5% OCV | 7.5 ns | tile WNS +0.375 ns; top WNS +0.766 ns; flat, tiles and top together, +0.168 ns | run 14 |
+| hold, fast corner | 0 ns | tile +0.091 ns; top +0.090 ns; flat +0.080 ns | run 14 |
 | 3x3 convolution, 64 blocks | 700 cycles | 662 cycles (`FIGURE conv3x3_cycles`) | bench, workload run |
 | cells | about 98,000 | 87,106 at synthesis (six tiles of 12,104 and 14,482 in the top) | run 00 |
-| insertion delay, with OCV | 4.6 ns | 2.485 ns from the clk pin to any flop, tiles included | own clock check |
-| skew, with OCV | 0.6 ns | 0.579 ns over the whole domain | own clock check |
-| tile utilization, aspect | 58%, 2.0 to 2.2:1 | 57.2%, 2.115:1 (420 x 888.3 um) | run 11 |
-| top utilization, aspect | 52%, about 1.5:1 | 56.1% of the top's own area, 1.55:1 (2747 x 1769 um) | own floorplan check |
+| insertion delay, with OCV | 4.6 ns | 2.353 ns from the clk pin to any flop, tiles included | run 14, own clock check |
+| skew, with OCV | 0.6 ns | 0.585 ns over the whole domain | run 14, own clock check |
+| tile utilization, aspect | 58%, 2.0 to 2.2:1 | 57.2%, 2.115:1 (420 x 888.3 um) | run 14 |
+| top utilization, aspect | 52%, about 1.5:1 | 56.1% of the top's own area (4.1 points over the target), 1.55:1 (2747 x 1769 um) | run 14, own floorplan check |
 | channels | 20 um | 19.68 um | floorplan check |
 | pin alignment | east offsets equal west | every crossing net straight | floorplan check |
-| hold buffers | under 8% of cell area | tile 0.36%, top 4.83% | own hold-share check |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.014% on the workload (sign-off); sum of both levels 0.65% at a default activity (estimate) | run 11; own IR check |
-| TopMetal2 | none | none in either GDS | own check |
-| scan | 2 chains a tile, 4 at the top | 16 chains shift through the routed netlists | own scan check |
+| hold buffers | under 8% of cell area | tile 0.36%, top 4.83% | run 14, own hold-share check |
+| power on the workload | none set | top 47.51 mW with each tile at its own 4.36 mW (typical corner) | run 14 |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.014%, top 0.074% (VDD) on the workload; both levels added 0.088% (VSS 0.055%) | run 14, own IR check |
+| TopMetal2 | none | none in either GDS | run 14, own check |
+| scan | 2 chains a tile, 4 at the top | 16 chains shift through the routed netlists | run 14, own scan check |
+| coverage | 90% of lines and branches | tile 99.3% and 98.7%, top 99.8% and 99.5% | run 14 |
 
 Weaknesses found and not yet closed:
-- The top's netlist simulation fails while its RTL passes and the netlist is proved equal to the RTL; the cause is open (see `signoff/pending`).
-- Mutants that survive while the bars pass: the second stages of the APB bridge's reset synchronizer and of the configuration request synchronizer left without reset (neither shows at the specified minimum reset lengths; a bench check on `apb_ready` during `presetn` catches the first in RTL simulation but fails sign-off's mutant build with no mutant on, so it is not in the bench), the SRAM pin registers' reset held inactive (one write may then complete during the reset's assertion, which the interface allows), the tile's own shift clamp, and three clock-enable and MAC-issue mutants in the tile that change only which registers load.
+- Mutants that survive while the bars pass: the second stage of the configuration request synchronizer left without reset (it does not show at the specified minimum reset length, since the clock runs through the reset), the SRAM pin registers' reset held inactive (one write may then complete during the reset's assertion, which the interface allows), the tile's own shift clamp, one tile's register-file clock gate with its clock inverted (an entry then takes its value half a cycle early, which no kernel program reads in that half cycle, and scan shift, which the RTL bench does not run), a needless bank read for EWISE shifts, and three clock-enable and register-file write mutants in the tile that change only which registers load.
 - The result output holds four words, so a DRAIN sends about 0.56 words per cycle.
 - The top's west side strip is 70 um, not the plan's 40 um, because tile 0's west inputs and the pixel stream share it (run 04).
+- The top's own area is used at 56.1%, against the 52% target: the die is smaller than the target gives, at the cost of a denser top.
+- The skew over the whole domain is 0.585 ns against 0.6 ns, a margin of 15 ps.
+- The top's RTL check proves all but 3 of 23,210 compare points; those three (bits 5 to 7 of the sequencer's head entry) rest on 20,000 random cycles.
 - The APB bridge starts a transfer on `apb_sel` and leaves `apb_enable` unread, so it relies on the master keeping to the APB protocol.
+- The simulator that runs the bench at sign-off does not always evaluate a netlist's gates again when a class writes an interface member that they read (run 13); the bench's top module therefore copies every design input from the interface, and a bench change that lets the design read the interface directly would bring the fault back.
 
 ## Using it
 
@@ -42,7 +47,9 @@ Weaknesses found and not yet closed:
 | `make place-tile`, `make route-tile`, `make gds-tile`, `make views-tile` | the tile's flow stages |
 | `make place-top` | synthesis and placement of the top |
 | `make own-checks`, `make own-checks-fail` | the project's own checks beside sign-off, and each one failing on a bad input |
-| `signoff run signoff/vpa_tile.toml` | the tile's whole sign-off run |
+| `make signoff` | every level from a clean checkout to GDS and views, both whole sign-off runs, then the own checks |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at each corner, netlist, SPEF and constraints |
+| `signoff run signoff/vpa_tile.toml`, `signoff run signoff/vpa_top.toml` | one level's whole sign-off run |
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in `$PDK_ROOT`. `build/` is made by the flow and is never committed.
 
