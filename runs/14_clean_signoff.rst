@@ -32,7 +32,9 @@ Every check of the top passed but ``record``: the top's power figure, which its 
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS vpa_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The own checks then ran in the same clone with ``make own-checks``: 9 passed, 0 failed. While they ran, the top's sign-off folder was being rewritten, so the IR sum first took the top's drop from the layout tool's analysis (VDD 0.014% + 0.204%); run again after the sign-off run had ended, it took sign-off's figures.
+The own checks then ran in the same clone with ``make own-checks``: 9 passed, 0 failed. While they ran, the top's sign-off folder was being rewritten, so they fell back to the layout tool's own data: the flat timing and clock checks to the flow's extraction of the top (flat hold +0.080 ns, insertion 2.353 ns, skew 0.585 ns), and the IR sum to the layout tool's analysis of the top (VDD 0.014% + 0.204%). Run again after the sign-off run had ended, the IR sum took sign-off's figures.
+
+With that row committed (02630b1), ``make signoff`` ran again in a fresh clone, from 06:33 to 06:50: ``SIGNOFF PASS vpa_tile: 28 passed``, ``SIGNOFF PASS vpa_top: 31 passed; not applicable: frozen, rebuilt, faults``, and the own checks ``9 passed, 0 failed``, with the IR sum from both sign-off runs. Its figures, with the top's sign-off parasitics in the flat timing and clock checks, are those below.
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +46,9 @@ The own checks then ran in the same clone with ``make own-checks``: 9 passed, 0 
    * - top: setup at the slow corner, hold at the fast corner
      - +0.766 ns, +0.090 ns
    * - flat timing, tiles and top together: setup slow, hold fast; shift mode setup slow, hold fast
-     - +0.168 ns, +0.080 ns; +3.048 ns, +0.080 ns
+     - +0.168 ns, +0.069 ns; +2.866 ns, +0.068 ns
    * - insertion delay and skew over the whole domain, slow corner with OCV
-     - 2.353 ns (limit 4.6 ns), 0.585 ns (limit 0.6 ns)
+     - 2.485 ns (limit 4.6 ns), 0.579 ns (limit 0.6 ns)
    * - power on the workload, typical corner
      - tile 4.36 mW; top 47.51 mW with six tiles at 4.358 mW each
    * - static IR drop, sign-off, and both levels added

@@ -6,18 +6,18 @@ Kinghorn-VPA is the pixel-parallel vision and CNN array of a micro-robot navigat
 
 ## Status
 
-Both levels are signed off: `make signoff` from a clean checkout of commit 50830d5 rebuilt the tile and the top to GDS and views, and their whole sign-off runs gave SIGNOFF PASS for `vpa_tile` and, once the top's power figure was recorded in `runs/signoff.csv`, for `vpa_top` (run 14). `signoff/pending` is empty. The own checks run beside sign-off with `make own-checks` (run 14).
+Both levels are signed off: `make signoff` from a clean checkout rebuilt the tile and the top to GDS and views, and their whole sign-off runs gave SIGNOFF PASS for `vpa_tile` and, once the top's power figure was recorded in `runs/signoff.csv`, for `vpa_top` (run 14); with that figure committed, it passed again end to end from a clean checkout of 02630b1. `signoff/pending` is empty. The own checks run beside sign-off with `make own-checks` (run 14).
 
-Figures are from commit 50830d5 and the runs named; the layout is that of runs 03 (tile) and 07 (top), rebuilt unchanged.
+Figures are from commit 50830d5 and the runs named (the flat timing and clock figures with the top's sign-off parasitics); the layout is that of runs 03 (tile) and 07 (top), rebuilt unchanged.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | compute clock, slow corner, 5% OCV | 7.5 ns | tile WNS +0.375 ns; top WNS +0.766 ns; flat, tiles and top together, +0.168 ns | run 14 |
-| hold, fast corner | 0 ns | tile +0.091 ns; top +0.090 ns; flat +0.080 ns | run 14 |
+| hold, fast corner | 0 ns | tile +0.091 ns; top +0.090 ns; flat +0.069 ns | run 14 |
 | 3x3 convolution, 64 blocks | 700 cycles | 662 cycles (`FIGURE conv3x3_cycles`) | bench, workload run |
 | cells | about 98,000 | 87,106 at synthesis (six tiles of 12,104 and 14,482 in the top) | run 00 |
-| insertion delay, with OCV | 4.6 ns | 2.353 ns from the clk pin to any flop, tiles included | run 14, own clock check |
-| skew, with OCV | 0.6 ns | 0.585 ns over the whole domain | run 14, own clock check |
+| insertion delay, with OCV | 4.6 ns | 2.485 ns from the clk pin to any flop, tiles included | run 14, own clock check |
+| skew, with OCV | 0.6 ns | 0.579 ns over the whole domain | run 14, own clock check |
 | tile utilization, aspect | 58%, 2.0 to 2.2:1 | 57.2%, 2.115:1 (420 x 888.3 um) | run 14 |
 | top utilization, aspect | 52%, about 1.5:1 | 56.1% of the top's own area (4.1 points over the target), 1.55:1 (2747 x 1769 um) | run 14, own floorplan check |
 | channels | 20 um | 19.68 um | floorplan check |
@@ -34,7 +34,7 @@ Weaknesses found and not yet closed:
 - The result output holds four words, so a DRAIN sends about 0.56 words per cycle.
 - The top's west side strip is 70 um, not the plan's 40 um, because tile 0's west inputs and the pixel stream share it (run 04).
 - The top's own area is used at 56.1%, against the 52% target: the die is smaller than the target gives, at the cost of a denser top.
-- The skew over the whole domain is 0.585 ns against 0.6 ns, a margin of 15 ps.
+- The skew over the whole domain is 0.579 ns against 0.6 ns, a margin of 21 ps.
 - The top's RTL check proves all but 3 of 23,210 compare points; those three (bits 5 to 7 of the sequencer's head entry) rest on 20,000 random cycles.
 - The APB bridge starts a transfer on `apb_sel` and leaves `apb_enable` unread, so it relies on the master keeping to the APB protocol.
 - The simulator that runs the bench at sign-off does not always evaluate a netlist's gates again when a class writes an interface member that they read (run 13); the bench's top module therefore copies every design input from the interface, and a bench change that lets the design read the interface directly would bring the fault back.
