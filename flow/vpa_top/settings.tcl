@@ -3,8 +3,10 @@ set utilization 0.52
 set utilization_tolerance 0.05
 set utilization_rule own
 set aspect_range {0.606 0.741}
-# cell area that the clock tree, buffering and repair add after the floorplan
-set growth 0.10
+# cell area that scan, the clock tree, buffering and repair add after the
+# floorplan: the routed top of run 14 had 633,360 um2 of standard cells for
+# 481,299 um2 at synthesis, 31.6% more
+set growth 0.32
 set core_margin {9.6 7.56}
 set channel_max 20.0
 set west_strip 70.0
@@ -83,8 +85,11 @@ set antenna_margin 20
 set design_margins {-cap_margin 30 -slew_margin 30}
 # For the same reason setup is repaired on the global routes with slack in
 # hand. Long wires with weak drivers read up to 0.55 ns worse at sign-off than
-# on the flow's nominal wires, and at a margin of 0.3 ns one still missed.
-set setup_margins {-setup_margin 0.6}
+# on the flow's nominal wires, and at a margin of 0.3 ns one still missed. On
+# the 52% outline the load engine's data to the farthest bank din registers,
+# chains of single-strength buffers on wires of 60 to 90 fF, read 0.74 ns worse
+# at sign-off than on the global routes (+0.854 there, +0.111 at sign-off).
+set setup_margins {-setup_margin 0.9}
 
 # cells that fill the rows; decap cells break the Metal1 spacing rule
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
