@@ -42,11 +42,79 @@ puts "route: Metal2 cut by a further $band_adjustment in $pieces pieces of the b
 # tile cross only their channel and need none. The diodes go in after the
 # repairs on the global routes, which would leave them on a net that a new
 # buffer has cut off from the tile.
+#
+# The detailed placer takes the side strips' density limit as a blockage, so it
+# moved the diodes of the tiles' side inputs out of the strips, up to 900 um
+# away into the tile band, where they no longer guarded the pins (sign-off
+# found u_tile_0/w_x_in[43] at a Metal3 ratio of 247 in the first layout of the
+# 52% outline). Those diodes take a free site in the strip, in the row of their
+# pin, and are held there. The strips' density blockages, which served the
+# global placement, go first: the placement check fails a held cell under one.
+
+# cells of each row, by the row's lower edge, for strip_site
+proc row_spans {block} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set origin [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+  set spans [dict create]
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    set row_y [expr {$origin + (([$cell yMin] - $origin) / $row_height) * $row_height}]
+    for {} {$row_y < [$cell yMax]} {incr row_y $row_height} {
+      dict lappend spans $row_y [list [$cell xMin] [$cell xMax]]
+    }
+  }
+  return $spans
+}
+
+# a free site for a diode in the row at y, from x outwards by step (+1 or -1);
+# the site is then marked taken in the spans
+proc strip_site {block diode x y step spans_name} {
+  upvar $spans_name spans
+  set width [$diode getWidth]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    # rows stop short of the tiles by a halo: take the row beside the pin
+    set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] - $reach || $x > [$box xMax] + $reach} continue
+    set site [[$row getSite] getWidth]
+    set row_y [$box yMin]
+    set taken [expr {[dict exists $spans $row_y] ? [dict get $spans $row_y] : {}}]
+    set start [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set x0 [expr {[$box xMin] + (($start - [$box xMin]) / $site) * $site}]
+    for {set at $x0} {$at >= [$box xMin] && $at <= [$box xMax] - $width} {incr at [expr {$step * $site}]} {
+      set free 1
+      foreach span $taken {
+        if {$at < [lindex $span 1] && $at + $width > [lindex $span 0]} { set free 0; break }
+      }
+      if {$free} {
+        dict lappend spans $row_y [list $at [expr {$at + $width}]]
+        return [list $at $row_y [$row getOrient]]
+      }
+    }
+  }
+  return {}
+}
+
 proc after_repair {} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set gap [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
   set count 0
+  set held 0
+  set spans [row_spans $block]
+  set tiles [instances_of $::tile_master]
+  set west_edge [tcl::mathfunc::min {*}[lmap tile $tiles {[$tile getBBox] xMin}]]
+  set east_edge [tcl::mathfunc::max {*}[lmap tile $tiles {[$tile getBBox] xMax}]]
+  set tile_top [tcl::mathfunc::max {*}[lmap tile $tiles {[$tile getBBox] yMax}]]
+  set removed 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area yMax] <= $tile_top && ([$area xMax] <= $west_edge || [$area xMin] >= $east_edge)} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+    }
+  }
+  puts "route: $removed strip blockages removed"
   foreach tile [instances_of $::tile_master] {
     set box [$tile getBBox]
     foreach iterm [$tile getITerms] {
@@ -66,13 +134,18 @@ proc after_repair {} {
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
         set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
         if {$y >= [$box yMax] - $gap} {
-          set y [expr {[$box yMax] + $gap}]
-        } elseif {$x <= [$box xMin] + $gap} {
-          set x [expr {[$box xMin] - $gap - [$diode getWidth]}]
+          lappend places [list [expr {$x}] [expr {[$box yMax] + $gap}]]
         } else {
-          set x [expr {[$box xMax] + $gap}]
+          if {$x <= [$box xMin] + $gap} {
+            set site [strip_site $block $diode [expr {[$box xMin] - $gap - [$diode getWidth]}] $y -1 spans]
+          } else {
+            set site [strip_site $block $diode [expr {[$box xMax] + $gap}] $y 1 spans]
+          }
+          if {![llength $site]} {
+            error "route: no free site in the strip for the diode of [$tile getName]/[[$iterm getMTerm] getName]"
+          }
+          lappend places $site
         }
-        lappend places [list $x $y]
       } else {
         foreach other $others {
           if {[$other isInputSignal]} { lappend places [[$other getInst] getLocation] }
@@ -81,14 +154,20 @@ proc after_repair {} {
       foreach place $places {
         set inst [odb::dbInst_create $block $diode "tile_diode_$count"]
         incr count
-        $inst setLocation {*}$place
-        $inst setPlacementStatus PLACED
+        if {[llength $place] == 3} { $inst setOrient [lindex $place 2] }
+        $inst setLocation [lindex $place 0] [lindex $place 1]
+        if {[llength $place] == 3} {
+          $inst setPlacementStatus FIRM
+          incr held
+        } else {
+          $inst setPlacementStatus PLACED
+        }
         [$inst findITerm A] connect $net
       }
     }
   }
   global_connect
-  puts "route: $count diodes beside the tiles' inputs and the gates that the tiles drive"
+  puts "route: $count diodes beside the tiles' inputs and the gates that the tiles drive, $held of them held in the side strips"
 }
 
 # Every input port keeps a buffer of its own. Repair may fold a port's buffer
