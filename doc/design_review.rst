@@ -48,12 +48,12 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
      - The top cannot be 52% utilized and 1.5:1 with six tiles in a row.
      - serious
      - Tiles of 2.0:1 to 2.2:1, feeders in the tile band, side strips of about 40 um, and utilization over the top's own area. The aspect is reported with its figures.
-     - floorplan check on the routed top: 2747 x 1769 um, 1.55:1, 56.1% of the top's own area, runs 04 and 07
+     - floorplan check on the routed top: 2747.04 x 1844.64 um, 1.49:1, 51.7% of the top's own area, runs 15 and 16 (runs 04 and 07 had 1.55:1 at 56.1%)
    * - R8
      - An early SRAM clock tap used most of the skew budget.
      - serious
      - No tap. Each SRAM is clocked with its bank registers, and SRAM input hold is met with delay cells.
-     - own clock check on the routed levels (insertion 2.485 ns, skew 0.579 ns) and hold-buffer share (top 4.83%, tile 0.36%)
+     - own clock check on the routed levels (insertion 2.630 ns, skew 0.591 ns) and hold-buffer share (top 4.10%, tile 0.36%), run 16
    * - R9
      - Write-back rounding wrapped at full scale, and shift counts of 40 or more were undefined.
      - minor

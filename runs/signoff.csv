@@ -17,16 +17,16 @@ vpa_tile,wire_length_um,710885
 vpa_top,bench_conv3x3_cycles,662
 vpa_top,bench_strip32_cycles,380
 vpa_top,bench_strip64_cycles,1333
-vpa_top,cell_area_um2,633362
-vpa_top,core_area_um2,4.78441e+06
-vpa_top,die_area_um2,4.85962e+06
+vpa_top,cell_area_um2,630934
+vpa_top,core_area_um2,4.99064e+06
+vpa_top,die_area_um2,5.0673e+06
 vpa_top,excepted_endpoints,1482
 vpa_top,exceptions,10
-vpa_top,hold_slack_ns,0.089823
+vpa_top,hold_slack_ns,0.094757
 vpa_top,max_delays_ns,12.5
 vpa_top,period_ns,7.5
-vpa_top,power_mw,47.5141
-vpa_top,setup_slack_ns,0.76604
+vpa_top,power_mw,48.2512
+vpa_top,setup_slack_ns,1.02742
 vpa_top,synth_cells,14506
 vpa_top,timed_endpoints,36878
-vpa_top,wire_length_um,3.61149e+06
+vpa_top,wire_length_um,3.55744e+06

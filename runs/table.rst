@@ -146,3 +146,23 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (deck)
      - tile 206,589 (57.2%); top 633,360 (56.1%)
      - 50830d5
+   * - :doc:`15_top_outline`
+     - vpa_top
+     - GDS on the 52% outline, three layouts; sign-off groups and one whole run
+     - +0.111, +0.917, +1.027
+     - 0
+     - +0.083, +0.098, +0.095
+     - 288 global, 0 after detailed route
+     - 0 (router)
+     - 630,934 (51.7%)
+     - b1db8b2, f3b395f
+   * - :doc:`16_outline_signoff`
+     - both
+     - whole sign-off runs from a clean checkout, SIGNOFF PASS on both
+     - tile +0.375, top +1.027
+     - 0
+     - tile +0.091, top +0.095
+     - tile 0; top 288 global, 0 after detailed route
+     - 0 (deck)
+     - tile 206,589 (57.2%); top 630,934 (51.7%)
+     - f3b395f
