@@ -27,7 +27,7 @@ A fresh clone of commit f3b395f, with an empty ``build/``, ran the steps of ``ma
     make own-checks
     9 passed, 0 failed
 
-The record run wrote the top's new figures into ``runs/signoff.csv``; the confirming ``make signoff`` on the commit that holds them is below the table.
+The record run wrote the top's new figures into ``runs/signoff.csv``. With them committed (b80ec5a), ``make signoff`` ran end to end in another fresh clone, from 08:32 to 08:45: ``SIGNOFF PASS vpa_tile: 28 passed``, ``SIGNOFF PASS vpa_top: 31 passed; not applicable: frozen, rebuilt, faults`` (``record`` compared and passed), and the own checks 9 passed, 0 failed, with the same figures as below.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ Kinghorn-VPA is the pixel-parallel vision and CNN array of a micro-robot navigat
 
 ## Status
 
-Both levels are signed off. From a clean checkout of commit f3b395f both levels were rebuilt to GDS and views and their whole sign-off runs gave SIGNOFF PASS, `vpa_tile` with 28 checks and `vpa_top` with 30 (run 16); `signoff/pending` is empty, and the own checks beside sign-off pass (`make own-checks`, 9 of 9). The top's outline is sized for 52% of its own area (run 15).
+Both levels are signed off. From a clean checkout of commit f3b395f both levels were rebuilt to GDS and views and their whole sign-off runs gave SIGNOFF PASS, `vpa_tile` with 28 checks and `vpa_top` with 30 (run 16), and `make signoff` then passed end to end from a clean checkout of b80ec5a; `signoff/pending` is empty, and the own checks beside sign-off pass (`make own-checks`, 9 of 9). The top's outline is sized for 52% of its own area (run 15).
 
 Figures are from commit f3b395f and run 16 (the flat timing and clock figures with sign-off parasitics at both levels); the tile's layout is that of runs 03 and 14, the top's that of run 15.
 
@@ -34,7 +34,7 @@ Weaknesses found and not yet closed:
 - The result output holds four words, so a DRAIN sends about 0.56 words per cycle.
 - The top's west side strip is 70 um, not the plan's 40 um, because tile 0's west inputs and the pixel stream share it (run 04).
 - The skew over the whole domain is 0.591 ns against 0.6 ns, a margin of 9 ps; the taller top of run 15 added 12 ps to it.
-- The top's RTL check proves all but 3 of 23,210 compare points; those three (bits 5 to 7 of the sequencer's head entry) rest on 20,000 random cycles.
+- The RTL checks are not full proofs: at the top 3 of 23,210 compare points (bits 5 to 7 of the sequencer's head entry), and in the tile 103 of 4,025 (bits of the PE row 0 MAC's product, among others), rest on 20,000 random cycles; the equivalence checks of both levels pass in function mode (scan_en and test_mode at 0, scan outputs not compared).
 - The APB bridge starts a transfer on `apb_sel` and leaves `apb_enable` unread, so it relies on the master keeping to the APB protocol.
 - The simulator that runs the bench at sign-off does not always evaluate a netlist's gates again when a class writes an interface member that they read (run 13); the bench's top module therefore copies every design input from the interface, and a bench change that lets the design read the interface directly would bring the fault back.
 
