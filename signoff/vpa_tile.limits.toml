@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# outline at RTL freeze: 420.00 x 888.30 um at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 373100

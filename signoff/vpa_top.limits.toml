@@ -59,3 +59,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_conv3x3_cycles"
 max = 700
+
+# outline at RTL freeze: 2747.04 x 1844.64 um at 52% of the top's own area
+[[goal]]
+figure = "die_area_um2"
+max = 5067400
