@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who worked concrete cases through it. The first round gave findings R1 to R13. A second round, from the requirements and the plan alone, gave cases S1 to S5. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose covering test or run has not yet passed says so.
+The plan was reviewed before design work by reviewers who worked concrete cases through it. The first round gave findings R1 to R13. A second round, from the requirements and the plan alone, gave cases S1 to S5. The signed-off design, read again at RTL freeze from its records, constraints and layouts, gave findings F1 to F3. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose covering test or run has not yet passed says so.
 
 The testbench runs are named by their ``+test`` plusarg. The run records are in ``runs/``.
 
@@ -104,3 +104,8 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
      - serious
      - Add, subtract and absolute difference are computed on 17 bits and saturated to 16 bits.
      - ``writeback``
+   * - F1
+     - A DRAIN with ``res_ready`` held at 1 sent about 0.56 words per cycle, because the result output held four words against a seven-cycle round trip from a read's claim to its word leaving. The streaming workload was bound by it (1,333 cycles for three 64-block strips).
+     - serious
+     - The stream rates are given in the interface (one word per cycle with the partner ready and no kernel holding the bank cycle), and the result output holds seven words. The three 64-block strips then take 1,051 cycles and the 32-block strips 330 (were 380).
+     - ``workload`` (prints the figures); a bench check of the rates is not yet written

@@ -370,6 +370,11 @@ Kernel timing
 
 A kernel operation expands into micro-operations that the array executes at one per cycle, with idle cycles where a bank is busy. In steady state CONV3X3 takes 10 cycles per block, WINDOW 11, EWISE 3 to 5, and CNN K cycles plus about one per block. A CONV3X3 of 64 blocks on resident data takes at most 700 cycles by KCYCLES, and two such operations issued back to back start with no idle cycle between them.
 
+Stream rates
+------------
+
+A LOAD takes one word per cycle from the pixel stream while ``pix_valid`` is 1, and a DRAIN sends one word per cycle on the result stream while ``res_ready`` is 1, in every cycle in which no kernel operation holds the bank cycle of the word. A LOAD and a DRAIN that want the same bank cycle are served LOAD first. With its partner ready throughout and no kernel running, a LOAD or DRAIN of N words therefore transfers them in N consecutive cycles.
+
 Ordering
 --------
 

@@ -342,7 +342,7 @@ The weight feed holds, for column c, a chain of c + 1 registers that delivers th
 Streams
 ~~~~~~~
 
-The LOAD engine takes words from the pixel input and writes each to its bank in the next free SRAM cycle of that bank. ``pix_ready`` is 1 only while a LOAD is running and has room for the word, so a LOAD accepts exactly its words. The DRAIN engine reads its words in order in free SRAM cycles of their banks, and issues a read only when the result output has room for the word, so ``res_ready`` at 0 stalls it without losing data.
+The LOAD engine takes words from the pixel input and writes each to its bank in the next free SRAM cycle of that bank. ``pix_ready`` is 1 only while a LOAD is running and has room for the word, so a LOAD accepts exactly its words. The DRAIN engine reads its words in order in free SRAM cycles of their banks, and issues a read only when the result output has room for the word, so ``res_ready`` at 0 stalls it without losing data. A read holds its place in the result output from the cycle of its claim to the cycle in which its word leaves, seven cycles in all (claim, request register, SRAM cycle, read data register, band register, tag delay, output entry). The result output therefore holds seven words, so a DRAIN with ``res_ready`` at 1 claims a read in every cycle and sends one word per cycle.
 
 Ordering
 ~~~~~~~~

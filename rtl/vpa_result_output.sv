@@ -15,9 +15,9 @@ module vpa_result_output (
   input  logic res_ready
 );
 
-  // a read holds its entry for seven cycles from its claim to its word leaving, so four
-  // entries let a DRAIN send about four words in seven cycles
-  localparam int DEPTH = 4;
+  // a read holds its entry from its claim until the cycle in which its word leaves, seven
+  // cycles in all, so seven entries let a DRAIN send one word per cycle
+  localparam int DEPTH = 7;
 
   // reads claimed and not yet sent, so the buffer can never overflow
   logic [2:0] reserved;
