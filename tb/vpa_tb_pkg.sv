@@ -268,6 +268,7 @@ package vpa_tb_pkg;
     int pix_words;
     int pix_owed;
     bit pix_hold;
+    int pix_edges[$];
 
     // result stream
     int res_ready_percent;
@@ -278,6 +279,7 @@ package vpa_tb_pkg;
     bit res_was_waiting;
     logic [63:0] res_data_waiting;
     int drain_done_edge[int];
+    int res_edges[$];
 
     // APB
     bit [7:0] apb_desc_writing;
@@ -524,6 +526,7 @@ package vpa_tb_pkg;
         if (pix_presenting && bus.pix_valid === 1'b1 && pix_ready === 1'b1) begin
           pix_transfer = 1;
           pix_words++;
+          pix_edges.push_back(clk_edges + 1);
           if (pix_owed <= 0) fail($sformatf("pixel word %0d went in with no accepted LOAD waiting for it", pix_words));
           pix_owed--;
         end
@@ -605,6 +608,7 @@ package vpa_tb_pkg;
         end
         res_was_waiting = 0;
         if (settled && res_valid === 1'b1 && bus.res_ready === 1'b1) begin
+          res_edges.push_back(clk_edges + 1);
           check_result(res_data);
         end else if (res_valid === 1'b1) begin
           res_was_waiting = 1;

@@ -525,6 +525,70 @@ package vpa_tests_pkg;
       $display("sustained rate: %0.2f cycles per block on 64-block strips (load, convolve, drain in turn), %0.2f on 32-block strips (overlapped)",
                rate64, rate32);
       if (rate32 > rate64) $display("note: the overlapped 32-block strips were no faster than the 64-block strips");
+
+      stream_rates();
+    endtask
+
+    // stream rates
+
+    // a LOAD or DRAIN alone, with its partner ready throughout, moves its N words in N consecutive cycles
+    task rate_case(bit is_load, bit [31:0] region, int count, inout int words_total, inout int cycles_total);
+      int first;
+      int words;
+      int span;
+      string label;
+      words = (region[26] ? 2 : COLUMNS) * count;
+      label = $sformatf("%s of %0d %s blocks", is_load ? "LOAD" : "DRAIN", count, region[26] ? "weight" : "column");
+      first = is_load ? pix_edges.size() : res_edges.size();
+      if (is_load) load_random(region, count, -1, label);
+      else drain(region, count, label);
+      wait_idle(label);
+      if ((is_load ? pix_edges.size() : res_edges.size()) < first + words) begin
+        fail($sformatf("%s: fewer than %0d words were seen", label, words));
+        return;
+      end
+      span = is_load ? pix_edges[first + words - 1] - pix_edges[first] + 1 : res_edges[first + words - 1] - res_edges[first] + 1;
+      if (verbose) $display("%s: %0d words in %0d cycles", label, words, span);
+      if (span > words)
+        fail($sformatf("%s took %0d cycles for its %0d words, with its partner ready throughout and no kernel running", label, span, words));
+      words_total += words;
+      cycles_total += span;
+    endtask
+
+    task stream_rates();
+      int counts[3];
+      int load_words;
+      int load_cycles;
+      int drain_words;
+      int drain_cycles;
+      int first;
+      int words;
+      int span;
+      streams_fast();
+      wait_idle("stream rates");
+      counts = '{1, 3, 64};
+      load_words = 0;
+      load_cycles = 0;
+      drain_words = 0;
+      drain_cycles = 0;
+      foreach (counts[i]) begin
+        rate_case(1, column_region(100), counts[i], load_words, load_cycles);
+        rate_case(0, column_region(100), counts[i], drain_words, drain_cycles);
+        rate_case(1, weight_region(100), counts[i], load_words, load_cycles);
+        rate_case(0, weight_region(100), counts[i], drain_words, drain_cycles);
+      end
+
+      // a LOAD is served ahead of a DRAIN beside it
+      first = pix_edges.size();
+      words = 32 * COLUMNS;
+      load_random(column_region(0), 32, -1, "LOAD beside a DRAIN");
+      drain(column_region(128), 32, "DRAIN beside a LOAD");
+      wait_idle("LOAD beside a DRAIN");
+      span = pix_edges[first + words - 1] - pix_edges[first] + 1;
+      if (span > words) fail($sformatf("a LOAD of %0d words beside a DRAIN took %0d cycles", words, span));
+
+      $display("FIGURE load_words_per_cycle %0.3f", real'(load_words) / real'(load_cycles));
+      $display("FIGURE drain_words_per_cycle %0.3f", real'(drain_words) / real'(drain_cycles));
     endtask
 
     // ordering where requests meet
