@@ -576,7 +576,7 @@ package vpa_tb_pkg;
           string options;
           options = "";
           foreach (e.alternatives[i]) options = {options, $sformatf(" %h", e.alternatives[i])};
-          fail($sformatf("after reset, bank %0d address %0d holds %h, which is neither its old nor its new value (%s), last written by %s",
+          fail($sformatf("after reset, bank %0d address %0d holds %h, which is none of the values it may hold after the reset (%s), last written by %s",
                          e.bank, e.address, word, options, e.origin));
         end
         model.settle(e.bank, e.address, word);

@@ -527,6 +527,32 @@ package vpa_tests_pkg;
       if (rate32 > rate64) $display("note: the overlapped 32-block strips were no faster than the 64-block strips");
 
       stream_rates();
+      kernel_rate(OP_CONV3X3, 0, 10, "CONV3X3");
+      kernel_rate(OP_EWISE, EW_SHL, 4, "EWISE shl");
+      kernel_rate(OP_EWISE, EW_ASR, 4, "EWISE asr");
+    endtask
+
+    // kernel rates
+
+    // a kernel running alone whose program needs no bank cycle twice issues one
+    // micro-operation per cycle, so each block adds exactly its program length to KCYCLES
+    task kernel_rate(int opcode, int func, int length, string name);
+      bit [31:0] value;
+      int cycles[2];
+      int counts[2];
+      counts = '{32, 64};
+      foreach (counts[i]) begin
+        if (opcode == OP_CONV3X3)
+          kernel(opcode, column_region(0, 64, 128, 1, 1), weight_region(0), column_region(192), 4, 0, counts[i], $sformatf("%s of %0d blocks alone", name, counts[i]));
+        else
+          kernel(opcode, column_region(0), 32'($urandom), column_region(192), 3, func, counts[i], $sformatf("%s of %0d blocks alone", name, counts[i]));
+        wait_idle($sformatf("%s alone", name));
+        apb_read_check(ADDR_KCYCLES, 1, value);
+        cycles[i] = value[15:0];
+      end
+      if (cycles[1] - cycles[0] != length * (counts[1] - counts[0]))
+        fail($sformatf("%s alone took %0d cycles for %0d blocks and %0d for %0d, not %0d cycles per block",
+                       name, cycles[0], counts[0], cycles[1], counts[1], length));
     endtask
 
     // stream rates
@@ -862,9 +888,10 @@ package vpa_tests_pkg;
       load(column_region(180), 33, words, "LOAD of the activations of the last pass to 2^39 - 1");
       wait_idle("extreme data loaded");
 
+      // counts of 40 and 63 must be taken as 39, where bit 38 of 2^39 - 1 rounds up
       for (int sign = 0; sign < 2; sign++) begin
-        int shifts[5];
-        shifts = '{0, 1, 38, 39, 20};
+        int shifts[7];
+        shifts = '{0, 1, 38, 39, 20, 40, 63};
         // sixteen passes of 32 products of 2^30 make 2^39, which wraps to -2^39
         kernel(OP_CNN, act_region(140, 3), weight_region(0, 32), column_region(0), 0, CNN_NOWB, 1, "CNN pass that starts the sum");
         for (int pass = 1; pass < (sign == 0 ? 15 : 16); pass++)
@@ -876,16 +903,17 @@ package vpa_tests_pkg;
                  $sformatf("CNN write-back of %s with shift %0d", sign == 0 ? "2^39 - 1" : "-2^39", shifts[i]));
         if (sign == 0) begin
           kernel(OP_CNN, act_region(140, 3), weight_region(0, 32), column_region(0), 0, CNN_NOWB | CNN_KEEP, 1, "CNN pass past 2^39 - 1");
-          kernel(OP_CNN, act_region(140, 3), weight_region(50, 1), column_region(206), 39, CNN_KEEP, 1, "CNN write-back of the wrapped sum");
+          kernel(OP_CNN, act_region(140, 3), weight_region(50, 1), column_region(207), 39, CNN_KEEP, 1, "CNN write-back of the wrapped sum");
         end
-        drain(column_region(200 + 8 * sign), 5, "DRAIN of the full-scale write-backs");
-        if (sign == 0) drain(column_region(206), 1, "DRAIN of the wrapped write-back");
+        drain(column_region(200 + 8 * sign), 7, "DRAIN of the full-scale write-backs");
+        if (sign == 0) drain(column_region(207), 1, "DRAIN of the wrapped write-back");
         wait_idle("full-scale CNN sums");
       end
       if (model.bank[0][200] != lanes(32767, 32767, 32767, 32767) || model.bank[0][203] != lanes(1, 1, 1, 1) ||
+          model.bank[0][205] != lanes(1, 1, 1, 1) || model.bank[0][206] != lanes(1, 1, 1, 1) ||
           model.bank[0][208] != lanes(-32768, -32768, -32768, -32768) || model.bank[0][211] != lanes(-1, -1, -1, -1))
-        fail($sformatf("the full-scale CNN sequence gives %h %h %h %h in the model", model.bank[0][200], model.bank[0][203],
-                       model.bank[0][208], model.bank[0][211]));
+        fail($sformatf("the full-scale CNN sequence gives %h %h %h %h %h %h in the model", model.bank[0][200], model.bank[0][203],
+                       model.bank[0][205], model.bank[0][206], model.bank[0][208], model.bank[0][211]));
 
       // CONV3X3 at full scale, where nine products of 2^30 still fit in 40 bits
       words.delete();
@@ -1398,6 +1426,46 @@ package vpa_tests_pkg;
       wait_idle(where);
     endtask
 
+    // a LOAD cut by rst_n with every pixel word offered at once; the words that
+    // go in after the first edge that samples rst_n low are dropped, so their
+    // bank words keep the old values
+    task load_cut_by_reset(int words_before);
+      bit [31:0] region;
+      int first;
+      int dropped;
+      region = column_region(180);
+      streams_fast();
+      load_random(region, 12, -1, "LOAD of the old values");
+      wait_idle("old values before the cut LOAD");
+      first = pix_edges.size();
+      load_random(region, 12, -1, "LOAD cut by rst_n");
+      while (pix_edges.size() < first + words_before) @(negedge bus.clk);
+      pulse_rst_n(rst_n_minimum());
+      apb_first_after_reset(0, ADDR_ID, 0, "after the LOAD cut by rst_n");
+      dropped = 0;
+      for (int i = first; i < pix_edges.size() && i < first + 12 * COLUMNS; i++) begin
+        int bank_index;
+        int address;
+        int key;
+        bank_index = (i - first) % COLUMNS;
+        address = 180 + (i - first) / COLUMNS;
+        key = bank_index * WORDS + address;
+        if (pix_edges[i] > reset_fall_edge && model.alternatives.exists(key)) begin
+          bit [63:0] old_value;
+          old_value = model.alternatives[key][model.alternatives[key].size() - 1];
+          model.alternatives[key].delete();
+          model.alternatives[key].push_back(old_value);
+          model.writer[bank_index][address] = $sformatf("word %0d of the LOAD cut by rst_n, which went in at edge %0d after rst_n was sampled low at edge %0d and must be dropped",
+                                                        i - first, pix_edges[i], reset_fall_edge);
+          dropped++;
+        end
+      end
+      if (dropped == 0) fail("no pixel word went in after rst_n was sampled low, so the cut LOAD checks nothing");
+      if (verbose) $display("LOAD cut by rst_n: %0d words went in after rst_n was sampled low", dropped);
+      drain(region, 12, "DRAIN of the LOAD cut by rst_n");
+      wait_idle("LOAD cut by rst_n");
+    endtask
+
     task accesses_in_reset();
       bit [31:0] rdata;
       bit slverr;
@@ -1476,6 +1544,10 @@ package vpa_tests_pkg;
 
       // rst_n in mid-traffic: streams, kernels and bank writes cut
       for (int iteration = 0; iteration < 3; iteration++) mid_traffic_reset(iteration);
+
+      // a LOAD cut by rst_n at two points
+      load_cut_by_reset(10);
+      load_cut_by_reset(41);
 
       // accesses while the compute domain is in reset
       accesses_in_reset();
