@@ -83,6 +83,13 @@ if {$core_height < $least_height} {
   set core_height $least_height
 }
 set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+
+# a frozen outline keeps its height, whatever the growth now gives
+if {[info exists frozen_die_height]} {
+  puts [format "floorplan: utilization gives a core of %.2f um, the frozen outline %.2f um" \
+    $core_height [expr {$frozen_die_height - 2 * $margin_y}]]
+  set core_height [expr {$frozen_die_height - 2 * $margin_y}]
+}
 set core_top [expr {$margin_y + $core_height}]
 set weight_y [expr {$core_top - $sram_height}]
 
