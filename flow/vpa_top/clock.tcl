@@ -52,10 +52,6 @@ proc after_tree {} {
     puts "clock tree: [$sram getName] joins [$net getName] beside its bank's gates"
   }
 
-  # each tile's clock pin
-  foreach tile [instances_of $::tile_master] {
-    buffer_pin $tile clk $::tile_clock_buffer [$tile getName]_clock 1
-  }
 
   set stages [dict create]
   for {set round 0} {$round < $::sram_clock_stages} {incr round} {
@@ -77,5 +73,68 @@ proc after_tree {} {
     puts [format "clock tree: %s through %d buffers, %.3f ns before its registers" [$sram getName] \
       [expr {[dict exists $stages $sram] ? [dict get $stages $sram] : 0}] \
       [expr {[mean_arrival [dict get $registers $sram]] - [get_property $pin arrival_max_rise]}]]
+  }
+  balance_leaves
+}
+
+# the input of a leaf driver that its clock enters by
+proc clock_input {inst} {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[$term isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return $term }
+  }
+  error "clock tree: no clock input on [$inst getName]"
+}
+
+# The tree leaves the top's own leaves about 0.2 ns apart and the tile pins
+# 0.06 ns, and with 5% OCV on 2.6 ns of insertion that spread sets the skew.
+# A leaf driver, or a tile pin with the tile's own latency added, that is
+# clocked more than a window before the latest sink gets a buffer in front of
+# its clock input, unless the buffer would take it past the latest sink. The
+# tiles take a stronger buffer, since their pins load the trunk most.
+proc balance_leaves {} {
+  set block [ord::get_db_block]
+  set clock [get_clocks clk]
+  for {set round 0} {$round < $::balance_rounds} {incr round} {
+    estimate_parasitics -placement
+
+    # arrivals at the sinks of each leaf driver, and of each tile
+    set groups [dict create]
+    foreach pin [concat [all_registers -clock $clock -clock_pins] [lmap sram $::sram_clocks { get_pins [$sram getName]/A_CLK }]] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq $::tile_master} continue
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      dict lappend groups [get_full_name [get_cells -of_objects $driver]] [get_property $pin arrival_max_rise]
+    }
+    set tiles [dict create]
+    foreach tile [instances_of $::tile_master] {
+      dict set tiles [$tile getName] [expr {[get_property [get_pins [$tile getName]/clk] arrival_max_rise] + $::tile_latency}]
+    }
+    set latest [tcl::mathfunc::max {*}[concat {*}[dict values $groups]] {*}[dict values $tiles]]
+    if {$round == 0} { set target [expr {$latest - $::balance_window}] }
+
+    set report [open $::build/reports/clock_balance_$round.txt w]
+    dict for {name times} $groups {
+      puts $report [format "%s %.4f %.4f" $name [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    dict for {name time} $tiles { puts $report [format "%s %.4f %.4f" $name $time $time] }
+    close $report
+
+    # buffers in front of the early leaves
+    set added 0
+    dict for {name times} $groups {
+      if {[tcl::mathfunc::min {*}$times] >= $target} continue
+      if {[tcl::mathfunc::max {*}$times] + $::balance_step > $latest - $::balance_headroom} continue
+      set inst [$block findInst $name]
+      buffer_pin $inst [[[clock_input $inst] getMTerm] getName] $::balance_buffer balance_${round}_$added 1
+      incr added
+    }
+    dict for {name time} $tiles {
+      if {$time >= $target} continue
+      buffer_pin [$block findInst $name] clk $::tile_balance_buffer balance_${round}_$added 1
+      incr added
+    }
+    puts [format "clock tree: balance round %d, latest sink %.3f ns, window from %.3f ns, %d buffers added" \
+      $round $latest $target $added]
+    if {!$added} break
   }
 }

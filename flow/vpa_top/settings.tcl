@@ -7,6 +7,10 @@ set aspect_range {0.606 0.741}
 # floorplan: the routed top of run 14 had 633,360 um2 of standard cells for
 # 481,299 um2 at synthesis, 31.6% more
 set growth 0.32
+# The outline was frozen with the RTL at 2747.04 x 1844.64 um. The seven-word
+# result output then added about 10,000 um2, for which the growth would have
+# made the core 15 um taller.
+set frozen_die_height 1844.64
 set core_margin {9.6 7.56}
 set channel_max 20.0
 set west_strip 70.0
@@ -60,9 +64,17 @@ set clock_skew 0.1
 # Small buffers made branches whose delay grew up to 0.5 ns more than the
 # rest of the tree on sign-off's extracted wires, so the tree leaves them out.
 set clock_tree_extra {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_max_diameter 60}
-# Each tile's clock pin takes this buffer after the tree, since the top's
-# registers read later on extracted wires than the tiles' extracted views.
-set tile_clock_buffer sg13g2_buf_4
+# Leaves clocked more than the window before the latest sink take a buffer
+# of about the step's delay at the placement's estimate. The tiles' latency
+# from their clock pin is their slow view's. A buffer at every tile pin, as
+# before, clocked the tiles 0.1 ns after the top's latest registers.
+set balance_rounds 3
+set balance_window 0.10
+set balance_step 0.10
+set balance_headroom 0.03
+set balance_buffer sg13g2_buf_2
+set tile_balance_buffer sg13g2_buf_8
+set tile_latency 1.0
 # buffers in front of an SRAM's clock pin, at most this many, with about this
 # delay each at the slow corner
 set sram_clock_buffer sg13g2_buf_2
