@@ -515,18 +515,179 @@ signoff:
 	signoff run signoff/vpa_top.toml --out build/signoff/vpa_top
 	$(MAKE) own-checks
 
-# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and constraints
+# hand-off views of both levels in build/handoff, each read back and checked
 HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_REPORTS := $(HANDOFF)/reports
+HANDOFF_LEVELS := vpa_tile vpa_top
+HANDOFF_MODES := func shift
+.PHONY: handoff-views handoff-fails handoff-lef-fails handoff-sdc-fails handoff-liberty-fails
+
 handoff:
 	$(MAKE) LEVEL=vpa_tile gds views
 	$(MAKE) LEVEL=vpa_top gds views
-	mkdir -p $(HANDOFF)
-	for level in tile top; do \
-	  cp build/$$level/final.gds $(HANDOFF)/vpa_$${level}.gds; \
-	  cp build/$$level/vpa_$${level}.lef build/$$level/vpa_$${level}_slow.lib build/$$level/vpa_$${level}_typ.lib \
-	    build/$$level/vpa_$${level}_fast.lib $(HANDOFF)/; \
-	  cp build/$$level/final.v $(HANDOFF)/vpa_$${level}.v; \
-	  cp build/$$level/final.spef $(HANDOFF)/vpa_$${level}.spef; \
-	  cp constraints/vpa_$${level}.*.sdc $(HANDOFF)/; \
-	done
-	ls $(HANDOFF)
+	$(MAKE) handoff-views handoff-fails
+	@cat $(HANDOFF_REPORTS)/summary.txt
+
+# sign-off's extraction corners: maximum RC at the slow corner, minimum at the fast
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
+# libraries and abstracts of each level's timing sessions, by corner
+HANDOFF_LIBS_vpa_tile_slow := $(word 1,$(OWN_LIBS_slow))
+HANDOFF_LIBS_vpa_tile_typ := $(word 1,$(OWN_LIBS_typ))
+HANDOFF_LIBS_vpa_tile_fast := $(word 1,$(OWN_LIBS_fast))
+HANDOFF_LIBS_vpa_top_slow := $(OWN_LIBS_slow) $(HANDOFF)/vpa_tile_slow.lib
+HANDOFF_LIBS_vpa_top_typ := $(OWN_LIBS_typ) $(HANDOFF)/vpa_tile_typ.lib
+HANDOFF_LIBS_vpa_top_fast := $(OWN_LIBS_fast) $(HANDOFF)/vpa_tile_fast.lib
+HANDOFF_LEFS_vpa_tile := $(TECH_LEF) $(CELL_LEF)
+HANDOFF_LEFS_vpa_top := $(TECH_LEF) $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(HANDOFF)/vpa_tile.lef
+
+# $(call handoff_timing,LEVEL,SDC,REPORT[,WRITTEN SDC]): a session on the routed
+# netlist at every corner with sign-off's parasitics
+define handoff_timing
+	mkdir -p $(HANDOFF_WORK)
+	LEVEL_NAME=$(1) CORNERS="$(VIEW_CORNERS)" REPORT_CORNERS="slow fast" LEFS="$(HANDOFF_LEFS_$(1))" NETLIST=$(HANDOFF)/$(1).v \
+	$(foreach corner,$(VIEW_CORNERS),LIBS_$(corner)="$(HANDOFF_LIBS_$(1)_$(corner))" SPEF_$(corner)=$(HANDOFF)/$(1)_$(corner).spef) \
+	SDC=$(2) REPORT=$(3) WRITE_SDC=$(4) \
+	  $(call layout_check,scripts/handoff_sdc.tcl) > $(3:.txt=.log) 2>&1 || { tail -20 $(3:.txt=.log); exit 1; }
+endef
+
+# an SDC that sources, reads or sets nothing is standalone
+standalone_sdc = ! grep -nE '^\s*(source|set|read_\w+|open|exec|file|proc|if|foreach)\b|\$$::|\{\*\}' $(1)
+
+# $(call handoff_level,LEVEL,FOLDER)
+define handoff_level
+$(HANDOFF)/$(1).gds: build/$(2)/final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1).lef: build/$(2)/$(1).lef
+	mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1).v: build/$(2)/final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)_%.lib: build/$(2)/$(1)_%.lib
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# the flow's own extraction, from which the Liberty views are written
+$(HANDOFF)/$(1)_flow.spef: build/$(2)/final.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# sign-off's extraction at its three corners, from the parasitics check alone
+build/signoff/handoff_$(1)/report.json: build/$(2)/final.def build/$(2)/final.gds
+	mkdir -p $(HANDOFF_WORK)
+	signoff run signoff/$(1).toml --only parasitics --out build/signoff/handoff_$(1) > $(HANDOFF_WORK)/signoff_$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/signoff_$(1).log; exit 1; }
+	grep '^PASS  parasitics' $(HANDOFF_WORK)/signoff_$(1).log
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)_$(corner).spef): $(HANDOFF)/$(1)_%.spef: build/signoff/handoff_$(1)/report.json
+	cp build/signoff/handoff_$(1)/parasitics/$$(SIGNOFF_CORNER_$$*).spef $$@
+
+HANDOFF_INPUTS_$(1) := $(HANDOFF)/$(1).v $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)_$(corner).spef) \
+  $(filter $(HANDOFF)/%,$(HANDOFF_LEFS_$(1)) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_LIBS_$(1)_$(corner)))) \
+  $(wildcard constraints/$(1).*.sdc) scripts/handoff_sdc.tcl scripts/compare_slack.py
+
+# each mode's constraints written out by the timer, and read back against the project's
+$(HANDOFF)/$(1).%.sdc $(HANDOFF_WORK)/sdc_$(1)_%.project.txt &: $$(HANDOFF_INPUTS_$(1))
+	$$(call handoff_timing,$(1),constraints/$(1).$$*.sdc,$(HANDOFF_WORK)/sdc_$(1)_$$*.project.txt,$(HANDOFF)/$(1).$$*.sdc)
+$(HANDOFF_REPORTS)/sdc_$(1)_%.txt: $(HANDOFF)/$(1).%.sdc $(HANDOFF_WORK)/sdc_$(1)_%.project.txt
+	mkdir -p $$(@D)
+	$$(call standalone_sdc,$$<) || { echo "FAIL  $$< is not standalone"; exit 1; }
+	$$(call handoff_timing,$(1),$$<,$(HANDOFF_WORK)/sdc_$(1)_$$*.handoff.txt)
+	$(PYTHON_EXE) scripts/compare_slack.py $(HANDOFF_WORK)/sdc_$(1)_$$*.project.txt $(HANDOFF_WORK)/sdc_$(1)_$$*.handoff.txt \
+	  > $$@.part || { grep -E 'DIFFERS|FAIL|missing' $$@.part; exit 1; }
+	mv $$@.part $$@
+endef
+$(eval $(call handoff_level,vpa_tile,tile))
+$(eval $(call handoff_level,vpa_top,top))
+
+# the LEF read back: pins on the edges and layers of the specification,
+# supplies on the grid's top layer, and every layer the SoC may not use
+# blocked over the whole outline
+SRAM_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+LEF_RULES_vpa_tile := --netlist $(HANDOFF)/vpa_tile.v --edge 'w_*' west 0 end --edge 'e_*' east 0 end \
+  --edge 'w_op_in*' west 0.4*end 0.6*end --edge 'e_op_out*' east 0.4*end 0.6*end --edge 'n_* clk rst_n scan_*' north 0 end \
+  --signal-layers Metal2 Metal3 Metal4 --supply-layers Metal5 \
+  --blocked Metal1 Metal2 Metal3 Metal4 Metal5 --free TopMetal1 TopMetal2
+LEF_RULES_vpa_top := --netlist $(HANDOFF)/vpa_top.v --def build/top/final.def --macro-lefs $(HANDOFF)/vpa_tile.lef $(SRAM_LEF) \
+  --edge clk west vpa_tile.ymax $(SRAM).ymin --edge 'pix_*' south 0 vpa_tile.xmin --edge 'res_*' south vpa_tile.xmax end \
+  --edge 'op_* apb_* pclk presetn' west middle end \
+  --signal-layers Metal2 Metal3 Metal4 Metal5 --supply-layers TopMetal1 \
+  --blocked Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --free TopMetal2
+$(HANDOFF_REPORTS)/lef_%.txt: $(HANDOFF)/%.lef $(HANDOFF)/%.v $(HANDOFF)/vpa_tile.lef scripts/check_lef.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/check_lef.py $< --macro $* $(LEF_RULES_$*) > $@.part || { grep -E '^FAIL' $@.part; exit 1; }
+	mv $@.part $@
+
+# the top's Liberty models against its flat timing with the tiles, at the
+# slow and fast corners, on sign-off's parasitics and on the flow's
+# extraction that the models were written from
+LIBERTY_CORNERS := slow fast
+$(HANDOFF_WORK)/vpa_top_wrapper.v: $(HANDOFF)/vpa_top.v scripts/model_wrapper.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/model_wrapper.py $< vpa_top vpa_top_model $@
+$(HANDOFF_WORK)/liberty_model_%.txt: $(HANDOFF)/vpa_top_%.lib $(HANDOFF_WORK)/vpa_top_wrapper.v scripts/handoff_liberty.tcl
+	TOP=vpa_top CORNER=$* VIEW=model LIBS="$(word 1,$(OWN_LIBS_$*)) $<" WRAPPER=$(HANDOFF_WORK)/vpa_top_wrapper.v WRAPPER_TOP=vpa_top_model \
+	REPORT=$@ $(call layout_check,scripts/handoff_liberty.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+# $(call flat_views,CORNER,PARASITICS): the flat top at a corner, with the parasitics named by their file suffix
+define flat_views
+	mkdir -p $(@D)
+	TOP=vpa_top CORNER=$(1) VIEW=flat LIBS="$(OWN_LIBS_$(1))" NETLISTS="$(HANDOFF)/vpa_top.v $(HANDOFF)/vpa_tile.v" PART=vpa_tile \
+	TOP_SPEF=$(HANDOFF)/vpa_top_$(2).spef PART_SPEF=$(HANDOFF)/vpa_tile_$(2).spef \
+	REPORT=$@ $(call layout_check,scripts/handoff_liberty.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+endef
+FLAT_INPUTS := $(HANDOFF)/vpa_top.v $(HANDOFF)/vpa_tile.v scripts/handoff_liberty.tcl
+$(HANDOFF_WORK)/liberty_flat_%.txt: $(FLAT_INPUTS) $(HANDOFF)/vpa_top_%.spef $(HANDOFF)/vpa_tile_%.spef
+	$(call flat_views,$*,$*)
+$(HANDOFF_WORK)/liberty_flow_%.txt: $(FLAT_INPUTS) $(HANDOFF)/vpa_top_flow.spef $(HANDOFF)/vpa_tile_flow.spef
+	$(call flat_views,$*,flow)
+$(HANDOFF_REPORTS)/liberty_vpa_top_%.txt: $(HANDOFF_WORK)/liberty_model_%.txt $(HANDOFF_WORK)/liberty_flat_%.txt \
+    $(HANDOFF_WORK)/liberty_flow_%.txt scripts/compare_liberty.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/compare_liberty.py --model $(word 1,$^) --flat $(word 2,$^) --flow $(word 3,$^) > $@.part \
+	  || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+# every view with its size and checksum, and the verdicts of the checks
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.gds .lef .v _flow.spef \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)))
+HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_REPORTS)/lef_$(level).txt \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/sdc_$(level)_$(mode).txt)) \
+  $(foreach corner,$(LIBERTY_CORNERS),$(HANDOFF_REPORTS)/liberty_vpa_top_$(corner).txt)
+$(HANDOFF_REPORTS)/files.txt: $(HANDOFF_VIEWS)
+	mkdir -p $(@D)
+	cd $(HANDOFF) && for view in $(notdir $^); do \
+	  printf '%-28s %12s  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -c1-16); done > reports/files.txt
+$(HANDOFF_REPORTS)/summary.txt: $(HANDOFF_REPORTS)/files.txt $(HANDOFF_CHECKS)
+	for report in $(HANDOFF_CHECKS); do echo "$$(basename $$report): $$(grep -E '^(pass|FAIL)  ' $$report | tail -1)"; done > $@
+handoff-views: $(HANDOFF_REPORTS)/summary.txt
+.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(level)_$(mode).project.txt)) \
+  $(foreach corner,$(LIBERTY_CORNERS),$(foreach view,model flat flow,$(HANDOFF_WORK)/liberty_$(view)_$(corner).txt))
+
+# each hand-off check failing on a bad input
+handoff-fails: handoff-lef-fails handoff-sdc-fails handoff-liberty-fails
+BAD := tests/cases/handoff_bad
+handoff-lef-fails:
+	mkdir -p $(HANDOFF_WORK)
+	if $(PYTHON_EXE) scripts/check_lef.py $(BAD)/vpa_top.lef --macro vpa_top --netlist $(BAD)/vpa_top.v \
+	    --edge clk west 40 60 --edge 'pix_* res_*' south 0 end --signal-layers Metal2 Metal3 Metal4 Metal5 \
+	    --supply-layers TopMetal1 --blocked Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --free TopMetal2 \
+	    > $(HANDOFF_WORK)/lef_bad.txt; then cat $(HANDOFF_WORK)/lef_bad.txt; echo "the LEF check passed a bad LEF"; exit 1; fi
+	grep '^FAIL' $(HANDOFF_WORK)/lef_bad.txt
+	grep -q '^FAIL  vpa_top LEF: 9 failures' $(HANDOFF_WORK)/lef_bad.txt
+handoff-sdc-fails: $(HANDOFF_WORK)/sdc_vpa_tile_func.project.txt
+	if $(call standalone_sdc,$(BAD)/sourcing.sdc); then echo "the standalone check passed an SDC that sources another"; exit 1; fi
+	$(call handoff_timing,vpa_tile,$(BAD)/vpa_tile.func.sdc,$(HANDOFF_WORK)/sdc_bad.handoff.txt)
+	if $(PYTHON_EXE) scripts/compare_slack.py $(HANDOFF_WORK)/sdc_vpa_tile_func.project.txt $(HANDOFF_WORK)/sdc_bad.handoff.txt \
+	    > $(HANDOFF_WORK)/sdc_bad.txt; then echo "the read-back passed constraints that time differently"; exit 1; fi
+	grep -c DIFFERS $(HANDOFF_WORK)/sdc_bad.txt
+	tail -1 $(HANDOFF_WORK)/sdc_bad.txt
+handoff-liberty-fails:
+	mkdir -p $(HANDOFF_WORK)
+	if $(PYTHON_EXE) scripts/compare_liberty.py --model $(BAD)/liberty_model.txt --flat $(BAD)/liberty_flat.txt \
+	    --flow $(BAD)/liberty_flat.txt > $(HANDOFF_WORK)/liberty_bad.txt; then \
+	  cat $(HANDOFF_WORK)/liberty_bad.txt; echo "the Liberty comparison passed a model without the APB group"; exit 1; fi
+	grep -E 'missing|FAIL' $(HANDOFF_WORK)/liberty_bad.txt

@@ -1,0 +1,127 @@
+set top $::env(TOP)
+set corner $::env(CORNER)
+set view $::env(VIEW)
+
+# the routed top with its tiles, flat, or the top's own timing model
+foreach lib $::env(LIBS) { read_liberty $lib }
+if {$view eq "flat"} {
+  foreach netlist $::env(NETLISTS) { read_verilog $netlist }
+  link_design $top
+  proc read_parasitics {} {
+    read_spef $::env(TOP_SPEF)
+    foreach part [get_cells -filter "ref_name == $::env(PART)" *] {
+      read_spef -path [get_full_name $part] $::env(PART_SPEF)
+    }
+  }
+  read_parasitics
+} else {
+  read_verilog $::env(WRAPPER)
+  link_design $::env(WRAPPER_TOP)
+}
+
+# The ports are timed from zero at the clock pins, with the project's driver,
+# load, case analysis and 5% derates and no uncertainty. The model's arcs are
+# written without the derates and its checks with them, so the derates are
+# set on both views, as the SoC sets them on the model.
+create_clock -name clk -period 7.5 [get_ports clk]
+create_clock -name pclk -period 20.0 [get_ports pclk]
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+set groups {op_ clk pix_ clk res_ clk apb_ pclk}
+foreach {prefix clock} $groups {
+  set inputs [get_ports -quiet -filter "direction == input" $prefix*]
+  set outputs [get_ports -quiet -filter "direction == output" $prefix*]
+  if {![llength $inputs] || ![llength $outputs]} { error "no inputs or outputs named $prefix*" }
+  set_input_delay 0.0 -clock $clock $inputs
+  set_output_delay 0.0 -clock $clock $outputs
+}
+if {$view eq "flat"} {
+  read_parasitics
+  # an input that the design leaves unread has no wire
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set counted 0
+  set unread 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $name -> count]} {
+      incr counted $count
+    } elseif {$name ne ""} {
+      set port [get_ports -quiet $name]
+      set net [expr {$port eq "" ? "" : [get_nets -quiet -of_objects $port]}]
+      if {$port eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net]])} { error "$name has no parasitics" }
+      incr unread
+    }
+  }
+  if {$counted != $unread} { error "parasitic annotation report not understood:\n$text" }
+}
+
+set out [open $::env(REPORT).part w]
+puts $out "# $view $corner"
+
+# worst over the ports of a group: setup and hold needed at an input before
+# and after the clock pin, the clock to output delay at an output
+proc slack_of {delay args} {
+  set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $paths]} { return "" }
+  return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+}
+foreach {prefix clock} $groups {
+  set period [get_property [get_clocks $clock] period]
+  set inputs [get_ports -filter "direction == input" $prefix*]
+  set outputs [get_ports -filter "direction == output" $prefix*]
+  set setup [slack_of max -from $inputs]
+  set hold [slack_of min -from $inputs]
+  set late [slack_of max -to $outputs]
+  set early [slack_of min -to $outputs]
+  foreach {name value} [list input_setup [expr {$setup eq "" ? "none" : $period - $setup}] \
+      input_hold [expr {$hold eq "" ? "none" : -$hold}] \
+      output_late [expr {$late eq "" ? "none" : $period - $late}] \
+      output_early [expr {$early eq "" ? "none" : $early}]] {
+    if {$value ne "none"} { set value [format %.4f $value] }
+    puts $out [join [list $prefix $name $value] \t]
+  }
+}
+
+# Clock insertion from each clock pin, nominal, because the model's clock
+# tree paths take no derate: the flat view to every register, SRAM and tile
+# register, the model by its clock tree paths. The flat view gives it with
+# the derates too.
+proc insertion {clock} {
+  set port [get_ports $clock]
+  if {$::view ne "flat"} {
+    with_output_to_variable text { report_clock_latency -clock $clock -include_internal_latency -digits 4 }
+    if {![regexp {rise -> rise.*?\n\s*(-?\d+\.\d+)\s+(-?\d+\.\d+) latency\n} $text -> early late]} {
+      error "clock latency report of $clock not understood:\n$text"
+    }
+    return [list $early $late]
+  }
+  set memories [lmap pin [get_pins -of_objects [get_cells -quiet -hierarchical -filter "is_memory == 1" *]] {
+    if {![get_property $pin is_register_clock] || $clock ni [lmap found [get_property $pin clocks] { get_name $found }]} continue
+    set pin
+  }]
+  set sinks [concat [all_registers -clock [get_clocks $clock] -clock_pins] $memories]
+  set early [tcl::mathfunc::min {*}[lmap pin $sinks { get_property $pin arrival_min_rise }]]
+  set late [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]]
+  return [list [expr {$early - [get_property $port arrival_min_rise]}] [expr {$late - [get_property $port arrival_max_rise]}] [llength $sinks]]
+}
+if {$view eq "flat"} {
+  foreach clock {clk pclk} {
+    lassign [insertion $clock] early late sinks
+    puts $out [join [list $clock insertion_sinks $sinks] \t]
+    puts $out [join [list $clock insertion_early_ocv [format %.4f $early]] \t]
+    puts $out [join [list $clock insertion_late_ocv [format %.4f $late]] \t]
+  }
+}
+set_timing_derate -early 1.0 -cell_delay -net_delay
+set_timing_derate -late 1.0 -cell_delay -net_delay
+foreach clock {clk pclk} {
+  lassign [insertion $clock] early late
+  puts $out [join [list $clock insertion_early [format %.4f $early]] \t]
+  puts $out [join [list $clock insertion_late [format %.4f $late]] \t]
+}
+close $out
+file rename -force $::env(REPORT).part $::env(REPORT)
