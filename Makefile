@@ -651,7 +651,7 @@ $(HANDOFF_REPORTS)/liberty_vpa_top_%.txt: $(HANDOFF_WORK)/liberty_model_%.txt $(
 	  || { cat $@.part; exit 1; }
 	mv $@.part $@
 
-# every view with its size and checksum, and the verdicts of the checks
+# every view with its size and checksum, the scan chains, and the verdicts of the checks
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.gds .lef .v _flow.spef \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)))
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_REPORTS)/lef_$(level).txt \
@@ -661,7 +661,11 @@ $(HANDOFF_REPORTS)/files.txt: $(HANDOFF_VIEWS)
 	mkdir -p $(@D)
 	cd $(HANDOFF) && for view in $(notdir $^); do \
 	  printf '%-28s %12s  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -c1-16); done > reports/files.txt
-$(HANDOFF_REPORTS)/summary.txt: $(HANDOFF_REPORTS)/files.txt $(HANDOFF_CHECKS)
+$(HANDOFF_REPORTS)/scan.txt: build/top/chains.json build/tile/chains.json $(HANDOFF)/vpa_top.v scripts/scan_table.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/scan_table.py build/top/chains.json $(HANDOFF)/vpa_top.v vpa_tile build/tile/chains.json > $@.part
+	mv $@.part $@
+$(HANDOFF_REPORTS)/summary.txt: $(HANDOFF_REPORTS)/files.txt $(HANDOFF_REPORTS)/scan.txt $(HANDOFF_CHECKS)
 	for report in $(HANDOFF_CHECKS); do echo "$$(basename $$report): $$(grep -E '^(pass|FAIL)  ' $$report | tail -1)"; done > $@
 handoff-views: $(HANDOFF_REPORTS)/summary.txt
 .SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(level)_$(mode).project.txt)) \

@@ -38,7 +38,7 @@ rows = 0
 over = 0
 for key, value in model.items():
     group, name = key
-    if name == "insertion_sinks":
+    if name == "insertion_sinks" or name.endswith("_model"):
         continue
     rows += 1
     reference = flat.get(key)
@@ -73,4 +73,10 @@ print(f"pass  {rows} figures compared, {over} of them outside 5% of the flat tim
 # the flat timing's clock insertion with the derates, for the SoC's balancing
 for clock in sorted({group for group, name in flat if name.endswith("_ocv")}):
     print(f"{clock} insertion with 5% derates, flat timing: early {flat[(clock, 'insertion_early_ocv')]:.3f} ns, "
-          f"late {flat[(clock, 'insertion_late_ocv')]:.3f} ns, {flat[(clock, 'insertion_sinks')]:.0f} sinks")
+          f"late {flat[(clock, 'insertion_late_ocv')]:.3f} ns, mean {flat[(clock, 'insertion_mean_ocv')]:.3f} ns, "
+          f"{flat[(clock, 'insertion_sinks')]:.0f} sinks")
+
+# the model's largest input capacitance of each group
+for (group, name), value in model.items():
+    if name == "input_capacitance_model":
+        print(f"{group} largest input capacitance in the model {1000 * value:.1f} fF")

@@ -86,6 +86,17 @@ foreach {prefix clock} $groups {
   }
 }
 
+# largest input capacitance of each group in the model, which holds the
+# wires from the pins
+if {$view ne "flat"} {
+  foreach {prefix clock} $groups {
+    set caps [lmap port [get_ports -filter "direction == input" $prefix*] {
+      get_property [get_property [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] liberty_port] capacitance
+    }]
+    puts $out [join [list $prefix input_capacitance_model [format %.4f [tcl::mathfunc::max {*}$caps]]] \t]
+  }
+}
+
 # Clock insertion from each clock pin, nominal, because the model's clock
 # tree paths take no derate: the flat view to every register, SRAM and tile
 # register, the model by its clock tree paths. The flat view gives it with
@@ -103,17 +114,22 @@ proc insertion {clock} {
     if {![get_property $pin is_register_clock] || $clock ni [lmap found [get_property $pin clocks] { get_name $found }]} continue
     set pin
   }]
-  set sinks [concat [all_registers -clock [get_clocks $clock] -clock_pins] $memories]
-  set early [tcl::mathfunc::min {*}[lmap pin $sinks { get_property $pin arrival_min_rise }]]
-  set late [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]]
-  return [list [expr {$early - [get_property $port arrival_min_rise]}] [expr {$late - [get_property $port arrival_max_rise]}] [llength $sinks]]
+  set sinks [lsort -unique [concat [all_registers -clock [get_clocks $clock] -clock_pins] $memories]]
+  set earliest [lmap pin $sinks { get_property $pin arrival_min_rise }]
+  set latest [lmap pin $sinks { get_property $pin arrival_max_rise }]
+  set early [expr {[tcl::mathfunc::min {*}$earliest] - [get_property $port arrival_min_rise]}]
+  set late [expr {[tcl::mathfunc::max {*}$latest] - [get_property $port arrival_max_rise]}]
+  set middle [expr {([tcl::mathop::+ {*}$earliest] + [tcl::mathop::+ {*}$latest]) / (2.0 * [llength $sinks])
+    - ([get_property $port arrival_min_rise] + [get_property $port arrival_max_rise]) / 2.0}]
+  return [list $early $late [llength $sinks] $middle]
 }
 if {$view eq "flat"} {
   foreach clock {clk pclk} {
-    lassign [insertion $clock] early late sinks
+    lassign [insertion $clock] early late sinks middle
     puts $out [join [list $clock insertion_sinks $sinks] \t]
     puts $out [join [list $clock insertion_early_ocv [format %.4f $early]] \t]
     puts $out [join [list $clock insertion_late_ocv [format %.4f $late]] \t]
+    puts $out [join [list $clock insertion_mean_ocv [format %.4f $middle]] \t]
   }
 }
 set_timing_derate -early 1.0 -cell_delay -net_delay
