@@ -1,0 +1,248 @@
+Kinghorn-VPA integration
+========================
+
+Kinghorn-VPA is delivered to the SoC as one hard macro, ``vpa_top``, on IHP SG13G2. Its six column tiles (``vpa_tile``) and eight SRAMs are already placed, routed and merged into its layout, so the SoC places one block, connects its supplies on TopMetal1, and routes over it on TopMetal2 only. The ports, operation, registers, resets and port timing seen by software and verification are specified in the Kinghorn-VPA interface. This manual gives what physical design and timing closure of the SoC need. Figures are from run 18 unless another run is named.
+
+Views
+-----
+
+``make handoff`` builds both levels from the RTL and writes every view into ``build/handoff/``, then reads the views back and checks them (``build/handoff/reports/``). The tile views are included because the top's netlist instantiates ``vpa_tile`` as a cell, so a flat run of the SoC through the block needs them. The SoC's own runs need only the top's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``vpa_top.gds``
+     - layout with the tiles and SRAMs merged in
+   * - ``vpa_top.lef``
+     - abstract: outline, pins with their antenna areas, obstructions
+   * - ``vpa_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, with clock tree paths on ``clk`` and ``pclk``
+   * - ``vpa_top.v``
+     - final netlist, with the tiles and SRAMs as cells
+   * - ``vpa_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - sign-off's extraction at maximum, typical and minimum RC
+   * - ``vpa_top_flow.spef``
+     - the flow's single extraction at nominal RC, from which the timing models were written
+   * - ``vpa_top.func.sdc``, ``vpa_top.shift.sdc``
+     - the constraints of each mode, every value resolved
+   * - ``vpa_tile.*``
+     - the same views of the tile
+
+The sign-off corner files scale one extraction by the capacitance unit of their header (``*C_UNIT 1.12 PF`` at the slow corner, ``0.88 PF`` at the fast), so a reader must honour a multiplier other than 1 in ``*C_UNIT``.
+
+Each SDC is written by the timer from the project's constraints and contains no ``source``, variable or file access. Port delays keep the project's reference to the mean clock arrival as ``-reference_pin`` on the clock pin of one register inside the block, so the SDC applies to the block's own netlist and SPEF. Read back on them, it gives the same slack as the project's constraints at every clock, path group and listed endpoint, at the slow and fast corners. The driving cell is named in the slow library (``-library sg13g2_stdcell_slow_1p08V_125C``).
+
+Outline and pins
+----------------
+
+The outline is 2747.04 x 1859.76 um (5,108,835 um2). It is 15.12 um taller than the outline frozen at run 16 (2747.04 x 1844.64 um), because the seven-word result output added cells and the floorplan derives the height from the synthesized area. Sign-off bounds the die at 5,067,400 um2, so the outline must return to the frozen one, or the bound change, before release.
+
+Signal pins are 0.2 um wide on the block's edge. The specification places ``clk`` at the height of the tile band and the streams in the south corners. The rest of the west side holds the resets, test and scan pins beside the tile band, and the op stream and APB port in the north-west beside the sequencer and the bridge.
+
+.. list-table:: Signal pins (``y`` on the west edge, ``x`` on the south edge, in um)
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - span
+     - layer
+   * - ``clk``
+     - west
+     - 1012.94 to 1013.14
+     - Metal3
+   * - ``scan_in``, ``scan_out``
+     - west
+     - 896.18 to 1125.70
+     - Metal3
+   * - ``scan_en``, ``test_mode``, ``rst_n``
+     - west
+     - 1123.82 to 1126.54
+     - Metal3
+   * - ``op_*``
+     - west
+     - 1367.84 to 1613.74
+     - Metal3
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - west
+     - 1613.96 to 1859.44
+     - Metal3
+   * - ``pix_*``
+     - south
+     - 37.34 to 76.90
+     - Metal2 and Metal4
+   * - ``res_*``
+     - south
+     - 2699.90 to 2727.46
+     - Metal2 and Metal4
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the block's only supplies. The SRAMs' array and periphery supplies are joined to them inside. Both are pins on the block's TopMetal1 straps, which run north to south, most of them over the full height, 2.2 um wide, one pair every 49.2 um with ``VSS`` 24.6 um east of ``VDD``. The SoC's grid connects by TopMetal2 straps running east to west across them, with TopVia2 at each crossing of the same net. The LEF lists 170 ``VDD`` and 171 ``VSS`` rectangles, all on TopMetal1.
+
+The specification gives each rail a static drop of 3% of the supply inside the block, 1% to the tile and 2% to the top. The drop of the SoC's grid up to the TopMetal1 pins is the SoC's own share and is not part of these. Sign-off measured the drop on the workload at the typical corner in run 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tile
+     - top
+     - both levels
+   * - ``VDD``
+     - 0.014%
+     - 0.037%
+     - 0.051%
+   * - ``VSS``
+     - 0.013%
+     - 0.041%
+     - 0.054%
+
+Sign-off has not measured the drop of the run 18 top. The layout tool's own analysis at its default activity, which reads higher than the workload, gives 0.435% and 0.142% on ``VDD`` for the tile and the top (run 18).
+
+Routing over the block
+----------------------
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the SoC's router reaches the block only at its pins and uses TopMetal2 for wires and straps over it. The GDS holds no shape on TopMetal2 or TopVia2 (own check, run 18). The block's own grid and long signal wires lie on Metal5 and TopMetal1 under any SoC wire, so coupling to TopMetal2 is not in the block's extraction.
+
+Clocks
+------
+
+``clk`` (7.5 ns) and ``pclk`` (20 ns) are asynchronous to each other. In shift mode both carry the tester's 40 ns shift clock. Inside the block ``clk`` runs along a balanced trunk to the six tiles and to the top's own registers and SRAMs, which are balanced to the tiles' internal latency. The clock budget is derived in the Kinghorn-VPA specification, section Clocking.
+
+The port budgets of the Kinghorn-VPA interface count from the mean clock arrival at the block's registers, not from the pin. The SoC therefore balances the block as one sink whose registers lie, on average, the mean insertion delay behind its clock pin. It brings ``clk`` to the pin that much earlier than to the registers of the DMA engine and the post-processor that feed the op and pixel streams and take the result stream, and treats ``pclk`` the same way against its APB master.
+
+.. list-table:: Insertion delay from the clock pin, flat timing of the top and tiles with sign-off's parasitics and 5% derates (run 18)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - early
+     - late
+     - mean
+     - sinks
+   * - ``clk``
+     - slow
+     - 2.126 ns
+     - 2.700 ns
+     - 2.421 ns
+     - 13,867
+   * - ``clk``
+     - fast
+     - 0.884 ns
+     - 1.179 ns
+     - 1.041 ns
+     - 13,867
+   * - ``pclk``
+     - slow
+     - 0.443 ns
+     - 0.571 ns
+     - 0.514 ns
+     - 88
+   * - ``pclk``
+     - fast
+     - 0.181 ns
+     - 0.236 ns
+     - 0.215 ns
+     - 88
+
+The skew over the whole ``clk`` domain, late to early, is 0.574 ns at the slow corner against the specification's 0.6 ns (own clock check, run 18), and 0.295 ns at the fast corner. The sinks include the 8 SRAM clock pins and the tiles' registers.
+
+The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads them balances the pin without further input. At the project's driver they give 2.154 and 2.460 ns (slow) and 0.976 and 1.183 ns (fast) on ``clk``, against 2.238 and 2.571 ns (slow) and 0.930 and 1.123 ns (fast) in the flat timing without derates. The differences come from the extraction corner (see Timing models below).
+
+Resets
+------
+
+The sequence of each reset, its minimum length and the treatment of an APB access while the compute domain is in reset are specified in the Kinghorn-VPA interface, section Resets. ``rst_n`` and ``presetn`` are asynchronous inputs, each sampled by its own synchronizer, so the SoC can drive them from any domain and release them at any time. The constraints bound each from its pin to its synchronizer at 5.0 ns and give it no hold check. In shift mode ``test_mode`` holds both internal resets inactive.
+
+Scan
+----
+
+The chains, their ports and the shift mode are specified in the Kinghorn-VPA interface, section Scan. ``scan_en`` and ``test_mode`` are static in both modes of the constraints (held by case analysis), so the SoC sets them before shifting and their own timing is not closed at sign-off. The layout timed ``scan_en`` at the functional period to arrive 1.0 ns after the clock.
+
+.. list-table:: Chains of the routed netlists (run 18)
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - clock
+     - registers of
+     - length
+   * - 0, 1, 2
+     - ``clk``
+     - top
+     - 2128, 2127, 2128
+   * - 3
+     - ``pclk``
+     - top
+     - 88
+   * - 4 + 2c, 5 + 2c
+     - ``clk``
+     - tile c (``u_tile_c``)
+     - 623 each
+
+The longest chain takes 2128 shift cycles, 85.1 us at 25 MHz. Every chain of both levels shifts through the routed netlists (own scan check, run 18).
+
+Port budgets, drivers and loads
+-------------------------------
+
+The block was closed against the port timing, driver and load of the Kinghorn-VPA interface, section Ports, and against the further budgets below. The scan budgets count from the mean clock arrival like those of the streams. The resets count from their clock's edge at its pin, and a bound replaces their setup and recovery checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay
+     - output delay
+   * - ``scan_in``, ``scan_out`` (``clk`` or ``pclk`` by chain)
+     - functional
+     - 3.0 ns
+     - 3.0 ns
+   * - ``rst_n``, ``presetn``
+     - both
+     - 0 ns, bounded at 5.0 ns
+     -
+
+Some inputs carry long wires from the south corners up the side strips, and the models give them as pin capacitance. The driver must be at least as strong as ``sg13g2_buf_4`` there.
+
+.. list-table:: Largest input capacitance of each group in the slow model (run 18)
+   :header-rows: 1
+
+   * - group
+     - capacitance
+   * - ``op_*``
+     - 23.4 fF
+   * - ``pix_*``
+     - 230.9 fF
+   * - ``res_ready``
+     - 193.8 fF
+   * - ``apb_*``
+     - 8.7 fF
+
+Timing models
+-------------
+
+The models' delay arcs and clock tree paths are written without derates, and their setup and hold checks with the block's 5% derates. The SoC applies its own 5% derate to the block's arcs as it does to its cells. With that derate the models agree with the flat timing of the top and tiles on the flow's extraction within 10 ps on every output and clock tree path (run 18).
+
+The models were written from the flow's single extraction at nominal RC, while sign-off times the slow corner at maximum and the fast corner at minimum RC. Against the flat timing on sign-off's parasitics they differ by up to 5.7% at the slow corner and 6.9% at the fast corner, and by up to 48 ps on the op stream's setup, which lies near zero. The flat timing on the flow's extraction matches them there, so the extraction corner alone makes these differences. At ``pix_*`` and ``res_ready`` the models read the setup up to 57 ps higher and the hold up to 36 ps lower than the flat timing, because a lumped pin capacitance of about 200 fF loads the SoC's driver harder than the same wire with its resistance. The SoC should therefore close hold at these inputs with at least 40 ps in hand, or time them on the block's netlist and SPEF. The comparison is in run 18.
+
+Antennas
+--------
+
+The block's input pins have no diode. Each of the 163 inputs that the design reads gives its gate area in the LEF (0.18 to 1.45 um2, ``ANTENNAGATEAREA``) with the partial metal areas of the block's own wire, and each output its diffusion area, so the SoC's antenna check and repair see both sides of every net. Inside the block a diode sits beside each tile input that the top wires and beside each gate that a tile drives, 1,320 in all. The 222 at the tiles' side inputs are held in the strips beside their pins, where the detailed placement had earlier moved them away (runs 07 and 15). Sign-off's antenna check finds no violation on the top (run 18).
+
+SRAM fast model
+---------------
+
+The kit's fast view of the SRAM is at 1.32 V and -55 C, while the cells' fast corner is at -40 C, so every fast-corner figure that passes through an SRAM is an estimate. These are the hold and setup slack at the SRAM inputs and from the SRAM outputs at the fast corner, the fast insertion delay and skew at the SRAM clock pins, and the arcs of ``vpa_top_fast.lib`` that these paths form. Every SRAM input is registered beside the SRAM (Kinghorn-VPA specification, section Top level).
+
+Not checked
+-----------
+
+- The run 18 top has not had a whole sign-off run, only its parasitics, antenna, slack and goals checks. Its outline exceeds the frozen die area (see Outline and pins), and sign-off has not measured its power and drop.
+- The SDC read-back compares the project's constraints and the hand-off SDC in one kind of session, with all three corners loaded. In a session with one corner the register nearest the mean arrival can be another, which moves port slack by a few picoseconds.
+- The models were not compared with the flat timing at the typical corner, and the tile's models not at all.
+- Coupling between the SoC's TopMetal2 wires and the block's TopMetal1 and Metal5 is not extracted.
+- The SoC's grid, its drop up to the block's pins and the electromigration of the TopMetal1 straps are the SoC's.
