@@ -150,7 +150,7 @@ The port budgets of the Kinghorn-VPA interface count from the mean clock arrival
 
 The skew over the whole ``clk`` domain, late to early, is 0.574 ns at the slow corner against the specification's 0.6 ns (own clock check, run 18), and 0.295 ns at the fast corner. The sinks include the 8 SRAM clock pins and the tiles' registers.
 
-The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads them balances the pin without further input. At the project's driver they give 2.154 and 2.460 ns (slow) and 0.976 and 1.183 ns (fast) on ``clk``, against 2.238 and 2.571 ns (slow) and 0.930 and 1.123 ns (fast) in the flat timing without derates. The differences come from the extraction corner (see Timing models below).
+The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver they give 2.154 and 2.460 ns (slow) and 0.976 and 1.183 ns (fast) on ``clk``, against 2.238 and 2.571 ns (slow) and 0.930 and 1.123 ns (fast) in the flat timing without derates. The differences come from the extraction corner (see Timing models below).
 
 Resets
 ------
@@ -160,7 +160,7 @@ The sequence of each reset, its minimum length and the treatment of an APB acces
 Scan
 ----
 
-The chains, their ports and the shift mode are specified in the Kinghorn-VPA interface, section Scan. ``scan_en`` and ``test_mode`` are static in both modes of the constraints (held by case analysis), so the SoC sets them before shifting and their own timing is not closed at sign-off. The layout timed ``scan_en`` at the functional period to arrive 1.0 ns after the clock.
+The chains, their ports and the shift mode are specified in the Kinghorn-VPA interface, section Scan. ``scan_en`` and ``test_mode`` are static in both modes of the constraints (held by case analysis), so the SoC sets them before shifting and their own timing is not closed at sign-off. The layout timed ``scan_en`` at the functional period, arriving 1.0 ns after the mean clock arrival.
 
 .. list-table:: Chains of the routed netlists (run 18)
    :header-rows: 1
@@ -224,9 +224,9 @@ Some inputs carry long wires from the south corners up the side strips, and the 
 Timing models
 -------------
 
-The models' delay arcs and clock tree paths are written without derates, and their setup and hold checks with the block's 5% derates. The SoC applies its own 5% derate to the block's arcs as it does to its cells. With that derate the models agree with the flat timing of the top and tiles on the flow's extraction within 10 ps on every output and clock tree path (run 18).
+The models' delay arcs and clock tree paths are written without derates, and their setup and hold checks with the block's 5% derates. The SoC's own 5% derate applies to the block's arcs as to its cells. With that derate the models agree with the flat timing of the top and tiles on the flow's extraction within 10 ps on every output and clock tree path (run 18).
 
-The models were written from the flow's single extraction at nominal RC, while sign-off times the slow corner at maximum and the fast corner at minimum RC. Against the flat timing on sign-off's parasitics they differ by up to 5.7% at the slow corner and 6.9% at the fast corner, and by up to 48 ps on the op stream's setup, which lies near zero. The flat timing on the flow's extraction matches them there, so the extraction corner alone makes these differences. At ``pix_*`` and ``res_ready`` the models read the setup up to 57 ps higher and the hold up to 36 ps lower than the flat timing, because a lumped pin capacitance of about 200 fF loads the SoC's driver harder than the same wire with its resistance. The SoC should therefore close hold at these inputs with at least 40 ps in hand, or time them on the block's netlist and SPEF. The comparison is in run 18.
+The models were written from the flow's single extraction at nominal RC, while sign-off times the slow corner at maximum and the fast corner at minimum RC. Against the flat timing on sign-off's parasitics they differ by up to 5.7% at the slow corner and 6.9% at the fast corner, and by up to 48 ps on the op stream's setup, which lies near zero. The flat timing on the flow's extraction matches them there, so the extraction corner alone makes these differences. At ``pix_*`` and ``res_ready`` the models read the setup up to 57 ps higher and the hold up to 36 ps lower than the flat timing on the same extraction, because a lumped pin capacitance of about 200 fF loads the SoC's driver harder than the same wire with its resistance. The SoC should therefore close hold at these inputs with at least 40 ps in hand, or time them on the block's netlist and SPEF. The comparison is in run 18.
 
 Antennas
 --------
