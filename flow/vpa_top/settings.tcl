@@ -71,7 +71,7 @@ set clock_tree_extra {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_
 set balance_rounds 3
 set balance_window 0.10
 set balance_step 0.10
-set balance_headroom 0.03
+set balance_headroom 0.0
 set balance_buffer sg13g2_buf_2
 set tile_balance_buffer sg13g2_buf_8
 set tile_latency 1.0
