@@ -108,4 +108,14 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
      - A DRAIN with ``res_ready`` held at 1 sent about 0.56 words per cycle, because the result output held four words against a seven-cycle round trip from a read's claim to its word leaving. The streaming workload was bound by it (1,333 cycles for three 64-block strips).
      - serious
      - The stream rates are given in the interface (one word per cycle with the partner ready and no kernel holding the bank cycle), and the result output holds seven words. The three 64-block strips then take 1,051 cycles and the 32-block strips 330 (were 380).
-     - ``workload`` (prints the figures); a bench check of the rates is not yet written
+     - ``workload``: a LOAD and a DRAIN alone of 1, 3 and 64 blocks, of column and weight regions, and a LOAD beside a DRAIN, each in N consecutive cycles (``FIGURE load_words_per_cycle`` and ``drain_words_per_cycle``, 1.000). The check fails on the four-word result output (run 17).
+   * - F2
+     - The skew over the ``clk`` domain was 0.591 ns against 0.6 ns with sign-off's parasitics. The top's own registers spread 0.33 ns late (budget 0.1 ns), the tile pins 0.09 ns (budget 0.05 ns), and the derates on 2.6 ns of insertion add about 0.25 ns. The buffer at each tile pin clocked the tiles' registers up to 0.1 ns after the top's latest.
+     - moderate
+     - The tile pin buffers are gone, and the tree is balanced after it is built: each leaf driver and tile pin clocked more than 0.1 ns before the latest sink takes a buffer in front of its clock input. Skew 0.501 ns, insertion 2.440 ns. Eight layouts were tried.
+     - own clock check (run 19, and the sign-off run of the release)
+   * - F3
+     - Nine mutants survived while the bars passed: the SRAM pin registers' reset held inactive, a needless bank read for EWISE shifts, the tile's shift clamp, the configuration request synchronizer's second stage without reset, a register-file clock gate on the wrong edge, and four clock-enable, MAC-issue and register-file write mutants in the tile.
+     - moderate
+     - New checks at the ports catch three. The other six change no port, register value or result under the specification, and stay listed with the reason for each (run 17). The design is not changed for them.
+     - ``resets`` (a LOAD cut by ``rst_n``), ``writeback`` (shift counts of 40 and 63), ``workload`` (KCYCLES per block of CONV3X3 and the EWISE shifts run alone); mutants run 17
