@@ -394,6 +394,34 @@ Size
 
 ``PE_ROWS`` is chosen after the first synthesis, at the value whose total of six tiles plus the top's own logic comes nearest 98,000 cells. The choice and the counts are recorded in the run records.
 
+At four rows the design as built has the counts below, without fill cells and SRAMs. The placed count is that of the detailed placement before the clock tree, and the routed count that of the final layout, antenna diodes apart.
+
+.. list-table:: Cells as built
+   :header-rows: 1
+
+   * - level
+     - synthesis
+     - placed
+     - routed
+     - antenna diodes
+   * - ``vpa_tile``
+     - 12,104
+     - 13,948
+     - 14,626
+     - 4
+   * - ``vpa_top`` own logic
+     - 15,193
+     - 31,259
+     - 31,622
+     - 1,320
+   * - six tiles and the top
+     - 87,817
+     - 114,947
+     - 119,378
+     - 1,344
+
+Synthesis comes to 10% under the planned 98,000, because a tile maps to 12,104 cells against the trial estimate of 14,000, while the top's own logic, at 15,193, is slightly over its estimate. Placement then doubles the top's count. Its nets cross a die 2.7 mm wide, and repair adds about 11,000 single- and double-strength buffers to them. Tie cells for constant inputs, such as the SRAMs' test pins, add 1,650, and the clock tree, its balancing buffers and hold repair about 4,500 more. In the tile, whose nets are short, placement and routing add 21%. The routed total is therefore 22% over the plan.
+
 Floorplan
 ---------
 
