@@ -166,3 +166,33 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (deck)
      - tile 206,589 (57.2%); top 630,934 (51.7%)
      - f3b395f
+   * - :doc:`17_bench_rates_and_mutants`
+     - both
+     - bench, coverage and mutants at sign-off, RTL only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not judged
+     - 9fa9619 with the bench of 41b7e2d
+   * - :doc:`18_handoff`
+     - both
+     - hand-off views read back, on a top 15 um taller than the frozen outline
+     - top +0.952
+     - 0
+     - top +0.085
+     - not recorded
+     - not run
+     - not judged
+     - 9fa9619 with the hand-off of b0dc25e
+   * - :doc:`19_clock_skew`
+     - vpa_top
+     - GDS, sign-off slack and clocks groups, eight layouts
+     - +0.515 to +0.952
+     - 0
+     - +0.081 to +0.099
+     - not recorded
+     - 0 (router)
+     - not judged
+     - 9fa9619 to 40c9e19
