@@ -1,7 +1,7 @@
 Kinghorn-VPA integration
 ========================
 
-Kinghorn-VPA is delivered to the SoC as one hard macro, ``vpa_top``, on IHP SG13G2. Its six column tiles (``vpa_tile``) and eight SRAMs are already placed, routed and merged into its layout, so the SoC places one block, connects its supplies on TopMetal1, and routes over it on TopMetal2 only. The ports, operation, registers, resets and port timing seen by software and verification are specified in the Kinghorn-VPA interface. This manual gives what physical design and timing closure of the SoC need. Figures are from run 18 unless another run is named.
+Kinghorn-VPA is delivered to the SoC as one hard macro, ``vpa_top``, on IHP SG13G2. Its six column tiles (``vpa_tile``) and eight SRAMs are already placed, routed and merged into its layout, so the SoC places one block, connects its supplies on TopMetal1, and routes over it on TopMetal2 only. The ports, operation, registers, resets and port timing seen by software and verification are specified in the Kinghorn-VPA interface. This manual gives what physical design and timing closure of the SoC need. Figures are from run 20, the hand-off and sign-off of the release build, unless another run is named.
 
 Views
 -----
@@ -37,7 +37,7 @@ Each SDC is written by the timer from the project's constraints and contains no 
 Outline and pins
 ----------------
 
-The outline is 2747.04 x 1859.76 um (5,108,835 um2). It is 15.12 um taller than the outline frozen at run 16 (2747.04 x 1844.64 um), because the seven-word result output added cells and the floorplan derives the height from the synthesized area. Sign-off bounds the die at 5,067,400 um2, so the outline must return to the frozen one, or the bound change, before release.
+The outline is 2747.04 x 1844.64 um (5,067,300 um2), the outline frozen with the RTL.
 
 Signal pins are 0.2 um wide on the block's edge. The specification places ``clk`` at the height of the tile band and the streams in the south corners. The rest of the west side holds the resets, test and scan pins beside the tile band, and the op stream and APB port in the north-west beside the sequencer and the bridge.
 
@@ -62,15 +62,15 @@ Signal pins are 0.2 um wide on the block's edge. The specification places ``clk`
      - Metal3
    * - ``op_*``
      - west
-     - 1367.84 to 1613.74
+     - 1367.84 to 1606.18
      - Metal3
    * - ``apb_*``, ``pclk``, ``presetn``
      - west
-     - 1613.96 to 1859.44
+     - 1606.40 to 1844.32
      - Metal3
    * - ``pix_*``
      - south
-     - 37.34 to 76.90
+     - 38.78 to 76.90
      - Metal2 and Metal4
    * - ``res_*``
      - south
@@ -82,7 +82,7 @@ Power
 
 ``VDD`` and ``VSS`` are the block's only supplies. The SRAMs' array and periphery supplies are joined to them inside. Both are pins on the block's TopMetal1 straps, which run north to south, most of them over the full height, 2.2 um wide, one pair every 49.2 um with ``VSS`` 24.6 um east of ``VDD``. The SoC's grid connects by TopMetal2 straps running east to west across them, with TopVia2 at each crossing of the same net. The LEF lists 170 ``VDD`` and 171 ``VSS`` rectangles, all on TopMetal1.
 
-The specification gives each rail a static drop of 3% of the supply inside the block, 1% to the tile and 2% to the top. The drop of the SoC's grid up to the TopMetal1 pins is the SoC's own share and is not part of these. Sign-off measured the drop on the workload at the typical corner in run 16:
+The specification gives each rail a static drop of 3% of the supply inside the block, 1% to the tile and 2% to the top. The drop of the SoC's grid up to the TopMetal1 pins is the SoC's own share and is not part of these. Sign-off measured the drop on the workload at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -96,16 +96,14 @@ The specification gives each rail a static drop of 3% of the supply inside the b
      - 0.037%
      - 0.051%
    * - ``VSS``
-     - 0.013%
-     - 0.041%
-     - 0.054%
-
-Sign-off has not measured the drop of the run 18 top. The layout tool's own analysis at its default activity, which reads higher than the workload, gives 0.435% and 0.142% on ``VDD`` for the tile and the top (run 18).
+     - 0.014%
+     - 0.042%
+     - 0.056%
 
 Routing over the block
 ----------------------
 
-The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the SoC's router reaches the block only at its pins and uses TopMetal2 for wires and straps over it. The GDS holds no shape on TopMetal2 or TopVia2 (own check, run 18). The block's own grid and long signal wires lie on Metal5 and TopMetal1 under any SoC wire, so coupling to TopMetal2 is not in the block's extraction.
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the SoC's router reaches the block only at its pins and uses TopMetal2 for wires and straps over it. The GDS holds no shape on TopMetal2 or TopVia2 (own check). The block's own grid and long signal wires lie on Metal5 and TopMetal1 under any SoC wire, so coupling to TopMetal2 is not in the block's extraction.
 
 Clocks
 ------
@@ -114,7 +112,7 @@ Clocks
 
 The port budgets of the Kinghorn-VPA interface count from the mean clock arrival at the block's registers, not from the pin. The SoC therefore balances the block as one sink whose registers lie, on average, the mean insertion delay behind its clock pin. It brings ``clk`` to the pin that much earlier than to the registers of the DMA engine and the post-processor that feed the op and pixel streams and take the result stream, and treats ``pclk`` the same way against its APB master.
 
-.. list-table:: Insertion delay from the clock pin, flat timing of the top and tiles with sign-off's parasitics and 5% derates (run 18)
+.. list-table:: Insertion delay from the clock pin, flat timing of the top and tiles with sign-off's parasitics and 5% derates 
    :header-rows: 1
 
    * - clock
@@ -125,32 +123,32 @@ The port budgets of the Kinghorn-VPA interface count from the mean clock arrival
      - sinks
    * - ``clk``
      - slow
-     - 2.126 ns
-     - 2.700 ns
-     - 2.421 ns
+     - 1.939 ns
+     - 2.441 ns
+     - 2.193 ns
      - 13,867
    * - ``clk``
      - fast
-     - 0.884 ns
-     - 1.179 ns
-     - 1.041 ns
+     - 0.850 ns
+     - 1.121 ns
+     - 0.974 ns
      - 13,867
    * - ``pclk``
      - slow
-     - 0.443 ns
-     - 0.571 ns
-     - 0.514 ns
+     - 0.590 ns
+     - 0.719 ns
+     - 0.666 ns
      - 88
    * - ``pclk``
      - fast
-     - 0.181 ns
-     - 0.236 ns
-     - 0.215 ns
+     - 0.245 ns
+     - 0.310 ns
+     - 0.285 ns
      - 88
 
-The skew over the whole ``clk`` domain, late to early, is 0.574 ns at the slow corner against the specification's 0.6 ns (own clock check, run 18), and 0.295 ns at the fast corner. The sinks include the 8 SRAM clock pins and the tiles' registers.
+The skew over the whole ``clk`` domain, late to early, is 0.501 ns at the slow corner against the specification's 0.6 ns (own clock check), and 0.271 ns at the fast corner. The tree is balanced after it is built (run 19). The sinks include the 8 SRAM clock pins and the tiles' registers.
 
-The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver they give 2.154 and 2.460 ns (slow) and 0.976 and 1.183 ns (fast) on ``clk``, against 2.238 and 2.571 ns (slow) and 0.930 and 1.123 ns (fast) in the flat timing without derates. The differences come from the extraction corner (see Timing models below).
+The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver they give 1.992 and 2.237 ns (slow) and 0.931 and 1.116 ns (fast) on ``clk``, against 2.041 and 2.324 ns (slow) and 0.895 and 1.068 ns (fast) in the flat timing without derates. The differences come from the extraction corner (see Timing models below).
 
 Resets
 ------
@@ -162,7 +160,7 @@ Scan
 
 The chains, their ports and the shift mode are specified in the Kinghorn-VPA interface, section Scan. ``scan_en`` and ``test_mode`` are static in both modes of the constraints (held by case analysis), so the SoC sets them before shifting and their own timing is not closed at sign-off. The layout timed ``scan_en`` at the functional period, arriving 1.0 ns after the mean clock arrival.
 
-.. list-table:: Chains of the routed netlists (run 18)
+.. list-table:: Chains of the routed netlists
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bits
@@ -182,7 +180,7 @@ The chains, their ports and the shift mode are specified in the Kinghorn-VPA int
      - tile c (``u_tile_c``)
      - 623 each
 
-The longest chain takes 2128 shift cycles, 85.1 us at 25 MHz. Every chain of both levels shifts through the routed netlists (own scan check, run 18).
+The longest chain takes 2128 shift cycles, 85.1 us at 25 MHz. Every chain of both levels shifts through the routed netlists (own scan check).
 
 Port budgets, drivers and loads
 -------------------------------
@@ -207,31 +205,31 @@ The block was closed against the port timing, driver and load of the Kinghorn-VP
 
 Some inputs carry long wires from the south corners up the side strips, and the models give them as pin capacitance. The driver must be at least as strong as ``sg13g2_buf_4`` there.
 
-.. list-table:: Largest input capacitance of each group in the slow model (run 18)
+.. list-table:: Largest input capacitance of each group in the slow model
    :header-rows: 1
 
    * - group
      - capacitance
    * - ``op_*``
-     - 23.4 fF
+     - 39.4 fF
    * - ``pix_*``
-     - 230.9 fF
+     - 202.2 fF
    * - ``res_ready``
-     - 193.8 fF
+     - 182.0 fF
    * - ``apb_*``
-     - 8.7 fF
+     - 12.3 fF
 
 Timing models
 -------------
 
-The models' delay arcs and clock tree paths are written without derates, and their setup and hold checks with the block's 5% derates. The SoC's own 5% derate applies to the block's arcs as to its cells. With that derate the models agree with the flat timing of the top and tiles on the flow's extraction within 10 ps on every output and clock tree path (run 18).
+The models' delay arcs and clock tree paths are written without derates, and their setup and hold checks with the block's 5% derates. The SoC's own 5% derate applies to the block's arcs as to its cells. With that derate the models agree with the flat timing of the top and tiles on the flow's extraction within 10 ps on every output and clock tree path.
 
-The models were written from the flow's single extraction at nominal RC, while sign-off times the slow corner at maximum and the fast corner at minimum RC. Against the flat timing on sign-off's parasitics they differ by up to 5.7% at the slow corner and 6.9% at the fast corner, and by up to 48 ps on the op stream's setup, which lies near zero. The flat timing on the flow's extraction matches them there, so the extraction corner alone makes these differences. At ``pix_*`` and ``res_ready`` the models read the setup up to 57 ps higher and the hold up to 36 ps lower than the flat timing on the same extraction, because a lumped pin capacitance of about 200 fF loads the SoC's driver harder than the same wire with its resistance. The SoC should therefore close hold at these inputs with at least 40 ps in hand, or time them on the block's netlist and SPEF. The comparison is in run 18.
+The models were written from the flow's single extraction at nominal RC, while sign-off times the slow corner at maximum and the fast corner at minimum RC. Against the flat timing on sign-off's parasitics, 19 of the 20 figures (the streams, the APB group and the clock tree paths) agree within 5% at the slow corner and 16 at the fast corner. The op stream's setup differs by 45 ps (slow) and 16 ps (fast) on figures near zero, and the pix stream's output by 5.0% at the fast corner. The flat timing on the flow's extraction matches the models there, so the extraction corner alone makes these differences. At ``pix_*`` and ``res_ready`` the models read the setup up to 35 ps higher and the hold up to 28 ps lower than the flat timing on the same extraction, because a lumped pin capacitance of about 200 fF loads the SoC's driver harder than the same wire with its resistance, and this puts their setup at the fast corner 8% and 11% off. The SoC should therefore close hold at these inputs with at least 40 ps in hand, or time them on the block's netlist and SPEF. The comparison is in run 20, and the method in run 18.
 
 Antennas
 --------
 
-The block's input pins have no diode. Each of the 163 inputs that the design reads gives its gate area in the LEF (0.18 to 1.45 um2, ``ANTENNAGATEAREA``) with the partial metal areas of the block's own wire, and each output its diffusion area, so the SoC's antenna check and repair see both sides of every net. Inside the block a diode sits beside each tile input that the top wires and beside each gate that a tile drives, 1,320 in all. The 222 at the tiles' side inputs are held in the strips beside their pins, where the detailed placement had earlier moved them away (runs 07 and 15). Sign-off's antenna check finds no violation on the top (run 18).
+The block's input pins have no diode. Each of the 163 inputs that the design reads gives its gate area in the LEF (0.18 to 1.45 um2, ``ANTENNAGATEAREA``) with the partial metal areas of the block's own wire, and each output its diffusion area, so the SoC's antenna check and repair see both sides of every net. Inside the block a diode sits beside each tile input that the top wires and beside each gate that a tile drives, 1,320 in all. The 222 at the tiles' side inputs are held in the strips beside their pins, where the detailed placement had earlier moved them away (runs 07 and 15). Sign-off's antenna check finds no violation on the top.
 
 SRAM fast model
 ---------------
@@ -241,7 +239,6 @@ The kit's fast view of the SRAM is at 1.32 V and -55 C, while the cells' fast co
 Not checked
 -----------
 
-- The run 18 top has not had a whole sign-off run, only its parasitics, antenna, slack and goals checks. Its outline exceeds the frozen die area (see Outline and pins), and sign-off has not measured its power and drop.
 - The SDC read-back compares the project's constraints and the hand-off SDC in one kind of session, with all three corners loaded. In a session with one corner the register nearest the mean arrival can be another, which moves port slack by a few picoseconds.
 - The models were not compared with the flat timing at the typical corner, and the tile's models not at all.
 - Coupling between the SoC's TopMetal2 wires and the block's TopMetal1 and Metal5 is not extracted.

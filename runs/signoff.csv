@@ -1,7 +1,9 @@
 name,figure,value
 vpa_tile,bench_conv3x3_cycles,662
-vpa_tile,bench_strip32_cycles,380
-vpa_tile,bench_strip64_cycles,1333
+vpa_tile,bench_drain_words_per_cycle,1
+vpa_tile,bench_load_words_per_cycle,1
+vpa_tile,bench_strip32_cycles,330
+vpa_tile,bench_strip64_cycles,1051
 vpa_tile,cell_area_um2,206589
 vpa_tile,core_area_um2,361456
 vpa_tile,die_area_um2,373086
@@ -9,24 +11,26 @@ vpa_tile,excepted_endpoints,0
 vpa_tile,exceptions,2
 vpa_tile,hold_slack_ns,0.090921
 vpa_tile,period_ns,7.5
-vpa_tile,power_mw,4.35821
+vpa_tile,power_mw,4.72238
 vpa_tile,setup_slack_ns,0.375459
 vpa_tile,synth_cells,12104
 vpa_tile,timed_endpoints,8180
 vpa_tile,wire_length_um,710885
 vpa_top,bench_conv3x3_cycles,662
-vpa_top,bench_strip32_cycles,380
-vpa_top,bench_strip64_cycles,1333
-vpa_top,cell_area_um2,630934
+vpa_top,bench_drain_words_per_cycle,1
+vpa_top,bench_load_words_per_cycle,1
+vpa_top,bench_strip32_cycles,330
+vpa_top,bench_strip64_cycles,1051
+vpa_top,cell_area_um2,670738
 vpa_top,core_area_um2,4.99064e+06
 vpa_top,die_area_um2,5.0673e+06
 vpa_top,excepted_endpoints,1482
 vpa_top,exceptions,10
-vpa_top,hold_slack_ns,0.094757
+vpa_top,hold_slack_ns,0.086429
 vpa_top,max_delays_ns,12.5
 vpa_top,period_ns,7.5
-vpa_top,power_mw,48.2512
-vpa_top,setup_slack_ns,1.02742
-vpa_top,synth_cells,14506
-vpa_top,timed_endpoints,36878
-vpa_top,wire_length_um,3.55744e+06
+vpa_top,power_mw,53.2176
+vpa_top,setup_slack_ns,0.915295
+vpa_top,synth_cells,15193
+vpa_top,timed_endpoints,37874
+vpa_top,wire_length_um,3.77234e+06

@@ -196,3 +196,13 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (router)
      - not judged
      - 9fa9619 to 40c9e19
+   * - :doc:`20_freeze_signoff`
+     - both
+     - make signoff steps from a clean checkout, both whole runs SIGNOFF PASS with --record, own checks, hand-off
+     - tile +0.375, top +0.915
+     - 0
+     - tile +0.091, top +0.086
+     - tile 3; top 58 global, 0 after detailed route
+     - 0 (deck)
+     - tile 206,589 (57.2%); top 670,738 (53.1%)
+     - e88fdb9

@@ -4,39 +4,44 @@ Kinghorn-VPA is the pixel-parallel vision and CNN array of a micro-robot navigat
 
 ![routed top](runs/vpa_top.png)
 
-## Status
+## Release 1.0
 
-Both levels are signed off. From a clean checkout of commit f3b395f both levels were rebuilt to GDS and views and their whole sign-off runs gave SIGNOFF PASS, `vpa_tile` with 28 checks and `vpa_top` with 30 (run 16), and `make signoff` then passed end to end from a clean checkout of b80ec5a; `signoff/pending` is empty, and the own checks beside sign-off pass (`make own-checks`, 9 of 9). The top's outline is sized for 52% of its own area (run 15).
+This is release 1.0 of Kinghorn-VPA. Both levels are signed off at the RTL frozen for it, on their frozen outlines. `make signoff`, run end to end from a clean checkout of e88fdb9, rebuilt both levels to GDS and views and gave SIGNOFF PASS on `vpa_tile` (28 checks) and `vpa_top` (30 checks), and the own checks beside sign-off passed, 9 of 9 (run 20). `signoff/pending` is empty. Every figure below is from that run unless another is named. The layout is that of commit 40c9e19, and later commits change only documents and records.
 
-Figures are from commit f3b395f and run 16 (the flat timing and clock figures with sign-off parasitics at both levels); the tile's layout is that of runs 03 and 14, the top's that of run 15.
+The hand-off views are built by `make handoff` into `build/handoff/` and read back there (runs 18 and 20). The integration notes for the SoC are in [doc/integration.rst](doc/integration.rst).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| compute clock, slow corner, 5% OCV | 7.5 ns | tile WNS +0.375 ns; top WNS +1.027 ns; flat, tiles and top together, +0.168 ns | run 16 |
-| hold, fast corner | 0 ns | tile +0.091 ns; top +0.095 ns; flat +0.077 ns | run 16 |
-| 3x3 convolution, 64 blocks | 700 cycles | 662 cycles (`FIGURE conv3x3_cycles`) | bench, workload run |
-| cells | about 98,000 | 87,106 at synthesis (six tiles of 12,104 and 14,482 in the top) | run 00 |
-| insertion delay, with OCV | 4.6 ns | 2.630 ns from the clk pin to any flop, tiles included | run 16, own clock check |
-| skew, with OCV | 0.6 ns | 0.591 ns over the whole domain | run 16, own clock check |
-| tile utilization, aspect | 58%, 2.0 to 2.2:1 | 57.2%, 2.115:1 (420.00 x 888.30 um, 373,086 um2) | run 16 |
-| top utilization, aspect | 52%, about 1.5:1 | 51.7% of the top's own area, 1.49:1 (2747.04 x 1844.64 um, 5,067,300 um2) | run 16, own floorplan check |
-| channels | 20 um | 19.68 um | floorplan check |
-| pin alignment | east offsets equal west | every crossing net straight | floorplan check |
-| hold buffers | under 8% of cell area | tile 0.36%, top 4.10% | run 16, own hold-share check |
-| power on the workload | none set | top 48.25 mW with each tile at its own 4.36 mW (typical corner) | run 16 |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.014%, top 0.041% (VSS) on the workload; both levels added 0.054% | run 16, own IR check |
-| TopMetal2 | none | none in either GDS | run 16, own check |
-| scan | 2 chains a tile, 4 at the top | 16 chains shift through the routed netlists | run 16, own scan check |
-| coverage | 90% of lines and branches | tile 99.3% and 98.7%, top 99.8% and 99.5% | run 16 |
+| compute clock, slow corner, 5% OCV | 7.5 ns | tile WNS +0.375 ns; top WNS +0.915 ns; flat, tiles and top together, +0.168 ns | run 20 |
+| hold, fast corner | 0 ns | tile +0.091 ns; top +0.086 ns; flat +0.076 ns | run 20 |
+| 3x3 convolution, 64 blocks | 700 cycles | 662 cycles (`FIGURE conv3x3_cycles`) | run 20, workload run |
+| LOAD and DRAIN rates | one word per cycle | 1.000 and 1.000 words per cycle, alone with the partner ready | run 20, workload run |
+| cells | about 98,000 | 87,817 at synthesis, 119,378 routed (six tiles of 12,104 and 14,626, the top's own 15,193 and 31,622) | run 20 |
+| insertion delay, with OCV | 4.6 ns | 2.440 ns from the clk pin to any flop, tiles included | run 20, own clock check |
+| skew, with OCV | 0.6 ns | 0.501 ns over the whole domain | run 20, own clock check |
+| tile utilization, aspect | 58%, 2.0 to 2.2:1 | 57.2%, 2.115:1 (420.00 x 888.30 um, 373,086 um2) | run 20 |
+| top utilization, aspect | 52%, about 1.5:1 | 53.1% of the top's own area, 1.49:1 (2747.04 x 1844.64 um, 5,067,300 um2) | run 20, own floorplan check |
+| channels | 20 um | 19.68 um | run 20, floorplan check |
+| pin alignment | east offsets equal west | every crossing net straight | run 20, floorplan check |
+| hold buffers | under 8% of cell area | tile 0.36%, top 4.36% | run 20, own hold-share check |
+| power on the workload | none set | top 53.22 mW with each tile at its own 4.72 mW (typical corner) | run 20 |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.014%, top 0.042% (VSS) on the workload; both levels added 0.056% | run 20, own IR check |
+| TopMetal2 | none | none in either GDS | run 20, own check |
+| scan | 2 chains a tile, 4 at the top | 16 chains shift through the routed netlists | run 20, own scan check |
+| coverage | 90% of lines and branches | tile 99.3% and 98.7%, top 99.8% and 99.5% | run 20 |
+| mutants | 26 of 30 and 14 of 20 in control | tile 29 and 17, top 28 and 20 | run 20 |
 
-Weaknesses found and not yet closed:
-- Mutants that survive while the bars pass: the second stage of the configuration request synchronizer left without reset (it does not show at the specified minimum reset length, since the clock runs through the reset), the SRAM pin registers' reset held inactive (one write may then complete during the reset's assertion, which the interface allows), the tile's own shift clamp, one tile's register-file clock gate with its clock inverted (an entry then takes its value half a cycle early, which no kernel program reads in that half cycle, and scan shift, which the RTL bench does not run), a needless bank read for EWISE shifts, and three clock-enable and register-file write mutants in the tile that change only which registers load.
-- The result output holds four words, so a DRAIN sends about 0.56 words per cycle.
+Closed at this release: the stream rates (the result output holds the seven-cycle round trip of a read, and the bench fails a LOAD or DRAIN slower than one word per cycle), the skew margin (0.501 ns, was 0.591 ns, run 19), three of the nine surviving mutants (run 17), the hand-off views with their read-back checks (run 18), and the size as built (the specification, section Size).
+
+Open, and listed here as weaknesses:
+- Six mutants survive while the bars pass: the second stage of the configuration request synchronizer left without reset (cleared by the first clock edge of any reset of the specified length), one tile's register-file clock gate with its clock inverted (the entry loads the same value half a cycle early, which no kernel program reads), and four clock-enable, MAC-issue and register-file write mutants in the tile that change only which registers load. Sign-off's bench may not reach inside the design, so no assertion can catch them (run 17).
+- The top uses 53.1% of its own area against the specification's 52%, since the outline was frozen before the result output grew (run 20).
+- The top's timing models are written from the flow's single extraction at nominal RC. Against flat timing on sign-off's maximum and minimum RC they differ by more than 5% on several port groups, and at the inputs with the largest wires the lumped pin capacitance reads hold up to 36 ps optimistic; the integration notes give the margin to keep (run 18).
 - The top's west side strip is 70 um, not the plan's 40 um, because tile 0's west inputs and the pixel stream share it (run 04).
-- The skew over the whole domain is 0.591 ns against 0.6 ns, a margin of 9 ps; the taller top of run 15 added 12 ps to it.
-- The RTL checks are not full proofs: at the top 3 of 23,210 compare points (bits 5 to 7 of the sequencer's head entry), and in the tile 103 of 4,025 (bits of the PE row 0 MAC's product, among others), rest on 20,000 random cycles; the equivalence checks of both levels pass in function mode (scan_en and test_mode at 0, scan outputs not compared).
+- The RTL checks are not full proofs: at the top 3 of 23,804 compare points (bits 5 to 7 of the sequencer's head entry), and in the tile 103 of 4,025 (bits of the PE row 0 MAC's product, among others), rest on 20,000 random cycles; the equivalence checks of both levels pass in function mode (scan_en and test_mode at 0, scan outputs not compared).
 - The APB bridge starts a transfer on `apb_sel` and leaves `apb_enable` unread, so it relies on the master keeping to the APB protocol.
 - The simulator that runs the bench at sign-off does not always evaluate a netlist's gates again when a class writes an interface member that they read (run 13); the bench's top module therefore copies every design input from the interface, and a bench change that lets the design read the interface directly would bring the fault back.
+- The stream rates are checked only with no kernel running, since the interface does not say which bank cycles a kernel holds (run 17).
 
 ## Using it
 
@@ -56,5 +61,6 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 - [doc/plan.rst](doc/plan.rst): the specification, with the floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): ports, operation word, registers, ordering and resets
+- [doc/integration.rst](doc/integration.rst): integration notes for the SoC: views, outline, pins, power, clocks, resets, scan, budgets
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers them
 - [runs/table.rst](runs/table.rst): the run table, with a record of each run that decided something
