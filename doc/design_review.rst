@@ -113,7 +113,7 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
      - The skew over the ``clk`` domain was 0.591 ns against 0.6 ns with sign-off's parasitics. The top's own registers spread 0.33 ns late (budget 0.1 ns), the tile pins 0.09 ns (budget 0.05 ns), and the derates on 2.6 ns of insertion add about 0.25 ns. The buffer at each tile pin clocked the tiles' registers up to 0.1 ns after the top's latest.
      - moderate
      - The tile pin buffers are gone, and the tree is balanced after it is built: each leaf driver and tile pin clocked more than 0.1 ns before the latest sink takes a buffer in front of its clock input. Skew 0.501 ns, insertion 2.440 ns. Eight layouts were tried.
-     - own clock check (run 19, and the sign-off run of the release)
+     - own clock check (runs 19 and 20)
    * - F3
      - Nine mutants survived while the bars passed: the SRAM pin registers' reset held inactive, a needless bank read for EWISE shifts, the tile's shift clamp, the configuration request synchronizer's second stage without reset, a register-file clock gate on the wrong edge, and four clock-enable, MAC-issue and register-file write mutants in the tile.
      - moderate

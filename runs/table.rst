@@ -206,3 +206,13 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (deck)
      - tile 206,589 (57.2%); top 670,738 (53.1%)
      - e88fdb9
+   * - :doc:`21_release`
+     - both
+     - make signoff and make handoff from a clean checkout, then signoff run --release, SIGNOFF PASS on both
+     - tile +0.375, top +0.915
+     - 0
+     - tile +0.091, top +0.086
+     - tile 3; top 58 global, 0 after detailed route
+     - 0 (deck)
+     - tile 206,589 (57.2%); top 670,738 (53.1%)
+     - df1006c

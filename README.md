@@ -6,9 +6,9 @@ Kinghorn-VPA is the pixel-parallel vision and CNN array of a micro-robot navigat
 
 ## Release 1.0
 
-This is release 1.0 of Kinghorn-VPA. Both levels are signed off at the RTL frozen for it, on their frozen outlines. `make signoff`, run end to end from a clean checkout of e88fdb9, rebuilt both levels to GDS and views and gave SIGNOFF PASS on `vpa_tile` (28 checks) and `vpa_top` (30 checks), and the own checks beside sign-off passed, 9 of 9 (run 20). `signoff/pending` is empty. Every figure below is from that run unless another is named. The layout is that of commit 40c9e19, and later commits change only documents and records.
+This is release 1.0 of Kinghorn-VPA, commit df1006c. Both levels are signed off at the RTL frozen for it, on their frozen outlines. From a clean checkout of df1006c, `make signoff` rebuilt both levels to GDS and views, gave SIGNOFF PASS on `vpa_tile` (29 checks) and `vpa_top` (31 checks, the record and the die-area goals compared) and passed the own checks beside sign-off, 9 of 9; `make handoff` then passed, and `signoff run --release` gave SIGNOFF PASS on both levels (run 21). Nothing is open: `signoff/pending` is empty. The figures below are those of run 20 (commit e88fdb9), which built the same layout and renewed `runs/signoff.csv`, and run 21 repeated every one of them. The layout was last changed by commit 40c9e19, and later commits change only documents and records.
 
-The hand-off views are built by `make handoff` into `build/handoff/` and read back there (runs 18 and 20). The integration notes for the SoC are in [doc/integration.rst](doc/integration.rst).
+The hand-off views are built by `make handoff` into `build/handoff/` and read back there (runs 18, 20 and 21). The integration notes for the SoC are in [doc/integration.rst](doc/integration.rst).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -52,7 +52,7 @@ Open, and listed here as weaknesses:
 | `make place-top` | synthesis and placement of the top |
 | `make own-checks`, `make own-checks-fail` | the project's own checks beside sign-off, and each one failing on a bad input |
 | `make signoff` | every level from a clean checkout to GDS and views, both whole sign-off runs, then the own checks |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at each corner, netlist, SPEF and constraints |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at each corner, netlist, SPEF at each extraction corner and standalone constraints for each mode, each read back and checked, with the reports in `build/handoff/reports/` |
 | `signoff run signoff/vpa_tile.toml`, `signoff run signoff/vpa_top.toml` | one level's whole sign-off run |
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in `$PDK_ROOT`. `build/` is made by the flow and is never committed.
