@@ -6,7 +6,7 @@ Kinghorn-VPA is the pixel-parallel vision and CNN array of a micro-robot navigat
 
 ## Release 1.0
 
-This is release 1.0 of Kinghorn-VPA, commit df1006c. Both levels are signed off at the RTL frozen for it, on their frozen outlines. From a clean checkout of df1006c, `make signoff` rebuilt both levels to GDS and views, gave SIGNOFF PASS on `vpa_tile` (29 checks) and `vpa_top` (31 checks, the record and the die-area goals compared) and passed the own checks beside sign-off, 9 of 9; `make handoff` then passed, and `signoff run --release` gave SIGNOFF PASS on both levels (run 21). Nothing is open: `signoff/pending` is empty. The figures below are those of run 20 (commit e88fdb9), which built the same layout and renewed `runs/signoff.csv`, and run 21 repeated every one of them. The layout was last changed by commit 40c9e19, and later commits change only documents and records.
+This is release 1.0 of Kinghorn-VPA, commit df1006c. Both levels are signed off at the RTL frozen for it, on their frozen outlines. From a clean checkout of df1006c, `make signoff` rebuilt both levels to GDS and views, gave SIGNOFF PASS on `vpa_tile` (29 checks) and `vpa_top` (31 checks, the record and the die-area goals compared) and passed the own checks beside sign-off, 9 of 9; `make handoff` then passed, and `signoff run --release` gave SIGNOFF PASS on both levels (run 21). Nothing is open at sign-off: `signoff/pending` is empty. The figures below are those of run 20 (commit e88fdb9), which built the same layout and renewed `runs/signoff.csv`, and run 21 repeated every one of them. The layout was last changed by commit 40c9e19, and later commits change only documents and records.
 
 The hand-off views are built by `make handoff` into `build/handoff/` and read back there (runs 18, 20 and 21). The integration notes for the SoC are in [doc/integration.rst](doc/integration.rst).
 
