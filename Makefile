@@ -491,6 +491,16 @@ own-reset-x-fails:
 	grep -E 'op_ready x' $(CHECKS)/cases/reset_x.log | head -3
 	grep 'control outputs were unknown after reset' $(CHECKS)/cases/reset_x.log
 
+# release 1.1 changes the frozen release 1.0 by ECO: its RTL, testbench and
+# model are the frozen ones with the patches of eco/r1.1 applied, in a copy
+RELEASE := r1.1
+RELEASE_SOURCE := build/$(RELEASE)
+RELEASE_PATCHES := $(sort $(wildcard eco/$(RELEASE)/*.patch))
+.PHONY: release-source
+release-source: $(RELEASE_SOURCE)/design.json
+$(RELEASE_SOURCE)/design.json: $(RELEASE_PATCHES) design.json $(wildcard designs/*.json rtl/*.sv tb/* model/*) scripts/eco_source.py
+	$(PYTHON_EXE) scripts/eco_source.py $(RELEASE_PATCHES) --out $(RELEASE_SOURCE)
+
 # landing checks
 .PHONY: ci early-tile early-top
 ci:
