@@ -37,6 +37,11 @@ export MACRO_SLOW_LIBS ?=
 
 include tools/tools.mk
 
+# the release: sources in a patched copy, and the top as its ECO gives it
+RELEASE := r1.1
+RELEASE_SOURCE := build/$(RELEASE)
+TOP_FINAL := build/top_eco
+
 .PHONY: synth-tile place-tile synth-top place-top ci-flow equiv-tile check-floorplan-fails flow-checks-fails
 .PHONY: route-tile gds-tile views-tile synth place route gds views flow-checks check-floorplan equiv FORCE
 
@@ -188,11 +193,44 @@ $(BUILD)/10_detail_route.odb: THREADS = 8
 $(BUILD)/10_detail_route.odb: $(BUILD)/10_detail_route.inputs $(BUILD)/9_global_route.odb
 	$(call layout,flow/detail_route.tcl,10_detail_route)
 
+ifeq ($(ECO),)
 $(BUILD)/11_final.inputs: flow/finish.tcl $(BUILD)/10_detail_route.inputs FORCE
 	$(call stamp)
 $(BUILD)/final.def: $(BUILD)/11_final.inputs $(BUILD)/10_detail_route.odb flow/def_vias.py
 	$(call layout,flow/finish.tcl,11_final)
 	$(PYTHON_EXE) flow/def_vias.py $@ $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+else
+# an ECO on the routed frozen level in $(FROZEN): the functional patch from
+# both releases' netlists, then the patch, route and finish stages
+ECO_FILES := flow/eco/settings.tcl flow/eco/common.tcl flow/common.tcl flow/corners.tcl flow/report.tcl \
+  flow/report_corners.tcl flow/$(LEVEL)/settings.tcl $(SDC) $(LAYOUT_HOOKS)
+$(BUILD)/cones.patch: $(FROZEN)/synth.v $(BUILD)/synth.v $(FROZEN)/final.v flow/eco/cones.py flow/eco/netlist.py
+	mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) flow/eco/cones.py --frozen $(FROZEN)/synth.v --new $(BUILD)/synth.v --routed $(FROZEN)/final.v \
+	  --lef $(CELL_LEF) $(MACRO_LEFS) --liberty $(word 1,$(SLOW_LIBS)) --out $@ > $(BUILD)/reports/cones.txt \
+	  || { cat $(BUILD)/reports/cones.txt; exit 1; }
+	@head -2 $(BUILD)/reports/cones.txt
+$(BUILD)/eco_1_patch.inputs: flow/eco/patch.tcl flow/eco/cones.tcl flow/eco/ports.tcl flow/eco/spares.tcl $(ECO_FILES) \
+    $(BUILD)/cones.patch $(FROZEN)/11_final.inputs $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+$(BUILD)/eco_1_patch.odb: $(BUILD)/eco_1_patch.inputs
+	$(call layout,flow/eco/patch.tcl,eco_1_patch,FROZEN=$(FROZEN) CONES=$(BUILD)/cones.patch)
+	@grep -E '^(eco|port buffers|spares)' $(BUILD)/logs/eco_1_patch.log
+
+# the router's thread count is pinned, so that its result repeats
+$(BUILD)/eco_2_route.inputs: flow/eco/route.tcl $(BUILD)/eco_1_patch.inputs FORCE
+	$(call stamp)
+$(BUILD)/eco_2_route.odb: THREADS = 8
+$(BUILD)/eco_2_route.odb: $(BUILD)/eco_2_route.inputs $(BUILD)/eco_1_patch.odb
+	$(call layout,flow/eco/route.tcl,eco_2_route)
+
+$(BUILD)/11_final.inputs: flow/eco/finish.tcl $(BUILD)/eco_2_route.inputs FORCE
+	$(call stamp)
+$(BUILD)/final.def: $(BUILD)/11_final.inputs $(BUILD)/eco_2_route.odb flow/def_vias.py
+	$(call layout,flow/eco/finish.tcl,11_final)
+	$(PYTHON_EXE) flow/def_vias.py $@ $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+	cp $(FROZEN)/chains.json $(BUILD)/chains.json
+endif
 
 $(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py $(MACRO_GDS)
 	$(PYTHON_EXE) flow/merge_gds.py $< $@ $(LEVEL) > $(BUILD)/logs/merge_gds.log 2>&1 \
@@ -232,11 +270,11 @@ images-top:
 runs/vpa_top_placed.png: build/top/vpa_top.png flow/shrink_png.py
 	$(PYTHON_EXE) flow/shrink_png.py $< $@
 
-runs/vpa_top.png: build/top/final.def flow/picture.tcl flow/shrink_png.py
-	DESIGN=$< PICTURE=build/top/vpa_top_full.png WIDTH=900 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash flow/picture.tcl > build/top/logs/picture.log 2>&1 \
-	  || { tail -20 build/top/logs/picture.log; exit 1; }
-	$(PYTHON_EXE) flow/shrink_png.py build/top/vpa_top_full.png $@
+runs/vpa_top.png: $(TOP_FINAL)/final.def flow/picture.tcl flow/shrink_png.py
+	DESIGN=$< PICTURE=$(TOP_FINAL)/vpa_top_full.png WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(TOP_FINAL)/logs/picture.log 2>&1 \
+	  || { tail -20 $(TOP_FINAL)/logs/picture.log; exit 1; }
+	$(PYTHON_EXE) flow/shrink_png.py $(TOP_FINAL)/vpa_top_full.png $@
 
 build/top/vpa_top.png: build/top/7_detail_place.odb flow/vpa_top/image.tcl
 	DESIGN=build/top/7_detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
@@ -270,10 +308,10 @@ own-checks-fail:
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # the top is judged on its routed database once it has one, else on its placement
-TOP_ROUTED := $(wildcard build/top/final.def)
-TOP_DEF := $(if $(TOP_ROUTED),build/top/final.def,build/top/7_detail_place.def)
-TOP_DATABASE := $(if $(TOP_ROUTED),build/top/11_final.odb,build/top/7_detail_place.odb)
-TOP_NETLIST := $(if $(TOP_ROUTED),build/top/final.v,build/top/7_detail_place.v)
+TOP_ROUTED := $(wildcard $(TOP_FINAL)/final.def)
+TOP_DEF := $(if $(TOP_ROUTED),$(TOP_FINAL)/final.def,build/top/7_detail_place.def)
+TOP_DATABASE := $(if $(TOP_ROUTED),$(TOP_FINAL)/11_final.odb,build/top/7_detail_place.odb)
+TOP_NETLIST := $(if $(TOP_ROUTED),$(TOP_FINAL)/final.v,build/top/7_detail_place.v)
 TOP_TREE := $(if $(TOP_ROUTED),built,none)
 TOP_STAGE_NOTE := vpa_top netlist $(notdir $(TOP_NETLIST))$(if $(TOP_ROUTED),, (placed, not yet routed))
 
@@ -368,7 +406,8 @@ own-clock-slew-fails: $(CHECKS)/cases/flat_bad.rpt
 # routed database
 own-floorplan:
 	@status=0; for level in vpa_tile vpa_top; do \
-	  $(MAKE) --no-print-directory LEVEL=$$level own-floorplan-level || status=1; \
+	  $(MAKE) --no-print-directory LEVEL=$$level $$([ $$level = vpa_top ] && echo BUILD=$(TOP_FINAL)) \
+	    own-floorplan-level || status=1; \
 	done; exit $$status
 own-floorplan-level:
 	@mkdir -p $(CHECKS)
@@ -390,7 +429,7 @@ own-hold-share:
 	@status=0; \
 	$(PYTHON_EXE) scripts/check_hold_share.py --level vpa_tile --def build/tile/final.def --before build/tile/7_detail_place.def \
 	  --lef $(TECH_LEF) $(CELL_LEF) --limit $(HOLD_SHARE_LIMIT) || status=1; \
-	$(PYTHON_EXE) scripts/check_hold_share.py --level vpa_top --def build/top/final.def --before build/top/7_detail_place.def \
+	$(PYTHON_EXE) scripts/check_hold_share.py --level vpa_top --def $(TOP_FINAL)/final.def --before build/top/7_detail_place.def \
 	  --lef $(TOP_LEFS) --limit $(HOLD_SHARE_LIMIT) || status=1; \
 	exit $$status
 own-hold-share-fails:
@@ -425,7 +464,7 @@ own-ir-drop-fails:
 # TopMetal2 is left to the SoC: no shape on it in either level's GDS or DEF
 own-top-metal2:
 	@status=0; \
-	for layout in build/tile/final.gds build/top/final.gds; do $(PYTHON_EXE) scripts/check_top_metal2.py $$layout || status=1; done; \
+	for layout in build/tile/final.gds $(TOP_FINAL)/final.gds; do $(PYTHON_EXE) scripts/check_top_metal2.py $$layout || status=1; done; \
 	$(PYTHON_EXE) scripts/check_top_metal2.py build/tile/final.def --map $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEF) || status=1; \
 	$(PYTHON_EXE) scripts/check_top_metal2.py $(TOP_DEF) --map $(LAYER_MAP) --lef $(TOP_LEFS) || status=1; \
 	exit $$status
@@ -444,11 +483,11 @@ $(CHECKS)/scan/vpa_tile.log: build/tile/final.v build/tile/chains.json tb/scan_s
 	$(call simulate,scan_shift_tb) $(SIMULATE_NETLIST) $(CELL_MODELS) $< tb/scan_shift_tb.sv \
 	  $$($(PYTHON_EXE) scripts/scan_lengths.py build/tile/chains.json) > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
-$(CHECKS)/scan/vpa_top.log: $(TOP_NETLIST) build/tile/final.v build/top/chains.json build/tile/chains.json tb/scan_shift_tb.sv scripts/scan_lengths.py
+$(CHECKS)/scan/vpa_top.log: $(TOP_NETLIST) build/tile/final.v $(TOP_FINAL)/chains.json build/tile/chains.json tb/scan_shift_tb.sv scripts/scan_lengths.py
 	mkdir -p $(@D)
 	$(call simulate,scan_shift_tb) $(call simulate_define,SCAN_TOP) $(SIMULATE_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
 	  $(TOP_NETLIST) build/tile/final.v tb/scan_shift_tb.sv \
-	  $$($(PYTHON_EXE) scripts/scan_lengths.py build/top/chains.json $(TOP_NETLIST) vpa_tile build/tile/chains.json) \
+	  $$($(PYTHON_EXE) scripts/scan_lengths.py $(TOP_FINAL)/chains.json $(TOP_NETLIST) vpa_tile build/tile/chains.json) \
 	  > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 
@@ -464,8 +503,9 @@ own-scan-shift-fails:
 	grep -E 'bits came out wrong' $(CHECKS)/cases/scan_cut.log
 
 # no control output unknown after reset, from X, in the RTL and the netlists
-TOP_RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
-$(CHECKS)/reset_x/rtl.log: $(TOP_RTL_FILES) tb/reset_x_tb.sv design.json
+TOP_RTL_FILES := $(shell test -f $(RELEASE_SOURCE)/design.json && \
+  python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(RELEASE_SOURCE)/design.json)
+$(CHECKS)/reset_x/rtl.log: $(RELEASE_SOURCE)/design.json $(TOP_RTL_FILES) tb/reset_x_tb.sv
 	mkdir -p $(@D)
 	$(call simulate,reset_x_tb) $(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL_FILES) tb/reset_x_tb.sv > $@.part 2>&1 \
 	  || { tail -20 $@.part; exit 1; }
@@ -482,10 +522,10 @@ own-reset-x: $(CHECKS)/reset_x/rtl.log $(CHECKS)/reset_x/netlist.log
 own-reset-x-fails:
 	rm -rf $(CHECKS)/cases/reset_x
 	mkdir -p $(CHECKS)/cases/reset_x/rtl
-	cp rtl/vpa_op_input.sv $(CHECKS)/cases/reset_x/rtl/
+	cp $(RELEASE_SOURCE)/rtl/vpa_op_input.sv $(CHECKS)/cases/reset_x/rtl/
 	patch -s -d $(CHECKS)/cases/reset_x -p1 < tests/cases/reset_x/op_ready_without_reset.patch
 	if $(call simulate,reset_x_tb) $(CELL_MODELS) $(SRAM_MODELS) \
-	    $(patsubst rtl/vpa_op_input.sv,$(CHECKS)/cases/reset_x/rtl/vpa_op_input.sv,$(TOP_RTL_FILES)) tb/reset_x_tb.sv \
+	    $(patsubst $(RELEASE_SOURCE)/rtl/vpa_op_input.sv,$(CHECKS)/cases/reset_x/rtl/vpa_op_input.sv,$(TOP_RTL_FILES)) tb/reset_x_tb.sv \
 	    > $(CHECKS)/cases/reset_x.log 2>&1; then \
 	  echo "the reset check passed a register without reset"; exit 1; fi
 	grep -E 'op_ready x' $(CHECKS)/cases/reset_x.log | head -3
@@ -493,13 +533,26 @@ own-reset-x-fails:
 
 # release 1.1 changes the frozen release 1.0 by ECO: its RTL, testbench and
 # model are the frozen ones with the patches of eco/r1.1 applied, in a copy
-RELEASE := r1.1
-RELEASE_SOURCE := build/$(RELEASE)
 RELEASE_PATCHES := $(sort $(wildcard eco/$(RELEASE)/*.patch))
 .PHONY: release-source
 release-source: $(RELEASE_SOURCE)/design.json
 $(RELEASE_SOURCE)/design.json: $(RELEASE_PATCHES) design.json $(wildcard designs/*.json rtl/*.sv tb/* model/*) scripts/eco_source.py
 	$(PYTHON_EXE) scripts/eco_source.py $(RELEASE_PATCHES) --out $(RELEASE_SOURCE)
+
+# the release's top: an ECO on the routed frozen top
+ECO_TOP := $(TOP_FINAL)
+ECO_MAKE := $(MAKE) LEVEL=vpa_top ECO=1 BUILD=$(ECO_TOP) FROZEN=build/top DESIGN_JSON=$(RELEASE_SOURCE)/design.json
+.PHONY: eco-top
+eco-top: release-source
+	$(MAKE) LEVEL=vpa_top gds
+	$(ECO_MAKE) gds
+
+# the cells that the patch removes, listed in the top's [frozen] table
+.PHONY: frozen-except
+frozen-except: release-source
+	$(MAKE) LEVEL=vpa_top gds
+	$(ECO_MAKE) $(ECO_TOP)/cones.patch
+	$(PYTHON_EXE) scripts/frozen_except.py $(ECO_TOP)/cones.patch signoff/vpa_top.toml
 
 # landing checks
 .PHONY: ci early-tile early-top
@@ -511,17 +564,17 @@ early-tile:
 	$(MAKE) LEVEL=vpa_tile place
 	signoff run signoff/vpa_tile.toml --early build/tile/7_detail_place.def --out build/signoff/early_tile
 
-early-top:
+early-top: release-source
 	$(MAKE) LEVEL=vpa_tile views
-	$(MAKE) LEVEL=vpa_top synth
-	signoff run signoff/vpa_top.toml --early build/top/synth.v --out build/signoff/early_top
+	$(ECO_MAKE) synth
+	signoff run signoff/vpa_top.toml --early $(TOP_FINAL)/synth.v --out build/signoff/early_top
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 .PHONY: signoff handoff
-signoff:
+signoff: release-source
 	$(MAKE) LEVEL=vpa_tile gds views
 	signoff run signoff/vpa_tile.toml --out build/signoff/vpa_tile
-	$(MAKE) LEVEL=vpa_top gds views
+	$(MAKE) eco-top
 	signoff run signoff/vpa_top.toml --out build/signoff/vpa_top
 	$(MAKE) own-checks
 

@@ -1,5 +1,7 @@
 include = "signoff/vpa_tile.limits.toml"
-design = "designs/vpa_tile.json"
+# release 1.1: the frozen RTL and bench with the patches of eco/r1.1,
+# laid out by make release-source
+design = "build/r1.1/designs/vpa_tile.json"
 
 [files]
 synth = "build/tile/synth.v"
