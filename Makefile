@@ -35,6 +35,9 @@ endif
 export MACRO_LEFS ?=
 export MACRO_SLOW_LIBS ?=
 
+# routed folder of the top that its sign-off views and the hand-off read
+TOP_FINAL := build/top
+
 include tools/tools.mk
 
 .PHONY: synth-tile place-tile synth-top place-top ci-flow equiv-tile check-floorplan-fails flow-checks-fails
@@ -206,6 +209,50 @@ $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib &: $(BUILD)/views.inputs $(BUIL
 	$(call layout,flow/views.tcl,views_slow,CORNER=slow)
 $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/views.inputs $(BUILD)/final.def
 	$(call layout,flow/views.tcl,views_$*,CORNER=$*)
+
+# sign-off's extraction at its three corners, from the parasitics check alone:
+# maximum RC at the slow corner, typical at the typical and minimum at the fast
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+ROUTED_vpa_tile := build/tile
+ROUTED_vpa_top := $(TOP_FINAL)
+SIGNOFF_CONFIG_vpa_tile := signoff/vpa_tile.toml
+SIGNOFF_CONFIG_vpa_top := signoff/vpa_top.toml
+signoff_parasitics = build/signoff/handoff_$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+
+# $(call signoff_read_layout,REPORT,DEF): the sign-off run read this layout
+signoff_read_layout = grep -q '"$(2)":' $(1)
+
+define parasitics_level
+build/signoff/handoff_$(1)/report.json: $(ROUTED_$(1))/final.def $(ROUTED_$(1))/final.gds
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG_$(1)) --only parasitics --out build/signoff/handoff_$(1) > build/signoff/handoff_$(1).log 2>&1 \
+	  || { tail -20 build/signoff/handoff_$(1).log; exit 1; }
+	grep '^PASS  parasitics' build/signoff/handoff_$(1).log
+	$$(call signoff_read_layout,$$@,$(ROUTED_$(1))/final.def) || { echo "FAIL  $(SIGNOFF_CONFIG_$(1)) did not read $(ROUTED_$(1))/final.def"; exit 1; }
+endef
+$(eval $(call parasitics_level,vpa_tile))
+$(eval $(call parasitics_level,vpa_top))
+
+# timing views of the routed level on sign-off's extraction, one corner a
+# session; the top's read the tile's
+.PHONY: signoff-views
+SIGNOFF_VIEWS := $(ROUTED_$(LEVEL))/signoff_views
+signoff-views: $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_VIEWS)/$(LEVEL)_$(corner).lib)
+ifeq ($(LEVEL),vpa_top)
+TILE_SIGNOFF_VIEWS := $(foreach corner,$(VIEW_CORNERS),build/tile/signoff_views/vpa_tile_$(corner).lib)
+$(TILE_SIGNOFF_VIEWS) &: FORCE
+	$(MAKE) LEVEL=vpa_tile MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS= MACRO_TYP_LIBS= MACRO_GDS= signoff-views
+$(SIGNOFF_VIEWS)/%.lib: MACRO_SLOW_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib build/tile/signoff_views/vpa_tile_slow.lib
+$(SIGNOFF_VIEWS)/%.lib: MACRO_TYP_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib build/tile/signoff_views/vpa_tile_typ.lib
+$(SIGNOFF_VIEWS)/%.lib: MACRO_FAST_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib build/tile/signoff_views/vpa_tile_fast.lib
+endif
+$(SIGNOFF_VIEWS)/%.lib: BUILD = $(ROUTED_$(LEVEL))
+$(SIGNOFF_VIEWS)/$(LEVEL)_%.lib: flow/views_signoff.tcl $(ROUTED_$(LEVEL))/final.def build/signoff/handoff_$(LEVEL)/report.json \
+    $(LEVEL_FILES) $(BACK_END_FILES) $(TILE_SIGNOFF_VIEWS)
+	$(call layout,flow/views_signoff.tcl,signoff_views_$*,CORNER=$* DESIGN=$(ROUTED_$(LEVEL))/11_final.odb \
+	  SPEF=$(call signoff_parasitics,$(LEVEL),$*) VIEWS=$(@D))
 
 FORCE:
 
@@ -531,18 +578,16 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_LEVELS := vpa_tile vpa_top
 HANDOFF_MODES := func shift
-.PHONY: handoff-views handoff-fails handoff-lef-fails handoff-sdc-fails handoff-liberty-fails
+.PHONY: handoff-views handoff-fails handoff-lef-fails handoff-sdc-fails handoff-liberty-fails handoff-signoff-views-fails
 
+# The release-1.0 top is rebuilt here. A top in another routed folder comes
+# from its own stage, so only its sign-off views are made.
 handoff:
-	$(MAKE) LEVEL=vpa_tile gds views
-	$(MAKE) LEVEL=vpa_top gds views
-	$(MAKE) handoff-views handoff-fails
-	@cat $(HANDOFF_REPORTS)/summary.txt
-
-# sign-off's extraction corners: maximum RC at the slow corner, minimum at the fast
-SIGNOFF_CORNER_slow := slow_1p08V_125C
-SIGNOFF_CORNER_typ := typ_1p20V_25C
-SIGNOFF_CORNER_fast := fast_1p32V_m40C
+	$(MAKE) LEVEL=vpa_tile gds views signoff-views
+	$(if $(filter build/top,$(TOP_FINAL)),$(MAKE) LEVEL=vpa_top gds views)
+	$(MAKE) LEVEL=vpa_top signoff-views
+	$(MAKE) handoff-fails
+	$(MAKE) handoff-views
 
 # libraries and abstracts of each level's timing sessions, by corner
 HANDOFF_LIBS_vpa_tile_slow := $(word 1,$(OWN_LIBS_slow))
@@ -567,34 +612,31 @@ endef
 # an SDC that sources, reads or sets nothing is standalone
 standalone_sdc = ! grep -nE '^\s*(source|set|read_\w+|open|exec|file|proc|if|foreach)\b|\$$::|\{\*\}' $(1)
 
-# $(call handoff_level,LEVEL,FOLDER)
+# $(call handoff_level,LEVEL,ROUTED FOLDER)
 define handoff_level
-$(HANDOFF)/$(1).gds: build/$(2)/final.gds
+$(HANDOFF)/$(1).gds: $(2)/final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
-$(HANDOFF)/$(1).lef: build/$(2)/$(1).lef
+$(HANDOFF)/$(1).lef: $(2)/$(1).lef
 	mkdir -p $$(@D)
 	cp $$< $$@
-$(HANDOFF)/$(1).v: build/$(2)/final.v
-	mkdir -p $$(@D)
-	cp $$< $$@
-$(HANDOFF)/$(1)_%.lib: build/$(2)/$(1)_%.lib
+$(HANDOFF)/$(1).v: $(2)/final.v
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-# the flow's own extraction, from which the Liberty views are written
-$(HANDOFF)/$(1)_flow.spef: build/$(2)/final.spef
+# the timing models written on sign-off's extraction of each corner
+$(HANDOFF)/$(1)_%.lib: $(2)/signoff_views/$(1)_%.lib
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-# sign-off's extraction at its three corners, from the parasitics check alone
-build/signoff/handoff_$(1)/report.json: build/$(2)/final.def build/$(2)/final.gds
-	mkdir -p $(HANDOFF_WORK)
-	signoff run signoff/$(1).toml --only parasitics --out build/signoff/handoff_$(1) > $(HANDOFF_WORK)/signoff_$(1).log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/signoff_$(1).log; exit 1; }
-	grep '^PASS  parasitics' $(HANDOFF_WORK)/signoff_$(1).log
+# the flow's own extraction at nominal RC
+$(HANDOFF)/$(1)_flow.spef: $(2)/final.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)_$(corner).spef): $(HANDOFF)/$(1)_%.spef: build/signoff/handoff_$(1)/report.json
-	cp build/signoff/handoff_$(1)/parasitics/$$(SIGNOFF_CORNER_$$*).spef $$@
+	mkdir -p $$(@D)
+	cp $$(call signoff_parasitics,$(1),$$*) $$@
 
 HANDOFF_INPUTS_$(1) := $(HANDOFF)/$(1).v $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)_$(corner).spef) \
   $(filter $(HANDOFF)/%,$(HANDOFF_LEFS_$(1)) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_LIBS_$(1)_$(corner)))) \
@@ -611,8 +653,8 @@ $(HANDOFF_REPORTS)/sdc_$(1)_%.txt: $(HANDOFF)/$(1).%.sdc $(HANDOFF_WORK)/sdc_$(1
 	  > $$@.part || { grep -E 'DIFFERS|FAIL|missing' $$@.part; exit 1; }
 	mv $$@.part $$@
 endef
-$(eval $(call handoff_level,vpa_tile,tile))
-$(eval $(call handoff_level,vpa_top,top))
+$(eval $(call handoff_level,vpa_tile,build/tile))
+$(eval $(call handoff_level,vpa_top,$(TOP_FINAL)))
 
 # the LEF read back: pins on the edges and layers of the specification,
 # supplies on the grid's top layer, and every layer the SoC may not use
@@ -622,7 +664,7 @@ LEF_RULES_vpa_tile := --netlist $(HANDOFF)/vpa_tile.v --edge 'w_*' west 0 end --
   --edge 'w_op_in*' west 0.4*end 0.6*end --edge 'e_op_out*' east 0.4*end 0.6*end --edge 'n_* clk rst_n scan_*' north 0 end \
   --signal-layers Metal2 Metal3 Metal4 --supply-layers Metal5 \
   --blocked Metal1 Metal2 Metal3 Metal4 Metal5 --free TopMetal1 TopMetal2
-LEF_RULES_vpa_top := --netlist $(HANDOFF)/vpa_top.v --def build/top/final.def --macro-lefs $(HANDOFF)/vpa_tile.lef $(SRAM_LEF) \
+LEF_RULES_vpa_top := --netlist $(HANDOFF)/vpa_top.v --def $(TOP_FINAL)/final.def --macro-lefs $(HANDOFF)/vpa_tile.lef $(SRAM_LEF) \
   --edge clk west vpa_tile.ymax $(SRAM).ymin --edge 'pix_*' south 0 vpa_tile.xmin --edge 'res_*' south vpa_tile.xmax end \
   --edge 'op_* apb_* pclk presetn' west middle end \
   --signal-layers Metal2 Metal3 Metal4 Metal5 --supply-layers TopMetal1 \
@@ -678,11 +720,12 @@ $(HANDOFF_REPORTS)/scan.txt: build/top/chains.json build/tile/chains.json $(HAND
 $(HANDOFF_REPORTS)/summary.txt: $(HANDOFF_REPORTS)/files.txt $(HANDOFF_REPORTS)/scan.txt $(HANDOFF_CHECKS)
 	for report in $(HANDOFF_CHECKS); do echo "$$(basename $$report): $$(grep -E '^(pass|FAIL)  ' $$report | tail -1)"; done > $@
 handoff-views: $(HANDOFF_REPORTS)/summary.txt
+	@cat $<
 .SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(level)_$(mode).project.txt)) \
   $(foreach corner,$(LIBERTY_CORNERS),$(foreach view,model flat flow,$(HANDOFF_WORK)/liberty_$(view)_$(corner).txt))
 
 # each hand-off check failing on a bad input
-handoff-fails: handoff-lef-fails handoff-sdc-fails handoff-liberty-fails
+handoff-fails: handoff-lef-fails handoff-sdc-fails handoff-liberty-fails handoff-signoff-views-fails
 BAD := tests/cases/handoff_bad
 handoff-lef-fails:
 	mkdir -p $(HANDOFF_WORK)
@@ -705,3 +748,17 @@ handoff-liberty-fails:
 	    --flow $(BAD)/liberty_flat.txt > $(HANDOFF_WORK)/liberty_bad.txt; then \
 	  cat $(HANDOFF_WORK)/liberty_bad.txt; echo "the Liberty comparison passed a model without the APB group"; exit 1; fi
 	grep -E 'missing|FAIL' $(HANDOFF_WORK)/liberty_bad.txt
+
+# views refused on a SPEF that leaves the routed nets bare, and parasitics
+# refused from a sign-off run of another layout
+handoff-signoff-views-fails:
+	rm -rf $(HANDOFF_WORK)/views_bad
+	mkdir -p $(HANDOFF_WORK)/views_bad
+	if LEVEL=vpa_tile BUILD=build/tile SDC=constraints/vpa_tile.flow.sdc MACRO_SLOW_LIBS= MACRO_TYP_LIBS= MACRO_FAST_LIBS= \
+	    CORNER=slow DESIGN=build/tile/11_final.odb SPEF=$(BAD)/vpa_tile_slow.spef VIEWS=$(HANDOFF_WORK)/views_bad \
+	    $(call layout_check,flow/views_signoff.tcl) > $(HANDOFF_WORK)/views_bad.log 2>&1; then \
+	  echo "the sign-off views took a SPEF without the routed nets"; exit 1; fi
+	grep -E 'loaded drivers without parasitics' $(HANDOFF_WORK)/views_bad.log
+	test ! -e $(HANDOFF_WORK)/views_bad/vpa_tile_slow.lib
+	if $(call signoff_read_layout,build/signoff/handoff_vpa_tile/report.json,$(TOP_FINAL)/final.def); then \
+	  echo "the tile's sign-off run passed as a run on $(TOP_FINAL)/final.def"; exit 1; fi
