@@ -674,41 +674,66 @@ $(HANDOFF_REPORTS)/lef_%.txt: $(HANDOFF)/%.lef $(HANDOFF)/%.v $(HANDOFF)/vpa_til
 	$(PYTHON_EXE) scripts/check_lef.py $< --macro $* $(LEF_RULES_$*) > $@.part || { grep -E '^FAIL' $@.part; exit 1; }
 	mv $@.part $@
 
-# the top's Liberty models against its flat timing with the tiles, at the
-# slow and fast corners, on sign-off's parasitics and on the flow's
-# extraction that the models were written from
-LIBERTY_CORNERS := slow fast
-$(HANDOFF_WORK)/vpa_top_wrapper.v: $(HANDOFF)/vpa_top.v scripts/model_wrapper.py
+# Each level's timing models against its own timing at every corner on
+# sign-off's parasitics: the top flat with its tiles, the tile alone. A figure
+# fails when it is off by more than LIBERTY_SHARE percent and LIBERTY_FLOOR ps.
+LIBERTY_CORNERS := slow typ fast
+LIBERTY_SHARE := 5
+LIBERTY_FLOOR := 5
+LIBERTY_RULE := --share $(LIBERTY_SHARE) --floor $(LIBERTY_FLOOR)
+
+# clocks with their periods, port groups with their clocks, and inputs held by case analysis
+LIBERTY_CLOCKS_vpa_top := clk 7.5 pclk 20.0
+LIBERTY_GROUPS_vpa_top := op_ clk pix_ clk res_ clk apb_ pclk
+LIBERTY_HELD_vpa_top := scan_en test_mode
+LIBERTY_NETLISTS_vpa_top := $(HANDOFF)/vpa_top.v $(HANDOFF)/vpa_tile.v
+LIBERTY_PART_vpa_top := vpa_tile
+LIBERTY_CLOCKS_vpa_tile := clk 7.5
+LIBERTY_GROUPS_vpa_tile := w_op_in clk w_x_in clk w_act_in clk w_x_out clk e_x_in clk e_op_out clk e_x_out clk e_act_out clk \
+  n_rdata clk n_halo clk n_weight clk n_wdata clk n_wvalid clk rst_n clk scan_in clk scan_out clk
+LIBERTY_HELD_vpa_tile := scan_en
+LIBERTY_NETLISTS_vpa_tile := $(HANDOFF)/vpa_tile.v
+LIBERTY_PART_vpa_tile :=
+
+# $(call liberty_timing,LEVEL,CORNER,VIEW,SETTINGS): the level's port groups timed on one view
+define liberty_timing
 	mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/model_wrapper.py $< vpa_top vpa_top_model $@
-$(HANDOFF_WORK)/liberty_model_%.txt: $(HANDOFF)/vpa_top_%.lib $(HANDOFF_WORK)/vpa_top_wrapper.v scripts/handoff_liberty.tcl
-	TOP=vpa_top CORNER=$* VIEW=model LIBS="$(word 1,$(OWN_LIBS_$*)) $<" WRAPPER=$(HANDOFF_WORK)/vpa_top_wrapper.v WRAPPER_TOP=vpa_top_model \
-	REPORT=$@ $(call layout_check,scripts/handoff_liberty.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
-# $(call flat_views,CORNER,PARASITICS): the flat top at a corner, with the parasitics named by their file suffix
-define flat_views
-	mkdir -p $(@D)
-	TOP=vpa_top CORNER=$(1) VIEW=flat LIBS="$(OWN_LIBS_$(1))" NETLISTS="$(HANDOFF)/vpa_top.v $(HANDOFF)/vpa_tile.v" PART=vpa_tile \
-	TOP_SPEF=$(HANDOFF)/vpa_top_$(2).spef PART_SPEF=$(HANDOFF)/vpa_tile_$(2).spef \
-	REPORT=$@ $(call layout_check,scripts/handoff_liberty.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+	TOP=$(1) CORNER=$(2) VIEW=$(3) CLOCKS="$(LIBERTY_CLOCKS_$(1))" GROUPS="$(LIBERTY_GROUPS_$(1))" HELD="$(LIBERTY_HELD_$(1))" \
+	$(4) REPORT=$@ $(call layout_check,scripts/handoff_liberty.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 endef
-FLAT_INPUTS := $(HANDOFF)/vpa_top.v $(HANDOFF)/vpa_tile.v scripts/handoff_liberty.tcl
-$(HANDOFF_WORK)/liberty_flat_%.txt: $(FLAT_INPUTS) $(HANDOFF)/vpa_top_%.spef $(HANDOFF)/vpa_tile_%.spef
-	$(call flat_views,$*,$*)
-$(HANDOFF_WORK)/liberty_flow_%.txt: $(FLAT_INPUTS) $(HANDOFF)/vpa_top_flow.spef $(HANDOFF)/vpa_tile_flow.spef
-	$(call flat_views,$*,flow)
-$(HANDOFF_REPORTS)/liberty_vpa_top_%.txt: $(HANDOFF_WORK)/liberty_model_%.txt $(HANDOFF_WORK)/liberty_flat_%.txt \
-    $(HANDOFF_WORK)/liberty_flow_%.txt scripts/compare_liberty.py
-	mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/compare_liberty.py --model $(word 1,$^) --flat $(word 2,$^) --flow $(word 3,$^) > $@.part \
-	  || { cat $@.part; exit 1; }
-	mv $@.part $@
+
+# $(call liberty_level,LEVEL)
+define liberty_level
+$(HANDOFF_WORK)/$(1)_wrapper.v: $(HANDOFF)/$(1).v scripts/model_wrapper.py
+	mkdir -p $$(@D)
+	$(PYTHON_EXE) scripts/model_wrapper.py $$< $(1) $(1)_model $$@
+$(HANDOFF_WORK)/liberty_$(1)_model_%.txt: $(HANDOFF)/$(1)_%.lib $(HANDOFF_WORK)/$(1)_wrapper.v scripts/handoff_liberty.tcl
+	$$(call liberty_timing,$(1),$$*,model,LIBS="$$(word 1,$$(OWN_LIBS_$$*)) $$<" \
+	  WRAPPER=$(HANDOFF_WORK)/$(1)_wrapper.v WRAPPER_TOP=$(1)_model)
+$(HANDOFF_WORK)/liberty_$(1)_flat_%.txt: $(LIBERTY_NETLISTS_$(1)) $(HANDOFF)/$(1)_%.spef \
+    $(if $(LIBERTY_PART_$(1)),$(HANDOFF)/$(LIBERTY_PART_$(1))_%.spef) scripts/handoff_liberty.tcl
+	$$(call liberty_timing,$(1),$$*,flat,LIBS="$$(OWN_LIBS_$$*)" NETLISTS="$(LIBERTY_NETLISTS_$(1))" \
+	  TOP_SPEF=$(HANDOFF)/$(1)_$$*.spef PART=$(LIBERTY_PART_$(1)) \
+	  PART_SPEF=$(if $(LIBERTY_PART_$(1)),$(HANDOFF)/$(LIBERTY_PART_$(1))_$$*.spef))
+
+# the report is kept with either verdict, which the summary collects
+$(HANDOFF_REPORTS)/liberty_$(1)_%.txt: $(HANDOFF_WORK)/liberty_$(1)_model_%.txt $(HANDOFF_WORK)/liberty_$(1)_flat_%.txt \
+    scripts/compare_liberty.py
+	mkdir -p $$(@D)
+	$(PYTHON_EXE) scripts/compare_liberty.py --model $$(word 1,$$^) --flat $$(word 2,$$^) $(LIBERTY_RULE) > $$@.part; \
+	  grep -qE '^(pass|FAIL)  ' $$@.part || { cat $$@.part; exit 1; }
+	mv $$@.part $$@
+	grep -E '^(pass|FAIL)  ' $$@
+endef
+$(eval $(call liberty_level,vpa_tile))
+$(eval $(call liberty_level,vpa_top))
 
 # every view with its size and checksum, the scan chains, and the verdicts of the checks
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.gds .lef .v _flow.spef \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)))
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_REPORTS)/lef_$(level).txt \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/sdc_$(level)_$(mode).txt)) \
-  $(foreach corner,$(LIBERTY_CORNERS),$(HANDOFF_REPORTS)/liberty_vpa_top_$(corner).txt)
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(LIBERTY_CORNERS),$(HANDOFF_REPORTS)/liberty_$(level)_$(corner).txt))
 $(HANDOFF_REPORTS)/files.txt: $(HANDOFF_VIEWS)
 	mkdir -p $(@D)
 	cd $(HANDOFF) && for view in $(notdir $^); do \
@@ -721,8 +746,9 @@ $(HANDOFF_REPORTS)/summary.txt: $(HANDOFF_REPORTS)/files.txt $(HANDOFF_REPORTS)/
 	for report in $(HANDOFF_CHECKS); do echo "$$(basename $$report): $$(grep -E '^(pass|FAIL)  ' $$report | tail -1)"; done > $@
 handoff-views: $(HANDOFF_REPORTS)/summary.txt
 	@cat $<
-.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(level)_$(mode).project.txt)) \
-  $(foreach corner,$(LIBERTY_CORNERS),$(foreach view,model flat flow,$(HANDOFF_WORK)/liberty_$(view)_$(corner).txt))
+	@! grep -v ': pass  ' $<
+.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(level)_$(mode).project.txt) \
+  $(foreach corner,$(LIBERTY_CORNERS),$(foreach view,model flat,$(HANDOFF_WORK)/liberty_$(level)_$(view)_$(corner).txt)))
 
 # each hand-off check failing on a bad input
 handoff-fails: handoff-lef-fails handoff-sdc-fails handoff-liberty-fails handoff-signoff-views-fails
@@ -744,10 +770,20 @@ handoff-sdc-fails: $(HANDOFF_WORK)/sdc_vpa_tile_func.project.txt
 	tail -1 $(HANDOFF_WORK)/sdc_bad.txt
 handoff-liberty-fails:
 	mkdir -p $(HANDOFF_WORK)
-	if $(PYTHON_EXE) scripts/compare_liberty.py --model $(BAD)/liberty_model.txt --flat $(BAD)/liberty_flat.txt \
-	    --flow $(BAD)/liberty_flat.txt > $(HANDOFF_WORK)/liberty_bad.txt; then \
+	if $(PYTHON_EXE) scripts/compare_liberty.py --model $(BAD)/liberty_model.txt --flat $(BAD)/liberty_flat.txt $(LIBERTY_RULE) \
+	    > $(HANDOFF_WORK)/liberty_bad.txt; then \
 	  cat $(HANDOFF_WORK)/liberty_bad.txt; echo "the Liberty comparison passed a model without the APB group"; exit 1; fi
 	grep -E 'missing|FAIL' $(HANDOFF_WORK)/liberty_bad.txt
+	if $(PYTHON_EXE) scripts/compare_liberty.py --model $(BAD)/liberty_model_off.txt --flat $(BAD)/liberty_flat.txt $(LIBERTY_RULE) \
+	    > $(HANDOFF_WORK)/liberty_off.txt; then \
+	  cat $(HANDOFF_WORK)/liberty_off.txt; echo "the Liberty comparison passed a figure off by 5% and 5 ps"; exit 1; fi
+	grep -E '^op_ +input_setup .* FAIL$$' $(HANDOFF_WORK)/liberty_off.txt
+	grep -E '^FAIL  1 of 6 figures' $(HANDOFF_WORK)/liberty_off.txt
+	$(PYTHON_EXE) scripts/compare_liberty.py --model $(BAD)/liberty_model_near.txt --flat $(BAD)/liberty_flat.txt $(LIBERTY_RULE) \
+	    > $(HANDOFF_WORK)/liberty_near.txt || { cat $(HANDOFF_WORK)/liberty_near.txt; \
+	  echo "the Liberty comparison failed figures within 5 ps or within 5%"; exit 1; }
+	grep -E '^apb_ +input_hold .* within 5 ps$$' $(HANDOFF_WORK)/liberty_near.txt
+	grep -E '^clk +insertion_late .* within 5%$$' $(HANDOFF_WORK)/liberty_near.txt
 
 # views refused on a SPEF that leaves the routed nets bare, and parasitics
 # refused from a sign-off run of another layout

@@ -1,7 +1,8 @@
-"""Compare a block's timing model with the flat timing of its layout, per port
-group and clock, at one corner. The flat timing is read twice: on sign-off's
-parasitics of the corner, and on the flow's extraction that the model was
-written from. Exits 1 when a report cannot be read or a figure is missing."""
+"""Compare a block's timing model with the timing of its own layout on the
+same corner's parasitics, per port group and clock. A figure fails when it
+differs by more than --share percent of the layout's figure and by more than
+--floor ps as well. Exits 1 on a failing or missing figure or an unreadable
+report."""
 import argparse
 import sys
 
@@ -21,58 +22,52 @@ def read(path):
     return lines[0][1:].strip(), figures
 
 
+def compared(name):
+    return name != "insertion_sinks" and not name.endswith(("_model", "_ocv"))
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--model", required=True)
-parser.add_argument("--flat", required=True, help="flat timing on sign-off's parasitics")
-parser.add_argument("--flow", required=True, help="flat timing on the flow's extraction")
+parser.add_argument("--flat", required=True, help="timing of the layout on sign-off's parasitics")
+parser.add_argument("--share", type=float, required=True, help="percent of the layout's figure")
+parser.add_argument("--floor", type=float, required=True, help="ps")
 args = parser.parse_args()
 
 model_title, model = read(args.model)
 flat_title, flat = read(args.flat)
-flow_title, flow = read(args.flow)
-print(f"model: {model_title}; flat: {flat_title}, sign-off parasitics; flow: {flow_title}, the flow's extraction")
-print(f"{'group':6} {'figure':16} {'model':>8} {'flat':>8} {'diff':>8} {'':>6}  {'flow':>8} {'model-flow':>10}  within 5%")
+share_limit = args.share / 100
+floor = args.floor / 1000
+within_share = f"within {args.share:g}%"
+within_floor = f"within {args.floor:g} ps"
+print(f"model: {model_title}; layout: {flat_title}, sign-off parasitics")
+print(f"{'group':9} {'figure':16} {'model':>8} {'layout':>8} {'diff':>8} {'':>7}  verdict")
 
+keys = [key for key in model if compared(key[1])]
+keys += [key for key in flat if compared(key[1]) and key not in model]
+missing = 0
 failures = 0
-rows = 0
-over = 0
-for key, value in model.items():
-    group, name = key
-    if name == "insertion_sinks" or name.endswith("_model"):
-        continue
-    rows += 1
-    reference = flat.get(key)
-    own = flow.get(key)
-    if value is None or reference is None or own is None:
-        print(f"{group:6} {name:16} missing in {'model' if value is None else 'flat' if reference is None else 'flow'}")
-        failures += 1
+for group, name in keys:
+    value = model.get((group, name))
+    reference = flat.get((group, name))
+    if value is None or reference is None:
+        print(f"{group:9} {name:16} missing in {'model' if value is None else 'layout'}")
+        missing += 1
         continue
     difference = value - reference
     share = abs(difference) / abs(reference) if reference else float("inf")
-    stray = value - own
-    own_share = abs(stray) / abs(own) if own else float("inf")
-    over += share > 0.05
-    if share <= 0.05:
-        judged = "yes"
-    elif own_share <= 0.05 or abs(stray) <= 0.010:
-        judged = "no, extraction corner"
+    if share <= share_limit:
+        verdict = within_share
+    elif abs(difference) <= floor:
+        verdict = within_floor
     else:
-        judged = "no, not the extraction corner alone"
-    print(f"{group:6} {name:16} {value:8.3f} {reference:8.3f} {difference:+8.3f} {100 * share:5.1f}%  "
-          f"{own:8.3f} {stray:+10.3f}  {judged}")
-for key in flat:
-    if key not in model and key[1] != "insertion_sinks" and not key[1].endswith("_ocv"):
-        print(f"{key[0]:6} {key[1]:16} missing in model")
+        verdict = "FAIL"
         failures += 1
+    shown = f"{100 * share:6.1f}%" if reference else "    n/a"
+    print(f"{group:9} {name:16} {value:8.3f} {reference:8.3f} {difference:+8.3f} {shown}  {verdict}")
 
-if failures or not rows:
-    print(f"FAIL  {failures} of {rows} figures missing")
-    sys.exit(1)
-print(f"pass  {rows} figures compared, {over} of them outside 5% of the flat timing")
-
-# the flat timing's clock insertion with the derates, for the SoC's balancing
+# the layout's clock insertion with the derates, for the SoC's balancing
 for clock in sorted({group for group, name in flat if name.endswith("_ocv")}):
-    print(f"{clock} insertion with 5% derates, flat timing: early {flat[(clock, 'insertion_early_ocv')]:.3f} ns, "
+    print(f"{clock} insertion with 5% derates, layout: early {flat[(clock, 'insertion_early_ocv')]:.3f} ns, "
           f"late {flat[(clock, 'insertion_late_ocv')]:.3f} ns, mean {flat[(clock, 'insertion_mean_ocv')]:.3f} ns, "
           f"{flat[(clock, 'insertion_sinks')]:.0f} sinks")
 
@@ -80,3 +75,11 @@ for clock in sorted({group for group, name in flat if name.endswith("_ocv")}):
 for (group, name), value in model.items():
     if name == "input_capacitance_model":
         print(f"{group} largest input capacitance in the model {1000 * value:.1f} fF")
+
+if missing or not keys:
+    print(f"FAIL  {missing} of {len(keys)} figures missing")
+    sys.exit(1)
+if failures:
+    print(f"FAIL  {failures} of {len(keys)} figures off by more than {args.share:g}% and {args.floor:g} ps")
+    sys.exit(1)
+print(f"pass  {len(keys)} figures compared, none off by more than {args.share:g}% and {args.floor:g} ps")

@@ -2,14 +2,17 @@ set top $::env(TOP)
 set corner $::env(CORNER)
 set view $::env(VIEW)
 
-# the routed top with its tiles, flat, or the top's own timing model
+# the routed level with its partitions, flat, or the level's own timing model
 foreach lib $::env(LIBS) { read_liberty $lib }
 if {$view eq "flat"} {
   foreach netlist $::env(NETLISTS) { read_verilog $netlist }
   link_design $top
   proc read_parasitics {} {
     read_spef $::env(TOP_SPEF)
-    foreach part [get_cells -filter "ref_name == $::env(PART)" *] {
+    if {$::env(PART) eq ""} return
+    set parts [get_cells -filter "ref_name == $::env(PART)" *]
+    if {![llength $parts]} { error "no instance of $::env(PART) in $::top" }
+    foreach part $parts {
       read_spef -path [get_full_name $part] $::env(PART_SPEF)
     }
   }
@@ -23,21 +26,22 @@ if {$view eq "flat"} {
 # load, case analysis and 5% derates and no uncertainty. The model's arcs are
 # written without the derates and its checks with them, so the derates are
 # set on both views, as the SoC sets them on the model.
-create_clock -name clk -period 7.5 [get_ports clk]
-create_clock -name pclk -period 20.0 [get_ports pclk]
+foreach {clock period} $::env(CLOCKS) {
+  create_clock -name $clock -period $period [get_ports $clock]
+}
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports $::env(HELD)]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-set groups {op_ clk pix_ clk res_ clk apb_ pclk}
+set groups $::env(GROUPS)
 foreach {prefix clock} $groups {
   set inputs [get_ports -quiet -filter "direction == input" $prefix*]
   set outputs [get_ports -quiet -filter "direction == output" $prefix*]
-  if {![llength $inputs] || ![llength $outputs]} { error "no inputs or outputs named $prefix*" }
-  set_input_delay 0.0 -clock $clock $inputs
-  set_output_delay 0.0 -clock $clock $outputs
+  if {![llength $inputs] && ![llength $outputs]} { error "no port named $prefix*" }
+  if {[llength $inputs]} { set_input_delay 0.0 -clock $clock $inputs }
+  if {[llength $outputs]} { set_output_delay 0.0 -clock $clock $outputs }
 }
 if {$view eq "flat"} {
   read_parasitics
@@ -71,16 +75,22 @@ proc slack_of {delay args} {
 }
 foreach {prefix clock} $groups {
   set period [get_property [get_clocks $clock] period]
-  set inputs [get_ports -filter "direction == input" $prefix*]
-  set outputs [get_ports -filter "direction == output" $prefix*]
-  set setup [slack_of max -from $inputs]
-  set hold [slack_of min -from $inputs]
-  set late [slack_of max -to $outputs]
-  set early [slack_of min -to $outputs]
-  foreach {name value} [list input_setup [expr {$setup eq "" ? "none" : $period - $setup}] \
-      input_hold [expr {$hold eq "" ? "none" : -$hold}] \
-      output_late [expr {$late eq "" ? "none" : $period - $late}] \
-      output_early [expr {$early eq "" ? "none" : $early}]] {
+  set figures {}
+  set inputs [get_ports -quiet -filter "direction == input" $prefix*]
+  if {[llength $inputs]} {
+    set setup [slack_of max -from $inputs]
+    set hold [slack_of min -from $inputs]
+    lappend figures input_setup [expr {$setup eq "" ? "none" : $period - $setup}] \
+      input_hold [expr {$hold eq "" ? "none" : -$hold}]
+  }
+  set outputs [get_ports -quiet -filter "direction == output" $prefix*]
+  if {[llength $outputs]} {
+    set late [slack_of max -to $outputs]
+    set early [slack_of min -to $outputs]
+    lappend figures output_late [expr {$late eq "" ? "none" : $period - $late}] \
+      output_early [expr {$early eq "" ? "none" : $early}]
+  }
+  foreach {name value} $figures {
     if {$value ne "none"} { set value [format %.4f $value] }
     puts $out [join [list $prefix $name $value] \t]
   }
@@ -90,7 +100,9 @@ foreach {prefix clock} $groups {
 # wires from the pins
 if {$view ne "flat"} {
   foreach {prefix clock} $groups {
-    set caps [lmap port [get_ports -filter "direction == input" $prefix*] {
+    set inputs [get_ports -quiet -filter "direction == input" $prefix*]
+    if {![llength $inputs]} continue
+    set caps [lmap port $inputs {
       get_property [get_property [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] liberty_port] capacitance
     }]
     puts $out [join [list $prefix input_capacitance_model [format %.4f [tcl::mathfunc::max {*}$caps]]] \t]
@@ -123,8 +135,9 @@ proc insertion {clock} {
     - ([get_property $port arrival_min_rise] + [get_property $port arrival_max_rise]) / 2.0}]
   return [list $early $late [llength $sinks] $middle]
 }
+set clocks [dict keys $::env(CLOCKS)]
 if {$view eq "flat"} {
-  foreach clock {clk pclk} {
+  foreach clock $clocks {
     lassign [insertion $clock] early late sinks middle
     puts $out [join [list $clock insertion_sinks $sinks] \t]
     puts $out [join [list $clock insertion_early_ocv [format %.4f $early]] \t]
@@ -134,7 +147,7 @@ if {$view eq "flat"} {
 }
 set_timing_derate -early 1.0 -cell_delay -net_delay
 set_timing_derate -late 1.0 -cell_delay -net_delay
-foreach clock {clk pclk} {
+foreach clock $clocks {
   lassign [insertion $clock] early late
   puts $out [join [list $clock insertion_early [format %.4f $early]] \t]
   puts $out [join [list $clock insertion_late [format %.4f $late]] \t]
