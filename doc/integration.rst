@@ -18,13 +18,13 @@ Views
    * - ``vpa_top.lef``
      - abstract: outline, pins with their antenna areas, obstructions
    * - ``vpa_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, with clock tree paths on ``clk`` and ``pclk``
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written from sign-off's extraction of its corner, with clock tree paths on ``clk`` and ``pclk``
    * - ``vpa_top.v``
      - final netlist, with the tiles and SRAMs as cells
    * - ``vpa_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - sign-off's extraction at maximum, typical and minimum RC
    * - ``vpa_top_flow.spef``
-     - the flow's single extraction at nominal RC, from which the timing models were written
+     - the flow's single extraction at nominal RC, on which the layout was closed
    * - ``vpa_top.func.sdc``, ``vpa_top.shift.sdc``
      - the constraints of each mode, every value resolved
    * - ``vpa_tile.*``
@@ -148,7 +148,7 @@ The port budgets of the Kinghorn-VPA interface count from the mean clock arrival
 
 The skew over the whole ``clk`` domain, late to early, is 0.501 ns at the slow corner against the specification's 0.6 ns (own clock check), and 0.271 ns at the fast corner. The tree is balanced after it is built (run 19). The sinks include the 8 SRAM clock pins and the tiles' registers.
 
-The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver they give 1.992 and 2.237 ns (slow) and 0.931 and 1.116 ns (fast) on ``clk``, against 2.041 and 2.324 ns (slow) and 0.895 and 1.068 ns (fast) in the flat timing without derates. The differences come from the extraction corner (see Timing models below).
+The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver they give 2.043 and 2.335 ns (slow) and 0.896 and 1.069 ns (fast) on ``clk``, against 2.041 and 2.324 ns (slow) and 0.895 and 1.068 ns (fast) in the flat timing without derates. These figures are from run 22, measured on the release-1.0 layout.
 
 Resets
 ------
@@ -205,26 +205,160 @@ The block was closed against the port timing, driver and load of the Kinghorn-VP
 
 Some inputs carry long wires from the south corners up the side strips, and the models give them as pin capacitance. The driver must be at least as strong as ``sg13g2_buf_4`` there.
 
-.. list-table:: Largest input capacitance of each group in the slow model
+.. list-table:: Largest input capacitance of each group in the models (run 22, release-1.0 layout)
    :header-rows: 1
 
    * - group
-     - capacitance
+     - slow
+     - typical
+     - fast
    * - ``op_*``
+     - 42.4 fF
      - 39.4 fF
+     - 36.6 fF
    * - ``pix_*``
-     - 202.2 fF
+     - 234.6 fF
+     - 209.9 fF
+     - 185.2 fF
    * - ``res_ready``
-     - 182.0 fF
+     - 210.0 fF
+     - 189.1 fF
+     - 168.3 fF
    * - ``apb_*``
-     - 12.3 fF
+     - 13.2 fF
+     - 12.2 fF
+     - 11.3 fF
 
 Timing models
 -------------
 
-The models' delay arcs and clock tree paths are written without derates, and their setup and hold checks with the block's 5% derates. The SoC's own 5% derate applies to the block's arcs as to its cells. With that derate the models agree with the flat timing of the top and tiles on the flow's extraction within 10 ps on every output and clock tree path.
+Each corner's model of both levels is written from sign-off's extraction of that corner: the slow model at maximum RC, the typical at typical RC and the fast at minimum RC. Each is written in a layout session with its corner alone (``make LEVEL=vpa_tile signoff-views``, ``make LEVEL=vpa_top signoff-views``), because with several corners loaded every model would get the slow corner's clock to output. The constraints are read without ``set_driving_cell``, so that the SoC's driver is not counted twice. The top's models are written with the tile's models of the same corner. The models at nominal RC, from which the release-1.0 top is rebuilt, are still written by the flow but are not handed off. The delay arcs and clock tree paths are written without derates, and the setup and hold checks with the block's 5% derates. The SoC's own 5% derate applies to the block's arcs as to its cells.
 
-The models were written from the flow's single extraction at nominal RC, while sign-off times the slow corner at maximum and the fast corner at minimum RC. Against the flat timing on sign-off's parasitics, 19 of the 20 figures (the streams, the APB group and the clock tree paths) agree within 5% at the slow corner and 16 at the fast corner. The op stream's setup differs by 45 ps (slow) and 16 ps (fast) on figures near zero, and the pix stream's output by 5.0% at the fast corner. The flat timing on the flow's extraction matches the models there, so the extraction corner alone makes these differences. At ``pix_*`` and ``res_ready`` the models read the setup up to 35 ps higher and the hold up to 28 ps lower than the flat timing on the same extraction, because a lumped pin capacitance of about 200 fF loads the SoC's driver harder than the same wire with its resistance, and this puts their setup at the fast corner 8% and 11% off. The SoC should therefore close hold at these inputs with at least 40 ps in hand, or time them on the block's netlist and SPEF. The comparison is in run 20, and the method in run 18.
+``make handoff`` compares each model with the timing of its own layout on the same corner's parasitics: the top's with the top and its six tiles timed flat, and the tile's with the tile's netlist alone. Both sides get the same clocks, a ``sg13g2_buf_4`` driver on every input, 20 fF on every output, 5% derates, and each port group timed from zero at its clock pin. Setup and hold are what an input needs before and after the clock pin, output figures are clock to output, and insertion runs from the clock pin to every register and SRAM without derates. The top gives 20 figures a corner (the op, pix, res and APB groups and both clocks), the tile 34 (each of its 16 port groups and ``clk``). A figure fails when it differs from the layout's by more than 5% and by more than 5 ps.
+
+The table compares the models written from the flow's nominal extraction, as in release 1.0, with those written from sign-off's extraction. These figures are from run 22, measured on the release-1.0 layout.
+
+.. list-table:: Figures that fail, and the largest difference of each level and corner
+   :header-rows: 1
+
+   * - level
+     - corner
+     - failing, nominal RC
+     - largest difference, nominal RC
+     - failing, sign-off RC
+     - largest difference, sign-off RC
+   * - top
+     - slow
+     - 1 of 20
+     - -196 ps, ``pix_*`` clock to output
+     - 1 of 20
+     - +40 ps, ``pix_*`` setup
+   * - top
+     - typical
+     - 3 of 20
+     - +34 ps, ``pix_*`` setup
+     - 2 of 20
+     - +31 ps, ``pix_*`` setup
+   * - top
+     - fast
+     - 4 of 20
+     - +102 ps, ``pix_*`` clock to output
+     - 2 of 20
+     - +25 ps, ``res_ready`` setup
+   * - tile
+     - slow
+     - 16 of 34
+     - -176 ps, ``w_x_out`` clock to output
+     - 0 of 34
+     - +12 ps, ``e_op_out`` clock to output
+   * - tile
+     - typical
+     - 5 of 34
+     - -36 ps, ``n_wdata`` clock to output
+     - 1 of 34
+     - +10 ps, ``w_x_out`` clock to output
+   * - tile
+     - fast
+     - 7 of 34
+     - +36 ps, ``w_x_out`` clock to output
+     - 4 of 34
+     - +9 ps, ``w_x_out`` clock to output
+
+With the extraction of each corner, every output and clock tree path of both levels agrees with the layout within 12 ps. The figures that still fail are all input setup:
+
+.. list-table:: Remaining misses (run 22, release-1.0 layout)
+   :header-rows: 1
+
+   * - level
+     - corner
+     - figure
+     - model
+     - layout
+     - difference
+   * - top
+     - slow
+     - ``pix_*`` setup
+     - 0.688 ns
+     - 0.648 ns
+     - +40 ps (6.2%)
+   * - top
+     - typical
+     - ``pix_*`` setup
+     - 0.349 ns
+     - 0.318 ns
+     - +31 ps (9.9%)
+   * - top
+     - typical
+     - ``res_ready`` setup
+     - 0.421 ns
+     - 0.391 ns
+     - +31 ps (7.9%)
+   * - top
+     - fast
+     - ``pix_*`` setup
+     - 0.180 ns
+     - 0.167 ns
+     - +13 ps (8.0%)
+   * - top
+     - fast
+     - ``res_ready`` setup
+     - 0.246 ns
+     - 0.221 ns
+     - +25 ps (11.4%)
+   * - tile
+     - typical
+     - ``w_op_in`` setup
+     - 0.113 ns
+     - 0.120 ns
+     - -7 ps (6.2%)
+   * - tile
+     - fast
+     - ``w_op_in`` setup
+     - 0.053 ns
+     - 0.060 ns
+     - -7 ps (11.9%)
+   * - tile
+     - fast
+     - ``w_act_in`` setup
+     - -0.129 ns
+     - -0.122 ns
+     - -7 ps (5.8%)
+   * - tile
+     - fast
+     - ``n_rdata`` setup
+     - 0.056 ns
+     - 0.062 ns
+     - -7 ps (11.2%)
+   * - tile
+     - fast
+     - ``n_halo_*`` setup
+     - 0.061 ns
+     - 0.068 ns
+     - -6 ps (9.2%)
+
+Every miss comes from a wire that the model gives as pin capacitance. The wires of ``pix_*`` and ``res_ready`` run from the south corners up the side strips, and the model lumps up to 235 fF on the pin, while the layout's timing sees the same wire through its resistance. The SoC's driver therefore reads slower into the model. The model asks for up to 40 ps more setup at these inputs than the layout needs, which is safe, and for 17 to 32 ps less hold, which is optimistic. The hold figures lie within 5% and pass, but the SoC should close hold at ``pix_*`` and ``res_ready`` with at least 40 ps in hand, or time these inputs on the block's netlist and SPEF. In the tile the 63 fF wire from the north ``clk`` pin to the root of the tree is lumped into the 80 fF of the ``clk`` pin in the slow model. The model then clocks the tile's registers 7 to 10 ps late, so setup at the data inputs reads 6 to 9 ps low and hold 4 to 10 ps high, and the misses are the setup figures under 0.13 ns, where that offset exceeds 5%. Timed again with no driving cell, the models and the layouts agree exactly on each figure that fails, and within 9 ps on every figure of both levels, which leaves the driver's load as the cause.
+
+Release 1.1 places a buffer beside each ``pix_*`` and ``res_ready`` pin. The pin then carries the buffer's input alone and the strip's wire moves inside the model's arcs, so the buffers should remove the five misses of the top and its optimistic hold at these inputs. They leave the tile's five misses, which stay until the tile's ``clk`` pin is buffered as well, and ``make handoff`` fails on them until then.
 
 Antennas
 --------
@@ -240,6 +374,8 @@ Not checked
 -----------
 
 - The SDC read-back compares the project's constraints and the hand-off SDC in one kind of session, with all three corners loaded. In a session with one corner the register nearest the mean arrival can be another, which moves port slack by a few picoseconds.
-- The models were not compared with the flat timing at the typical corner, and the tile's models not at all.
+- The models are compared with the ``sg13g2_buf_4`` driver only. A stronger driver makes the differences from lumped pin capacitance smaller, and a weaker one larger.
+- The top's models are compared on the op, pix, res and APB groups and the clock tree paths. The scan, reset and test ports are not compared.
+- Neither the top's flow nor sign-off has read the tile's models written from sign-off's extraction yet. The release-1.0 top was built and signed off with the tile's models written at nominal RC.
 - Coupling between the SoC's TopMetal2 wires and the block's TopMetal1 and Metal5 is not extracted.
 - The SoC's grid, its drop up to the block's pins and the electromigration of the TopMetal1 straps are the SoC's.

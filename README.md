@@ -36,7 +36,7 @@ Closed at this release: the stream rates (the result output holds the seven-cycl
 Open, and listed here as weaknesses:
 - Six mutants survive while the bars pass: the second stage of the configuration request synchronizer left without reset (cleared by the first clock edge of any reset of the specified length), one tile's register-file clock gate with its clock inverted (the entry loads the same value half a cycle early, which no kernel program reads), and four clock-enable, MAC-issue and register-file write mutants in the tile that change only which registers load. Sign-off's bench may not reach inside the design, so no assertion can catch them (run 17).
 - The top uses 53.1% of its own area against the specification's 52%, since the outline was frozen before the result output grew (run 20).
-- The top's timing models are written from the flow's single extraction at nominal RC. Against flat timing on sign-off's maximum and minimum RC they differ by more than 5% on several port groups, and at the inputs with the largest wires the lumped pin capacitance reads hold up to 36 ps optimistic; the integration notes give the margin to keep (run 18).
+- The timing models of both levels are now written from sign-off's extraction of each corner, and 10 of 162 figures still differ from the layouts' own timing by more than 5% and 5 ps, so `make handoff` fails (run 22, on the release-1.0 layout). All ten are input setup, at the top's `pix_*` and `res_ready` inputs and at four tile inputs, because the models give the wires at these pins and at the tile's `clk` pin as pin capacitance. The same cause reads hold at `pix_*` and `res_ready` up to 32 ps optimistic, and the integration notes give the margin to keep.
 - The top's west side strip is 70 um, not the plan's 40 um, because tile 0's west inputs and the pixel stream share it (run 04).
 - The RTL checks are not full proofs: at the top 3 of 23,804 compare points (bits 5 to 7 of the sequencer's head entry), and in the tile 103 of 4,025 (bits of the PE row 0 MAC's product, among others), rest on 20,000 random cycles; the equivalence checks of both levels pass in function mode (scan_en and test_mode at 0, scan outputs not compared).
 - The APB bridge starts a transfer on `apb_sel` and leaves `apb_enable` unread, so it relies on the master keeping to the APB protocol.
@@ -52,6 +52,7 @@ Open, and listed here as weaknesses:
 | `make place-top` | synthesis and placement of the top |
 | `make own-checks`, `make own-checks-fail` | the project's own checks beside sign-off, and each one failing on a bad input |
 | `make signoff` | every level from a clean checkout to GDS and views, both whole sign-off runs, then the own checks |
+| `make LEVEL=vpa_tile signoff-views`, `make LEVEL=vpa_top signoff-views` | each level's timing models at the three corners, written from sign-off's extraction of each into `signoff_views/` of the routed folder (for the top `TOP_FINAL`, `build/top` unless given) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at each corner, netlist, SPEF at each extraction corner and standalone constraints for each mode, each read back and checked, with the reports in `build/handoff/reports/` |
 | `signoff run signoff/vpa_tile.toml`, `signoff run signoff/vpa_top.toml` | one level's whole sign-off run |
 
