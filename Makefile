@@ -35,6 +35,9 @@ endif
 export MACRO_LEFS ?=
 export MACRO_SLOW_LIBS ?=
 
+# routed folder of the top that its sign-off views and the hand-off read
+TOP_FINAL := build/top
+
 include tools/tools.mk
 
 # the release: sources in a patched copy, and the top as its ECO gives it
@@ -244,6 +247,50 @@ $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib &: $(BUILD)/views.inputs $(BUIL
 	$(call layout,flow/views.tcl,views_slow,CORNER=slow)
 $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/views.inputs $(BUILD)/final.def
 	$(call layout,flow/views.tcl,views_$*,CORNER=$*)
+
+# sign-off's extraction at its three corners, from the parasitics check alone:
+# maximum RC at the slow corner, typical at the typical and minimum at the fast
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+ROUTED_vpa_tile := build/tile
+ROUTED_vpa_top := $(TOP_FINAL)
+SIGNOFF_CONFIG_vpa_tile := signoff/vpa_tile.toml
+SIGNOFF_CONFIG_vpa_top := signoff/vpa_top.toml
+signoff_parasitics = build/signoff/handoff_$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+
+# $(call signoff_read_layout,REPORT,DEF): the sign-off run read this layout
+signoff_read_layout = grep -q '"$(2)":' $(1)
+
+define parasitics_level
+build/signoff/handoff_$(1)/report.json: $(ROUTED_$(1))/final.def $(ROUTED_$(1))/final.gds
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG_$(1)) --only parasitics --out build/signoff/handoff_$(1) > build/signoff/handoff_$(1).log 2>&1 \
+	  || { tail -20 build/signoff/handoff_$(1).log; exit 1; }
+	grep '^PASS  parasitics' build/signoff/handoff_$(1).log
+	$$(call signoff_read_layout,$$@,$(ROUTED_$(1))/final.def) || { echo "FAIL  $(SIGNOFF_CONFIG_$(1)) did not read $(ROUTED_$(1))/final.def"; exit 1; }
+endef
+$(eval $(call parasitics_level,vpa_tile))
+$(eval $(call parasitics_level,vpa_top))
+
+# timing views of the routed level on sign-off's extraction, one corner a
+# session; the top's read the tile's
+.PHONY: signoff-views
+SIGNOFF_VIEWS := $(ROUTED_$(LEVEL))/signoff_views
+signoff-views: $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_VIEWS)/$(LEVEL)_$(corner).lib)
+ifeq ($(LEVEL),vpa_top)
+TILE_SIGNOFF_VIEWS := $(foreach corner,$(VIEW_CORNERS),build/tile/signoff_views/vpa_tile_$(corner).lib)
+$(TILE_SIGNOFF_VIEWS) &: FORCE
+	$(MAKE) LEVEL=vpa_tile MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS= MACRO_TYP_LIBS= MACRO_GDS= signoff-views
+$(SIGNOFF_VIEWS)/%.lib: MACRO_SLOW_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib build/tile/signoff_views/vpa_tile_slow.lib
+$(SIGNOFF_VIEWS)/%.lib: MACRO_TYP_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib build/tile/signoff_views/vpa_tile_typ.lib
+$(SIGNOFF_VIEWS)/%.lib: MACRO_FAST_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib build/tile/signoff_views/vpa_tile_fast.lib
+endif
+$(SIGNOFF_VIEWS)/%.lib: BUILD = $(ROUTED_$(LEVEL))
+$(SIGNOFF_VIEWS)/$(LEVEL)_%.lib: flow/views_signoff.tcl $(ROUTED_$(LEVEL))/final.def build/signoff/handoff_$(LEVEL)/report.json \
+    $(LEVEL_FILES) $(BACK_END_FILES) $(TILE_SIGNOFF_VIEWS)
+	$(call layout,flow/views_signoff.tcl,signoff_views_$*,CORNER=$* DESIGN=$(ROUTED_$(LEVEL))/11_final.odb \
+	  SPEF=$(call signoff_parasitics,$(LEVEL),$*) VIEWS=$(@D))
 
 FORCE:
 
@@ -584,18 +631,16 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_LEVELS := vpa_tile vpa_top
 HANDOFF_MODES := func shift
-.PHONY: handoff-views handoff-fails handoff-lef-fails handoff-sdc-fails handoff-liberty-fails
+.PHONY: handoff-views handoff-fails handoff-lef-fails handoff-sdc-fails handoff-liberty-fails handoff-signoff-views-fails
 
+# The release-1.0 top is rebuilt here. A top in another routed folder comes
+# from its own stage, so only its sign-off views are made.
 handoff:
-	$(MAKE) LEVEL=vpa_tile gds views
-	$(MAKE) LEVEL=vpa_top gds views
-	$(MAKE) handoff-views handoff-fails
-	@cat $(HANDOFF_REPORTS)/summary.txt
-
-# sign-off's extraction corners: maximum RC at the slow corner, minimum at the fast
-SIGNOFF_CORNER_slow := slow_1p08V_125C
-SIGNOFF_CORNER_typ := typ_1p20V_25C
-SIGNOFF_CORNER_fast := fast_1p32V_m40C
+	$(MAKE) LEVEL=vpa_tile gds views signoff-views
+	$(if $(filter build/top,$(TOP_FINAL)),$(MAKE) LEVEL=vpa_top gds views)
+	$(MAKE) LEVEL=vpa_top signoff-views
+	$(MAKE) handoff-fails
+	$(MAKE) handoff-views
 
 # libraries and abstracts of each level's timing sessions, by corner
 HANDOFF_LIBS_vpa_tile_slow := $(word 1,$(OWN_LIBS_slow))
@@ -620,34 +665,31 @@ endef
 # an SDC that sources, reads or sets nothing is standalone
 standalone_sdc = ! grep -nE '^\s*(source|set|read_\w+|open|exec|file|proc|if|foreach)\b|\$$::|\{\*\}' $(1)
 
-# $(call handoff_level,LEVEL,FOLDER)
+# $(call handoff_level,LEVEL,ROUTED FOLDER)
 define handoff_level
-$(HANDOFF)/$(1).gds: build/$(2)/final.gds
+$(HANDOFF)/$(1).gds: $(2)/final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
-$(HANDOFF)/$(1).lef: build/$(2)/$(1).lef
+$(HANDOFF)/$(1).lef: $(2)/$(1).lef
 	mkdir -p $$(@D)
 	cp $$< $$@
-$(HANDOFF)/$(1).v: build/$(2)/final.v
-	mkdir -p $$(@D)
-	cp $$< $$@
-$(HANDOFF)/$(1)_%.lib: build/$(2)/$(1)_%.lib
+$(HANDOFF)/$(1).v: $(2)/final.v
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-# the flow's own extraction, from which the Liberty views are written
-$(HANDOFF)/$(1)_flow.spef: build/$(2)/final.spef
+# the timing models written on sign-off's extraction of each corner
+$(HANDOFF)/$(1)_%.lib: $(2)/signoff_views/$(1)_%.lib
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-# sign-off's extraction at its three corners, from the parasitics check alone
-build/signoff/handoff_$(1)/report.json: build/$(2)/final.def build/$(2)/final.gds
-	mkdir -p $(HANDOFF_WORK)
-	signoff run signoff/$(1).toml --only parasitics --out build/signoff/handoff_$(1) > $(HANDOFF_WORK)/signoff_$(1).log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/signoff_$(1).log; exit 1; }
-	grep '^PASS  parasitics' $(HANDOFF_WORK)/signoff_$(1).log
+# the flow's own extraction at nominal RC
+$(HANDOFF)/$(1)_flow.spef: $(2)/final.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)_$(corner).spef): $(HANDOFF)/$(1)_%.spef: build/signoff/handoff_$(1)/report.json
-	cp build/signoff/handoff_$(1)/parasitics/$$(SIGNOFF_CORNER_$$*).spef $$@
+	mkdir -p $$(@D)
+	cp $$(call signoff_parasitics,$(1),$$*) $$@
 
 HANDOFF_INPUTS_$(1) := $(HANDOFF)/$(1).v $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)_$(corner).spef) \
   $(filter $(HANDOFF)/%,$(HANDOFF_LEFS_$(1)) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_LIBS_$(1)_$(corner)))) \
@@ -664,8 +706,8 @@ $(HANDOFF_REPORTS)/sdc_$(1)_%.txt: $(HANDOFF)/$(1).%.sdc $(HANDOFF_WORK)/sdc_$(1
 	  > $$@.part || { grep -E 'DIFFERS|FAIL|missing' $$@.part; exit 1; }
 	mv $$@.part $$@
 endef
-$(eval $(call handoff_level,vpa_tile,tile))
-$(eval $(call handoff_level,vpa_top,top))
+$(eval $(call handoff_level,vpa_tile,build/tile))
+$(eval $(call handoff_level,vpa_top,$(TOP_FINAL)))
 
 # the LEF read back: pins on the edges and layers of the specification,
 # supplies on the grid's top layer, and every layer the SoC may not use
@@ -675,7 +717,7 @@ LEF_RULES_vpa_tile := --netlist $(HANDOFF)/vpa_tile.v --edge 'w_*' west 0 end --
   --edge 'w_op_in*' west 0.4*end 0.6*end --edge 'e_op_out*' east 0.4*end 0.6*end --edge 'n_* clk rst_n scan_*' north 0 end \
   --signal-layers Metal2 Metal3 Metal4 --supply-layers Metal5 \
   --blocked Metal1 Metal2 Metal3 Metal4 Metal5 --free TopMetal1 TopMetal2
-LEF_RULES_vpa_top := --netlist $(HANDOFF)/vpa_top.v --def build/top/final.def --macro-lefs $(HANDOFF)/vpa_tile.lef $(SRAM_LEF) \
+LEF_RULES_vpa_top := --netlist $(HANDOFF)/vpa_top.v --def $(TOP_FINAL)/final.def --macro-lefs $(HANDOFF)/vpa_tile.lef $(SRAM_LEF) \
   --edge clk west vpa_tile.ymax $(SRAM).ymin --edge 'pix_*' south 0 vpa_tile.xmin --edge 'res_*' south vpa_tile.xmax end \
   --edge 'op_* apb_* pclk presetn' west middle end \
   --signal-layers Metal2 Metal3 Metal4 Metal5 --supply-layers TopMetal1 \
@@ -685,41 +727,66 @@ $(HANDOFF_REPORTS)/lef_%.txt: $(HANDOFF)/%.lef $(HANDOFF)/%.v $(HANDOFF)/vpa_til
 	$(PYTHON_EXE) scripts/check_lef.py $< --macro $* $(LEF_RULES_$*) > $@.part || { grep -E '^FAIL' $@.part; exit 1; }
 	mv $@.part $@
 
-# the top's Liberty models against its flat timing with the tiles, at the
-# slow and fast corners, on sign-off's parasitics and on the flow's
-# extraction that the models were written from
-LIBERTY_CORNERS := slow fast
-$(HANDOFF_WORK)/vpa_top_wrapper.v: $(HANDOFF)/vpa_top.v scripts/model_wrapper.py
+# Each level's timing models against its own timing at every corner on
+# sign-off's parasitics: the top flat with its tiles, the tile alone. A figure
+# fails when it is off by more than LIBERTY_SHARE percent and LIBERTY_FLOOR ps.
+LIBERTY_CORNERS := slow typ fast
+LIBERTY_SHARE := 5
+LIBERTY_FLOOR := 5
+LIBERTY_RULE := --share $(LIBERTY_SHARE) --floor $(LIBERTY_FLOOR)
+
+# clocks with their periods, port groups with their clocks, and inputs held by case analysis
+LIBERTY_CLOCKS_vpa_top := clk 7.5 pclk 20.0
+LIBERTY_GROUPS_vpa_top := op_ clk pix_ clk res_ clk apb_ pclk
+LIBERTY_HELD_vpa_top := scan_en test_mode
+LIBERTY_NETLISTS_vpa_top := $(HANDOFF)/vpa_top.v $(HANDOFF)/vpa_tile.v
+LIBERTY_PART_vpa_top := vpa_tile
+LIBERTY_CLOCKS_vpa_tile := clk 7.5
+LIBERTY_GROUPS_vpa_tile := w_op_in clk w_x_in clk w_act_in clk w_x_out clk e_x_in clk e_op_out clk e_x_out clk e_act_out clk \
+  n_rdata clk n_halo clk n_weight clk n_wdata clk n_wvalid clk rst_n clk scan_in clk scan_out clk
+LIBERTY_HELD_vpa_tile := scan_en
+LIBERTY_NETLISTS_vpa_tile := $(HANDOFF)/vpa_tile.v
+LIBERTY_PART_vpa_tile :=
+
+# $(call liberty_timing,LEVEL,CORNER,VIEW,SETTINGS): the level's port groups timed on one view
+define liberty_timing
 	mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/model_wrapper.py $< vpa_top vpa_top_model $@
-$(HANDOFF_WORK)/liberty_model_%.txt: $(HANDOFF)/vpa_top_%.lib $(HANDOFF_WORK)/vpa_top_wrapper.v scripts/handoff_liberty.tcl
-	TOP=vpa_top CORNER=$* VIEW=model LIBS="$(word 1,$(OWN_LIBS_$*)) $<" WRAPPER=$(HANDOFF_WORK)/vpa_top_wrapper.v WRAPPER_TOP=vpa_top_model \
-	REPORT=$@ $(call layout_check,scripts/handoff_liberty.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
-# $(call flat_views,CORNER,PARASITICS): the flat top at a corner, with the parasitics named by their file suffix
-define flat_views
-	mkdir -p $(@D)
-	TOP=vpa_top CORNER=$(1) VIEW=flat LIBS="$(OWN_LIBS_$(1))" NETLISTS="$(HANDOFF)/vpa_top.v $(HANDOFF)/vpa_tile.v" PART=vpa_tile \
-	TOP_SPEF=$(HANDOFF)/vpa_top_$(2).spef PART_SPEF=$(HANDOFF)/vpa_tile_$(2).spef \
-	REPORT=$@ $(call layout_check,scripts/handoff_liberty.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+	TOP=$(1) CORNER=$(2) VIEW=$(3) CLOCKS="$(LIBERTY_CLOCKS_$(1))" GROUPS="$(LIBERTY_GROUPS_$(1))" HELD="$(LIBERTY_HELD_$(1))" \
+	$(4) REPORT=$@ $(call layout_check,scripts/handoff_liberty.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 endef
-FLAT_INPUTS := $(HANDOFF)/vpa_top.v $(HANDOFF)/vpa_tile.v scripts/handoff_liberty.tcl
-$(HANDOFF_WORK)/liberty_flat_%.txt: $(FLAT_INPUTS) $(HANDOFF)/vpa_top_%.spef $(HANDOFF)/vpa_tile_%.spef
-	$(call flat_views,$*,$*)
-$(HANDOFF_WORK)/liberty_flow_%.txt: $(FLAT_INPUTS) $(HANDOFF)/vpa_top_flow.spef $(HANDOFF)/vpa_tile_flow.spef
-	$(call flat_views,$*,flow)
-$(HANDOFF_REPORTS)/liberty_vpa_top_%.txt: $(HANDOFF_WORK)/liberty_model_%.txt $(HANDOFF_WORK)/liberty_flat_%.txt \
-    $(HANDOFF_WORK)/liberty_flow_%.txt scripts/compare_liberty.py
-	mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/compare_liberty.py --model $(word 1,$^) --flat $(word 2,$^) --flow $(word 3,$^) > $@.part \
-	  || { cat $@.part; exit 1; }
-	mv $@.part $@
+
+# $(call liberty_level,LEVEL)
+define liberty_level
+$(HANDOFF_WORK)/$(1)_wrapper.v: $(HANDOFF)/$(1).v scripts/model_wrapper.py
+	mkdir -p $$(@D)
+	$(PYTHON_EXE) scripts/model_wrapper.py $$< $(1) $(1)_model $$@
+$(HANDOFF_WORK)/liberty_$(1)_model_%.txt: $(HANDOFF)/$(1)_%.lib $(HANDOFF_WORK)/$(1)_wrapper.v scripts/handoff_liberty.tcl
+	$$(call liberty_timing,$(1),$$*,model,LIBS="$$(word 1,$$(OWN_LIBS_$$*)) $$<" \
+	  WRAPPER=$(HANDOFF_WORK)/$(1)_wrapper.v WRAPPER_TOP=$(1)_model)
+$(HANDOFF_WORK)/liberty_$(1)_flat_%.txt: $(LIBERTY_NETLISTS_$(1)) $(HANDOFF)/$(1)_%.spef \
+    $(if $(LIBERTY_PART_$(1)),$(HANDOFF)/$(LIBERTY_PART_$(1))_%.spef) scripts/handoff_liberty.tcl
+	$$(call liberty_timing,$(1),$$*,flat,LIBS="$$(OWN_LIBS_$$*)" NETLISTS="$(LIBERTY_NETLISTS_$(1))" \
+	  TOP_SPEF=$(HANDOFF)/$(1)_$$*.spef PART=$(LIBERTY_PART_$(1)) \
+	  PART_SPEF=$(if $(LIBERTY_PART_$(1)),$(HANDOFF)/$(LIBERTY_PART_$(1))_$$*.spef))
+
+# the report is kept with either verdict, which the summary collects
+$(HANDOFF_REPORTS)/liberty_$(1)_%.txt: $(HANDOFF_WORK)/liberty_$(1)_model_%.txt $(HANDOFF_WORK)/liberty_$(1)_flat_%.txt \
+    scripts/compare_liberty.py
+	mkdir -p $$(@D)
+	$(PYTHON_EXE) scripts/compare_liberty.py --model $$(word 1,$$^) --flat $$(word 2,$$^) $(LIBERTY_RULE) > $$@.part; \
+	  grep -qE '^(pass|FAIL)  ' $$@.part || { cat $$@.part; exit 1; }
+	mv $$@.part $$@
+	grep -E '^(pass|FAIL)  ' $$@
+endef
+$(eval $(call liberty_level,vpa_tile))
+$(eval $(call liberty_level,vpa_top))
 
 # every view with its size and checksum, the scan chains, and the verdicts of the checks
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.gds .lef .v _flow.spef \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)))
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_REPORTS)/lef_$(level).txt \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/sdc_$(level)_$(mode).txt)) \
-  $(foreach corner,$(LIBERTY_CORNERS),$(HANDOFF_REPORTS)/liberty_vpa_top_$(corner).txt)
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(LIBERTY_CORNERS),$(HANDOFF_REPORTS)/liberty_$(level)_$(corner).txt))
 $(HANDOFF_REPORTS)/files.txt: $(HANDOFF_VIEWS)
 	mkdir -p $(@D)
 	cd $(HANDOFF) && for view in $(notdir $^); do \
@@ -731,11 +798,13 @@ $(HANDOFF_REPORTS)/scan.txt: build/top/chains.json build/tile/chains.json $(HAND
 $(HANDOFF_REPORTS)/summary.txt: $(HANDOFF_REPORTS)/files.txt $(HANDOFF_REPORTS)/scan.txt $(HANDOFF_CHECKS)
 	for report in $(HANDOFF_CHECKS); do echo "$$(basename $$report): $$(grep -E '^(pass|FAIL)  ' $$report | tail -1)"; done > $@
 handoff-views: $(HANDOFF_REPORTS)/summary.txt
-.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(level)_$(mode).project.txt)) \
-  $(foreach corner,$(LIBERTY_CORNERS),$(foreach view,model flat flow,$(HANDOFF_WORK)/liberty_$(view)_$(corner).txt))
+	@cat $<
+	@! grep -v ': pass  ' $<
+.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(level)_$(mode).project.txt) \
+  $(foreach corner,$(LIBERTY_CORNERS),$(foreach view,model flat,$(HANDOFF_WORK)/liberty_$(level)_$(view)_$(corner).txt)))
 
 # each hand-off check failing on a bad input
-handoff-fails: handoff-lef-fails handoff-sdc-fails handoff-liberty-fails
+handoff-fails: handoff-lef-fails handoff-sdc-fails handoff-liberty-fails handoff-signoff-views-fails
 BAD := tests/cases/handoff_bad
 handoff-lef-fails:
 	mkdir -p $(HANDOFF_WORK)
@@ -754,7 +823,31 @@ handoff-sdc-fails: $(HANDOFF_WORK)/sdc_vpa_tile_func.project.txt
 	tail -1 $(HANDOFF_WORK)/sdc_bad.txt
 handoff-liberty-fails:
 	mkdir -p $(HANDOFF_WORK)
-	if $(PYTHON_EXE) scripts/compare_liberty.py --model $(BAD)/liberty_model.txt --flat $(BAD)/liberty_flat.txt \
-	    --flow $(BAD)/liberty_flat.txt > $(HANDOFF_WORK)/liberty_bad.txt; then \
+	if $(PYTHON_EXE) scripts/compare_liberty.py --model $(BAD)/liberty_model.txt --flat $(BAD)/liberty_flat.txt $(LIBERTY_RULE) \
+	    > $(HANDOFF_WORK)/liberty_bad.txt; then \
 	  cat $(HANDOFF_WORK)/liberty_bad.txt; echo "the Liberty comparison passed a model without the APB group"; exit 1; fi
 	grep -E 'missing|FAIL' $(HANDOFF_WORK)/liberty_bad.txt
+	if $(PYTHON_EXE) scripts/compare_liberty.py --model $(BAD)/liberty_model_off.txt --flat $(BAD)/liberty_flat.txt $(LIBERTY_RULE) \
+	    > $(HANDOFF_WORK)/liberty_off.txt; then \
+	  cat $(HANDOFF_WORK)/liberty_off.txt; echo "the Liberty comparison passed a figure off by 5% and 5 ps"; exit 1; fi
+	grep -E '^op_ +input_setup .* FAIL$$' $(HANDOFF_WORK)/liberty_off.txt
+	grep -E '^FAIL  1 of 6 figures' $(HANDOFF_WORK)/liberty_off.txt
+	$(PYTHON_EXE) scripts/compare_liberty.py --model $(BAD)/liberty_model_near.txt --flat $(BAD)/liberty_flat.txt $(LIBERTY_RULE) \
+	    > $(HANDOFF_WORK)/liberty_near.txt || { cat $(HANDOFF_WORK)/liberty_near.txt; \
+	  echo "the Liberty comparison failed figures within 5 ps or within 5%"; exit 1; }
+	grep -E '^apb_ +input_hold .* within 5 ps$$' $(HANDOFF_WORK)/liberty_near.txt
+	grep -E '^clk +insertion_late .* within 5%$$' $(HANDOFF_WORK)/liberty_near.txt
+
+# views refused on a SPEF that leaves the routed nets bare, and parasitics
+# refused from a sign-off run of another layout
+handoff-signoff-views-fails:
+	rm -rf $(HANDOFF_WORK)/views_bad
+	mkdir -p $(HANDOFF_WORK)/views_bad
+	if LEVEL=vpa_tile BUILD=build/tile SDC=constraints/vpa_tile.flow.sdc MACRO_SLOW_LIBS= MACRO_TYP_LIBS= MACRO_FAST_LIBS= \
+	    CORNER=slow DESIGN=build/tile/11_final.odb SPEF=$(BAD)/vpa_tile_slow.spef VIEWS=$(HANDOFF_WORK)/views_bad \
+	    $(call layout_check,flow/views_signoff.tcl) > $(HANDOFF_WORK)/views_bad.log 2>&1; then \
+	  echo "the sign-off views took a SPEF without the routed nets"; exit 1; fi
+	grep -E 'loaded drivers without parasitics' $(HANDOFF_WORK)/views_bad.log
+	test ! -e $(HANDOFF_WORK)/views_bad/vpa_tile_slow.lib
+	if $(call signoff_read_layout,build/signoff/handoff_vpa_tile/report.json,$(TOP_FINAL)/final.def); then \
+	  echo "the tile's sign-off run passed as a run on $(TOP_FINAL)/final.def"; exit 1; fi
