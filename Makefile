@@ -31,16 +31,20 @@ export MACRO_SLOW_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib bui
 export MACRO_FAST_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib build/tile/vpa_tile_fast.lib
 export MACRO_TYP_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib build/tile/vpa_tile_typ.lib
 export MACRO_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds build/tile/final.gds
+# the ECO reads the tile's views written on sign-off's extraction
+ifneq ($(ECO),)
+export MACRO_SLOW_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib build/tile/signoff_views/vpa_tile_slow.lib
+export MACRO_FAST_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib build/tile/signoff_views/vpa_tile_fast.lib
+export MACRO_TYP_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib build/tile/signoff_views/vpa_tile_typ.lib
+endif
 endif
 export MACRO_LEFS ?=
 export MACRO_SLOW_LIBS ?=
 
-# routed folder of the top that its sign-off views and the hand-off read
-TOP_FINAL := build/top
-
 include tools/tools.mk
 
-# the release: sources in a patched copy, and the top as its ECO gives it
+# the release: sources in a patched copy, and the top as its ECO gives it,
+# which the sign-off views and the hand-off read
 RELEASE := r1.1
 RELEASE_SOURCE := build/$(RELEASE)
 TOP_FINAL := build/top_eco
@@ -495,7 +499,7 @@ $(CHECKS)/ir/vpa_tile.txt: build/tile/11_final.odb scripts/level_ir.tcl
 	  $(call layout_check,scripts/level_ir.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 $(CHECKS)/ir/vpa_top.txt: $(TOP_DATABASE) $(CHECKS)/ir/vpa_tile.txt scripts/level_ir.tcl
 	mkdir -p $(@D)
-	LEVEL_NAME=vpa_top DESIGN=$< LIBS="$(OWN_LIBS_typ) build/tile/vpa_tile_typ.lib" SDC=constraints/vpa_top.func.sdc \
+	LEVEL_NAME=vpa_top DESIGN=$< LIBS="$(OWN_LIBS_typ) build/tile/signoff_views/vpa_tile_typ.lib" SDC=constraints/vpa_top.func.sdc \
 	PART_POWER="vpa_tile $$(sed -n 's/^vpa_tile power \([0-9.]*\) W.*/\1/p' $(CHECKS)/ir/vpa_tile.txt)" REPORT=$@ \
 	  $(call layout_check,scripts/level_ir.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 
@@ -592,7 +596,8 @@ ECO_MAKE := $(MAKE) LEVEL=vpa_top ECO=1 BUILD=$(ECO_TOP) FROZEN=build/top DESIGN
 .PHONY: eco-top
 eco-top: release-source
 	$(MAKE) LEVEL=vpa_top gds
-	$(ECO_MAKE) gds
+	$(MAKE) LEVEL=vpa_tile signoff-views
+	$(ECO_MAKE) gds views
 
 # the cells that the patch removes, listed in the top's [frozen] table
 .PHONY: frozen-except
@@ -633,11 +638,10 @@ HANDOFF_LEVELS := vpa_tile vpa_top
 HANDOFF_MODES := func shift
 .PHONY: handoff-views handoff-fails handoff-lef-fails handoff-sdc-fails handoff-liberty-fails handoff-signoff-views-fails
 
-# The release-1.0 top is rebuilt here. A top in another routed folder comes
-# from its own stage, so only its sign-off views are made.
-handoff:
+# every view of both levels, the top from its ECO
+handoff: release-source
 	$(MAKE) LEVEL=vpa_tile gds views signoff-views
-	$(if $(filter build/top,$(TOP_FINAL)),$(MAKE) LEVEL=vpa_top gds views)
+	$(MAKE) eco-top
 	$(MAKE) LEVEL=vpa_top signoff-views
 	$(MAKE) handoff-fails
 	$(MAKE) handoff-views
@@ -734,6 +738,8 @@ LIBERTY_CORNERS := slow typ fast
 LIBERTY_SHARE := 5
 LIBERTY_FLOOR := 5
 LIBERTY_RULE := --share $(LIBERTY_SHARE) --floor $(LIBERTY_FLOOR)
+# figures of the models that miss for a stated cause
+MODEL_MISSES := signoff/model_misses
 
 # clocks with their periods, port groups with their clocks, and inputs held by case analysis
 LIBERTY_CLOCKS_vpa_top := clk 7.5 pclk 20.0
@@ -771,12 +777,13 @@ $(HANDOFF_WORK)/liberty_$(1)_flat_%.txt: $(LIBERTY_NETLISTS_$(1)) $(HANDOFF)/$(1
 
 # the report is kept with either verdict, which the summary collects
 $(HANDOFF_REPORTS)/liberty_$(1)_%.txt: $(HANDOFF_WORK)/liberty_$(1)_model_%.txt $(HANDOFF_WORK)/liberty_$(1)_flat_%.txt \
-    scripts/compare_liberty.py
+    scripts/compare_liberty.py $(MODEL_MISSES)
 	mkdir -p $$(@D)
-	$(PYTHON_EXE) scripts/compare_liberty.py --model $$(word 1,$$^) --flat $$(word 2,$$^) $(LIBERTY_RULE) > $$@.part; \
-	  grep -qE '^(pass|FAIL)  ' $$@.part || { cat $$@.part; exit 1; }
+	$(PYTHON_EXE) scripts/compare_liberty.py --model $$(word 1,$$^) --flat $$(word 2,$$^) $(LIBERTY_RULE) \
+	  --listed $(MODEL_MISSES) --view "$(1) $$*" > $$@.part; \
+	  grep -qE '^(pass|open|FAIL)  ' $$@.part || { cat $$@.part; exit 1; }
 	mv $$@.part $$@
-	grep -E '^(pass|FAIL)  ' $$@
+	grep -E '^(pass|open|FAIL)  ' $$@
 endef
 $(eval $(call liberty_level,vpa_tile))
 $(eval $(call liberty_level,vpa_top))
@@ -791,15 +798,15 @@ $(HANDOFF_REPORTS)/files.txt: $(HANDOFF_VIEWS)
 	mkdir -p $(@D)
 	cd $(HANDOFF) && for view in $(notdir $^); do \
 	  printf '%-28s %12s  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -c1-16); done > reports/files.txt
-$(HANDOFF_REPORTS)/scan.txt: build/top/chains.json build/tile/chains.json $(HANDOFF)/vpa_top.v scripts/scan_table.py
+$(HANDOFF_REPORTS)/scan.txt: $(TOP_FINAL)/chains.json build/tile/chains.json $(HANDOFF)/vpa_top.v scripts/scan_table.py
 	mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/scan_table.py build/top/chains.json $(HANDOFF)/vpa_top.v vpa_tile build/tile/chains.json > $@.part
+	$(PYTHON_EXE) scripts/scan_table.py $(TOP_FINAL)/chains.json $(HANDOFF)/vpa_top.v vpa_tile build/tile/chains.json > $@.part
 	mv $@.part $@
 $(HANDOFF_REPORTS)/summary.txt: $(HANDOFF_REPORTS)/files.txt $(HANDOFF_REPORTS)/scan.txt $(HANDOFF_CHECKS)
-	for report in $(HANDOFF_CHECKS); do echo "$$(basename $$report): $$(grep -E '^(pass|FAIL)  ' $$report | tail -1)"; done > $@
+	for report in $(HANDOFF_CHECKS); do echo "$$(basename $$report): $$(grep -E '^(pass|open|FAIL)  ' $$report | tail -1)"; done > $@
 handoff-views: $(HANDOFF_REPORTS)/summary.txt
 	@cat $<
-	@! grep -v ': pass  ' $<
+	@! grep -v -E ': (pass|open)  ' $<
 .SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(level)_$(mode).project.txt) \
   $(foreach corner,$(LIBERTY_CORNERS),$(foreach view,model flat,$(HANDOFF_WORK)/liberty_$(level)_$(view)_$(corner).txt)))
 
@@ -837,6 +844,14 @@ handoff-liberty-fails:
 	  echo "the Liberty comparison failed figures within 5 ps or within 5%"; exit 1; }
 	grep -E '^apb_ +input_hold .* within 5 ps$$' $(HANDOFF_WORK)/liberty_near.txt
 	grep -E '^clk +insertion_late .* within 5%$$' $(HANDOFF_WORK)/liberty_near.txt
+	$(PYTHON_EXE) scripts/compare_liberty.py --model $(BAD)/liberty_model_off.txt --flat $(BAD)/liberty_flat.txt $(LIBERTY_RULE) \
+	    --listed $(BAD)/model_misses_off --view "bad slow" > $(HANDOFF_WORK)/liberty_listed.txt \
+	  || { cat $(HANDOFF_WORK)/liberty_listed.txt; echo "the Liberty comparison failed a listed figure"; exit 1; }
+	grep -E '^open  6 figures compared, 1 off' $(HANDOFF_WORK)/liberty_listed.txt
+	if $(PYTHON_EXE) scripts/compare_liberty.py --model $(BAD)/liberty_model_near.txt --flat $(BAD)/liberty_flat.txt \
+	    $(LIBERTY_RULE) --listed $(BAD)/model_misses_stale --view "bad slow" > $(HANDOFF_WORK)/liberty_stale.txt; then \
+	  cat $(HANDOFF_WORK)/liberty_stale.txt; echo "the Liberty comparison passed a listed figure that does not miss"; exit 1; fi
+	grep -E '^FAIL  1 listed figures do not miss' $(HANDOFF_WORK)/liberty_stale.txt
 
 # views refused on a SPEF that leaves the routed nets bare, and parasitics
 # refused from a sign-off run of another layout

@@ -1,8 +1,3 @@
-"""Compare a block's timing model with the timing of its own layout on the
-same corner's parasitics, per port group and clock. A figure fails when it
-differs by more than --share percent of the layout's figure and by more than
---floor ps as well. Exits 1 on a failing or missing figure or an unreadable
-report."""
 import argparse
 import sys
 
@@ -31,7 +26,23 @@ parser.add_argument("--model", required=True)
 parser.add_argument("--flat", required=True, help="timing of the layout on sign-off's parasitics")
 parser.add_argument("--share", type=float, required=True, help="percent of the layout's figure")
 parser.add_argument("--floor", type=float, required=True, help="ps")
+parser.add_argument("--listed", help="figures known to miss: view, group, figure and the cause on each line")
+parser.add_argument("--view", help="this comparison's name in the listed file, such as 'vpa_tile fast'")
 args = parser.parse_args()
+
+# figures that miss for a stated cause stay open, and one that no longer
+# misses must leave the list
+listed = {}
+if args.listed:
+    for number, line in enumerate(open(args.listed), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 4)
+        if len(fields) < 5:
+            sys.exit(f"{args.listed}:{number}: not understood: {line.strip()}")
+        level, corner, group, name, cause = fields
+        if f"{level} {corner}" == args.view:
+            listed[(group, name)] = cause.strip()
 
 model_title, model = read(args.model)
 flat_title, flat = read(args.flat)
@@ -46,6 +57,7 @@ keys = [key for key in model if compared(key[1])]
 keys += [key for key in flat if compared(key[1]) and key not in model]
 missing = 0
 failures = 0
+opened = 0
 for group, name in keys:
     value = model.get((group, name))
     reference = flat.get((group, name))
@@ -59,6 +71,9 @@ for group, name in keys:
         verdict = within_share
     elif abs(difference) <= floor:
         verdict = within_floor
+    elif (group, name) in listed:
+        verdict = "open, listed: " + listed.pop((group, name))
+        opened += 1
     else:
         verdict = "FAIL"
         failures += 1
@@ -82,4 +97,13 @@ if missing or not keys:
 if failures:
     print(f"FAIL  {failures} of {len(keys)} figures off by more than {args.share:g}% and {args.floor:g} ps")
     sys.exit(1)
+if listed:
+    for (group, name), cause in listed.items():
+        print(f"{group} {name} is listed as off but is within the rule or not compared")
+    print(f"FAIL  {len(listed)} listed figures do not miss")
+    sys.exit(1)
+if opened:
+    print(f"open  {len(keys)} figures compared, {opened} off by more than {args.share:g}% and {args.floor:g} ps "
+          f"and listed in {args.listed}")
+    sys.exit(0)
 print(f"pass  {len(keys)} figures compared, none off by more than {args.share:g}% and {args.floor:g} ps")

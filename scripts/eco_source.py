@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Lay out a release's sources: a copy of the frozen RTL, testbench and model
-with the release's patches applied, and design files whose paths point into
-the copy."""
 import argparse
 import json
 import pathlib
