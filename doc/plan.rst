@@ -422,6 +422,84 @@ At four rows the design as built has the counts below, without fill cells and SR
 
 Synthesis comes to 10% under the planned 98,000, because a tile maps to 12,104 cells against the trial estimate of 14,000, while the top's own logic, at 15,193, is slightly over its estimate. Placement then doubles the top's count. Its nets cross a die 2.7 mm wide, and repair adds about 11,000 single- and double-strength buffers to them. Tie cells for constant inputs, such as the SRAMs' test pins, add 1,650, and the clock tree, its balancing buffers and hold repair about 4,500 more. In the tile, whose nets are short, placement and routing add 21%. The routed total is therefore 22% over the plan.
 
+Release 1.1 changes the top by an ECO on the routed release 1.0 layout, so the counts above stay those of release 1.0 and the ECO adds the cells below to the top's own logic. The tiles do not change. The functional patch of the REVISION register replaces the read data cones of 17 registers, and the counts of each release are in the run records.
+
+.. list-table:: Cells that release 1.1 adds to the top
+   :header-rows: 1
+
+   * - cells
+     - count
+     - area
+   * - revision tie cells, two for each of 16 bits
+     - 32
+     - 232 um2
+   * - spare gates and flip-flops, in seven groups of 21
+     - 147
+     - 2,235 um2
+   * - spare tie cells, one for every eight spare inputs
+     - 42
+     - 305 um2
+   * - buffers beside the input pins
+     - 98
+     - 1,423 um2
+
+Revisions and spare cells
+-------------------------
+
+The REVISION register (Kinghorn-VPA interface, section Registers) reads a 16-bit value that is set in metal. Each bit comes from a ``vpa_revision_bit``, which holds a high and a low tie cell, both kept through synthesis and placement, and connects the bit to the one that gives its value. A later revision moves a bit's wire from one cell of its pair to the other, which changes only Metal1 to Metal5 and their vias. The pairs are placed beside the configuration registers.
+
+The top carries a pool of spare cells for later metal-only changes. The pool holds 147 gates and flip-flops, about 1% of the top's own 15,209 cells at synthesis, which is enough for a fix of a few gates and registers in any unit without taking spares from another. The spares are grouped beside the units of the data flow, so that a fix is wired within about 200 um. Every group has the same mix.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - group
+     - placed beside
+   * - ``config``
+     - configuration registers and APB bridge
+   * - ``sequencer``
+     - sequencer, kernel unit, reservation and kernel pipeline
+   * - ``engines``
+     - load and drain engines
+   * - ``halo``
+     - halo feeder
+   * - ``op_stream``
+     - op stream input
+   * - ``pixel_stream``
+     - pixel stream input
+   * - ``result_stream``
+     - result stream output
+
+.. list-table:: Spare cells of each group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - name
+   * - ``sg13g2_inv_1``
+     - 4
+     - ``spare_GROUP_inv_N``
+   * - ``sg13g2_nand2_1``
+     - 4
+     - ``spare_GROUP_nand2_N``
+   * - ``sg13g2_nor2_1``
+     - 4
+     - ``spare_GROUP_nor2_N``
+   * - ``sg13g2_mux2_1``
+     - 3
+     - ``spare_GROUP_mux2_N``
+   * - ``sg13g2_buf_2``
+     - 3
+     - ``spare_GROUP_buf_N``
+   * - ``sg13g2_dfrbp_1``
+     - 3
+     - ``spare_GROUP_flop_N``
+   * - ``sg13g2_tielo``
+     - 6
+     - ``spare_GROUP_tie_N``
+
+Every spare input, a flip-flop's clock and reset included, is tied low, so that a spare gate holds a constant output and a spare flip-flop stays in reset with its clock still. The spares are on no scan chain and on no clock tree, and their outputs are left open. A fix takes a spare's inputs off its tie net and wires its output into the logic.
+
 Floorplan
 ---------
 

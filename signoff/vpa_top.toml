@@ -215,7 +215,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "vpa_tile"
 lef = "build/tile/vpa_tile.lef"
 gds = "build/tile/final.gds"
-lib = { slow = "build/tile/vpa_tile_slow.lib", typical = "build/tile/vpa_tile_typ.lib", fast = "build/tile/vpa_tile_fast.lib" }
+lib = { slow = "build/tile/signoff_views/vpa_tile_slow.lib", typical = "build/tile/signoff_views/vpa_tile_typ.lib", fast = "build/tile/signoff_views/vpa_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -32,6 +32,14 @@ place_added $frozen_cells
 
 # The new cones load register outputs that the frozen layout had buffered
 # to the fanout limit, so repair buffers them again and sizes the new cells.
+# Frozen cells are held as they are, since a resized cell would be moved.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
 foreach inst [concat $eco_spares $eco_kept] {
   $inst setDoNotTouch 1
 }
@@ -39,6 +47,9 @@ estimate_parasitics -placement
 set repaired [cell_names]
 repair_design {*}$design_margins
 place_added $repaired
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {![dict exists $repaired [$inst getName]]} { lappend eco_cells $inst }
 }
