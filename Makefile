@@ -248,7 +248,7 @@ build/top/vpa_top.png: build/top/7_detail_place.odb flow/vpa_top/image.tcl
 # its bad input in tests/cases
 CHECKS := build/checks
 OWN_CHECKS := own-flat-timing own-clock-tree own-clock-slew own-floorplan own-hold-share \
-  own-ir-drop own-top-metal2 own-scan-shift own-reset-x
+  own-ir-drop own-top-metal2 own-density own-scan-shift own-reset-x
 .PHONY: own-checks own-checks-fail $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) own-floorplan-level
 
 # the specification's limits
@@ -437,6 +437,24 @@ own-top-metal2-fails:
 	  if $(PYTHON_EXE) scripts/check_top_metal2.py $$layout --map $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEF); then \
 	    echo "the TopMetal2 check passed $$layout"; exit 1; fi; \
 	done
+
+# Both levels are handed off without fill, so a layer under the kit's minimum
+# density is left to the SoC's fill and only one over a maximum fails.
+own-density:
+	@mkdir -p $(CHECKS)/density
+	@status=0; \
+	for level in tile top; do \
+	  $(PYTHON_EXE) scripts/measure_density.py build/$$level/final.gds > $(CHECKS)/density/vpa_$$level.txt || status=1; \
+	  cat $(CHECKS)/density/vpa_$$level.txt; \
+	done; exit $$status
+own-density-fails:
+	mkdir -p $(CHECKS)/cases
+	$(PYTHON_EXE) tests/cases/density_bad/make_gds.py $(CHECKS)/cases/density_bad.gds
+	if $(PYTHON_EXE) scripts/measure_density.py $(CHECKS)/cases/density_bad.gds > $(CHECKS)/cases/density_bad.txt; then \
+	  cat $(CHECKS)/cases/density_bad.txt; echo "the density check passed a layer over its maximum"; exit 1; fi
+	grep '^FAIL  density_bad.gds: .* on Metal2$$' $(CHECKS)/cases/density_bad.txt
+	if $(PYTHON_EXE) scripts/measure_density.py $(CHECKS)/cases/no_such.gds; then \
+	  echo "the density check passed a missing layout"; exit 1; fi
 
 # every scan chain of both levels' netlists shifted through, top and tiles
 $(CHECKS)/scan/vpa_tile.log: build/tile/final.v build/tile/chains.json tb/scan_shift_tb.sv scripts/scan_lengths.py
