@@ -105,6 +105,127 @@ Routing over the block
 
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the SoC's router reaches the block only at its pins and uses TopMetal2 for wires and straps over it. The GDS holds no shape on TopMetal2 or TopVia2 (own check). The block's own grid and long signal wires lie on Metal5 and TopMetal1 under any SoC wire, so coupling to TopMetal2 is not in the block's extraction.
 
+Fill and density
+----------------
+
+The block is handed off without fill. The flow fills the rows with the kit's filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``), which carry Activ, GatPoly and the Metal1 rails of their own, and streams the layout with no fill step. Neither level's GDS holds a shape on the filler datatype (22) of Activ, GatPoly, Metal1 to Metal5, TopMetal1 or TopMetal2, on Activ's mask datatype, or on a nofill, slit or ``NoMetFiller`` layer. The densities over the block's outline are therefore set by the SoC's chip-level fill.
+
+Sign-off runs the kit's main DRC deck, and on the tile also its extra rules. These contain the width and spacing rules of fill (AFil, GFil, MnFil, TM1Fil and TM2Fil), which found no fill to judge, but no density rule. The kit's density deck runs only when ``[decks] density`` is set in a level's configuration, and neither level sets it, so every sign-off report of release 1.0 notes that density was not checked. The top's runs and both release runs also leave out the extra rules (``[decks] extra_rules = false`` at the top, and a release of over 10,000 cells).
+
+Run 22 measured the release-1.0 GDS of both levels with the kit's density deck (``run_drc.py --density_only``) and with ``make own-density``, which give the same global figures to 0.01%, and for each window rule the same count of failing windows with the same lowest figure. A window is 800 x 800 um, stepped by 400 um from the lower left corner, with a last row and column ending on the upper and right edges, which gives 24 windows on the top. The tile is narrower than one window, so its two windows are cut to its outline, and the kit's deck marks none of them.
+
+.. list-table:: Density of each layer without fill, run 22, in percent of the area
+   :header-rows: 1
+
+   * - layer
+     - rule, global
+     - rule, any 800 um window
+     - tile, global
+     - top, global
+     - top, windows
+     - top alone
+   * - Activ
+     - 35 to 55 (AFil.g, AFil.g1)
+     - 25 to 65 (AFil.g2, AFil.g3)
+     - 35.43
+     - 32.61
+     - 29.98 to 33.93
+     - global under
+   * - GatPoly
+     - 15 minimum (GFil.g)
+     -
+     - 22.57
+     - 22.28
+     -
+     - pass
+   * - Metal1
+     - 35 to 60 (M1.j, M1.k)
+     - 25 to 75 (M1Fil.h, M1Fil.k)
+     - 27.69
+     - 26.26
+     - 24.32 to 28.17
+     - global and 1 of 24 windows under
+   * - Metal2
+     - 35 to 60 (M2.j, M2.k)
+     - 25 to 75 (M2Fil.h, M2Fil.k)
+     - 11.09
+     - 13.30
+     - 10.40 to 18.40
+     - global and 24 windows under
+   * - Metal3
+     - 35 to 60 (M3.j, M3.k)
+     - 25 to 75 (M3Fil.h, M3Fil.k)
+     - 17.62
+     - 18.49
+     - 15.53 to 24.03
+     - global and 24 windows under
+   * - Metal4
+     - 35 to 60 (M4.j, M4.k)
+     - 25 to 75 (M4Fil.h, M4Fil.k)
+     - 25.14
+     - 21.21
+     - 16.29 to 25.06
+     - global and 23 windows under
+   * - Metal5
+     - 35 to 60 (M5.j, M5.k)
+     - 25 to 75 (M5Fil.h, M5Fil.k)
+     - 9.44
+     - 12.03
+     - 8.43 to 19.08
+     - global and 24 windows under
+   * - TopMetal1
+     - 25 to 70 (TM1.c, TM1.d)
+     -
+     - 0
+     - 9.17
+     -
+     - global under
+   * - TopMetal2
+     - 25 to 70 (TM2.c, TM2.d)
+     -
+     - 0
+     - 0
+     -
+     - global under
+
+No layer comes near a maximum, so fill can bring every layer of the block into range. ``make own-density`` fails only on a layer over a maximum, because a layer under a minimum is left to the SoC's fill.
+
+The SoC's fill must meet the following over the block:
+
+- Metal1 to Metal5 are filled to at least 25% in every window that overlaps the outline, and to the chip's global 35%. Metal5 and Metal2 need the most, 16.6 and 14.6 points in their emptiest windows.
+- TopMetal1, with the block's straps at 9.17%, and TopMetal2, which the block leaves empty, count toward the chip's global 25%. The SoC's own straps and fill may cover the block on TopMetal2 anywhere.
+- Every Activ window over the block passes, and GatPoly passes. The block's global Activ is made up to 35% with the rest of the chip.
+- Fill is generated on the merged GDS with the block's shapes in place. The LEF obstructs Metal1 to TopMetal1 over the whole outline, so a fill step that reads only the abstract either leaves the block empty or, ignoring the obstruction, can short to its wires.
+- The block asks for no keep-out. It carries no nofill or ``NoMetFiller`` shape, the SRAMs' layouts included, and the kit's SRAM datasheet says nothing about fill.
+
+Sign-off extracted both levels without fill, and the hand-off SPEF files and timing models contain none. Floating fill adds capacitance to the block's wires, most to a wire with free tracks beside it or free area above and below, which at these densities is much of the block. The kit's fill generator keeps only the minimum spacing of 0.42 um from the wires of its own layer. As a measure of sensitivity, every wire capacitance of sign-off's parasitics was raised by 10% and the levels retimed with sign-off's libraries, and the flat design with those of the flat timing (run 22):
+
+.. list-table:: Worst slack with every wire capacitance raised by 10%, in ns
+   :header-rows: 1
+
+   * - timing
+     - setup, slow corner
+     - with 10% more
+     - hold, fast corner
+     - with 10% more
+   * - tile
+     - +0.375
+     - +0.141
+     - +0.091
+     - +0.092
+   * - top with the tiles' models
+     - +0.915
+     - +0.557
+     - +0.086
+     - +0.091
+   * - flat, tiles and top together
+     - +0.168
+     - -0.065
+     - +0.076
+     - +0.080
+
+Setup falls by about 23 ps per percent of added wire capacitance on the tile's worst path and 36 ps on the top's, while hold gains a few picoseconds. At these rates the tile's margin lasts to a uniform rise of about 16% and the top's to about 25%. The flat design's worst path is the tile's worst path, but the flat timing, like the layout, reads the kit's cell library of revision 0.1.4, while sign-off reads the flow platform's copy of revision 0.1.3, which gives that path +0.375 ns in place of +0.168 ns. The flat margin lasts to about 7%. The SoC must therefore extract the block with its fill in place and close the block's paths on that extraction, or keep its fill farther from the block's signal wires than the kit's minimum. Uneven fill over the clock tree can also move the skew, which a uniform rise does not show.
+
 Clocks
 ------
 
@@ -242,4 +363,5 @@ Not checked
 - The SDC read-back compares the project's constraints and the hand-off SDC in one kind of session, with all three corners loaded. In a session with one corner the register nearest the mean arrival can be another, which moves port slack by a few picoseconds.
 - The models were not compared with the flat timing at the typical corner, and the tile's models not at all.
 - Coupling between the SoC's TopMetal2 wires and the block's TopMetal1 and Metal5 is not extracted.
+- The block's timing with the SoC's fill in place is not known. Only the sensitivity to a uniform rise in wire capacitance was measured (Fill and density).
 - The SoC's grid, its drop up to the block's pins and the electromigration of the TopMetal1 straps are the SoC's.

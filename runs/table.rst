@@ -216,3 +216,13 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (deck)
      - tile 206,589 (57.2%); top 670,738 (53.1%)
      - df1006c
+   * - :doc:`22_fill_density`
+     - both
+     - release-1.0 GDS measured with the kit's density deck and make own-density, sign-off SPEF files with 10% more capacitance retimed
+     - tile +0.375, top +0.915 (+0.141, +0.557 with 10% more)
+     - 0
+     - tile +0.091, top +0.086
+     - not run
+     - density deck only: tile 7 rules, top 13, each under a minimum
+     - tile 206,589 (57.2%); top 670,738 (53.1%)
+     - df1006c

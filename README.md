@@ -27,6 +27,7 @@ The hand-off views are built by `make handoff` into `build/handoff/` and read ba
 | power on the workload | none set | top 53.22 mW with each tile at its own 4.72 mW (typical corner) | run 20 |
 | static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.014%, top 0.042% (VSS) on the workload; both levels added 0.056% | run 20, own IR check |
 | TopMetal2 | none | none in either GDS | run 20, own check |
+| fill and density | the kit's density rules, after the SoC's fill | no fill in either GDS and no layer over a maximum; alone, Metal1 to Metal5, both top metals and global Activ are under their minimums | run 22, own density check |
 | scan | 2 chains a tile, 4 at the top | 16 chains shift through the routed netlists | run 20, own scan check |
 | coverage | 90% of lines and branches | tile 99.3% and 98.7%, top 99.8% and 99.5% | run 20 |
 | mutants | 26 of 30 and 14 of 20 in control | tile 29 and 17, top 28 and 20 | run 20 |
@@ -41,6 +42,7 @@ Open, and listed here as weaknesses:
 - The RTL checks are not full proofs: at the top 3 of 23,804 compare points (bits 5 to 7 of the sequencer's head entry), and in the tile 103 of 4,025 (bits of the PE row 0 MAC's product, among others), rest on 20,000 random cycles; the equivalence checks of both levels pass in function mode (scan_en and test_mode at 0, scan outputs not compared).
 - The APB bridge starts a transfer on `apb_sel` and leaves `apb_enable` unread, so it relies on the master keeping to the APB protocol.
 - The simulator that runs the bench at sign-off does not always evaluate a netlist's gates again when a class writes an interface member that they read (run 13); the bench's top module therefore copies every design input from the interface, and a bench change that lets the design read the interface directly would bring the fault back.
+- The block is handed off without fill, and sign-off did not check density. Its timing with the SoC's fill is not known: 10% more capacitance on every wire takes the flat setup margin from +0.168 to -0.065 ns (run 22).
 - The stream rates are checked only with no kernel running, since the interface does not say which bank cycles a kernel holds (run 17).
 
 ## Using it
