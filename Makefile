@@ -533,9 +533,10 @@ own-top-metal2-fails:
 own-density:
 	@mkdir -p $(CHECKS)/density
 	@status=0; \
-	for level in tile top; do \
-	  $(PYTHON_EXE) scripts/measure_density.py build/$$level/final.gds > $(CHECKS)/density/vpa_$$level.txt || status=1; \
-	  cat $(CHECKS)/density/vpa_$$level.txt; \
+	for layout in build/tile/final.gds $(TOP_FINAL)/final.gds; do \
+	  report=$(CHECKS)/density/$$(basename $$(dirname $$layout)).txt; \
+	  $(PYTHON_EXE) scripts/measure_density.py $$layout > $$report || status=1; \
+	  cat $$report; \
 	done; exit $$status
 own-density-fails:
 	mkdir -p $(CHECKS)/cases
