@@ -109,6 +109,8 @@ Execution of micro-operation k in tile c, with ``E`` as above:
    * - ``E + 4``
      - ``n_wvalid`` is 1 and ``n_wdata`` carries R (lane r is row r)
 
+Each register of the tile loads at the rising edge of ``clk`` that ends its cycle in this table, and only when the micro-operation asks for it. X loads when ``xsel`` is not hold, A when ``asel`` is 1, and register-file entry ``rf_wa`` when ``rf_we`` is 1. The weight register, P and ACC load only for a micro-operation whose ``mac`` is not 0, and R only for one with ``wb`` set. XE loads in the cycle after X loads. The op register's fields and the north input registers load only for a valid micro-operation, so an idle micro-operation loads no register of the tile apart from the valid bits. The valid bits that carry each micro-operation down the pipeline load only in a cycle in which one of them is 1 or ``w_op_in`` carries a valid micro-operation. In functional mode a register holds its value with its clock stopped in every other cycle, even where a load would store the same value.
+
 The ALU takes ``a`` = RF[``ra``] and ``b`` = X. Add, sub (``a - b``) and absdiff are computed on 17 bits and saturated. Min and max are signed. Shl gives ``sat16(a << shift[3:0])`` and asr ``a >>> shift[3:0]``. Pass gives ``a``.
 
 In X selection, north is the X of the PE one row up (for row 0, the north halo input register), south the X of the PE one row down (for row 3, the south halo input register), west is lane r of ``w_x_in`` (the west neighbour's XE) and east is lane r of ``e_x_in`` (the east neighbour's X). ``w_x_out`` carries X and ``e_x_out`` carries XE. ``e_act_out`` carries A.
@@ -534,7 +536,7 @@ The ``clk`` pin is on the west edge at the height of the tile band. A balanced t
      - 2.0%
      - 3.0% of each rail
 
-Leaves have a fanout of 8 at most. Every register bank is clocked through a ``vpa_clock_gate`` whose enable is the bank's load condition, and whose test enable is ``scan_en``.
+Leaves have a fanout of 8 at most. Every register bank is clocked through a ``vpa_clock_gate`` whose enable is the bank's load condition, and whose test enable is ``scan_en``. The load conditions of the tile's banks are those of Micro-operations above.
 
 Scan
 ----
