@@ -45,7 +45,8 @@ foreach {prefix clock} $groups {
 }
 if {$view eq "flat"} {
   read_parasitics
-  # an input that the design leaves unread has no wire
+  # an input that the design leaves unread, and a spare cell's open output,
+  # have no wire
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   set counted 0
   set unread 0
@@ -54,9 +55,16 @@ if {$view eq "flat"} {
     if {[regexp {^Found (\d+) (partially )?unannotated drivers} $name -> count]} {
       incr counted $count
     } elseif {$name ne ""} {
-      set port [get_ports -quiet $name]
-      set net [expr {$port eq "" ? "" : [get_nets -quiet -of_objects $port]}]
-      if {$port eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net]])} { error "$name has no parasitics" }
+      set object [get_ports -quiet $name]
+      if {$object eq ""} { set object [get_pins -quiet $name] }
+      if {$object eq ""} { error "$name has no parasitics and is no port or pin" }
+      set net [get_nets -quiet -of_objects $object]
+      set others {}
+      if {$net ne ""} {
+        set others [lsearch -all -inline -not -exact [lmap pin [get_pins -quiet -of_objects $net] { get_full_name $pin }] \
+          [get_full_name $object]]
+      }
+      if {[llength $others]} { error "$name has no parasitics" }
       incr unread
     }
   }

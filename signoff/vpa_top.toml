@@ -200,6 +200,15 @@ except = [
 ]
 reason = "the cells of the old cones of the registers that REVISION changes, which drive nothing after the patch"
 
+# the ECO's own targets: no cell of the frozen layout moves or changes size
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vpa_top.func.sdc"]
