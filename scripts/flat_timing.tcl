@@ -27,13 +27,16 @@ set parts [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $::env(P
 if {[llength $parts] < 2} { error "fewer than two instances of $::env(PART) in $::env(TOP)" }
 say "design $::env(TOP) with [llength $parts] instances of $::env(PART), mode $mode, corner $corner"
 
-# an input port that the design leaves unread has no wire
-proc unloaded_port {name} {
-  set port [get_ports -quiet $name]
-  if {$port eq ""} { return 0 }
-  set net [get_nets -quiet -of_objects $port]
+# an input port that the design leaves unread, and a spare cell's open
+# output, have no wire
+proc unloaded_driver {name} {
+  set driver [get_ports -quiet $name]
+  if {$driver eq ""} { set driver [get_pins -quiet $name] }
+  if {$driver eq ""} { return 0 }
+  set net [get_nets -quiet -of_objects $driver]
   if {$net eq ""} { return 1 }
-  return [expr {[llength [get_pins -quiet -of_objects $net]] == 0}]
+  set pins [lmap pin [get_pins -quiet -of_objects $net] { get_full_name $pin }]
+  return [expr {[llength [lsearch -all -inline -not -exact $pins [get_full_name $driver]]] == 0}]
 }
 
 # parasitics, the top's own and one file for every copy of the part
@@ -43,6 +46,7 @@ foreach note [split $::env(NOTES) ";"] { if {[string trim $note] ne ""} { say "n
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set inside 0
 set outside 0
+set unloaded 0
 set counted 0
 foreach line [split $text \n] {
   set name [string trim $line]
@@ -51,8 +55,8 @@ foreach line [split $text \n] {
   } elseif {$name ne ""} {
     if {[lsearch -glob $parts [lindex [split $name /] 0]] >= 0} {
       incr inside
-    } elseif {[unloaded_port $name]} {
-      say "note: input $name drives no pin, so it has no wire to annotate"
+    } elseif {[unloaded_driver $name]} {
+      incr unloaded
       incr counted -1
     } else {
       incr outside
@@ -61,6 +65,7 @@ foreach line [split $text \n] {
   }
 }
 if {$counted != $inside + $outside} { error "parasitic annotation report not understood" }
+say "note: $unloaded drivers of $::env(TOP) drive no pin, so they have no wire to annotate"
 verdict timing [expr {$inside == 0}] "$inside drivers inside the [llength $parts] parts lack parasitics"
 if {$::env(CLOCK_TREE) eq "built"} {
   verdict timing [expr {$outside == 0}] "$outside drivers of $::env(TOP) lack parasitics"
