@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who worked concrete cases through it. The first round gave findings R1 to R13. A second round, from the requirements and the plan alone, gave cases S1 to S5. The signed-off design, read again at RTL freeze from its records, constraints and layouts, gave findings F1 to F3. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose covering test or run has not yet passed says so.
+The plan was reviewed before design work by reviewers who worked concrete cases through it. The first round gave findings R1 to R13. A second round, from the requirements and the plan alone, gave cases S1 to S5. The signed-off design, read again at RTL freeze from its records, constraints and layouts, gave findings F1 to F3. Release 1.0, read again from its records and views, gave findings G1 to G4, which release 1.1 answers. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose covering test or run has not yet passed says so.
 
 The testbench runs are named by their ``+test`` plusarg. The run records are in ``runs/``.
 
@@ -119,3 +119,23 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
      - moderate
      - New checks at the ports catch three. The other six change no port, register value or result under the specification, and stay listed with the reason for each (run 17). The design is not changed for them.
      - ``resets`` (a LOAD cut by ``rst_n``), ``writeback`` (shift counts of 40 and 63), ``workload`` (KCYCLES per block of CONV3X3 and the EWISE shifts run alone); mutants run 17
+   * - G1
+     - Both levels' timing models were written from the flow's single extraction at nominal RC for every corner. Against flat timing on sign-off's parasitics, the top's slow model read the pixel outputs up to 0.2 ns early and the fast model gave hold figures optimistic, and the top's own flow and sign-off read the tile through models written the same way.
+     - serious
+     - Each corner's model of both levels is written from that corner's sign-off extraction, and the release 1.1 ECO and the top's sign-off read the tile's models so written. ``make handoff`` compares both levels' models with their own timing at the slow, typical and fast corners and fails a figure off by more than 5% and 5 ps. The top's models now agree within 11 ps at every corner. Five of the tile's 102 figures miss by 6 to 7 ps at the typical and fast corners, because the models lump the 63 fF of wire at the tile's ``clk`` pin. The tile does not change in release 1.1, so they are listed with their cause.
+     - ``make handoff`` (runs 23 and 24)
+   * - G2
+     - The six surviving mutants were said to be beyond any check, because sign-off's bench may not reach inside the design. Assertions in the RTL were not tried.
+     - moderate
+     - The specification now gives the load condition of each tile register. Release 1.1's RTL asserts the conditions that the mutants break, and each assertion fires on its mutant made by hand. Sign-off's mutant runs read the RTL without assertions and simulate a flattened netlist, so the six still survive and stay listed with that reason. The design is not changed for them.
+     - RTL bench runs with the assertions (run 24); mutants unchanged at 28 of 30 and 20 of 20 (top), 29 of 30 and 17 of 20 (tile)
+   * - G3
+     - The integration notes did not say whether the block is filled, which density rules were checked, or what the SoC's fill must do over it.
+     - moderate
+     - The notes state that the GDS holds no fill, that sign-off checked the fill spacing rules but no density rule, the density of every layer against the kit's rules, what the chip-level fill must do, and the block's slack with 10% more wire capacitance. ``make own-density`` fails a layer over a maximum.
+     - run 22, ``make own-density``
+   * - G4
+     - The ``pix_*`` inputs presented up to 202 fF and ``res_ready`` 182 fF, about ten times the op stream's, because the wires from the south corners up the side strips hung on the pins. The SoC had to drive them with ``sg13g2_buf_4`` or stronger, and the models lumped the wire into the pin capacitance.
+     - moderate
+     - The release 1.1 ECO puts a buffer beside each data input pin whose load exceeds 10 fF, and beside a clock pin over 20 fF, 98 in all. Every input now presents at most 18.2 fF (``clk``) in the slow model, against the specification's 20 fF.
+     - run 24, the models' input capacitance in ``make handoff``

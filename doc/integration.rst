@@ -1,7 +1,7 @@
 Kinghorn-VPA integration
 ========================
 
-Kinghorn-VPA is delivered to the SoC as one hard macro, ``vpa_top``, on IHP SG13G2. Its six column tiles (``vpa_tile``) and eight SRAMs are already placed, routed and merged into its layout, so the SoC places one block, connects its supplies on TopMetal1, and routes over it on TopMetal2 only. The ports, operation, registers, resets and port timing seen by software and verification are specified in the Kinghorn-VPA interface. This manual gives what physical design and timing closure of the SoC need. Figures are from run 20, the hand-off and sign-off of the release build, unless another run is named.
+Kinghorn-VPA is delivered to the SoC as one hard macro, ``vpa_top``, on IHP SG13G2. Its six column tiles (``vpa_tile``) and eight SRAMs are already placed, routed and merged into its layout, so the SoC places one block, connects its supplies on TopMetal1, and routes over it on TopMetal2 only. The ports, operation, registers, resets and port timing seen by software and verification are specified in the Kinghorn-VPA interface. This manual gives what physical design and timing closure of the SoC need, for release 1.1. Release 1.1 is the release 1.0 layout changed by an ECO, with the same outline, pins and power pins. Figures are from run 24, the sign-off and hand-off of release 1.1, unless another run is named.
 
 Views
 -----
@@ -93,12 +93,14 @@ The specification gives each rail a static drop of 3% of the supply inside the b
      - both levels
    * - ``VDD``
      - 0.014%
-     - 0.037%
-     - 0.051%
+     - 0.215%
+     - 0.229%
    * - ``VSS``
      - 0.014%
-     - 0.042%
-     - 0.056%
+     - 0.106%
+     - 0.120%
+
+The top's worst drop lies at the buffers beside the pixel pins, 65 of which sit close together in the rows at the south-west corner of the die. Release 1.0 had 0.037% and 0.042% at the top, in the middle of the clock tree.
 
 Routing over the block
 ----------------------
@@ -256,20 +258,20 @@ The port budgets of the Kinghorn-VPA interface count from the mean clock arrival
      - 13,867
    * - ``pclk``
      - slow
-     - 0.590 ns
-     - 0.719 ns
-     - 0.666 ns
+     - 0.714 ns
+     - 0.863 ns
+     - 0.800 ns
      - 88
    * - ``pclk``
      - fast
-     - 0.245 ns
-     - 0.310 ns
-     - 0.285 ns
+     - 0.297 ns
+     - 0.369 ns
+     - 0.340 ns
      - 88
 
 The skew over the whole ``clk`` domain, late to early, is 0.501 ns at the slow corner against the specification's 0.6 ns (own clock check), and 0.271 ns at the fast corner. The tree is balanced after it is built (run 19). The sinks include the 8 SRAM clock pins and the tiles' registers.
 
-The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver they give 2.043 and 2.335 ns (slow) and 0.896 and 1.069 ns (fast) on ``clk``, against 2.041 and 2.324 ns (slow) and 0.895 and 1.068 ns (fast) in the flat timing without derates. These figures are from run 22, measured on the release-1.0 layout.
+The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver they give 2.043 and 2.335 ns (slow) and 0.896 and 1.069 ns (fast) on ``clk``, against 2.041 and 2.324 ns (slow) and 0.895 and 1.068 ns (fast) in the flat timing without derates. The figures are those of run 24, and ``pclk`` gives 0.752 and 0.822 ns (slow) in both the models and the flat timing.
 
 Resets
 ------
@@ -324,31 +326,41 @@ The block was closed against the port timing, driver and load of the Kinghorn-VP
      - 0 ns, bounded at 5.0 ns
      -
 
-Some inputs carry long wires from the south corners up the side strips, and the models give them as pin capacitance. The driver must be at least as strong as ``sg13g2_buf_4`` there.
+Every input presents at most 20 fF, the load that the specification allows on the SoC's side. In release 1.1 a ``sg13g2_buf_4`` stands beside each data input pin whose wire loaded the driver with more than 10 fF on the flow's extraction, and beside ``pclk``, 98 pins in all. The long wires of ``pix_*`` and ``res_ready`` from the south corners up the side strips, up to 235 fF in release 1.0, are now driven by these buffers inside the block.
 
-.. list-table:: Largest input capacitance of each group in the models (run 22, release-1.0 layout)
+.. list-table:: Largest input capacitance in the models (run 24)
    :header-rows: 1
 
-   * - group
+   * - pins
      - slow
      - typical
      - fast
-   * - ``op_*``
-     - 42.4 fF
-     - 39.4 fF
-     - 36.6 fF
+   * - ``clk``
+     - 18.2 fF
+     - 17.8 fF
+     - 17.5 fF
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``
+     - 13.6 fF
+     - 12.8 fF
+     - 12.0 fF
    * - ``pix_*``
-     - 234.6 fF
-     - 209.9 fF
-     - 185.2 fF
+     - 12.3 fF
+     - 11.6 fF
+     - 11.0 fF
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - 12.1 fF
+     - 11.4 fF
+     - 10.8 fF
+   * - ``op_*``
+     - 10.4 fF
+     - 10.0 fF
+     - 9.6 fF
    * - ``res_ready``
-     - 210.0 fF
-     - 189.1 fF
-     - 168.3 fF
-   * - ``apb_*``
-     - 13.2 fF
-     - 12.2 fF
-     - 11.3 fF
+     - 5.7 fF
+     - 5.7 fF
+     - 5.8 fF
+
+``clk`` keeps its 17 fF of wire to the root of the tree, since a buffer there would add to the insertion delay of every register.
 
 Timing models
 -------------
@@ -357,134 +369,58 @@ Each corner's model of both levels is written from sign-off's extraction of that
 
 ``make handoff`` compares each model with the timing of its own layout on the same corner's parasitics: the top's with the top and its six tiles timed flat, and the tile's with the tile's netlist alone. Both sides get the same clocks, a ``sg13g2_buf_4`` driver on every input, 20 fF on every output, 5% derates, and each port group timed from zero at its clock pin. Setup and hold are what an input needs before and after the clock pin, output figures are clock to output, and insertion runs from the clock pin to every register and SRAM without derates. The top gives 20 figures a corner (the op, pix, res and APB groups and both clocks), the tile 34 (each of its 16 port groups and ``clk``). A figure fails when it differs from the layout's by more than 5% and by more than 5 ps.
 
-The table compares the models written from the flow's nominal extraction, as in release 1.0, with those written from sign-off's extraction. These figures are from run 22, measured on the release-1.0 layout.
+Measured on the release 1.1 layout (run 24), the top's models agree with the flat timing within 11 ps at the slow corner, 4 ps at the typical and 2 ps at the fast, on every one of their 20 figures a corner, and hold at ``pix_*`` and ``res_ready`` is no longer read optimistic. The tile's models agree within 12 ps on every output and clock tree path. Five of the tile's input setup figures miss, listed in ``signoff/model_misses``:
 
-.. list-table:: Figures that fail, and the largest difference of each level and corner
+.. list-table:: Tile model figures that miss (run 24)
    :header-rows: 1
 
-   * - level
-     - corner
-     - failing, nominal RC
-     - largest difference, nominal RC
-     - failing, sign-off RC
-     - largest difference, sign-off RC
-   * - top
-     - slow
-     - 1 of 20
-     - -196 ps, ``pix_*`` clock to output
-     - 1 of 20
-     - +40 ps, ``pix_*`` setup
-   * - top
-     - typical
-     - 3 of 20
-     - +34 ps, ``pix_*`` setup
-     - 2 of 20
-     - +31 ps, ``pix_*`` setup
-   * - top
-     - fast
-     - 4 of 20
-     - +102 ps, ``pix_*`` clock to output
-     - 2 of 20
-     - +25 ps, ``res_ready`` setup
-   * - tile
-     - slow
-     - 16 of 34
-     - -176 ps, ``w_x_out`` clock to output
-     - 0 of 34
-     - +12 ps, ``e_op_out`` clock to output
-   * - tile
-     - typical
-     - 5 of 34
-     - -36 ps, ``n_wdata`` clock to output
-     - 1 of 34
-     - +10 ps, ``w_x_out`` clock to output
-   * - tile
-     - fast
-     - 7 of 34
-     - +36 ps, ``w_x_out`` clock to output
-     - 4 of 34
-     - +9 ps, ``w_x_out`` clock to output
-
-With the extraction of each corner, every output and clock tree path of both levels agrees with the layout within 12 ps. The figures that still fail are all input setup:
-
-.. list-table:: Remaining misses (run 22, release-1.0 layout)
-   :header-rows: 1
-
-   * - level
-     - corner
+   * - corner
      - figure
      - model
      - layout
      - difference
-   * - top
-     - slow
-     - ``pix_*`` setup
-     - 0.688 ns
-     - 0.648 ns
-     - +40 ps (6.2%)
-   * - top
-     - typical
-     - ``pix_*`` setup
-     - 0.349 ns
-     - 0.318 ns
-     - +31 ps (9.9%)
-   * - top
-     - typical
-     - ``res_ready`` setup
-     - 0.421 ns
-     - 0.391 ns
-     - +31 ps (7.9%)
-   * - top
-     - fast
-     - ``pix_*`` setup
-     - 0.180 ns
-     - 0.167 ns
-     - +13 ps (8.0%)
-   * - top
-     - fast
-     - ``res_ready`` setup
-     - 0.246 ns
-     - 0.221 ns
-     - +25 ps (11.4%)
-   * - tile
-     - typical
+   * - typical
      - ``w_op_in`` setup
      - 0.113 ns
      - 0.120 ns
      - -7 ps (6.2%)
-   * - tile
-     - fast
+   * - fast
      - ``w_op_in`` setup
      - 0.053 ns
      - 0.060 ns
      - -7 ps (11.9%)
-   * - tile
-     - fast
+   * - fast
      - ``w_act_in`` setup
      - -0.129 ns
      - -0.122 ns
      - -7 ps (5.8%)
-   * - tile
-     - fast
+   * - fast
      - ``n_rdata`` setup
      - 0.056 ns
      - 0.062 ns
      - -7 ps (11.2%)
-   * - tile
-     - fast
+   * - fast
      - ``n_halo_*`` setup
      - 0.061 ns
      - 0.068 ns
      - -6 ps (9.2%)
 
-Every miss comes from a wire that the model gives as pin capacitance. The wires of ``pix_*`` and ``res_ready`` run from the south corners up the side strips, and the model lumps up to 235 fF on the pin, while the layout's timing sees the same wire through its resistance. The SoC's driver therefore reads slower into the model. The model asks for up to 40 ps more setup at these inputs than the layout needs, which is safe, and for 17 to 32 ps less hold, which is optimistic. The hold figures lie within 5% and pass, but the SoC should close hold at ``pix_*`` and ``res_ready`` with at least 40 ps in hand, or time these inputs on the block's netlist and SPEF. In the tile the 63 fF wire from the north ``clk`` pin to the root of the tree is lumped into the 80 fF of the ``clk`` pin in the slow model. The model then clocks the tile's registers 7 to 10 ps late, so setup at the data inputs reads 6 to 9 ps low and hold 4 to 10 ps high, and the misses are the setup figures under 0.13 ns, where that offset exceeds 5%. Timed again with no driving cell, the models and the layouts agree exactly on each figure that fails, and within 9 ps on every figure of both levels, which leaves the driver's load as the cause.
+The 63 fF wire from the tile's north ``clk`` pin to the root of its tree is lumped into the pin's capacitance in the models, so the models clock the tile's registers 7 to 10 ps late at the project's ``sg13g2_buf_4`` driver. Setup at the data inputs then reads 6 to 9 ps low, which exceeds 5% only on figures under 0.13 ns, and only at the typical and fast corners, where setup has over 1.6 ns of margin. Timed again with no driving cell, model and layout agree exactly on each of these figures. The top drives each tile's ``clk`` from its own tree and times the tile through these models, and the SoC sees the tiles only through the top's models, which do not miss.
 
-Release 1.1 places a buffer beside each ``pix_*`` and ``res_ready`` pin. The pin then carries the buffer's input alone and the strip's wire moves inside the model's arcs, so the buffers should remove the five misses of the top and its optimistic hold at these inputs. They leave the tile's five misses, which stay until the tile's ``clk`` pin is buffered as well, and ``make handoff`` fails on them until then.
+Release 1.0's models, written from the flow's nominal extraction, missed on 1 to 4 of the top's 20 figures a corner (up to 196 ps on the ``pix_*`` clock to output) and on up to 16 of the tile's 34. Run 23 gives the comparison on the release 1.0 layout.
+
 
 Antennas
 --------
 
 The block's input pins have no diode. Each of the 163 inputs that the design reads gives its gate area in the LEF (0.18 to 1.45 um2, ``ANTENNAGATEAREA``) with the partial metal areas of the block's own wire, and each output its diffusion area, so the SoC's antenna check and repair see both sides of every net. Inside the block a diode sits beside each tile input that the top wires and beside each gate that a tile drives, 1,320 in all. The 222 at the tiles' side inputs are held in the strips beside their pins, where the detailed placement had earlier moved them away (runs 07 and 15). Sign-off's antenna check finds no violation on the top.
+
+Revisions and metal-only changes
+--------------------------------
+
+Software reads the block's revision in the REVISION register at 0x014 (Kinghorn-VPA interface, section Registers): 0x00000101 in release 1.1. Release 1.0 answers that offset with 0 and ``apb_slverr``. The 16 revision bits come from pairs of tie cells (``u_config.g_revision[i].u_bit.u_high`` and ``u_low``), and a later revision moves a bit from one cell of its pair to the other in metal alone.
+
+For such changes the top carries 147 spare gates and flip-flops in seven groups beside its units, named ``spare_GROUP_KIND_N`` (Kinghorn-VPA specification, section Revisions and spare cells). Their inputs are tied low through ``spare_GROUP_tie_N`` cells and their outputs are open. They are on no scan chain and no clock tree, and the SoC's tools should keep them (don't-touch). A metal-only change of the block changes Metal1 to Metal5 and their vias only, so the SoC's base layers and the block's outline, pins and TopMetal1 straps stay as delivered.
 
 SRAM fast model
 ---------------
@@ -497,7 +433,7 @@ Not checked
 - The SDC read-back compares the project's constraints and the hand-off SDC in one kind of session, with all three corners loaded. In a session with one corner the register nearest the mean arrival can be another, which moves port slack by a few picoseconds.
 - The models are compared with the ``sg13g2_buf_4`` driver only. A stronger driver makes the differences from lumped pin capacitance smaller, and a weaker one larger.
 - The top's models are compared on the op, pix, res and APB groups and the clock tree paths. The scan, reset and test ports are not compared.
-- Neither the top's flow nor sign-off has read the tile's models written from sign-off's extraction yet. The release-1.0 top was built and signed off with the tile's models written at nominal RC.
+- The release 1.1 ECO and the top's sign-off read the tile's models written from sign-off's extraction, but the frozen release 1.0 layout under the ECO was placed, routed and repaired with the tile's models at nominal RC.
 - Coupling between the SoC's TopMetal2 wires and the block's TopMetal1 and Metal5 is not extracted.
 - The block's timing with the SoC's fill in place is not known. Only the sensitivity to a uniform rise in wire capacitance was measured (Fill and density).
 - The SoC's grid, its drop up to the block's pins and the electromigration of the TopMetal1 straps are the SoC's.

@@ -424,7 +424,7 @@ At four rows the design as built has the counts below, without fill cells and SR
 
 Synthesis comes to 10% under the planned 98,000, because a tile maps to 12,104 cells against the trial estimate of 14,000, while the top's own logic, at 15,193, is slightly over its estimate. Placement then doubles the top's count. Its nets cross a die 2.7 mm wide, and repair adds about 11,000 single- and double-strength buffers to them. Tie cells for constant inputs, such as the SRAMs' test pins, add 1,650, and the clock tree, its balancing buffers and hold repair about 4,500 more. In the tile, whose nets are short, placement and routing add 21%. The routed total is therefore 22% over the plan.
 
-Release 1.1 changes the top by an ECO on the routed release 1.0 layout, so the counts above stay those of release 1.0 and the ECO adds the cells below to the top's own logic. The tiles do not change. The functional patch of the REVISION register replaces the read data cones of 17 registers, and the counts of each release are in the run records.
+Release 1.1 changes the top by an ECO on the routed release 1.0 layout, so the counts above stay those of release 1.0. The tiles do not change. The functional patch of the REVISION register replaces the read data cones of 17 registers and removes 182 cells of the old cones (1,733 um2). The ECO adds the cells below to the top's own logic.
 
 .. list-table:: Cells that release 1.1 adds to the top
    :header-rows: 1
@@ -432,25 +432,34 @@ Release 1.1 changes the top by an ECO on the routed release 1.0 layout, so the c
    * - cells
      - count
      - area
+   * - new cones of the 17 registers, without the revision tie cells
+     - 231
+     - 2,212 um2
    * - revision tie cells, two for each of 16 bits
      - 32
      - 232 um2
+   * - buffers beside the input pins
+     - 98
+     - 1,423 um2
+   * - buffers on register outputs that the new cones load
+     - 35
+     - 263 um2
    * - spare gates and flip-flops, in seven groups of 21
      - 147
      - 2,235 um2
    * - spare tie cells, one for every eight spare inputs
      - 42
      - 305 um2
-   * - buffers beside the input pins
-     - 98
-     - 1,423 um2
+   * - all
+     - 585
+     - 6,670 um2
 
 Revisions and spare cells
 -------------------------
 
 The REVISION register (Kinghorn-VPA interface, section Registers) reads a 16-bit value that is set in metal. Each bit comes from a ``vpa_revision_bit``, which holds a high and a low tie cell, both kept through synthesis and placement, and connects the bit to the one that gives its value. A later revision moves a bit's wire from one cell of its pair to the other, which changes only Metal1 to Metal5 and their vias. The pairs are placed beside the configuration registers.
 
-The top carries a pool of spare cells for later metal-only changes. The pool holds 147 gates and flip-flops, about 1% of the top's own 15,209 cells at synthesis, which is enough for a fix of a few gates and registers in any unit without taking spares from another. The spares are grouped beside the units of the data flow, so that a fix is wired within about 200 um. Every group has the same mix.
+The top carries a pool of spare cells for later metal-only changes. The pool holds 147 gates and flip-flops, about 1% of the top's own 15,391 cells at synthesis, which is enough for a fix of a few gates and registers in any unit without taking spares from another. The spares are grouped beside the units of the data flow, so that a fix in a unit finds spares near it rather than across the die. Every group has the same mix.
 
 .. list-table:: Spare groups
    :header-rows: 1
@@ -542,3 +551,10 @@ Scan
 ----
 
 Each chain holds the registers of one clock domain, so shift needs no lockup latch, and no chain ends on the first stage of a synchronizer. Each tile has two chains, and the top has three on ``clk`` and one on ``pclk``.
+
+Views and fill
+--------------
+
+Each level's Liberty models are written from sign-off's extraction of their own corner: the slow model at maximum RC, the typical at typical RC and the fast at minimum RC, each in a session with that corner alone. The top's release 1.1 ECO and its sign-off time the tiles through the tile's models so written. The release 1.0 layout under the ECO was built with models from the flow's extraction at nominal RC, and is rebuilt with them unchanged.
+
+Neither level's GDS holds metal, Activ or GatPoly fill. The rows are filled with the kit's filler cells, and the SoC's chip-level fill brings every layer over the block to the kit's density rules. The Kinghorn-VPA integration notes, section Fill and density, give the densities and the timing margin that the fill may take.

@@ -226,3 +226,23 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - density deck only: tile 7 rules, top 13, each under a minimum
      - tile 206,589 (57.2%); top 670,738 (53.1%)
      - df1006c
+   * - :doc:`23_timing_models`
+     - both
+     - timing models of each corner written from sign-off's extraction on the release-1.0 layout, compared with each level's own timing at three corners
+     - tile +0.375, top +0.915
+     - 0
+     - tile +0.091, top +0.086
+     - not run
+     - not run
+     - tile 206,589 (57.2%); top 670,738 (53.1%)
+     - df1006c with the new scripts
+   * - :doc:`24_eco_release_1_1`
+     - both
+     - release 1.1: ECO on the routed release 1.0 top, make signoff with both whole runs SIGNOFF PASS and the frozen check, own checks, hand-off
+     - tile +0.375, top +0.883
+     - 0
+     - tile +0.091, top +0.086
+     - top: incremental global route of 765 nets, 5 edges over with free tracks
+     - 0 (router and deck)
+     - tile 206,589 (57.2%); top 675,675 (53.3%)
+     - 4ca0340

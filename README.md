@@ -2,59 +2,72 @@
 
 Kinghorn-VPA is the pixel-parallel vision and CNN array of a micro-robot navigation SoC, hardened on IHP SG13G2 at 133 MHz. Twenty-four processing elements in four rows and six columns run Harris corners, optical flow, stereo matching and CNN layers as SIMD kernels on 4x6-pixel blocks. Each column is a hard partition, `vpa_tile`, placed six times in the top, `vpa_top`, which also holds eight 256x64 SRAM banks, the sequencer, the stream ports and the APB configuration registers.
 
-![routed top](runs/vpa_top.png)
+![routed release 1.1 top](runs/vpa_top.png)
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of Kinghorn-VPA, commit df1006c. Both levels are signed off at the RTL frozen for it, on their frozen outlines. From a clean checkout of df1006c, `make signoff` rebuilt both levels to GDS and views, gave SIGNOFF PASS on `vpa_tile` (29 checks) and `vpa_top` (31 checks, the record and the die-area goals compared) and passed the own checks beside sign-off, 9 of 9; `make handoff` then passed, and `signoff run --release` gave SIGNOFF PASS on both levels (run 21). Nothing is open at sign-off: `signoff/pending` is empty. The figures below are those of run 20 (commit e88fdb9), which built the same layout and renewed `runs/signoff.csv`, and run 21 repeated every one of them. The layout was last changed by commit 40c9e19, and later commits change only documents and records.
+This is release 1.1 of Kinghorn-VPA. It adds a read-only REVISION register at 0x014, reading 0x00000101, and is made by an ECO on the routed layout of release 1.0 (commit df1006c), as a released block changes. Release 1.0's RTL, bench and scripts stay as frozen, so `make` still builds release 1.0's layout from committed files into `build/top`. The release 1.1 RTL and bench are that RTL with the patches of `eco/r1.1` applied to a copy (`make release-source`), and `make eco-top` runs the ECO stages of `flow/eco` on the routed release 1.0 top into `build/top_eco`. The tiles do not change.
 
-The hand-off views are built by `make handoff` into `build/handoff/` and read back there (runs 18, 20 and 21). The integration notes for the SoC are in [doc/integration.rst](doc/integration.rst).
+The ECO copies the new fan-in cones of the 17 registers that REVISION changes into the routed top and removes the 182 cells that then drive nothing, puts a buffer beside every input pin that loaded its driver beyond 10 fF, adds a pool of 147 spare cells, and routes only the touched nets. Sign-off compares the result with the release 1.0 layout in its frozen check: 585 cells added, 182 removed, none moved or resized, pins, pin order and outline unchanged. Its equivalence check proves the patched layout equal to the synthesized release 1.1 RTL.
+
+At commit 4ca0340, `make signoff` gave SIGNOFF PASS on `vpa_tile` (29 checks) and `vpa_top` (32 checks, the frozen check included), and `make handoff` passed (run 24). The figures below are those of run 24.
+
+The hand-off views are built by `make handoff` into `build/handoff/` and read back there. The integration notes for the SoC are in [doc/integration.rst](doc/integration.rst).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| compute clock, slow corner, 5% OCV | 7.5 ns | tile WNS +0.375 ns; top WNS +0.915 ns; flat, tiles and top together, +0.168 ns | run 20 |
-| hold, fast corner | 0 ns | tile +0.091 ns; top +0.086 ns; flat +0.076 ns | run 20 |
-| 3x3 convolution, 64 blocks | 700 cycles | 662 cycles (`FIGURE conv3x3_cycles`) | run 20, workload run |
-| LOAD and DRAIN rates | one word per cycle | 1.000 and 1.000 words per cycle, alone with the partner ready | run 20, workload run |
-| cells | about 98,000 | 87,817 at synthesis, 119,378 routed (six tiles of 12,104 and 14,626, the top's own 15,193 and 31,622) | run 20 |
-| insertion delay, with OCV | 4.6 ns | 2.440 ns from the clk pin to any flop, tiles included | run 20, own clock check |
-| skew, with OCV | 0.6 ns | 0.501 ns over the whole domain | run 20, own clock check |
-| tile utilization, aspect | 58%, 2.0 to 2.2:1 | 57.2%, 2.115:1 (420.00 x 888.30 um, 373,086 um2) | run 20 |
-| top utilization, aspect | 52%, about 1.5:1 | 53.1% of the top's own area, 1.49:1 (2747.04 x 1844.64 um, 5,067,300 um2) | run 20, own floorplan check |
+| compute clock, slow corner, 5% OCV | 7.5 ns | tile WNS +0.375 ns; top WNS +0.883 ns; flat, tiles and top together, +0.168 ns | run 24 |
+| hold, fast corner | 0 ns | tile +0.091 ns; top +0.086 ns; flat +0.076 ns | run 24 |
+| 3x3 convolution, 64 blocks | 700 cycles | 662 cycles (`FIGURE conv3x3_cycles`) | run 24, workload run |
+| LOAD and DRAIN rates | one word per cycle | 1.000 and 1.000 words per cycle, alone with the partner ready | run 24, workload run |
+| cells | about 98,000 | release 1.0: 87,817 at synthesis, 119,378 routed; release 1.1 adds 585 to the top and removes 182 | runs 20 and 24 |
+| insertion delay, with OCV | 4.6 ns | 2.440 ns from the clk pin to any flop, tiles included | run 24, own clock check |
+| skew, with OCV | 0.6 ns | 0.501 ns over the whole domain | run 24, own clock check |
+| tile utilization, aspect | 58%, 2.0 to 2.2:1 | 57.2%, 2.115:1 (420.00 x 888.30 um, 373,086 um2) | run 24 |
+| top utilization, aspect | 52%, about 1.5:1 | 53.3% of the top's own area, 1.49:1 (2747.04 x 1844.64 um, 5,067,300 um2) | run 24, own floorplan check |
 | channels | 20 um | 19.68 um | run 20, floorplan check |
 | pin alignment | east offsets equal west | every crossing net straight | run 20, floorplan check |
-| hold buffers | under 8% of cell area | tile 0.36%, top 4.36% | run 20, own hold-share check |
-| power on the workload | none set | top 53.22 mW with each tile at its own 4.72 mW (typical corner) | run 20 |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.014%, top 0.042% (VSS) on the workload; both levels added 0.056% | run 20, own IR check |
-| TopMetal2 | none | none in either GDS | run 20, own check |
-| fill and density | the kit's density rules, after the SoC's fill | no fill in either GDS and no layer over a maximum; alone, Metal1 to Metal5, both top metals and global Activ are under their minimums | run 22, own density check |
-| scan | 2 chains a tile, 4 at the top | 16 chains shift through the routed netlists | run 20, own scan check |
-| coverage | 90% of lines and branches | tile 99.3% and 98.7%, top 99.8% and 99.5% | run 20 |
-| mutants | 26 of 30 and 14 of 20 in control | tile 29 and 17, top 28 and 20 | run 20 |
+| hold buffers | under 8% of cell area | tile 0.36%, top 4.33% | run 24, own hold-share check |
+| input capacitance | 20 fF, the SoC's load | at most 18.2 fF (`clk`) in the slow model | run 24, hand-off |
+| power on the workload | none set | top 53.68 mW with each tile at its own 4.72 mW (typical corner) | run 24 |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.014%, top 0.215% (VDD) on the workload; both levels added 0.229% | run 24, own IR check |
+| TopMetal2 | none | none in either GDS | run 24, own check |
+| fill and density | the kit's density rules, after the SoC's fill | no fill in either GDS and no layer over a maximum; alone, Metal1 to Metal5, both top metals and global Activ are under their minimums | runs 22 and 24, own density check |
+| scan | 2 chains a tile, 4 at the top | 16 chains shift through the routed netlists | run 24, own scan check |
+| coverage | 90% of lines and branches | tile 99.3% and 98.7%, top 99.8% and 99.5% | run 24 |
+| mutants | 26 of 30 and 14 of 20 in control | tile 29 and 17, top 28 and 20 | run 24 |
 
-Closed at this release: the stream rates (the result output holds the seven-cycle round trip of a read, and the bench fails a LOAD or DRAIN slower than one word per cycle), the skew margin (0.501 ns, was 0.591 ns, run 19), three of the nine surviving mutants (run 17), the hand-off views with their read-back checks (run 18), and the size as built (the specification, section Size).
+Closed at this release:
+- The REVISION register, in the interface, the bench's register model and every run that reads the registers, and at the netlist in the gate-level runs (run 24).
+- G1: both levels' timing models are written from sign-off's extraction of each corner, and the top's ECO and sign-off read the tile's models so written. The top's models agree with the flat timing within 11 ps at all three corners (runs 23 and 24).
+- G3: the integration notes state that the block is unfilled, which density rules were checked, what the SoC's fill must do and the block's margin against it (run 22).
+- G4: every input presents at most 20 fF, since a buffer stands beside each input pin that carried a long wire (run 24).
 
 Open, and listed here as weaknesses:
-- Six mutants survive while the bars pass: the second stage of the configuration request synchronizer left without reset (cleared by the first clock edge of any reset of the specified length), one tile's register-file clock gate with its clock inverted (the entry loads the same value half a cycle early, which no kernel program reads), and four clock-enable, MAC-issue and register-file write mutants in the tile that change only which registers load. Sign-off's bench may not reach inside the design, so no assertion can catch them (run 17).
-- The top uses 53.1% of its own area against the specification's 52%, since the outline was frozen before the result output grew (run 20).
-- The timing models of both levels are now written from sign-off's extraction of each corner, and 10 of 162 figures still differ from the layouts' own timing by more than 5% and 5 ps, so `make handoff` fails (run 22, on the release-1.0 layout). All ten are input setup, at the top's `pix_*` and `res_ready` inputs and at four tile inputs, because the models give the wires at these pins and at the tile's `clk` pin as pin capacitance. The same cause reads hold at `pix_*` and `res_ready` up to 32 ps optimistic, and the integration notes give the margin to keep.
+- Five of the tile's 102 model figures, input setup at the typical and fast corners, miss the hand-off comparison by 6 to 7 ps, because the models lump the wire at the tile's `clk` pin. The tile does not change in release 1.1, so they are listed in `signoff/model_misses` (run 23).
+- Six mutants survive while the bars pass (G2). Release 1.1's RTL asserts each load condition that they break, and each assertion fires on its mutant made by hand, but sign-off's mutant runs read the RTL without assertions and simulate a flattened netlist, so no RTL assertion can catch a mutant there (run 24).
+- The block is handed off without fill, and sign-off did not check density. 10% more capacitance on every wire takes the flat setup margin from +0.168 to -0.065 ns. The flat timing reads the kit's cell library of revision 0.1.4, while sign-off reads the flow platform's copy of 0.1.3, on which the same tile path has +0.375 ns (run 22).
+- The top uses 53.3% of its own area against the specification's 52%, since the outline was frozen before the result output grew (runs 20 and 24).
 - The top's west side strip is 70 um, not the plan's 40 um, because tile 0's west inputs and the pixel stream share it (run 04).
 - The RTL checks are not full proofs: at the top 3 of 23,804 compare points (bits 5 to 7 of the sequencer's head entry), and in the tile 103 of 4,025 (bits of the PE row 0 MAC's product, among others), rest on 20,000 random cycles; the equivalence checks of both levels pass in function mode (scan_en and test_mode at 0, scan outputs not compared).
+- The ECO finds the registers that the new RTL changes by random simulation of both netlists. Sign-off's equivalence check proves the result, but a change that random values rarely reach would show only there.
 - The APB bridge starts a transfer on `apb_sel` and leaves `apb_enable` unread, so it relies on the master keeping to the APB protocol.
 - The simulator that runs the bench at sign-off does not always evaluate a netlist's gates again when a class writes an interface member that they read (run 13); the bench's top module therefore copies every design input from the interface, and a bench change that lets the design read the interface directly would bring the fault back.
-- The block is handed off without fill, and sign-off did not check density. Its timing with the SoC's fill is not known: 10% more capacitance on every wire takes the flat setup margin from +0.168 to -0.065 ns (run 22).
 - The stream rates are checked only with no kernel running, since the interface does not say which bank cycles a kernel holds (run 17).
+- A metal-only change of a revision bit or through the spare cells has not been tried.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: sign-off's lock, design, bench and mutants groups on both levels, the tile through placement with its flow and floorplan checks and their failures on bad inputs, equivalence of the placed tile with the RTL, and the early sign-off of both levels |
+| `make ci` | the landing checks: the release's sources, sign-off's lock, design, bench, coverage and mutants groups on both levels, the tile through placement with its flow and floorplan checks and their failures on bad inputs, equivalence of the placed tile with the RTL, and the early sign-off of both levels |
 | `make place-tile`, `make route-tile`, `make gds-tile`, `make views-tile` | the tile's flow stages |
-| `make place-top` | synthesis and placement of the top |
+| `make place-top` | synthesis and placement of the frozen release 1.0 top |
+| `make release-source`, `make eco-top` | the release 1.1 sources in `build/r1.1`, and the ECO of the routed release 1.0 top in `build/top_eco` |
+| `make frozen-except` | the cells that the ECO removes, written into the `[frozen]` table of `signoff/vpa_top.toml` |
 | `make own-checks`, `make own-checks-fail` | the project's own checks beside sign-off, and each one failing on a bad input |
-| `make signoff` | every level from a clean checkout to GDS and views, both whole sign-off runs, then the own checks |
-| `make LEVEL=vpa_tile signoff-views`, `make LEVEL=vpa_top signoff-views` | each level's timing models at the three corners, written from sign-off's extraction of each into `signoff_views/` of the routed folder (for the top `TOP_FINAL`, `build/top` unless given) |
+| `make signoff` | every level from a clean checkout to GDS and views, the top through its ECO, both whole sign-off runs, then the own checks |
+| `make LEVEL=vpa_tile signoff-views`, `make LEVEL=vpa_top signoff-views` | each level's timing models at the three corners, written from sign-off's extraction of each into `signoff_views/` of the routed folder (for the top `TOP_FINAL`, the ECO's `build/top_eco`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at each corner, netlist, SPEF at each extraction corner and standalone constraints for each mode, each read back and checked, with the reports in `build/handoff/reports/` |
 | `signoff run signoff/vpa_tile.toml`, `signoff run signoff/vpa_top.toml` | one level's whole sign-off run |
 
