@@ -81,11 +81,16 @@ route: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 views: $(BUILD)/$(LEVEL).lef $(addprefix $(BUILD)/$(LEVEL)_,$(addsuffix .lib,$(VIEW_CORNERS)))
 
+# A sub-make inherits the command line, so the tile's run states every
+# setting that the top's run or the ECO's may have set.
+TILE_MAKE = $(MAKE) LEVEL=vpa_tile BUILD=build/tile ECO= FROZEN= DESIGN_JSON=designs/vpa_tile.json \
+  MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS= MACRO_TYP_LIBS= MACRO_GDS=
+
 # the top reads the tile's routed views
 ifeq ($(LEVEL),vpa_top)
 # the top's macro lists are exported, so the tile's own run starts without them
 build/tile/vpa_tile.lef build/tile/vpa_tile_slow.lib:
-	$(MAKE) LEVEL=vpa_tile MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS= MACRO_TYP_LIBS= MACRO_GDS= views
+	$(TILE_MAKE) views
 endif
 
 # constraints that match nothing, unconstrained endpoints, illegal macros and
@@ -285,7 +290,7 @@ signoff-views: $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_VIEWS)/$(LEVEL)_$(corn
 ifeq ($(LEVEL),vpa_top)
 TILE_SIGNOFF_VIEWS := $(foreach corner,$(VIEW_CORNERS),build/tile/signoff_views/vpa_tile_$(corner).lib)
 $(TILE_SIGNOFF_VIEWS) &: FORCE
-	$(MAKE) LEVEL=vpa_tile MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS= MACRO_TYP_LIBS= MACRO_GDS= signoff-views
+	$(TILE_MAKE) signoff-views
 $(SIGNOFF_VIEWS)/%.lib: MACRO_SLOW_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib build/tile/signoff_views/vpa_tile_slow.lib
 $(SIGNOFF_VIEWS)/%.lib: MACRO_TYP_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib build/tile/signoff_views/vpa_tile_typ.lib
 $(SIGNOFF_VIEWS)/%.lib: MACRO_FAST_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib build/tile/signoff_views/vpa_tile_fast.lib
@@ -636,7 +641,7 @@ early-tile:
 	signoff run signoff/vpa_tile.toml --early build/tile/7_detail_place.def --out build/signoff/early_tile
 
 early-top: release-source
-	$(MAKE) LEVEL=vpa_tile views
+	$(MAKE) LEVEL=vpa_tile gds views signoff-views
 	$(ECO_MAKE) synth
 	signoff run signoff/vpa_top.toml --early $(TOP_FINAL)/synth.v --out build/signoff/early_top
 
