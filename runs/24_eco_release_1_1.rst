@@ -32,7 +32,7 @@ Sign-off
             note: placement: frozen.except allows 182 changes
     SIGNOFF PASS vpa_top: 32 passed; not applicable: rebuilt, faults
 
-The frozen check compares the final layout with the routed release 1.0 DEF, keeping pins, pin order, outline and placement. Its figures are 585 cells added, 182 removed, 0 resized, 0 moved and 1,184 nets rerouted. The goals of the top's configuration hold the moved and resized counts at 0. The spare flip-flops have their clock tied low, so the clock tree is unchanged, and no spare is on a scan chain.
+The frozen check compares the final layout with the routed release 1.0 DEF, keeping pins, pin order, outline and placement. Its figures are 585 cells added, 182 removed, 0 resized, 0 moved and 1,184 nets rerouted. The goals of the top's configuration hold the moved and resized counts at 0. The spare flip-flops have their clock tied low, so the clock tree is unchanged, and no spare is on a scan chain. Sign-off's structure check needed no entry for the spares, whose inputs are tied and whose outputs are open.
 
 The own checks passed 9 of 10 at first. The flat timing check failed on 184 drivers without parasitics, the open outputs of the spares and of the 16 unused revision tie cells, which drive no pin and so have no wire to annotate. The check now notes them with the unread inputs. The same cause stopped the hand-off's timing sessions, whose parasitic check was mended the same way.
 
@@ -42,6 +42,11 @@ Assertions (G2)
 ---------------
 
 Each assertion of ``03_assertions.patch`` fired on its mutant made by hand in a copy of the RTL: the register-file entry, the request synchronizer, the valid bits' clock and the MAC issue in the bench's runs, and the register-file write only in a directed tile run, since no kernel program issues an idle micro-operation right after a register-file write. Sign-off's mutant runs read the RTL with assertions ignored and removed, and simulate Yosys's flattened netlist (``mutated.v`` holds no assertion, not even the bridge's ``ready_in_access``), so the six mutants survive as before, at 28 of 30 and 20 of 20 (top) and 29 of 30 and 17 of 20 (tile). The draw did not move. Immediate and concurrent assertions were both tried.
+
+REVISION
+--------
+
+The bench's register model (``tb/vpa_tb_pkg.sv``) holds REVISION, since the reference model has no register map. The apb, config and resets runs read 0x00000101 without ``apb_slverr`` and write the register at each byte address, and sign-off's gate-level runs repeat them on the synthesized and the final netlist. On a copy of the RTL that reads 0x0102, and on the release 1.0 RTL, the three runs fail.
 
 Release 1.0 against release 1.1
 -------------------------------

@@ -21,16 +21,16 @@ vpa_top,bench_drain_words_per_cycle,1
 vpa_top,bench_load_words_per_cycle,1
 vpa_top,bench_strip32_cycles,330
 vpa_top,bench_strip64_cycles,1051
-vpa_top,cell_area_um2,670738
+vpa_top,cell_area_um2,675675
 vpa_top,core_area_um2,4.99064e+06
 vpa_top,die_area_um2,5.0673e+06
 vpa_top,excepted_endpoints,1482
 vpa_top,exceptions,10
-vpa_top,hold_slack_ns,0.086429
+vpa_top,hold_slack_ns,0.086426
 vpa_top,max_delays_ns,12.5
 vpa_top,period_ns,7.5
-vpa_top,power_mw,53.2176
-vpa_top,setup_slack_ns,0.915295
-vpa_top,synth_cells,15193
+vpa_top,power_mw,53.6841
+vpa_top,setup_slack_ns,0.883438
+vpa_top,synth_cells,15391
 vpa_top,timed_endpoints,37874
-vpa_top,wire_length_um,3.77234e+06
+vpa_top,wire_length_um,3.831e+06
