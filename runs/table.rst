@@ -246,3 +246,13 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (router and deck)
      - tile 206,589 (57.2%); top 675,675 (53.3%)
      - 4ca0340
+   * - :doc:`25_release_1_1`
+     - both
+     - release 1.1: make signoff and make handoff from a clean checkout, then signoff run --release, SIGNOFF PASS on both with the frozen check
+     - tile +0.375, top +0.883
+     - 0
+     - tile +0.091, top +0.086
+     - as run 24
+     - 0 (deck)
+     - tile 206,589 (57.2%); top 675,675 (53.3%)
+     - 3297c8f

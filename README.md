@@ -10,7 +10,7 @@ This is release 1.1 of Kinghorn-VPA. It adds a read-only REVISION register at 0x
 
 The ECO copies the new fan-in cones of the 17 registers that REVISION changes into the routed top and removes the 182 cells that then drive nothing, puts a buffer beside every input pin that loaded its driver beyond 10 fF, adds a pool of 147 spare cells, and routes only the touched nets. Sign-off compares the result with the release 1.0 layout in its frozen check: 585 cells added, 182 removed, none moved or resized, pins, pin order and outline unchanged. Its equivalence check proves the patched layout equal to the synthesized release 1.1 RTL.
 
-At commit 4ca0340, `make signoff` gave SIGNOFF PASS on `vpa_tile` (29 checks) and `vpa_top` (32 checks, the frozen check included), and `make handoff` passed (run 24). The figures below are those of run 24.
+Release 1.1 is commit 3297c8f. From a clean checkout of it, `make signoff` rebuilt both levels, the frozen release 1.0 top (byte for byte the routed DEF of release 1.0) and the ECO, gave SIGNOFF PASS on `vpa_tile` (29 checks) and `vpa_top` (32 checks, the frozen check and the record included) and passed the own checks, 10 of 10; `make handoff` then passed, and `signoff run --release` gave SIGNOFF PASS on both levels (run 25). Nothing is open at sign-off: `signoff/pending` is empty. The figures below are those of run 24 (commit 4ca0340), which built the same layouts byte for byte, and run 25 repeated every one of them. Later commits change only documents and records.
 
 The hand-off views are built by `make handoff` into `build/handoff/` and read back there. The integration notes for the SoC are in [doc/integration.rst](doc/integration.rst).
 
