@@ -190,7 +190,7 @@ Run 22 measured the release-1.0 GDS of both levels with the kit's density deck (
      -
      - global under
 
-No layer comes near a maximum, so fill can bring every layer of the block into range. ``make own-density`` fails only on a layer over a maximum, because a layer under a minimum is left to the SoC's fill.
+The release 1.1 top, measured with ``make own-density`` in run 24, differs from these figures by at most 0.5 points on any layer, with the same windows under their minimum. No layer comes near a maximum, so fill can bring every layer of the block into range. ``make own-density`` fails only on a layer over a maximum, because a layer under a minimum is left to the SoC's fill.
 
 The SoC's fill must meet the following over the block:
 
