@@ -418,7 +418,7 @@ The block's input pins have no diode. Each of the 163 inputs that the design rea
 Revisions and metal-only changes
 --------------------------------
 
-Software reads the block's revision in the REVISION register at 0x014 (Kinghorn-VPA interface, section Registers): 0x00000101 in release 1.1. Release 1.0 answers that offset with 0 and ``apb_slverr``. The 16 revision bits come from pairs of tie cells (``u_config.g_revision[i].u_bit.u_high`` and ``u_low``), and a later revision moves a bit from one cell of its pair to the other in metal alone.
+Software reads the block's revision in the REVISION register at 0x014 (Kinghorn-VPA interface, section Registers): 0x00000101 in release 1.1. Release 1.0 answers that offset with 0 and ``apb_slverr``. The 16 revision bits come from pairs of tie cells (``u_config.g_revision[i].u_bit.u_high`` and ``u_low``), and a later revision moves a bit from one cell of its pair to the other in metal alone. Moving bit 1 so changed two nets and no base layer (run 26).
 
 For such changes the top carries 147 spare gates and flip-flops in seven groups beside its units, named ``spare_GROUP_KIND_N`` (Kinghorn-VPA specification, section Revisions and spare cells). Their inputs are tied low through ``spare_GROUP_tie_N`` cells and their outputs are open. They are on no scan chain and no clock tree, and the SoC's tools should keep them (don't-touch). A metal-only change of the block changes Metal1 to Metal5 and their vias only, so the SoC's base layers and the block's outline, pins and TopMetal1 straps stay as delivered.
 

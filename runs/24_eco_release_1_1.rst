@@ -105,4 +105,4 @@ Release 1.0 against release 1.1
 
 The top's setup fell by 32 ps, because the ECO and sign-off now read the tile's slow models at maximum RC. The flow's own extraction gives +0.860 ns against +1.001 ns for release 1.0 with the nominal models. The top's IR drop rose to 0.215% on ``VDD`` at the buffers beside the pixel pins, which sit close together in the south-west corner rows, against its 2% share.
 
-Not run: the hand-off check of the top's scan, reset and test ports against flat timing, and any measure of the block with the SoC's fill. The metal-only change of a revision bit or a spare was not tried.
+Not run: the hand-off check of the top's scan, reset and test ports against flat timing, and any measure of the block with the SoC's fill. A metal-only change of a revision bit was tried later (run 26), one through the spares was not.

@@ -33,4 +33,4 @@ The frozen release 1.0 top that the clean checkout built is byte for byte the ro
 
 The hand-off comparison keeps the tile's five model figures open, listed with their cause in ``signoff/model_misses``, and every other check of the hand-off passes. Sign-off's own checks leave nothing open, and ``signoff/pending`` is empty.
 
-Not run: a metal-only change through the revision tie cells or the spares, and the block's timing with the SoC's fill.
+Not run here: a metal-only change through the revision tie cells (tried in run 26) or the spares, and the block's timing with the SoC's fill.

@@ -256,3 +256,14 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (deck)
      - tile 206,589 (57.2%); top 675,675 (53.3%)
      - 3297c8f
+   * - :doc:`26_metal_revision_trial`
+     - vpa_top
+     - a revision bit moved to its other tie cell in metal alone, on a scratch copy of the release 1.1 layout; sign-off's frozen check with base layers kept, and its gate-level runs
+     - not run
+     - not run
+     - not run
+     - incremental route of 2 nets
+     - 0 (router)
+     - unchanged
+     - 3297c8f
+

@@ -54,7 +54,7 @@ Open, and listed here as weaknesses:
 - The APB bridge starts a transfer on `apb_sel` and leaves `apb_enable` unread, so it relies on the master keeping to the APB protocol.
 - The simulator that runs the bench at sign-off does not always evaluate a netlist's gates again when a class writes an interface member that they read (run 13); the bench's top module therefore copies every design input from the interface, and a bench change that lets the design read the interface directly would bring the fault back.
 - The stream rates are checked only with no kernel running, since the interface does not say which bank cycles a kernel holds (run 17).
-- A metal-only change of a revision bit or through the spare cells has not been tried.
+- A metal-only change through the spare cells has not been tried. One through the revision tie cells was tried on a scratch copy of the layout: it changed two nets and no base layer (run 26).
 
 ## Using it
 
