@@ -557,4 +557,4 @@ Views and fill
 
 Each level's Liberty models are written from sign-off's extraction of their own corner: the slow model at maximum RC, the typical at typical RC and the fast at minimum RC, each in a session with that corner alone. The top's release 1.1 ECO and its sign-off time the tiles through the tile's models so written. The release 1.0 layout under the ECO was built with models from the flow's extraction at nominal RC, and is rebuilt with them unchanged.
 
-Neither level's GDS holds metal, Activ or GatPoly fill. The rows are filled with the kit's filler cells, and the SoC's chip-level fill brings every layer over the block to the kit's density rules. The Kinghorn-VPA integration notes, section Fill and density, give the densities and the timing margin that the fill may take.
+Neither level's GDS holds metal, Activ or GatPoly fill. The rows are filled with the kit's filler cells, and the SoC's chip-level fill brings every layer over the block to the kit's density rules. The Kinghorn-VPA integration document, section Fill and density, gives the densities and the timing margin that the fill may take.
