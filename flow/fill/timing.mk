@@ -190,3 +190,59 @@ $(foreach level,$(FILL_LEVELS),$(eval $(call fill_models_level,$(level))))
 fill-models: $(foreach level,$(FILL_LEVELS),$(foreach corner,$(LIBERTY_CORNERS),$(FILL_MODELS)/compare_$(level)_$(corner).txt))
 	@for report in $^; do echo "$$(basename $$report): $$(grep -E '^(pass|open|FAIL)  ' $$report | tail -1)"; done
 	@! grep -l '^FAIL  ' $^
+
+# Setup margin against added wire capacitance: each slow-corner SPEF with its
+# capacitance unit raised by a step, which raises ground and coupling
+# capacitance alike. The top alone keeps the tile's models of the extraction
+# as it is.
+FILL_MARGIN := $(FILL_CHECKS)/margin
+FILL_MARGIN_STEPS := 10 20
+FILL_MARGIN_REPORTS := $(foreach part,vpa_tile vpa_top flat,$(foreach mode,$(FILL_MODES),$(part)_$(mode)_slow.rpt))
+
+define fill_margin_step
+$(FILL_MARGIN)/$(1)/%_slow.spef: $(FILL_PARASITICS)/%_slow.spef
+	mkdir -p $$(@D)
+	awk -v scale=1.$(1) '!done && /^\*C_UNIT [0-9.]+ PF$$$$/ { printf "*C_UNIT %.6g PF\n", $$$$2 * scale; done = 1; next } { print }' $$< > $$@.part
+	grep -q '^\*C_UNIT' $$@.part && ! cmp -s $$< $$@.part
+	mv $$@.part $$@
+$(foreach mode,$(FILL_MODES),
+$(FILL_MARGIN)/$(1)/vpa_tile_$(mode)_slow.rpt: $(FILL_MARGIN)/$(1)/vpa_tile_slow.spef $(SET_NETLIST_fill_vpa_tile) scripts/level_timing.tcl
+	$$(call level_timing,fill,vpa_tile,$(mode),slow,$$<,$(FILL_LIBS_slow),$$@)
+$(FILL_MARGIN)/$(1)/vpa_top_$(mode)_slow.rpt: $(FILL_MARGIN)/$(1)/vpa_top_slow.spef $(SET_NETLIST_fill_vpa_top) \
+    $(SET_MODELS_fill)/vpa_tile_slow.lib scripts/level_timing.tcl
+	$$(call level_timing,fill,vpa_top,$(mode),slow,$$<,$(FILL_LIBS_slow) $(SET_MODELS_fill)/vpa_tile_slow.lib,$$@)
+$(FILL_MARGIN)/$(1)/flat_$(mode)_slow.rpt: $(FILL_MARGIN)/$(1)/vpa_top_slow.spef $(FILL_MARGIN)/$(1)/vpa_tile_slow.spef \
+    $(SET_NETLIST_fill_vpa_top) $(SET_NETLIST_fill_vpa_tile) scripts/flat_timing.tcl
+	$$(call flat_fill_timing,fill,$(mode),slow,$(FILL_MARGIN)/$(1)/vpa_top_slow.spef,$(FILL_MARGIN)/$(1)/vpa_tile_slow.spef,$$@)
+)
+endef
+$(foreach step,$(FILL_MARGIN_STEPS),$(eval $(call fill_margin_step,$(step))))
+
+fill-margin: $(addprefix $(SET_DIR_fill)/,$(FILL_MARGIN_REPORTS)) \
+    $(foreach step,$(FILL_MARGIN_STEPS),$(addprefix $(FILL_MARGIN)/$(step)/,$(FILL_MARGIN_REPORTS))) scripts/fill_margin.py
+	$(PYTHON_EXE) scripts/fill_margin.py --base $(SET_DIR_fill) $(foreach step,$(FILL_MARGIN_STEPS),--step $(step) $(FILL_MARGIN)/$(step)) \
+	  --reports $(FILL_MARGIN_REPORTS) > $(FILL_MARGIN)/summary.txt.part || { cat $(FILL_MARGIN)/summary.txt.part; exit 1; }
+	mv $(FILL_MARGIN)/summary.txt.part $(FILL_MARGIN)/summary.txt
+	@cat $(FILL_MARGIN)/summary.txt
+
+# Nets beside which the fill stage keeps a wider distance: those of every
+# setup path whose slack with fill is under the fill's loss on the level's
+# worst path, that is, every path that a fill twice as heavy would break.
+FILL_KEEPOUT := $(FILL_CHECKS)/keepout
+worst_setup = $(shell sed -n 's/^timing \(pass\|FAIL\)  worst setup slack \(-\?[0-9.]*\) ns$$/\2/p' $(1))
+.PHONY: fill-keepout
+fill-keepout: $(foreach level,vpa_tile vpa_top,$(FILL_KEEPOUT)/$(level).keepout)
+define fill_keepout_level
+$(FILL_KEEPOUT)/$(1).keepout: $(SET_DIR_fill)/$(1)_func_slow.rpt $(SET_DIR_nofill)/$(1)_func_slow.rpt scripts/fill_keepout.tcl
+	mkdir -p $$(@D)
+	threshold=$$$$(awk -v with=$$(call worst_setup,$(SET_DIR_fill)/$(1)_func_slow.rpt) \
+	  -v without=$$(call worst_setup,$(SET_DIR_nofill)/$(1)_func_slow.rpt) \
+	  'BEGIN { if (with == "" || without == "") exit 1; loss = without - with; printf "%.3f", (loss > 0 ? loss : 0) }') \
+	  || { echo "FAIL  no worst setup slack of $(1) with and without fill"; exit 1; }; \
+	TOP=$(1) LIBS="$(FILL_LIBS_slow) $(if $(filter vpa_top,$(1)),$(SET_MODELS_fill)/vpa_tile_slow.lib)" \
+	NETLIST=$(SET_NETLIST_fill_$(1)) SPEF=$(FILL_PARASITICS)/$(1)_slow.spef SDC=constraints/$(1).func.sdc \
+	THRESHOLD=$$$$threshold OUT=$$@ $(call layout_check,scripts/fill_keepout.tcl) > $$(@:.keepout=.log) 2>&1 \
+	  || { tail -20 $$(@:.keepout=.log); exit 1; }
+	@tail -1 $$(@:.keepout=.log)
+endef
+$(foreach level,vpa_tile vpa_top,$(eval $(call fill_keepout_level,$(level))))
