@@ -4,12 +4,12 @@ set out $::env(OUT)
 foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(DEF)
 set block [ord::get_db_block]
-if {[$block getName] ne $level} { error "$::env(DEF) holds [$block getName], not $level" }
+if {[$block getName] ne $level} { error "$::env(ORIGIN) holds [$block getName], not $level" }
 
 # Sign-off's extraction skips dbFill shapes, so each one becomes a wire of the
 # ground net. Grounded fill couples fully to ground, which bounds the floating
 # fill of the layout from above.
-if {![llength [$block getFills]]} { error "$::env(DEF) has no fill" }
+if {![llength [$block getFills]]} { error "$::env(ORIGIN) has no fill" }
 set ground [$block findNet $::env(GROUND)]
 if {$ground eq "NULL"} { error "no net $::env(GROUND) in $level" }
 set wire [odb::dbSWire_create $ground ROUTED]
@@ -45,5 +45,5 @@ foreach {corner unit} $::env(CORNER_UNITS) {
 file delete $out/${level}.raw.spef
 
 set file [open $out/$level.source w]
-puts $file "$level parasitics with $count fill shapes grounded, from [file normalize $::env(DEF)]"
+puts $file "$level parasitics with $count fill shapes grounded, from $::env(ORIGIN)"
 close $file

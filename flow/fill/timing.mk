@@ -1,7 +1,6 @@
-# Timing with metal fill. Sign-off's extraction skips fill shapes, so the
-# filled layouts are extracted again as sign-off extracts them, with every
-# fill shape a wire of the ground net, and timed by the own checks. Read at
-# the end of the Makefile, whose settings these rules use.
+# Sign-off's extraction skips fill shapes, so the filled layouts are
+# extracted again with every fill shape a wire of the ground net. This file
+# is read at the end of the Makefile, whose settings its rules use.
 
 FILL_TILE ?= build/tile_fill
 FILL_TOP ?= build/top_fill
@@ -11,7 +10,6 @@ FILL_LAYOUT_vpa_tile := $(FILL_TILE)
 FILL_LAYOUT_vpa_top := $(FILL_TOP)
 FILL_LEVELS := vpa_tile vpa_top
 FILL_MODES := func shift
-FILL_THREADS ?= 2
 
 # sign-off's extraction: the kit's rules at model 0, sign-off's cut
 # resistances in ohms, and the capacitance unit of each corner's file
@@ -25,12 +23,16 @@ FILL_LEFS_vpa_top := $(FILL_LEFS_vpa_tile) build/tile/vpa_tile.lef
 # reads the layout as DEF
 EXTRACTION := openroad -exit -no_splash -threads 1
 
-# $(call fill_extraction,LEVEL,DEF,OUT,LOG)
+# $(call fill_extraction,LEVEL,DEF,OUT,LOG): on a copy of the DEF whose
+# generated vias OpenROAD's technology LEF can read
 define fill_extraction
 	mkdir -p $(3)
-	LEVEL_NAME=$(1) DEF=$(2) OUT=$(3) GROUND=VSS LEFS="$(FILL_LEFS_$(1))" RULES=$(FILL_RULES) \
+	cp $(2) $(3)/$(1).def
+	$(PYTHON_EXE) flow/def_vias.py $(3)/$(1).def $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(4)
+	LEVEL_NAME=$(1) DEF=$(3)/$(1).def ORIGIN=$(2) OUT=$(3) GROUND=VSS LEFS="$(FILL_LEFS_$(1))" RULES=$(FILL_RULES) \
 	CUT_RESISTANCES="$(FILL_CUTS)" CORNER_UNITS="$(FILL_UNITS)" \
-	  $(EXTRACTION) scripts/fill_parasitics.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	  $(EXTRACTION) scripts/fill_parasitics.tcl >> $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	rm $(3)/$(1).def
 	grep '^fill grounded' $(4)
 endef
 
@@ -114,7 +116,7 @@ own-nofill-timing: $(call set_reports,nofill)
 FILL_BAD := tests/cases/fill_bad
 own-fill-timing-fails:
 	mkdir -p $(FILL_CHECKS)/cases
-	if LEVEL_NAME=part DEF=$(FILL_BAD)/part.def OUT=$(FILL_CHECKS)/cases GROUND=VSS LEFS="$(FILL_LEFS_vpa_tile)" \
+	if LEVEL_NAME=part DEF=$(FILL_BAD)/part.def ORIGIN=$(FILL_BAD)/part.def OUT=$(FILL_CHECKS)/cases GROUND=VSS LEFS="$(FILL_LEFS_vpa_tile)" \
 	    RULES=$(FILL_RULES) CUT_RESISTANCES="$(FILL_CUTS)" CORNER_UNITS="$(FILL_UNITS)" \
 	    $(EXTRACTION) scripts/fill_parasitics.tcl > $(FILL_CHECKS)/cases/no_fill.log 2>&1; then \
 	  echo "the extraction with fill took a layout without fill"; exit 1; fi
