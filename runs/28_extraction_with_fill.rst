@@ -65,7 +65,7 @@ The whole tile shows the same. With the 18,408 shapes of the filled copy, OpenRO
 Own extraction
 --------------
 
-``scripts/fill_parasitics.tcl`` reads a level's DEF into OpenROAD with the platform's LEF files (at the top also the tile's abstract), as sign-off's export does. It turns every fill shape into a special wire of ``VSS`` and removes the fill shape, sets sign-off's cut resistances, extracts with the kit's rules at model 0 and writes the slow, typical and fast files with sign-off's capacitance units. It stops on a DEF without fill. ``make fill-parasitics`` runs it on ``FILL_TILE`` and ``FILL_TOP`` (by default ``build/tile_fill`` and ``build/top_fill``) into ``build/checks/fill/parasitics/``, in 5 s for the tile and 22 s for the top.
+``scripts/fill_parasitics.tcl`` reads a copy of a level's DEF into OpenROAD with the platform's LEF files (at the top also the tile's abstract), as sign-off's export does. In the copy, ``flow/def_vias.py`` has written the vias of generate rules that the platform's LEF lacks as shapes, as the flow does for its own DEF. It turns every fill shape into a special wire of ``VSS`` and removes the fill shape, sets sign-off's cut resistances, extracts with the kit's rules at model 0 and writes the slow, typical and fast files with sign-off's capacitance units. It stops on a DEF without fill. ``make fill-parasitics`` runs it on ``FILL_TILE`` and ``FILL_TOP`` (by default ``build/tile_fill`` and ``build/top_fill``) into ``build/checks/fill/parasitics/``, in 5 s for the tile and 22 s for the top.
 
 OpenROAD is used rather than the layout tool, because the own extraction must equal sign-off's except for the fill. The layout tool's extraction of the released tile gives 2.1% more capacitance than sign-off's and parts it differently between ground and coupling. The same script without the fill step gives, on the released DEF of each level, SPEF files equal to sign-off's except for the header.
 
