@@ -890,3 +890,4 @@ handoff-signoff-views-fails:
 	test ! -e $(HANDOFF_WORK)/views_bad/vpa_tile_slow.lib
 	if $(call signoff_read_layout,build/signoff/handoff_vpa_tile/report.json,$(TOP_FINAL)/final.def); then \
 	  echo "the tile's sign-off run passed as a run on $(TOP_FINAL)/final.def"; exit 1; fi
+include flow/fill/timing.mk
