@@ -607,8 +607,11 @@ own-reset-x-fails:
 	grep 'control outputs were unknown after reset' $(CHECKS)/cases/reset_x.log
 
 # release 1.1 changes the frozen release 1.0 by ECO: its RTL, testbench and
-# model are the frozen ones with the patches of eco/r1.1 applied, in a copy
-RELEASE_PATCHES := $(sort $(wildcard eco/$(RELEASE)/*.patch))
+# model are the frozen ones with the patches of eco/r1.1 applied, in a copy.
+# A later release applies those of each release before it first.
+RELEASE_CHAIN_r1.1 := r1.1
+RELEASE_CHAIN_r1.2 := r1.1 r1.2
+RELEASE_PATCHES := $(foreach release,$(RELEASE_CHAIN_$(RELEASE)),$(sort $(wildcard eco/$(release)/*.patch)))
 .PHONY: release-source
 release-source: $(RELEASE_SOURCE)/design.json
 $(RELEASE_SOURCE)/design.json: $(RELEASE_PATCHES) design.json $(wildcard designs/*.json rtl/*.sv tb/* model/*) scripts/eco_source.py

@@ -38,7 +38,7 @@ def main():
         else:
             shutil.copy(source, out / name)
 
-    for patch in sorted(args.patches):
+    for patch in args.patches:
         result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-s", "-d", str(out),
                                  "-i", str(pathlib.Path(patch).resolve())], capture_output=True, text=True)
         if result.returncode != 0:
