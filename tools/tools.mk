@@ -68,3 +68,33 @@ comma := ,
 simulate = poppy sim --threads $(THREADS) --seed 1 --top $(1)
 simulate_define = +define+$(1)
 SIMULATE_NETLIST = -nospecify
+
+# $(call changed_points,OLD,NEW,FOLDER,POINTS): the points at which two
+# synthesis netlists of the level differ, register by register, with the
+# named tie cells cut to inputs in copies of both. Every difference is listed,
+# so the list is not cut at the checker's default of 16. The run's exit code
+# and its report both go to the reader, which fails on any point left open.
+define changed_points
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	$(PYTHON_EXE) scripts/eco_points.py inputs $(1) $(2) --out $(3)/in > $(3)/inputs.log 2>&1 \
+	  || { cat $(3)/inputs.log; exit 1; }
+	printf '%s\n' \
+	  "input_paths: ['in/old.v', 'in/new.v']" \
+	  "verilog_design1_top: '$(LEVEL)'" \
+	  "verilog_design2_top: '$(LEVEL)'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(realpath $(SLOW_LIBS) $(MACRO_SLOW_LIBS))))]" \
+	  "mode: strict" \
+	  "clock: [$(subst $(eval) ,$(comma) ,$(CLOCKS))]" \
+	  "max_reported_differences: 100000" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  $(if $(word 2,$(CLOCKS)),"control_rule: off") \
+	  > $(3)/job.yaml
+	cd "$$(realpath $(3))" && { $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; echo $$? > status; }
+	tail -3 $(3)/eqcheck.log
+	$(PYTHON_EXE) scripts/eco_points.py read --report $(3)/report.json --status $$(cat $(3)/status) \
+	  --netlist $(2) --out $(4) > $(3)/points.log 2>&1 || { cat $(3)/points.log; exit 1; }
+	cat $(3)/points.log
+endef
