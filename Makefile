@@ -216,11 +216,17 @@ else
 # both releases' netlists, then the patch, route and finish stages
 ECO_FILES := flow/eco/settings.tcl flow/eco/common.tcl flow/common.tcl flow/corners.tcl flow/report.tcl \
   flow/report_corners.tcl flow/$(LEVEL)/settings.tcl $(SDC) $(LAYOUT_HOOKS)
-$(BUILD)/cones.patch: $(FROZEN)/synth.v $(BUILD)/synth.v $(FROZEN)/final.v flow/eco/cones.py flow/eco/netlist.py
+
+# the points that the new release changes, from the equivalence checker on
+# both releases' synthesis netlists
+$(BUILD)/points.txt: $(FROZEN)/synth.v $(BUILD)/synth.v scripts/eco_points.py flow/eco/netlist.py
+	$(call changed_points,$(FROZEN)/synth.v,$(BUILD)/synth.v,$(BUILD)/points,$@)
+
+$(BUILD)/cones.patch: $(FROZEN)/synth.v $(BUILD)/synth.v $(FROZEN)/final.v $(BUILD)/points.txt flow/eco/cones.py flow/eco/netlist.py
 	mkdir -p $(BUILD)/reports
 	$(PYTHON_EXE) flow/eco/cones.py --frozen $(FROZEN)/synth.v --new $(BUILD)/synth.v --routed $(FROZEN)/final.v \
-	  --lef $(CELL_LEF) $(MACRO_LEFS) --liberty $(word 1,$(SLOW_LIBS)) --out $@ > $(BUILD)/reports/cones.txt \
-	  || { cat $(BUILD)/reports/cones.txt; exit 1; }
+	  --lef $(CELL_LEF) $(MACRO_LEFS) --liberty $(word 1,$(SLOW_LIBS)) --points $(BUILD)/points.txt --out $@ \
+	  > $(BUILD)/reports/cones.txt || { cat $(BUILD)/reports/cones.txt; exit 1; }
 	@head -2 $(BUILD)/reports/cones.txt
 $(BUILD)/eco_1_patch.inputs: flow/eco/patch.tcl flow/eco/cones.tcl flow/eco/ports.tcl flow/eco/spares.tcl $(ECO_FILES) \
     $(BUILD)/cones.patch $(FROZEN)/11_final.inputs $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS) FORCE

@@ -142,6 +142,21 @@ def fanin_cone(netlist, nets):
     return cells, boundary
 
 
+def read_points(path):
+    points = []
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "output" and len(words) == 2:
+            points.append(("port", words[1]))
+        elif words[0] in ("register", "box") and len(words) == 3:
+            points.append((words[1].replace("[", "\\[").replace("]", "\\]"), words[2]))
+        else:
+            raise ValueError(f"{path}: unknown line '{line.strip()}'")
+    return points
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--frozen", required=True, help="synthesis netlist of the frozen release")
@@ -149,6 +164,7 @@ def main():
     parser.add_argument("--routed", required=True, help="routed netlist of the frozen release")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", required=True)
+    parser.add_argument("--points", help="changed points from the comparison of both netlists, in place of the random values")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -168,8 +184,15 @@ def main():
         for key in sorted(set(frozen_ends) ^ set(new_ends)):
             print("FAIL  endpoint in one netlist only:", *key)
         return 1
-    changed = sorted(key for key in new_ends
-                     if frozen_sim.value(frozen_ends[key]) != new_sim.value(new_ends[key]))
+    if args.points:
+        changed = sorted(read_points(args.points))
+        for key in changed:
+            if key not in new_ends:
+                print("FAIL  changed point is no endpoint:", *key)
+                return 1
+    else:
+        changed = sorted(key for key in new_ends
+                         if frozen_sim.value(frozen_ends[key]) != new_sim.value(new_ends[key]))
     print(f"{len(new_ends)} endpoints, {len(changed)} changed")
     if not changed:
         print("FAIL  the new netlist changes no endpoint")
