@@ -43,11 +43,15 @@ export MACRO_SLOW_LIBS ?=
 
 include tools/tools.mk
 
-# the release: sources in a patched copy, and the top as its ECO gives it,
-# which the sign-off views and the hand-off read
-RELEASE := r1.1
+# Release 1.1 is an ECO on the routed release 1.0 top. Release 1.2 changes
+# it in metal alone and fills both levels. Each release's sources are the
+# frozen ones with its patches applied, in a copy.
+RELEASE := r1.2
 RELEASE_SOURCE := build/$(RELEASE)
-TOP_FINAL := build/top_eco
+ECO_SOURCE := build/r1.1
+ECO_TOP := build/top_eco
+TILE_FINAL := build/tile_fill
+TOP_FINAL := build/top_fill
 
 .PHONY: synth-tile place-tile synth-top place-top ci-flow equiv-tile check-floorplan-fails flow-checks-fails
 .PHONY: route-tile gds-tile views-tile synth place route gds views flow-checks check-floorplan equiv FORCE
@@ -264,14 +268,15 @@ $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/views.inputs $(BUILD)/final.def
 	$(call layout,flow/views.tcl,views_$*,CORNER=$*)
 
 # sign-off's extraction at its three corners, from the parasitics check alone:
-# maximum RC at the slow corner, typical at the typical and minimum at the fast
+# maximum RC at the slow corner, typical at the typical and minimum at the fast.
+# These are release 1.1's layouts without fill, whose views its ECO reads.
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 ROUTED_vpa_tile := build/tile
-ROUTED_vpa_top := $(TOP_FINAL)
-SIGNOFF_CONFIG_vpa_tile := signoff/vpa_tile.toml
-SIGNOFF_CONFIG_vpa_top := signoff/vpa_top.toml
+ROUTED_vpa_top := $(ECO_TOP)
+SIGNOFF_CONFIG_vpa_tile := signoff/r1.1/vpa_tile.toml
+SIGNOFF_CONFIG_vpa_top := signoff/r1.1/vpa_top.toml
 signoff_parasitics = build/signoff/handoff_$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
 
 # $(call signoff_read_layout,REPORT,DEF): the sign-off run read this layout
@@ -347,7 +352,7 @@ build/top/vpa_top.png: build/top/7_detail_place.odb flow/vpa_top/image.tcl
 # levels; own-checks runs them all and own-checks-fail shows each failing on
 # its bad input in tests/cases
 CHECKS := build/checks
-OWN_CHECKS := own-flat-timing own-clock-tree own-clock-slew own-floorplan own-hold-share \
+OWN_CHECKS := own-flat-timing own-fill-timing own-clock-tree own-clock-slew own-floorplan own-hold-share \
   own-ir-drop own-top-metal2 own-density own-scan-shift own-reset-x
 .PHONY: own-checks own-checks-fail $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) own-floorplan-level
 
@@ -510,7 +515,7 @@ $(CHECKS)/ir/vpa_tile.txt: build/tile/11_final.odb scripts/level_ir.tcl
 	  $(call layout_check,scripts/level_ir.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 $(CHECKS)/ir/vpa_top.txt: $(TOP_DATABASE) $(CHECKS)/ir/vpa_tile.txt scripts/level_ir.tcl
 	mkdir -p $(@D)
-	LEVEL_NAME=vpa_top DESIGN=$< LIBS="$(OWN_LIBS_typ) build/tile/signoff_views/vpa_tile_typ.lib" SDC=constraints/vpa_top.func.sdc \
+	LEVEL_NAME=vpa_top DESIGN=$< LIBS="$(OWN_LIBS_typ) $(TILE_FINAL)/signoff_views/vpa_tile_typ.lib" SDC=constraints/vpa_top.func.sdc \
 	PART_POWER="vpa_tile $$(sed -n 's/^vpa_tile power \([0-9.]*\) W.*/\1/p' $(CHECKS)/ir/vpa_tile.txt)" REPORT=$@ \
 	  $(call layout_check,scripts/level_ir.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 
@@ -526,8 +531,8 @@ own-ir-drop-fails:
 # TopMetal2 is left to the SoC: no shape on it in either level's GDS or DEF
 own-top-metal2:
 	@status=0; \
-	for layout in build/tile/final.gds $(TOP_FINAL)/final.gds; do $(PYTHON_EXE) scripts/check_top_metal2.py $$layout || status=1; done; \
-	$(PYTHON_EXE) scripts/check_top_metal2.py build/tile/final.def --map $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEF) || status=1; \
+	for layout in $(TILE_FINAL)/final.gds $(TOP_FINAL)/final.gds; do $(PYTHON_EXE) scripts/check_top_metal2.py $$layout || status=1; done; \
+	$(PYTHON_EXE) scripts/check_top_metal2.py $(TILE_FINAL)/final.def --map $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEF) || status=1; \
 	$(PYTHON_EXE) scripts/check_top_metal2.py $(TOP_DEF) --map $(LAYER_MAP) --lef $(TOP_LEFS) || status=1; \
 	exit $$status
 own-top-metal2-fails:
@@ -623,21 +628,24 @@ release-source: $(RELEASE_SOURCE)/design.json
 $(RELEASE_SOURCE)/design.json: $(RELEASE_PATCHES) design.json $(wildcard designs/*.json rtl/*.sv tb/* model/*) scripts/eco_source.py
 	$(PYTHON_EXE) scripts/eco_source.py $(RELEASE_PATCHES) --out $(RELEASE_SOURCE)
 
-# the release's top: an ECO on the routed frozen top
-ECO_TOP := $(TOP_FINAL)
-ECO_MAKE := $(MAKE) LEVEL=vpa_top ECO=1 BUILD=$(ECO_TOP) FROZEN=build/top DESIGN_JSON=$(RELEASE_SOURCE)/design.json
+# release 1.1's top: an ECO on the routed frozen top
+ECO_MAKE := $(MAKE) LEVEL=vpa_top ECO=1 BUILD=$(ECO_TOP) FROZEN=build/top DESIGN_JSON=$(ECO_SOURCE)/design.json
 .PHONY: eco-top
-eco-top: release-source
+eco-top:
+	$(MAKE) release-source RELEASE=r1.1
 	$(MAKE) LEVEL=vpa_top gds
 	$(MAKE) LEVEL=vpa_tile signoff-views
 	$(ECO_MAKE) gds views
 
-# the cells that the patch removes, listed in the top's [frozen] table
+# the cells that release 1.1's patch removes, listed in its top's [frozen] table
 .PHONY: frozen-except
-frozen-except: release-source
+frozen-except:
+	$(MAKE) release-source RELEASE=r1.1
 	$(MAKE) LEVEL=vpa_top gds
 	$(ECO_MAKE) $(ECO_TOP)/cones.patch
-	$(PYTHON_EXE) scripts/frozen_except.py $(ECO_TOP)/cones.patch signoff/vpa_top.toml
+	$(PYTHON_EXE) scripts/frozen_except.py $(ECO_TOP)/cones.patch signoff/r1.1/vpa_top.toml
+
+include flow/eco/revision.mk
 
 # landing checks
 .PHONY: ci early-tile early-top
@@ -650,16 +658,39 @@ early-tile:
 	signoff run signoff/vpa_tile.toml --early build/tile/7_detail_place.def --out build/signoff/early_tile
 
 early-top: release-source
+	$(MAKE) release-source RELEASE=r1.1
 	$(MAKE) LEVEL=vpa_tile gds views signoff-views
-	$(ECO_MAKE) synth
-	signoff run signoff/vpa_top.toml --early $(TOP_FINAL)/synth.v --out build/signoff/early_top
+	$(MAKE) fill-tile fill-views-tile
+	$(REVISION_SYNTH_MAKE) synth
+	signoff run signoff/vpa_top.toml --early $(REVISION_TOP)/synth.v --out build/signoff/early_top
+
+# each release's layouts from committed files: 1.0 in build/tile and
+# build/top, 1.1 in build/top_eco, 1.2 in build/tile_fill and build/top_fill
+.PHONY: release-1.0 release-1.1 release-1.2 fill-views-tile
+release-1.0:
+	$(MAKE) LEVEL=vpa_tile gds views
+	$(MAKE) LEVEL=vpa_top gds views
+release-1.1:
+	$(MAKE) LEVEL=vpa_tile gds views
+	$(MAKE) eco-top
+release-1.2: release-source
+	$(MAKE) LEVEL=vpa_tile gds views
+	$(MAKE) fill-tile fill-views-tile
+	$(MAKE) revision-top
+	$(MAKE) fill-top
+
+# the tile's models with its fill, which the top's sign-off reads
+fill-views-tile:
+	$(MAKE) $(foreach corner,$(VIEW_CORNERS),$(TILE_FINAL)/signoff_views/vpa_tile_$(corner).lib)
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 .PHONY: signoff handoff
 signoff: release-source
 	$(MAKE) LEVEL=vpa_tile gds views
+	$(MAKE) fill-tile fill-views-tile
 	signoff run signoff/vpa_tile.toml --out build/signoff/vpa_tile
-	$(MAKE) eco-top
+	$(MAKE) revision-top revision-points-fails
+	$(MAKE) fill-top
 	signoff run signoff/vpa_top.toml --out build/signoff/vpa_top
 	$(MAKE) own-checks
 
@@ -671,11 +702,9 @@ HANDOFF_LEVELS := vpa_tile vpa_top
 HANDOFF_MODES := func shift
 .PHONY: handoff-views handoff-fails handoff-lef-fails handoff-sdc-fails handoff-liberty-fails handoff-signoff-views-fails
 
-# every view of both levels, the top from its ECO
-handoff: release-source
-	$(MAKE) LEVEL=vpa_tile gds views signoff-views
-	$(MAKE) eco-top
-	$(MAKE) LEVEL=vpa_top signoff-views
+# every view of both filled levels
+handoff: release-1.2
+	$(MAKE) fill-views
 	$(MAKE) handoff-fails
 	$(MAKE) handoff-views
 
@@ -690,7 +719,7 @@ HANDOFF_LEFS_vpa_tile := $(TECH_LEF) $(CELL_LEF)
 HANDOFF_LEFS_vpa_top := $(TECH_LEF) $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(HANDOFF)/vpa_tile.lef
 
 # $(call handoff_timing,LEVEL,SDC,REPORT[,WRITTEN SDC]): a session on the routed
-# netlist at every corner with sign-off's parasitics
+# netlist at every corner with the parasitics of the filled layout
 define handoff_timing
 	mkdir -p $(HANDOFF_WORK)
 	LEVEL_NAME=$(1) CORNERS="$(VIEW_CORNERS)" REPORT_CORNERS="slow fast" LEFS="$(HANDOFF_LEFS_$(1))" NETLIST=$(HANDOFF)/$(1).v \
@@ -714,19 +743,14 @@ $(HANDOFF)/$(1).v: $(2)/final.v
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-# the timing models written on sign-off's extraction of each corner
+# the timing models written on the extraction of each corner with the fill grounded
 $(HANDOFF)/$(1)_%.lib: $(2)/signoff_views/$(1)_%.lib
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-# the flow's own extraction at nominal RC
-$(HANDOFF)/$(1)_flow.spef: $(2)/final.spef
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)_$(corner).spef): $(HANDOFF)/$(1)_%.spef: $(CHECKS)/fill/parasitics/$(1)_%.spef
 	mkdir -p $$(@D)
 	cp $$< $$@
-
-$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)_$(corner).spef): $(HANDOFF)/$(1)_%.spef: build/signoff/handoff_$(1)/report.json
-	mkdir -p $$(@D)
-	cp $$(call signoff_parasitics,$(1),$$*) $$@
 
 HANDOFF_INPUTS_$(1) := $(HANDOFF)/$(1).v $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)_$(corner).spef) \
   $(filter $(HANDOFF)/%,$(HANDOFF_LEFS_$(1)) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_LIBS_$(1)_$(corner)))) \
@@ -743,7 +767,7 @@ $(HANDOFF_REPORTS)/sdc_$(1)_%.txt: $(HANDOFF)/$(1).%.sdc $(HANDOFF_WORK)/sdc_$(1
 	  > $$@.part || { grep -E 'DIFFERS|FAIL|missing' $$@.part; exit 1; }
 	mv $$@.part $$@
 endef
-$(eval $(call handoff_level,vpa_tile,build/tile))
+$(eval $(call handoff_level,vpa_tile,$(TILE_FINAL)))
 $(eval $(call handoff_level,vpa_top,$(TOP_FINAL)))
 
 # the LEF read back: pins on the edges and layers of the specification,
@@ -765,7 +789,7 @@ $(HANDOFF_REPORTS)/lef_%.txt: $(HANDOFF)/%.lef $(HANDOFF)/%.v $(HANDOFF)/vpa_til
 	mv $@.part $@
 
 # Each level's timing models against its own timing at every corner on
-# sign-off's parasitics: the top flat with its tiles, the tile alone. A figure
+# the parasitics with fill: the top flat with its tiles, the tile alone. A figure
 # fails when it is off by more than LIBERTY_SHARE percent and LIBERTY_FLOOR ps.
 LIBERTY_CORNERS := slow typ fast
 LIBERTY_SHARE := 5
@@ -822,7 +846,7 @@ $(eval $(call liberty_level,vpa_tile))
 $(eval $(call liberty_level,vpa_top))
 
 # every view with its size and checksum, the scan chains, and the verdicts of the checks
-HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.gds .lef .v _flow.spef \
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.gds .lef .v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)))
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_REPORTS)/lef_$(level).txt \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/sdc_$(level)_$(mode).txt)) \

@@ -1,12 +1,21 @@
 include = "signoff/vpa_tile.limits.toml"
-# release 1.1: the frozen RTL and bench with the patches of eco/r1.1,
-# laid out by make release-source
-design = "build/r1.1/designs/vpa_tile.json"
+# release 1.2: the frozen RTL and bench with the patches of eco/r1.1 and
+# eco/r1.2, laid out by make release-source
+design = "build/r1.2/designs/vpa_tile.json"
 
+# release 1.2: the routed release 1.0 tile with its fill
 [files]
 synth = "build/tile/synth.v"
-def = "build/tile/final.def"
-gds = "build/tile/final.gds"
+def = "build/tile_fill/final.def"
+gds = "build/tile_fill/final.gds"
+
+# fill only: every cell, connection, wire below the fill and pin as routed
+# in release 1.0, and nothing above Metal5
+[frozen]
+start = "build/tile/final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.2 adds metal fill to the routed release 1.0 tile and changes nothing else"
 
 [[mode]]
 name = "func"

@@ -1,206 +1,33 @@
 include = "signoff/vpa_top.limits.toml"
-# release 1.1: the frozen RTL and bench with the patches of eco/r1.1,
-# laid out by make release-source
-design = "build/r1.1/design.json"
+# release 1.2: the frozen RTL and bench with the patches of eco/r1.1 and
+# eco/r1.2, laid out by make release-source
+design = "build/r1.2/design.json"
 patience = 3
 
-# release 1.1: an ECO on the routed release 1.0 top
+# release 1.2: the routed release 1.1 top with REVISION changed in metal,
+# then filled
 [files]
-synth = "build/top_eco/synth.v"
-def = "build/top_eco/final.def"
-gds = "build/top_eco/final.gds"
+synth = "build/top_rev/synth.v"
+def = "build/top_fill/final.def"
+gds = "build/top_fill/final.gds"
 
-# except is written by make frozen-except from the functional patch
 [frozen]
-start = "build/top/final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-except = [
-  "_12452_",
-  "_12467_",
-  "_12552_",
-  "_12840_",
-  "_12841_",
-  "_13113_",
-  "_13122_",
-  "_13289_",
-  "_13290_",
-  "_13293_",
-  "_13296_",
-  "_13298_",
-  "_13299_",
-  "_13306_",
-  "_13310_",
-  "_13311_",
-  "_13313_",
-  "_13314_",
-  "_13315_",
-  "_13319_",
-  "_13324_",
-  "_13327_",
-  "_13328_",
-  "_13332_",
-  "_13333_",
-  "_13334_",
-  "_13335_",
-  "_13337_",
-  "_13338_",
-  "_13339_",
-  "_13340_",
-  "_13341_",
-  "_13342_",
-  "_13343_",
-  "_13344_",
-  "_13345_",
-  "_13346_",
-  "_13347_",
-  "_13348_",
-  "_13349_",
-  "_13350_",
-  "_13351_",
-  "_13352_",
-  "_13353_",
-  "_13354_",
-  "_13355_",
-  "_13356_",
-  "_13357_",
-  "_13358_",
-  "_13359_",
-  "_13360_",
-  "_13363_",
-  "_13364_",
-  "_13365_",
-  "_13367_",
-  "_13369_",
-  "_13370_",
-  "_13371_",
-  "_13372_",
-  "_13373_",
-  "_13374_",
-  "_13375_",
-  "_13376_",
-  "_13377_",
-  "_13378_",
-  "_13379_",
-  "_13380_",
-  "_13381_",
-  "_13382_",
-  "_13383_",
-  "_13384_",
-  "_13385_",
-  "_13387_",
-  "_13388_",
-  "_13389_",
-  "_13390_",
-  "_13391_",
-  "_13392_",
-  "_13393_",
-  "_13394_",
-  "_13395_",
-  "_13396_",
-  "_13397_",
-  "_13398_",
-  "_13399_",
-  "_13400_",
-  "_13401_",
-  "_13402_",
-  "_13403_",
-  "_13404_",
-  "_13405_",
-  "_13406_",
-  "_13407_",
-  "_13408_",
-  "_13409_",
-  "_13410_",
-  "_13411_",
-  "_13412_",
-  "_13413_",
-  "_13414_",
-  "_13415_",
-  "_13416_",
-  "_13417_",
-  "_13418_",
-  "_13419_",
-  "_13420_",
-  "_13421_",
-  "_13422_",
-  "_13423_",
-  "_13424_",
-  "_13425_",
-  "_13426_",
-  "_13427_",
-  "_13428_",
-  "_13429_",
-  "_13430_",
-  "_13431_",
-  "_13432_",
-  "_13433_",
-  "_13434_",
-  "_13435_",
-  "_13436_",
-  "_13437_",
-  "_13438_",
-  "_13439_",
-  "_13440_",
-  "_13441_",
-  "_13442_",
-  "_13443_",
-  "_13444_",
-  "_13445_",
-  "_13446_",
-  "_13447_",
-  "_13448_",
-  "_13449_",
-  "_13450_",
-  "_13451_",
-  "_13452_",
-  "_13453_",
-  "_13454_",
-  "_13456_",
-  "_13457_",
-  "_13458_",
-  "_13459_",
-  "_13460_",
-  "_13461_",
-  "_13462_",
-  "_13463_",
-  "_13464_",
-  "_13465_",
-  "_13466_",
-  "_19323_",
-  "fanout20004",
-  "fanout20109",
-  "fanout23859",
-  "rebuffer25145",
-  "rebuffer25163",
-  "rebuffer25164",
-  "rebuffer25167",
-  "rebuffer25168",
-  "rebuffer25169",
-  "rebuffer25170",
-  "rebuffer25172",
-  "rebuffer25173",
-  "rebuffer25174",
-  "rebuffer25208",
-  "rebuffer25209",
-  "rebuffer6242",
-  "rebuffer6525",
-  "rebuffer7121",
-  "rebuffer8441",
-  "rebuffer9654",
-  "rebuffer9655",
-  "rebuffer9656",
-  "rebuffer9657",
-  "rebuffer9658",
-  "rebuffer9659",
-  "rebuffer9661",
-  "rebuffer9663",
-  "rebuffer9729",
-  "rebuffer9748",
-  "rebuffer9749",
-]
-reason = "the cells of the old cones of the registers that REVISION changes, which drive nothing after the patch"
+start = "build/top_eco/final.def"
+keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia2", "TopMetal2"]
+except = ["eco_13497", "eco_13530"]
+reason = "the loads of REVISION bits 0 and 1, moved in metal from one tie cell of each bit's pair to the other"
 
-# the ECO's own targets: no cell of the frozen layout moves or changes size
+# the release's own targets: a change in metal alone, with no cell of
+# release 1.1 added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -223,8 +50,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "vpa_tile"
 lef = "build/tile/vpa_tile.lef"
-gds = "build/tile/final.gds"
-lib = { slow = "build/tile/signoff_views/vpa_tile_slow.lib", typical = "build/tile/signoff_views/vpa_tile_typ.lib", fast = "build/tile/signoff_views/vpa_tile_fast.lib" }
+gds = "build/tile_fill/final.gds"
+lib = { slow = "build/tile_fill/signoff_views/vpa_tile_slow.lib", typical = "build/tile_fill/signoff_views/vpa_tile_typ.lib", fast = "build/tile_fill/signoff_views/vpa_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

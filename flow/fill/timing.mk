@@ -2,8 +2,8 @@
 # extracted again with every fill shape a wire of the ground net. This file
 # is read at the end of the Makefile, whose settings its rules use.
 
-FILL_TILE ?= build/tile_fill
-FILL_TOP ?= build/top_fill
+FILL_TILE ?= $(TILE_FINAL)
+FILL_TOP ?= $(TOP_FINAL)
 FILL_CHECKS := $(CHECKS)/fill
 FILL_PARASITICS := $(FILL_CHECKS)/parasitics
 FILL_LAYOUT_vpa_tile := $(FILL_TILE)
@@ -57,11 +57,11 @@ SET_DIR_nofill := $(CHECKS)/nofill/timing
 SET_NETLIST_fill_vpa_tile := $(FILL_TILE)/final.v
 SET_NETLIST_fill_vpa_top := $(FILL_TOP)/final.v
 SET_NETLIST_nofill_vpa_tile := build/tile/final.v
-SET_NETLIST_nofill_vpa_top := $(TOP_FINAL)/final.v
+SET_NETLIST_nofill_vpa_top := $(ECO_TOP)/final.v
 SET_MODELS_fill := $(FILL_TILE)/signoff_views
 SET_MODELS_nofill := build/tile/signoff_views
 SET_NOTE_fill := parasitics of both levels with their fill grounded ($(FILL_TILE), $(FILL_TOP))
-SET_NOTE_nofill := sign-off's parasitics without fill (build/tile, $(TOP_FINAL))
+SET_NOTE_nofill := sign-off's parasitics of release 1.1 without fill (build/tile, $(ECO_TOP))
 set_spef = $(if $(filter fill,$(1)),$(FILL_PARASITICS)/$(2)_$(3).spef,$(call signoff_parasitics,$(2),$(3)))
 
 # $(call level_timing,SET,LEVEL,MODE,CORNER,SPEF,LIBS,REPORT)
