@@ -303,6 +303,8 @@ $(SIGNOFF_VIEWS)/$(LEVEL)_%.lib: flow/views_signoff.tcl $(ROUTED_$(LEVEL))/final
 
 FORCE:
 
+include flow/fill/fill.mk
+
 # picture of the routed tile for the run records, with fewer colours so
 # that it stays small
 .PHONY: image-tile
