@@ -535,22 +535,32 @@ own-top-metal2-fails:
 	    echo "the TopMetal2 check passed $$layout"; exit 1; fi; \
 	done
 
-# Both levels are handed off without fill, so a layer under the kit's minimum
-# density is left to the SoC's fill and only one over a maximum fails.
-own-density:
+# Each level's GDS with its fill, the top's with the filled tiles merged. A
+# layer that the level fills must be within the kit's density rules, global
+# and in every window, and any other layer may be under a minimum only.
+TILE_FILLED := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5
+TOP_FILLED := $(TILE_FILLED) TopMetal1
+own-density: build/tile_fill/final.gds build/top_fill/final.gds
 	@mkdir -p $(CHECKS)/density
 	@status=0; \
-	for layout in build/tile/final.gds $(TOP_FINAL)/final.gds; do \
-	  report=$(CHECKS)/density/$$(basename $$(dirname $$layout)).txt; \
-	  $(PYTHON_EXE) scripts/measure_density.py $$layout > $$report || status=1; \
-	  cat $$report; \
-	done; exit $$status
+	$(PYTHON_EXE) scripts/measure_density.py build/tile_fill/final.gds --filled $(TILE_FILLED) \
+	  > $(CHECKS)/density/tile_fill.txt || status=1; \
+	cat $(CHECKS)/density/tile_fill.txt; \
+	$(PYTHON_EXE) scripts/measure_density.py build/top_fill/final.gds --filled $(TOP_FILLED) \
+	  > $(CHECKS)/density/top_fill.txt || status=1; \
+	cat $(CHECKS)/density/top_fill.txt; exit $$status
 own-density-fails:
 	mkdir -p $(CHECKS)/cases
 	$(PYTHON_EXE) tests/cases/density_bad/make_gds.py $(CHECKS)/cases/density_bad.gds
 	if $(PYTHON_EXE) scripts/measure_density.py $(CHECKS)/cases/density_bad.gds > $(CHECKS)/cases/density_bad.txt; then \
 	  cat $(CHECKS)/cases/density_bad.txt; echo "the density check passed a layer over its maximum"; exit 1; fi
 	grep '^FAIL  density_bad.gds: .* on Metal2$$' $(CHECKS)/cases/density_bad.txt
+	if $(PYTHON_EXE) scripts/measure_density.py build/tile/final.gds --filled $(TILE_FILLED) \
+	    > $(CHECKS)/cases/density_unfilled.txt; then \
+	  cat $(CHECKS)/cases/density_unfilled.txt; echo "the density check passed the unfilled release 1.1 tile"; exit 1; fi
+	grep '^FAIL  final.gds: .* on Metal1, Metal2, Metal3, Metal4, Metal5$$' $(CHECKS)/cases/density_unfilled.txt
+	if $(PYTHON_EXE) scripts/measure_density.py $(CHECKS)/cases/density_bad.gds --filled Metal9 > /dev/null; then \
+	  echo "the density check passed a layer without a rule"; exit 1; fi
 	if $(PYTHON_EXE) scripts/measure_density.py $(CHECKS)/cases/no_such.gds; then \
 	  echo "the density check passed a missing layout"; exit 1; fi
 

@@ -7,6 +7,8 @@ import klayout.db as db
 
 parser = argparse.ArgumentParser()
 parser.add_argument("layout")
+parser.add_argument("--filled", nargs="+", default=[], metavar="LAYER",
+                    help="layers that the level fills, which fail under a minimum as well")
 options = parser.parse_args()
 
 # rule values as the kit's density deck merges them
@@ -34,6 +36,9 @@ LAYERS = [
 ]
 FILL = 22
 BOUNDARY = (189, 0)
+unknown = set(options.filled) - {layer[0] for layer in LAYERS}
+if unknown:
+    sys.exit(f"FAIL  no density rule for {', '.join(sorted(unknown))}")
 
 
 def limit(key):
@@ -100,7 +105,7 @@ def bounds(low, high):
 
 print(f"{name}: {top.name}, die {die_box.to_dtype(layout.dbu)}, {die_area * layout.dbu ** 2:.0f} um2")
 print(f"{'layer':10} {'fill':>6} {'global %':>9} {'rule %':>12} {'windows %':>14} {'rule %':>12}  result")
-over = []
+failed = []
 for label, layer, datatypes, slit, global_keys, window_keys in LAYERS:
     shapes = db.Region()
     for datatype in datatypes:
@@ -109,12 +114,13 @@ for label, layer, datatypes, slit, global_keys, window_keys in LAYERS:
         shapes -= region(layer, slit)
     shapes.merge()
     fill = region(layer, FILL).count()
+    filled = label in options.filled
 
     low, high = limit(global_keys[0]), limit(global_keys[1])
     density = shapes.area() / die_area
     result = []
     if low is not None and density < low:
-        result.append("global under")
+        result.append("global UNDER" if filled else "global under")
     if high is not None and density > high:
         result.append("global OVER")
 
@@ -125,18 +131,19 @@ for label, layer, datatypes, slit, global_keys, window_keys in LAYERS:
         window_text = f"{percent(min(figures))}..{percent(max(figures))}"
         window_rule = f"{bounds(window_low, window_high)} /{size:.0f}"
         if min(figures) < window_low:
-            result.append(f"{sum(figure < window_low for figure in figures)} of {len(figures)} windows under")
+            under = "UNDER" if filled else "under"
+            result.append(f"{sum(figure < window_low for figure in figures)} of {len(figures)} windows {under}")
         if max(figures) > window_high:
             result.append(f"{sum(figure > window_high for figure in figures)} of {len(figures)} windows OVER")
 
-    if any("OVER" in item for item in result):
-        over.append(label)
+    if any("OVER" in item or "UNDER" in item for item in result):
+        failed.append(label)
     print(f"{label:10} {fill:6d} {percent(density):>9} {bounds(low, high):>12} {window_text:>14} {window_rule:>12}  "
-          f"{', '.join(result) or 'pass'}")
+          f"{', '.join(result) or 'pass'}{'' if filled else '  (not filled here)'}")
 
-# Fill can only add shapes, so a layer under a minimum is left to the
-# chip's fill, and one over a maximum fails.
-if over:
-    print(f"FAIL  {name}: over the kit's maximum density on {', '.join(over)}")
+# A layer that the level fills must be within its rules. One that it leaves
+# to the SoC's fill may be under a minimum, never over a maximum.
+if failed:
+    print(f"FAIL  {name}: outside the kit's density rules on {', '.join(failed)}")
     sys.exit(1)
-print(f"pass  {name}: no layer over the kit's maximum density")
+print(f"pass  {name}: {len(options.filled)} filled layers within the kit's density rules, none over a maximum")
