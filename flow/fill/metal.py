@@ -21,10 +21,11 @@ parser.add_argument("--layers", help="only these layers")
 options = parser.parse_args()
 
 settings = tomllib.load(open(options.settings, "rb"))
-if options.timing is not None:
-    for rule in settings["layer"].values():
-        rule["timing_distance"] = options.timing
 level = settings["level"][options.level]
+for name, rule in settings["layer"].items():
+    rule.update(level.get(name, {}))
+    if options.timing is not None:
+        rule["timing_distance"] = options.timing
 layers = options.layers.split(",") if options.layers else level["layers"]
 outside = level.get("outside", [])
 start = time.time()
