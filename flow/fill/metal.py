@@ -91,7 +91,7 @@ if die.is_empty():
     sys.exit("fill: the DEF has no die area")
 die_area = die.area()
 
-# outlines of the instances that hold their own fill below TopMetal1
+# outlines of the instances that hold their own fill on some layers
 held = db.Region()
 held_cells = [database.cell(name).cell_index() for name in outside if database.cell(name)]
 for instance in database_top.each_inst():
@@ -136,10 +136,14 @@ def adjacent(name):
     return [order[i] for i in (index - 1, index + 1) if 0 <= i < len(order)]
 
 
+def held_layer(name):
+    return name in level.get("held_layers", [])
+
+
 def blocked(name):
     rule = settings["layer"][name]
     gds = rule["gds"]
-    skip = outside if name != "TopMetal1" else []
+    skip = outside if held_layer(name) else []
     drawn = shapes(layout, gds_top, [db.LayerInfo(gds, 0), db.LayerInfo(gds, 2)], skip)
     lef_view = shapes(database, database_top, [db.LayerInfo(name), db.LayerInfo(name + ".PIN"),
                                                db.LayerInfo(name + ".OBS")], skip)
@@ -150,16 +154,16 @@ def blocked(name):
     if reach > 0:
         for other in [name] + adjacent(name):
             timing += net_shapes(other).sized(reach)
-    return (drawn + lef_view).merged(), keep + trans.sized(microns(1.0)), timing
+    return drawn.merged(), (drawn + lef_view).merged(), keep + trans.sized(microns(1.0)), timing
 
 
-def fill_layer(name, distance, drawn, keep, timing):
+def fill_layer(name, distance, drawn, metal, keep, timing):
     rule = settings["layer"][name]
     d = microns(distance)
     area = die.sized(-d)
-    if name != "TopMetal1":
+    if held_layer(name):
         area -= held.sized(d)
-    free = area - drawn.sized(d) - keep - timing
+    free = area - metal.sized(d) - keep - timing
     boxes = pack(free, microns(rule["width"][0]), microns(rule["width"][1]), microns(rule["space"]),
                  rule["direction"] == "horizontal", microns(settings["grid"]))
     fill = db.Region()
@@ -175,10 +179,10 @@ if options.sweep:
         print(f"figures count no shape inside {', '.join(outside)}")
     print(f"{'layer':10} {'drawn %':>8} " + " ".join(f"{'d=' + str(d):>8}" for d in distances))
     for name in layers:
-        drawn, keep, timing = blocked(name)
+        shapes = blocked(name)
         figures = []
         for distance in distances:
-            _, density, fill = fill_layer(name, distance, drawn, keep, timing)
+            _, density, fill = fill_layer(name, distance, *shapes)
             figures.append(100 * (density + fill))
         print(f"{name:10} {100 * density:8.2f} " + " ".join(f"{figure:8.2f}" for figure in figures), flush=True)
     sys.exit(0)
@@ -187,10 +191,9 @@ if not options.out:
     sys.exit("fill: give --out or --sweep")
 with open(options.out + ".part", "w") as out:
     for name in layers:
-        drawn, keep, timing = blocked(name)
-        boxes, density, fill = fill_layer(name, settings["layer"][name]["distance"], drawn, keep, timing)
+        boxes, density, fill = fill_layer(name, settings["layer"][name]["distance"], *blocked(name))
         for box in boxes:
             out.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
         log(f"{name}: {len(boxes)} fill shapes, {100 * density:.2f}% drawn and {100 * fill:.2f}% fill, "
-            f"{100 * (density + fill):.2f}% of the die{' outside the held instances' if outside else ''}")
+            f"{100 * (density + fill):.2f}% of the die{' outside the held instances' if held_layer(name) else ''}")
 os.replace(options.out + ".part", options.out)
