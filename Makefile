@@ -52,6 +52,7 @@ ECO_SOURCE := build/r1.1
 ECO_TOP := build/top_eco
 TILE_FINAL := build/tile_fill
 TOP_FINAL := build/top_fill
+FILL_TOP_FROM := build/top_rev
 
 .PHONY: synth-tile place-tile synth-top place-top ci-flow equiv-tile check-floorplan-fails flow-checks-fails
 .PHONY: route-tile gds-tile views-tile synth place route gds views flow-checks check-floorplan equiv FORCE

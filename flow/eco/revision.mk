@@ -65,6 +65,7 @@ $(REVISION_TOP)/final.def: $(REVISION_TOP)/revision.inputs $(REVISION_START)/fin
 	  echo "FAIL  the router left violations, or no report, in $(BUILD)/reports/revision_route_drc.rpt"; exit 1; fi
 	$(PYTHON_EXE) flow/def_vias.py $@ $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 	cp $(REVISION_START)/chains.json $(BUILD)/chains.json
+	cp $(REVISION_START)/vpa_top.lef $(BUILD)/vpa_top.lef
 
 $(REVISION_TOP)/final.gds: private override BUILD = $(REVISION_TOP)
 $(REVISION_TOP)/final.gds: private override MACRO_GDS = $(KIT)/sg13g2_sram/gds/$(SRAM).gds $(TILE_GDS)
