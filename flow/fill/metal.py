@@ -42,6 +42,7 @@ def plain(name):
 
 
 timing_nets = set()
+nets = set()
 in_nets = False
 net = None
 with open(options.def_file) as text:
@@ -54,10 +55,14 @@ with open(options.def_file) as text:
             stripped = line.lstrip()
             if stripped.startswith("- "):
                 net = plain(stripped.split()[1])
+                nets.add(net)
             if "+ USE CLOCK" in line:
                 timing_nets.add(net)
 clock_count = len(timing_nets)
 listed = [plain(line.strip()) for line in open(options.keepout) if line.strip() and not line.startswith("#")]
+unknown = [name for name in listed if name not in nets]
+if unknown:
+    sys.exit(f"fill: {options.keepout} names {len(unknown)} nets that the DEF lacks, such as {unknown[0]}")
 timing_nets.update(listed)
 log(f"{clock_count} clock nets and {len(listed)} listed nets keep the timing distance")
 
