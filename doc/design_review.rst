@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who worked concrete cases through it. The first round gave findings R1 to R13. A second round, from the requirements and the plan alone, gave cases S1 to S5. The signed-off design, read again at RTL freeze from its records, constraints and layouts, gave findings F1 to F3. Release 1.0, read again from its records and views, gave findings G1 to G4, which release 1.1 answers. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose covering test or run has not yet passed says so.
+The plan was reviewed before design work by reviewers who worked concrete cases through it. The first round gave findings R1 to R13. A second round, from the requirements and the plan alone, gave cases S1 to S5. The signed-off design, read again at RTL freeze from its records, constraints and layouts, gave findings F1 to F3. Release 1.0, read again from its records and views, gave findings G1 to G4, which release 1.1 answers. Release 1.1, read again the same way, gave findings H1 to H3, which release 1.2 answers. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose covering test or run has not yet passed says so.
 
 The testbench runs are named by their ``+test`` plusarg. The run records are in ``runs/``.
 
@@ -139,3 +139,18 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
      - moderate
      - The release 1.1 ECO puts a buffer beside each data input pin whose load exceeds 10 fF, and beside a clock pin over 20 fF, 98 in all. Every input now presents at most 18.2 fF (``clk``) in the slow model, against the specification's 20 fF.
      - run 24, the models' input capacitance in ``make handoff``
+   * - H1
+     - The integration notes left the block's own paths to be closed by the SoC under its fill. The SoC's fill at the kit's minimum spacing adds over 7% to wire capacitance, which takes the flat setup slack negative (-0.065 ns at 10%, run 22), and nothing outside a hard block can repair a path inside it.
+     - serious
+     - Both levels carry their own fill on every layer that they own, at distances from the wires chosen for timing, and meet the kit's density rules with it. Sign-off's extraction leaves fill out, so the project's own extraction takes each fill shape as grounded metal, and both levels and the flat design are timed on it in both modes. The flat setup margin with fill is +0.101 ns and lasts to 4.2% more wire capacitance. The SoC fills only TopMetal2 over the block.
+     - ``make own-fill-timing``, ``make fill-margin``, ``make own-density`` (runs 27 to 29 and 31)
+   * - H2
+     - Five of the tile's model figures missed the hand-off comparison by 6 to 7 ps, because the models lump the wire at the tile's ``clk`` pin into the pin.
+     - moderate
+     - The models are written again from the extraction with fill. The same five figures miss by 6 to 7 ps for the same cause (66 fF of wire at the pin with the fill grounded). Only a buffer at the pin removes it, which changes the tile's cells, and release 1.2 adds fill alone. The rows stay listed with the new figures and reason, and setup at those corners has over 1.6 ns of margin.
+     - ``make handoff`` (runs 29 and 31)
+   * - H3
+     - The ECO found the registers that a change alters by random simulation, so a change that random values rarely reach would be missed by the patch and show only at sign-off's equivalence check, after routing.
+     - moderate
+     - The changed points come from the equivalence checker run between both releases' synthesis netlists, and a point that it leaves undecided stops the ECO. It gives the same 17 points for release 1.1 as the random simulation did, and the release 1.1 ECO builds the same layout byte for byte. Release 1.2's revision stage takes its 2 points from it.
+     - ``make revision-top``, ``make revision-points-fails`` (run 30)

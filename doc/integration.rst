@@ -110,123 +110,123 @@ The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the SoC's route
 Fill and density
 ----------------
 
-The block is handed off without fill. The flow fills the rows with the kit's filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``), which carry Activ, GatPoly and the Metal1 rails of their own, and streams the layout with no fill step. Neither level's GDS holds a shape on the filler datatype (22) of Activ, GatPoly, Metal1 to Metal5, TopMetal1 or TopMetal2, on Activ's mask datatype, or on a nofill, slit or ``NoMetFiller`` layer. The densities over the block's outline are therefore set by the SoC's chip-level fill.
+The block is delivered filled on every layer that it owns. The tile fills Activ, GatPoly and Metal1 to Metal5 inside its outline. The top fills the same layers outside the tiles, and TopMetal1 over its whole outline, the tiles included. TopMetal2 is empty and left to the SoC. Metal fill is held in each level's database and DEF, so the router's check, sign-off's trace and the GDS see the same shapes, and it is streamed on datatype 22. Activ and GatPoly fill is in the GDS alone, in each level's top cell, at least 1.1 um from every instance. The fill distances and their derivation are given in the Kinghorn-VPA specification, section Views and fill.
 
-Sign-off runs the kit's main DRC deck, and on the tile also its extra rules. These contain the width and spacing rules of fill (AFil, GFil, MnFil, TM1Fil and TM2Fil), which found no fill to judge, but no density rule. The kit's density deck runs only when ``[decks] density`` is set in a level's configuration, and neither level sets it, so every sign-off report of release 1.0 notes that density was not checked. The top's runs and both release runs also leave out the extra rules (``[decks] extra_rules = false`` at the top, and a release of over 10,000 cells).
-
-Run 22 measured the release-1.0 GDS of both levels with the kit's density deck (``run_drc.py --density_only``) and with ``make own-density``, which give the same global figures to 0.01%, and for each window rule the same count of failing windows with the same lowest figure. A window is 800 x 800 um, stepped by 400 um from the lower left corner, with a last row and column ending on the upper and right edges, which gives 24 windows on the top. The tile is narrower than one window, so its two windows are cut to its outline, and the kit's deck marks none of them.
-
-.. list-table:: Density of each layer without fill, run 22, in percent of the area
+.. list-table:: Density of each layer with fill, in percent of the area (``make own-density``, run 31)
    :header-rows: 1
 
    * - layer
      - rule, global
      - rule, any 800 um window
      - tile, global
-     - top, global
+     - top with tiles, global
      - top, windows
-     - top alone
+     - fill shapes, tile and top
    * - Activ
-     - 35 to 55 (AFil.g, AFil.g1)
-     - 25 to 65 (AFil.g2, AFil.g3)
-     - 35.43
-     - 32.61
-     - 29.98 to 33.93
-     - global under
+     - 35 to 55
+     - 25 to 65
+     - 36.89
+     - 38.25
+     - 35.73 to 40.34
+     - 482, 16,029
    * - GatPoly
-     - 15 minimum (GFil.g)
+     - 15 minimum
      -
      - 22.57
-     - 22.28
+     - 22.30
      -
-     - pass
+     - 0, 366
    * - Metal1
-     - 35 to 60 (M1.j, M1.k)
-     - 25 to 75 (M1Fil.h, M1Fil.k)
-     - 27.69
-     - 26.26
-     - 24.32 to 28.17
-     - global and 1 of 24 windows under
+     - 35 to 60
+     - 25 to 75
+     - 36.92
+     - 38.91
+     - 36.87 to 42.10
+     - 8,371, 118,263
    * - Metal2
-     - 35 to 60 (M2.j, M2.k)
-     - 25 to 75 (M2Fil.h, M2Fil.k)
-     - 11.09
-     - 13.30
-     - 10.40 to 18.40
-     - global and 24 windows under
+     - 35 to 60
+     - 25 to 75
+     - 36.49
+     - 42.08
+     - 36.94 to 48.60
+     - 14,893, 188,035
    * - Metal3
-     - 35 to 60 (M3.j, M3.k)
-     - 25 to 75 (M3Fil.h, M3Fil.k)
-     - 17.62
-     - 18.49
-     - 15.53 to 24.03
-     - global and 24 windows under
+     - 35 to 60
+     - 25 to 75
+     - 36.35
+     - 43.39
+     - 36.76 to 53.37
+     - 10,633, 138,376
    * - Metal4
-     - 35 to 60 (M4.j, M4.k)
-     - 25 to 75 (M4Fil.h, M4Fil.k)
-     - 25.14
-     - 21.21
-     - 16.29 to 25.06
-     - global and 23 windows under
+     - 35 to 60
+     - 25 to 75
+     - 37.13
+     - 38.31
+     - 31.81 to 47.27
+     - 3,863, 82,015
    * - Metal5
-     - 35 to 60 (M5.j, M5.k)
-     - 25 to 75 (M5Fil.h, M5Fil.k)
-     - 9.44
-     - 12.03
-     - 8.43 to 19.08
-     - global and 24 windows under
+     - 35 to 60
+     - 25 to 75
+     - 39.24
+     - 37.63
+     - 33.44 to 42.32
+     - 6,563, 78,560
    * - TopMetal1
-     - 25 to 70 (TM1.c, TM1.d)
+     - 25 to 70
      -
-     - 0
-     - 9.17
+     - not filled
+     - 44.49
      -
-     - global under
+     - 0, 27,509
    * - TopMetal2
-     - 25 to 70 (TM2.c, TM2.d)
+     - 25 to 70
      -
      - 0
      - 0
      -
-     - global under
+     - none
 
-The release 1.1 top, measured with ``make own-density`` in run 24, differs from these figures by at most 0.5 points on any layer, with the same windows under their minimum. No layer comes near a maximum, so fill can bring every layer of the block into range. ``make own-density`` fails only on a layer over a maximum, because a layer under a minimum is left to the SoC's fill.
+The kit's density deck (``run_drc.py --density_only``) on the top's GDS, with the tiles and SRAMs merged, agrees with these figures and marks only TM2.c, the global TopMetal2 minimum, at 0.00%. No window of any layer fails. The tile is 420 um wide, narrower than one window, so the deck checks only its global figures, which fail only on TM1.c and TM2.c, the layers that the tile does not own. The tile's windows rest on ``make own-density``, which cuts them to its outline, and which fails a filled layer under its minimum or over its maximum.
+
+Sign-off's own density check (``[decks] density``) is not set for either level and is not checked. It would judge TopMetal2 on the block alone, which stays empty for the SoC and cannot reach 25% before the SoC's fill. Sign-off's drc runs the fill width and spacing rules (AFil, GFil, MnFil, TM1Fil) and passed on both levels. The top's runs leave out the kit's extra rules, where the fill width and spacing rules of the maximal deck lie, so they were run on the top's fill layers alone and gave no marker (run 27).
 
 The SoC's fill must meet the following over the block:
 
-- Metal1 to Metal5 are filled to at least 25% in every window that overlaps the outline, and to the chip's global 35%. Metal5 and Metal2 need the most, 16.6 and 14.6 points in their emptiest windows.
-- TopMetal1, with the block's straps at 9.17%, and TopMetal2, which the block leaves empty, count toward the chip's global 25%. The SoC's own straps and fill may cover the block on TopMetal2 anywhere.
-- Every Activ window over the block passes, and GatPoly passes. The block's global Activ is made up to 35% with the rest of the chip.
-- Fill is generated on the merged GDS with the block's shapes in place. The LEF obstructs Metal1 to TopMetal1 over the whole outline, so a fill step that reads only the abstract either leaves the block empty or, ignoring the obstruction, can short to its wires.
-- The block asks for no keep-out. It carries no nofill or ``NoMetFiller`` shape, the SRAMs' layouts included, and the kit's SRAM datasheet says nothing about fill.
+- TopMetal2 alone is filled over the outline, to the chip's 25% global minimum with the SoC's own straps. The block's TopMetal1 fill keeps 3 um from its own TopMetal1 and asks for nothing from TopMetal2.
+- No other layer is filled over the block. A fill step that reads the block's LEF sees Metal1 to TopMetal1 obstructed over the whole outline and leaves them empty. A step that fills the merged GDS must mark the block's outline as a keep-out on every layer but TopMetal2, since the block's own fill already holds each layer in its density range and more fill beside its wires would add capacitance that the block was not timed with.
+- The block asks for no other keep-out. It carries no nofill or ``NoMetFiller`` shape.
 
-Sign-off extracted both levels without fill, and the hand-off SPEF files and timing models contain none. Floating fill adds capacitance to the block's wires, most to a wire with free tracks beside it or free area above and below, which at these densities is much of the block. The kit's fill generator keeps only the minimum spacing of 0.42 um from the wires of its own layer. As a measure of sensitivity, every wire capacitance of sign-off's parasitics was raised by 10% and the levels retimed with sign-off's libraries, and the flat design with those of the flat timing (run 22):
+Sign-off's extraction leaves fill shapes out (run 28), so sign-off's timing of both levels is without fill, except that the top's run reads the tile's models written with fill. The project's own extraction repeats sign-off's with every fill shape taken as grounded metal, which is an upper bound for floating fill. The hand-off SPEF files and timing models come from it. On it, with the kit's cell library and 5% derates:
 
-.. list-table:: Worst slack with every wire capacitance raised by 10%, in ns
+.. list-table:: Worst slack with the fill grounded, slow corner setup and fast corner hold, in ns (``make own-fill-timing``, run 31)
    :header-rows: 1
 
    * - timing
-     - setup, slow corner
-     - with 10% more
-     - hold, fast corner
-     - with 10% more
+     - setup, no fill
+     - setup, with fill
+     - lasts to
+     - hold, no fill
+     - hold, with fill
    * - tile
-     - +0.375
-     - +0.141
-     - +0.091
-     - +0.092
-   * - top with the tiles' models
-     - +0.915
-     - +0.557
-     - +0.086
-     - +0.091
+     - +0.168
+     - +0.101
+     - +4.2%
+     - +0.058
+     - +0.061
+   * - top with the tile's models
+     - +0.822
+     - +0.602
+     - +15.9%
+     - +0.076
+     - +0.083
    * - flat, tiles and top together
      - +0.168
-     - -0.065
+     - +0.101
+     - +4.2%
      - +0.076
-     - +0.080
+     - +0.083
 
-Setup falls by about 23 ps per percent of added wire capacitance on the tile's worst path and 36 ps on the top's, while hold gains a few picoseconds. At these rates the tile's margin lasts to a uniform rise of about 16% and the top's to about 25%. The flat design's worst path is the tile's worst path, but the flat timing, like the layout, reads the kit's cell library of revision 0.1.4, while sign-off reads the flow platform's copy of revision 0.1.3, which gives that path +0.375 ns in place of +0.168 ns. The flat margin lasts to about 7%. The SoC must therefore extract the block with its fill in place and close the block's paths on that extraction, or keep its fill farther from the block's signal wires than the kit's minimum. Uneven fill over the clock tree can also move the skew, which a uniform rise does not show.
+"Lasts to" is the uniform rise of every wire capacitance, fill included, that the setup margin with fill still covers. Shift mode has over 1.8 ns of setup margin and the same hold figures. The figures without fill are those of release 1.1 on sign-off's extraction, with the same library. Sign-off reads the flow platform's copy of the cell library (revision 0.1.3), on which the same tile path has +0.375 ns without fill, against 0.1.4 in these own checks.
 
 Clocks
 ------

@@ -457,7 +457,7 @@ Release 1.1 changes the top by an ECO on the routed release 1.0 layout, so the c
 Revisions and spare cells
 -------------------------
 
-The REVISION register (Kinghorn-VPA interface, section Registers) reads a 16-bit value that is set in metal. Each bit comes from a ``vpa_revision_bit``, which holds a high and a low tie cell, both kept through synthesis and placement, and connects the bit to the one that gives its value. A later revision moves a bit's wire from one cell of its pair to the other, which changes only Metal1 to Metal5 and their vias. The pairs are placed beside the configuration registers.
+The REVISION register (Kinghorn-VPA interface, section Registers) reads a 16-bit value that is set in metal. Each bit comes from a ``vpa_revision_bit``, which holds a high and a low tie cell, both kept through synthesis and placement, and connects the bit to the one that gives its value. A later revision moves a bit's wire from one cell of its pair to the other, which changes only Metal1 to Metal5 and their vias. The pairs are placed beside the configuration registers. Release 1.2 reads 0x0102 and is made that way: the equivalence checker compares the synthesis netlists of both releases with the tie cells taken as inputs, each point that it finds changed must be a read data register whose cone holds a revision bit, and the revision stage moves those bits' loads in the routed database and routes the touched nets again.
 
 The top carries a pool of spare cells for later metal-only changes. The pool holds 147 gates and flip-flops, about 1% of the top's own 15,391 cells at synthesis, which is enough for a fix of a few gates and registers in any unit without taking spares from another. The spares are grouped beside the units of the data flow, so that a fix in a unit finds spares near it rather than across the die. Every group has the same mix.
 
@@ -555,6 +555,49 @@ Each chain holds the registers of one clock domain, so shift needs no lockup lat
 Views and fill
 --------------
 
-Each level's Liberty models are written from sign-off's extraction of their own corner: the slow model at maximum RC, the typical at typical RC and the fast at minimum RC, each in a session with that corner alone. The top's release 1.1 ECO and its sign-off time the tiles through the tile's models so written. The release 1.0 layout under the ECO was built with models from the flow's extraction at nominal RC, and is rebuilt with them unchanged.
+Each level carries its own fill and is timed with it. The tile fills Metal1 to Metal5 inside its outline, and the top fills them outside the tiles and TopMetal1 over its whole outline, since the tiles own nothing above Metal5. TopMetal2 is left empty for the SoC. Metal fill is held in each level's database, so that the router's check, sign-off's trace and the GDS see the same shapes. Activ and GatPoly fill is added to the GDS alone, in the level's top cell, at least 1.1 um from every instance, because Activ is not a layer of the database and GatPoly fill must keep clear of the Activ fill. Each layer must reach the kit's global density of 35% to 60%, and 25% to 75% in every 800 um window (TopMetal1 25% to 70%, Activ 35% to 55%, GatPoly at least 15%).
 
-Neither level's GDS holds metal, Activ or GatPoly fill. The rows are filled with the kit's filler cells, and the SoC's chip-level fill brings every layer over the block to the kit's density rules. The Kinghorn-VPA integration document, section Fill and density, gives the densities and the timing margin that the fill may take.
+A fill shape adds capacitance to the wires beside, above and below it, and the flat setup margin without fill (+0.168 ns) lasts to about 7% more wire capacitance. Each metal layer's fill therefore keeps the largest distance from other shapes of its layer at which both levels still meet the 35% minimum with about a point to spare. The tile, whose free area is the smaller, sets every layer:
+
+.. list-table:: Fill distances, in um
+   :header-rows: 1
+
+   * - layer
+     - from any shape
+     - from clock nets, own and adjacent layers
+     - between fill shapes
+     - tile density with fill
+   * - Metal1
+     - 1.1
+     - 1.0
+     - 0.42
+     - 36.92%
+   * - Metal2
+     - 0.42
+     - 1.0
+     - 0.42
+     - 36.49%
+   * - Metal3
+     - 0.42
+     - none
+     - 0.42
+     - 36.35%
+   * - Metal4
+     - 1.2
+     - 1.0
+     - 0.42
+     - 37.13%
+   * - Metal5
+     - 2.0
+     - 1.0
+     - 2.5 in the tile, 1.0 at the top
+     - 39.24%
+   * - TopMetal1
+     - 3.0
+     - 3.0
+     - 3.0
+     - top only, 44.49%
+
+Metal2 and Metal3 keep only the kit's minimum of 0.42 um (MnFil.c), because at 0.5 um the tile falls under 35% on both. Fill also keeps 1.0 um from clock nets on their own layer and leaves the layers directly above and below them unfilled within that distance, to hold the skew against uneven fill. Metal3 takes no such distance, because the tile's Metal3 reaches 35% only with fill at 0.42 um from every wire. Nets that the timing with fill finds near failing can be given the same distance in ``flow/fill/LEVEL.keepout``; no path needed it. Fill is never thinned below a density minimum to save a path.
+
+Sign-off's extraction leaves fill out, so the project extracts each level again with every fill shape taken as grounded metal, which bounds the capacitance of floating fill from above. Both levels and the flat design are timed on that extraction, and each level's Liberty models are written from it, one corner a session: the slow model at maximum RC, the typical at typical RC and the fast at minimum RC. The top's sign-off times the tiles through the tile's models so written. Release 1.1's ECO read the tile's models written from sign-off's extraction without fill, and is rebuilt with them unchanged.

@@ -267,3 +267,43 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - unchanged
      - 3297c8f
 
+   * - :doc:`27_fill`
+     - both
+     - fill of the routed release 1.0 tile and release 1.1 top; density, and sign-off's routing, drc, lvs and frozen checks on scratch configurations
+     - not run
+     - not run
+     - not run
+     - fill only, no routing
+     - 0 (router and deck)
+     - unchanged
+     - 6bc2524
+   * - :doc:`28_extraction_with_fill`
+     - both
+     - which extraction counts fill, on one tile net and both levels; the own extraction with grounded fill
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - b3701e5
+   * - :doc:`29_timing_with_fill`
+     - both
+     - own timing of both levels and flat on trial fills with grounded fill, margin against added capacitance, models with fill
+     - own: tile +0.103, flat +0.103 (trial fill)
+     - not run
+     - own: tile +0.058, flat +0.078
+     - not run
+     - not run
+     - unchanged
+     - b3701e5
+   * - :doc:`30_revision_1_2`
+     - vpa_top
+     - release 1.2 revision in metal on the routed release 1.1 top, changed points from the equivalence checker; frozen, equiv and gatesim on a scratch configuration
+     - not run
+     - not run
+     - not run
+     - incremental route of 4 nets
+     - 0 (router)
+     - unchanged
+     - faba11b
