@@ -1,7 +1,7 @@
 Kinghorn-VPA integration
 ========================
 
-Kinghorn-VPA is delivered to the SoC as one hard macro, ``vpa_top``, on IHP SG13G2. Its six column tiles (``vpa_tile``) and eight SRAMs are already placed, routed and merged into its layout, so the SoC places one block, connects its supplies on TopMetal1, and routes over it on TopMetal2 only. The ports, operation, registers, resets and port timing seen by software and verification are specified in the Kinghorn-VPA interface. This manual gives what physical design and timing closure of the SoC need, for release 1.1. Release 1.1 is the release 1.0 layout changed by an ECO, with the same outline, pins and power pins. Figures are from run 24, the sign-off and hand-off of release 1.1, unless another run is named.
+Kinghorn-VPA is delivered to the SoC as one hard macro, ``vpa_top``, on IHP SG13G2. Its six column tiles (``vpa_tile``) and eight SRAMs are already placed, routed and merged into its layout, so the SoC places one block, connects its supplies on TopMetal1, and routes over it on TopMetal2 only. The ports, operation, registers, resets and port timing seen by software and verification are specified in the Kinghorn-VPA interface. This manual gives what physical design and timing closure of the SoC need, for release 1.2. Release 1.1 is the release 1.0 layout changed by an ECO, with the same outline, pins and power pins. Release 1.2 is release 1.1 with its REVISION value changed in metal and both levels filled. Figures with fill, the density and the timing models are from run 31, the sign-off and hand-off of release 1.2. Other figures are from run 24, the sign-off of release 1.1, whose cells and wires release 1.2 keeps but for the 14 nets that its revision routed again, unless another run is named.
 
 Views
 -----
@@ -18,13 +18,11 @@ Views
    * - ``vpa_top.lef``
      - abstract: outline, pins with their antenna areas, obstructions
    * - ``vpa_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written from sign-off's extraction of its corner, with clock tree paths on ``clk`` and ``pclk``
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written from the extraction of its corner with the fill grounded, with clock tree paths on ``clk`` and ``pclk``
    * - ``vpa_top.v``
      - final netlist, with the tiles and SRAMs as cells
    * - ``vpa_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - sign-off's extraction at maximum, typical and minimum RC
-   * - ``vpa_top_flow.spef``
-     - the flow's single extraction at nominal RC, on which the layout was closed
+     - sign-off's extraction at maximum, typical and minimum RC, repeated with every fill shape as grounded metal
    * - ``vpa_top.func.sdc``, ``vpa_top.shift.sdc``
      - the constraints of each mode, every value resolved
    * - ``vpa_tile.*``
@@ -365,13 +363,13 @@ Every input presents at most 20 fF, the load that the specification allows on th
 Timing models
 -------------
 
-Each corner's model of both levels is written from sign-off's extraction of that corner: the slow model at maximum RC, the typical at typical RC and the fast at minimum RC. Each is written in a layout session with its corner alone (``make LEVEL=vpa_tile signoff-views``, ``make LEVEL=vpa_top signoff-views``), because with several corners loaded every model would get the slow corner's clock to output. The constraints are read without ``set_driving_cell``, so that the SoC's driver is not counted twice. The top's models are written with the tile's models of the same corner. The models at nominal RC, from which the release-1.0 top is rebuilt, are still written by the flow but are not handed off. The delay arcs and clock tree paths are written without derates, and the setup and hold checks with the block's 5% derates. The SoC's own 5% derate applies to the block's arcs as to its cells.
+Each corner's model of both levels is written from the extraction of that corner with the fill grounded: the slow model at maximum RC, the typical at typical RC and the fast at minimum RC. Each is written in a layout session with its corner alone (``make fill-views``), because with several corners loaded every model would get the slow corner's clock to output. The constraints are read without ``set_driving_cell``, so that the SoC's driver is not counted twice. The top's models are written with the tile's models of the same corner. The models at nominal RC, from which the release 1.0 top is rebuilt, and those without fill, which the release 1.1 ECO reads, are still written but are not handed off. The delay arcs and clock tree paths are written without derates, and the setup and hold checks with the block's 5% derates. The SoC's own 5% derate applies to the block's arcs as to its cells.
 
 ``make handoff`` compares each model with the timing of its own layout on the same corner's parasitics: the top's with the top and its six tiles timed flat, and the tile's with the tile's netlist alone. Both sides get the same clocks, a ``sg13g2_buf_4`` driver on every input, 20 fF on every output, 5% derates, and each port group timed from zero at its clock pin. Setup and hold are what an input needs before and after the clock pin, output figures are clock to output, and insertion runs from the clock pin to every register and SRAM without derates. The top gives 20 figures a corner (the op, pix, res and APB groups and both clocks), the tile 34 (each of its 16 port groups and ``clk``). A figure fails when it differs from the layout's by more than 5% and by more than 5 ps.
 
-Measured on the release 1.1 layout (run 24), the top's models agree with the flat timing within 11 ps at the slow corner, 4 ps at the typical and 2 ps at the fast, on every one of their 20 figures a corner, and hold at ``pix_*`` and ``res_ready`` is no longer read optimistic. The tile's models agree within 12 ps on every output and clock tree path. Five of the tile's input setup figures miss, listed in ``signoff/model_misses``:
+Measured on the release 1.2 layout with its fill (run 31), the top's models agree with the flat timing within 11 ps at the slow corner and closer at the typical and fast, on every one of their 20 figures a corner. The tile's models agree within 12 ps on every output and clock tree path. Five of the tile's input setup figures miss, listed in ``signoff/model_misses``:
 
-.. list-table:: Tile model figures that miss (run 24)
+.. list-table:: Tile model figures that miss (run 31)
    :header-rows: 1
 
    * - corner
@@ -381,31 +379,31 @@ Measured on the release 1.1 layout (run 24), the top's models agree with the fla
      - difference
    * - typical
      - ``w_op_in`` setup
-     - 0.113 ns
-     - 0.120 ns
-     - -7 ps (6.2%)
+     - 0.125 ns
+     - 0.133 ns
+     - -7 ps (5.6%)
    * - fast
      - ``w_op_in`` setup
-     - 0.053 ns
-     - 0.060 ns
-     - -7 ps (11.9%)
+     - 0.057 ns
+     - 0.065 ns
+     - -7 ps (11.1%)
    * - fast
      - ``w_act_in`` setup
-     - -0.129 ns
-     - -0.122 ns
-     - -7 ps (5.8%)
+     - -0.134 ns
+     - -0.127 ns
+     - -7 ps (5.6%)
    * - fast
      - ``n_rdata`` setup
-     - 0.056 ns
-     - 0.062 ns
-     - -7 ps (11.2%)
+     - 0.066 ns
+     - 0.073 ns
+     - -7 ps (9.8%)
    * - fast
      - ``n_halo_*`` setup
-     - 0.061 ns
-     - 0.068 ns
-     - -6 ps (9.2%)
+     - 0.070 ns
+     - 0.076 ns
+     - -6 ps (8.3%)
 
-The 63 fF wire from the tile's north ``clk`` pin to the root of its tree is lumped into the pin's capacitance in the models, so the models clock the tile's registers 7 to 10 ps late at the project's ``sg13g2_buf_4`` driver. Setup at the data inputs then reads 6 to 9 ps low, which exceeds 5% only on figures under 0.13 ns, and only at the typical and fast corners, where setup has over 1.6 ns of margin. Timed again with no driving cell, model and layout agree exactly on each of these figures. The top drives each tile's ``clk`` from its own tree and times the tile through these models, and the SoC sees the tiles only through the top's models, which do not miss.
+The 66 fF wire from the tile's north ``clk`` pin to the root of its tree (63 fF without fill) is lumped into the pin's capacitance in the models, so the models clock the tile's registers 7 to 10 ps late at the project's ``sg13g2_buf_4`` driver. Setup at the data inputs then reads 6 to 9 ps low, which exceeds 5% only on figures under 0.14 ns, and only at the typical and fast corners, where setup has over 1.6 ns of margin. Timed again with no driving cell, model and layout agree exactly on each of these figures. The top drives each tile's ``clk`` from its own tree and times the tile through these models, and the SoC sees the tiles only through the top's models, which do not miss.
 
 Release 1.0's models, written from the flow's nominal extraction, missed on 1 to 4 of the top's 20 figures a corner (up to 196 ps on the ``pix_*`` clock to output) and on up to 16 of the tile's 34. Run 23 gives the comparison on the release 1.0 layout.
 
@@ -418,7 +416,7 @@ The block's input pins have no diode. Each of the 163 inputs that the design rea
 Revisions and metal-only changes
 --------------------------------
 
-Software reads the block's revision in the REVISION register at 0x014 (Kinghorn-VPA interface, section Registers): 0x00000101 in release 1.1. Release 1.0 answers that offset with 0 and ``apb_slverr``. The 16 revision bits come from pairs of tie cells (``u_config.g_revision[i].u_bit.u_high`` and ``u_low``), and a later revision moves a bit from one cell of its pair to the other in metal alone. Moving bit 1 so changed two nets and no base layer (run 26).
+Software reads the block's revision in the REVISION register at 0x014 (Kinghorn-VPA interface, section Registers): 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 answers that offset with 0 and ``apb_slverr``. The 16 revision bits come from pairs of tie cells (``u_config.g_revision[i].u_bit.u_high`` and ``u_low``), and a revision moves a bit from one cell of its pair to the other in metal alone. Release 1.2 moved bits 0 and 1 so: two loads moved, 14 nets routed again, and no cell added, removed, moved or resized (run 30).
 
 For such changes the top carries 147 spare gates and flip-flops in seven groups beside its units, named ``spare_GROUP_KIND_N`` (Kinghorn-VPA specification, section Revisions and spare cells). Their inputs are tied low through ``spare_GROUP_tie_N`` cells and their outputs are open. They are on no scan chain and no clock tree, and the SoC's tools should keep them (don't-touch). A metal-only change of the block changes Metal1 to Metal5 and their vias only, so the SoC's base layers and the block's outline, pins and TopMetal1 straps stay as delivered.
 
@@ -433,7 +431,9 @@ Not checked
 - The SDC read-back compares the project's constraints and the hand-off SDC in one kind of session, with all three corners loaded. In a session with one corner the register nearest the mean arrival can be another, which moves port slack by a few picoseconds.
 - The models are compared with the ``sg13g2_buf_4`` driver only. A stronger driver makes the differences from lumped pin capacitance smaller, and a weaker one larger.
 - The top's models are compared on the op, pix, res and APB groups and the clock tree paths. The scan, reset and test ports are not compared.
-- The release 1.1 ECO and the top's sign-off read the tile's models written from sign-off's extraction, but the frozen release 1.0 layout under the ECO was placed, routed and repaired with the tile's models at nominal RC.
+- The release 1.1 ECO read the tile's models written from sign-off's extraction without fill, and the frozen release 1.0 layout under it was placed, routed and repaired with the tile's models at nominal RC. The top's sign-off of release 1.2 reads the tile's models with fill.
 - Coupling between the SoC's TopMetal2 wires and the block's TopMetal1 and Metal5 is not extracted.
-- The block's timing with the SoC's fill in place is not known. Only the sensitivity to a uniform rise in wire capacitance was measured (Fill and density).
+- Fill is timed as grounded metal, an upper bound for its capacitance. Coupling through floating fill, and crosstalk, are not analysed. Sign-off's own timing leaves fill out.
+- Sign-off's density check is not run, because TopMetal2 is the SoC's (Fill and density).
+- Activ and GatPoly fill is not extracted.
 - The SoC's grid, its drop up to the block's pins and the electromigration of the TopMetal1 straps are the SoC's.

@@ -50,7 +50,7 @@ share_limit = args.share / 100
 floor = args.floor / 1000
 within_share = f"within {args.share:g}%"
 within_floor = f"within {args.floor:g} ps"
-print(f"model: {model_title}; layout: {flat_title}, sign-off parasitics")
+print(f"model: {model_title}; layout: {flat_title}, on the same parasitics")
 print(f"{'group':9} {'figure':16} {'model':>8} {'layout':>8} {'diff':>8} {'':>7}  verdict")
 
 keys = [key for key in model if compared(key[1])]
