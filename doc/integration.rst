@@ -269,7 +269,7 @@ The port budgets of the Kinghorn-VPA interface count from the mean clock arrival
 
 The skew over the whole ``clk`` domain, late to early, is 0.501 ns at the slow corner against the specification's 0.6 ns (own clock check), and 0.271 ns at the fast corner. The tree is balanced after it is built (run 19). The sinks include the 8 SRAM clock pins and the tiles' registers.
 
-The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver they give 2.043 and 2.335 ns (slow) and 0.896 and 1.069 ns (fast) on ``clk``, against 2.041 and 2.324 ns (slow) and 0.895 and 1.068 ns (fast) in the flat timing without derates. The figures are those of run 24, and ``pclk`` gives 0.752 and 0.822 ns (slow) in both the models and the flat timing.
+The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver the models with fill give 2.065 and 2.364 ns (slow) and 0.902 and 1.082 ns (fast) on ``clk``, against 2.063 and 2.353 ns (slow) and 0.901 and 1.081 ns (fast) in the flat timing with the fill grounded, without derates. The figures are those of run 31, and ``pclk`` gives 0.767 and 0.831 ns (slow) in the models and 0.766 and 0.830 ns in the flat timing.
 
 Resets
 ------
@@ -326,7 +326,7 @@ The block was closed against the port timing, driver and load of the Kinghorn-VP
 
 Every input presents at most 20 fF, the load that the specification allows on the SoC's side. In release 1.1 a ``sg13g2_buf_4`` stands beside each data input pin whose wire loaded the driver with more than 10 fF on the flow's extraction, and beside ``pclk``, 98 pins in all. The long wires of ``pix_*`` and ``res_ready`` from the south corners up the side strips, up to 235 fF in release 1.0, are now driven by these buffers inside the block.
 
-.. list-table:: Largest input capacitance in the models (run 24)
+.. list-table:: Largest input capacitance in the models with fill (run 31)
    :header-rows: 1
 
    * - pins
@@ -334,29 +334,29 @@ Every input presents at most 20 fF, the load that the specification allows on th
      - typical
      - fast
    * - ``clk``
-     - 18.2 fF
-     - 17.8 fF
-     - 17.5 fF
+     - 18.4 fF
+     - 18.0 fF
+     - 17.7 fF
    * - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``
-     - 13.6 fF
+     - 15.5 fF
+     - 14.5 fF
+     - 13.5 fF
+   * - ``pix_*``
+     - 13.2 fF
+     - 12.4 fF
+     - 11.7 fF
+   * - ``apb_*``, ``pclk``, ``presetn``
      - 12.8 fF
      - 12.0 fF
-   * - ``pix_*``
-     - 12.3 fF
-     - 11.6 fF
-     - 11.0 fF
-   * - ``apb_*``, ``pclk``, ``presetn``
-     - 12.1 fF
      - 11.4 fF
-     - 10.8 fF
    * - ``op_*``
-     - 10.4 fF
-     - 10.0 fF
-     - 9.6 fF
+     - 11.2 fF
+     - 10.7 fF
+     - 10.2 fF
    * - ``res_ready``
      - 5.7 fF
-     - 5.7 fF
      - 5.8 fF
+     - 5.9 fF
 
 ``clk`` keeps its 17 fF of wire to the root of the tree, since a buffer there would add to the insertion delay of every register.
 

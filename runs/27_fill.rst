@@ -296,7 +296,7 @@ Runtimes
 Not checked
 -----------
 
-- Timing with the fill in place. Sign-off's extraction of floating fill, and the rise of every wire's capacitance, are left to the extraction and timing study. The net lists ``flow/fill/vpa_tile.keepout`` and ``flow/fill/vpa_top.keepout`` are empty until it fills them.
+- Timing with the fill in place, which runs 28, 29 and 31 measure. The net lists ``flow/fill/vpa_tile.keepout`` and ``flow/fill/vpa_top.keepout`` stay empty, since no path with fill needed them (run 31).
 - Skew under the fill. Fill keeps at least 1.0 um from clock wires on every layer but Metal3, where it keeps 0.42 um and may lie directly above and below clock wires on Metal2 and Metal4.
 - The SoC's TopMetal2, whose TM2.c global minimum fails on the block alone. The project does not set sign-off's ``[decks] density``.
-- A revision of the top from ``build/top_rev``. ``make fill-top FILL_TOP_FROM=build/top_rev`` fills it the same way.
+- The revised top of ``build/top_rev``, which the Makefile now fills (``FILL_TOP_FROM``); run 31 gives its figures, equal to these on every layer.

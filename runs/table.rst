@@ -307,3 +307,13 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (router)
      - unchanged
      - faba11b
+   * - :doc:`31_release_1_2`
+     - both
+     - release 1.2: make signoff from a clean checkout with both whole runs SIGNOFF PASS and both frozen checks, own checks, hand-off, signoff run --release on both, the kit's density deck
+     - tile +0.375, top +0.883; own with fill grounded: tile +0.101, flat +0.101
+     - 0
+     - tile +0.091, top +0.086; own with fill grounded: flat +0.083
+     - fill and revision only, 14 nets routed again at the top
+     - 0 (router and deck)
+     - tile 206,589 (57.2%); top 675,675 (53.3%)
+     - 21f87e5
