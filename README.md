@@ -8,7 +8,7 @@ Kinghorn-VPA is the pixel-parallel vision and CNN array of a micro-robot navigat
 
 This is release 1.2 of Kinghorn-VPA. Both levels now carry their own fill and are timed with it, and REVISION reads 0x00000102, set in metal alone. The tile is the routed release 1.0 tile with fill added: its cells, placement, wires, pins, LEF and outline are unchanged, which its sign-off configuration holds in a `[frozen]` table against the release 1.0 layout. The top is the routed release 1.1 top with the loads of revision bits 0 and 1 moved to the other tie cell of their pairs, then filled. Its `[frozen]` table against the release 1.1 layout keeps pins, pin order, outline, placement, base layers and every connection but those two loads, and its own goals hold cells added, removed, moved and resized at 0.
 
-Release 1.2 is commit 21f87e5. From a clean checkout of it, `make signoff` built release 1.0, the release 1.1 ECO (byte for byte release 1.1's routed DEF), the revision stage and the fill of both levels, and gave SIGNOFF PASS on `vpa_tile` (30 checks, the frozen check included) and `vpa_top` (32 checks, the frozen check and goals included); the own checks passed, 11 of 11. `make handoff` then passed, and `signoff run --release` gave SIGNOFF PASS on both levels (run 31). Nothing is open at sign-off: `signoff/pending` is empty. Later commits change only documents and records.
+Release 1.2 is commit 21f87e5. From a clean checkout of it, `make signoff` built release 1.0, the release 1.1 ECO (byte for byte release 1.1's routed DEF), the revision stage and the fill of both levels, and gave SIGNOFF PASS on `vpa_tile` (30 checks, the frozen check included) and `vpa_top` (32 checks, the frozen check and goals included); the own checks passed, 11 of 11. `make handoff` then passed, and `signoff run --release` gave SIGNOFF PASS on both levels (run 31). Nothing is open at sign-off: `signoff/pending` is empty. Later commits change only documents and records, and the wording of one line of the model comparison's report.
 
 Fill goes where each level owns the layer. The tile fills Activ, GatPoly and Metal1 to Metal5 inside its outline; the top fills the same layers outside the tiles and TopMetal1 over its whole outline. TopMetal2 stays empty for the SoC. Metal fill is in each level's database and DEF, so the router's check, sign-off's trace and the GDS see the same shapes; Activ and GatPoly fill is added to the GDS alone (`make fill-tile`, `make fill-top`). Every filled layer meets the kit's density rules, globally and in every window, and the kit's density deck on the top's GDS with the tiles merged marks only the TopMetal2 minimum (run 31). Sign-off's own density check is not set and not run, because it would judge TopMetal2, which is the SoC's.
 
@@ -34,7 +34,7 @@ The hand-off views are built by `make handoff` into `build/handoff/` and read ba
 | input capacitance | 20 fF, the SoC's load | at most 18.4 fF (`clk`) in the slow model with fill | run 31, hand-off |
 | power on the workload | none set | top 53.69 mW with each tile at its own 4.72 mW (typical corner, without fill) | run 31 |
 | static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.014%, top 0.215% (VDD) on the workload; both levels added 0.229% | run 31, own IR check |
-| density | the kit's rules, global and per 800 um window | every filled layer within its range at both levels: tile 36.35% (Metal3) to 39.24% (Metal5), top 37.63% to 44.49%; TopMetal2 empty for the SoC | run 31, own density check and the kit's deck |
+| density | the kit's rules, global and per 800 um window | every filled layer within its range at both levels, globally and in every window: the tile's metal layers at 36.35% (Metal3) to 39.24% (Metal5), the top's at 37.63% (Metal5) to 44.49% (TopMetal1); TopMetal2 empty for the SoC | run 31, own density check and the kit's deck |
 | TopMetal2 | none | none in either GDS | run 31, own check |
 | scan | 2 chains a tile, 4 at the top | 16 chains shift through the routed netlists | run 31, own scan check |
 | coverage | 90% of lines and branches | tile 99.3% and 98.7%, top 99.8% and 99.5% | run 31 |
