@@ -29,8 +29,8 @@ vpa_top,exceptions,10
 vpa_top,hold_slack_ns,0.086426
 vpa_top,max_delays_ns,12.5
 vpa_top,period_ns,7.5
-vpa_top,power_mw,53.6841
+vpa_top,power_mw,53.6911
 vpa_top,setup_slack_ns,0.883438
-vpa_top,synth_cells,15391
+vpa_top,synth_cells,15414
 vpa_top,timed_endpoints,37874
-vpa_top,wire_length_um,3.831e+06
+vpa_top,wire_length_um,3.83109e+06
