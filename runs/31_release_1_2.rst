@@ -33,7 +33,7 @@ The other reports passed alike. The five listed tile figures miss by 6 to 7 ps, 
     SIGNOFF PASS vpa_tile: 30 passed; not applicable: macros, rebuilt, levels, faults
     SIGNOFF PASS vpa_top: 32 passed; not applicable: rebuilt, faults
 
-The whole sequence took 48 minutes. Both levels were then run whole again with ``--record``, SIGNOFF PASS, which renewed three of the top's rows of ``runs/signoff.csv``: power 53.68 to 53.69 mW, wire length 3.8310 to 3.8311 mm, and synthesis cells 15,391 to 15,414. The last is release 1.2's synthesis netlist, which sign-off's equivalence check takes as the reference; the layout takes no cell from it, since the revision moves wires alone.
+The whole sequence took 48 minutes. Both levels were then run whole again with ``--record``, SIGNOFF PASS, which renewed three of the top's rows of ``runs/signoff.csv``: power 53.68 to 53.69 mW, wire length 3,831.0 to 3,831.1 mm, and synthesis cells 15,391 to 15,414. The last is release 1.2's synthesis netlist, which sign-off's equivalence check takes as the reference; the layout takes no cell from it, since the revision moves wires alone.
 
 Release 1.1 against release 1.2
 -------------------------------
