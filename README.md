@@ -8,9 +8,9 @@ Kinghorn-VPA is the pixel-parallel vision and CNN array of a micro-robot navigat
 
 This is release 1.2 of Kinghorn-VPA. Both levels now carry their own fill and are timed with it, and REVISION reads 0x00000102, set in metal alone. The tile is the routed release 1.0 tile with fill added: its cells, placement, wires, pins, LEF and outline are unchanged, which its sign-off configuration holds in a `[frozen]` table against the release 1.0 layout. The top is the routed release 1.1 top with the loads of revision bits 0 and 1 moved to the other tie cell of their pairs, then filled. Its `[frozen]` table against the release 1.1 layout keeps pins, pin order, outline, placement, base layers and every connection but those two loads, and its own goals hold cells added, removed, moved and resized at 0.
 
-Release 1.2 is commit 21f87e5. From a clean checkout of it, `make signoff` built release 1.0, the release 1.1 ECO (byte for byte release 1.1's routed DEF), the revision stage and the fill of both levels, and gave SIGNOFF PASS on `vpa_tile` (30 checks, the frozen check included) and `vpa_top` (32 checks, the frozen check and goals included); the own checks passed, 11 of 11. `make handoff` then passed, and `signoff run --release` gave SIGNOFF PASS on both levels (run 31). Nothing is open at sign-off: `signoff/pending` is empty. Later commits change only documents and records, and the wording of one line of the model comparison's report.
+Release 1.2 is commit 21f87e5. From a clean checkout of it, `make signoff` built release 1.0, the release 1.1 ECO (byte for byte release 1.1's routed DEF), the revision stage and the fill of both levels, and gave SIGNOFF PASS on `vpa_tile` (30 checks, the frozen check included) and `vpa_top` (32 checks, the frozen check and goals included); the own checks passed, 11 of 11. `make handoff` then passed, `signoff run --release` gave SIGNOFF PASS on both levels, and both whole runs were repeated with `--record` (run 31). Nothing is open at sign-off: `signoff/pending` is empty. Later commits change only documents and records, and the wording of one line of the model comparison's report.
 
-Fill goes where each level owns the layer. The tile fills Activ, GatPoly and Metal1 to Metal5 inside its outline; the top fills the same layers outside the tiles and TopMetal1 over its whole outline. TopMetal2 stays empty for the SoC. Metal fill is in each level's database and DEF, so the router's check, sign-off's trace and the GDS see the same shapes; Activ and GatPoly fill is added to the GDS alone (`make fill-tile`, `make fill-top`). Every filled layer meets the kit's density rules, globally and in every window, and the kit's density deck on the top's GDS with the tiles merged marks only the TopMetal2 minimum (run 31). Sign-off's own density check is not set and not run, because it would judge TopMetal2, which is the SoC's.
+Fill goes where each level owns the layer. The tile fills Activ, GatPoly and Metal1 to Metal5 inside its outline, though GatPoly finds no legal room between its cells and stays at 22.57% against the 15% minimum; the top fills the same layers outside the tiles and TopMetal1 over its whole outline. TopMetal2 stays empty for the SoC. Metal fill is in each level's database and DEF, so the router's check, sign-off's trace and the GDS see the same shapes; Activ and GatPoly fill is added to the GDS alone (`make fill-tile`, `make fill-top`). Every filled layer meets the kit's density rules, globally and in every window, and the kit's density deck on the top's GDS with the tiles merged marks only the TopMetal2 minimum (run 31). Sign-off's own density check is not set and not run, because it would judge TopMetal2, which is the SoC's.
 
 Which figures include fill: sign-off's extraction leaves fill shapes out (run 28), so sign-off's timing, power and IR figures below are without fill, except that the top's sign-off times the tiles through the tile's models written with fill. The own checks `make own-fill-timing`, `make fill-margin` and the hand-off's models and SPEF files repeat sign-off's extraction with every fill shape as grounded metal, an upper bound for floating fill, and include it. `make own-flat-timing` and the clock checks use sign-off's extraction, without fill.
 
