@@ -24,6 +24,12 @@ set_reset_inputs $::env(RESETS)
 read_rtl -top $top -ignore_assertions {*}$blackboxes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# a release may ask synthesis for a larger late derate than layout's, so that
+# the netlist keeps time for what layout and fill lose
+if {[info exists ::env(SYNTH_LATE_DERATE)] && $::env(SYNTH_LATE_DERATE) ne ""} {
+  set_timing_derate -late $::env(SYNTH_LATE_DERATE) -cell_delay -net_delay
+}
+
 synthesize -effort high -stages $build/synth_stages
 
 # results

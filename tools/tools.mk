@@ -12,7 +12,7 @@ define synthesize
 	mkdir -p $(BUILD)/logs
 	TOP=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) LIB_FILES="$(SLOW_LIBS) $(MACRO_SLOW_LIBS)" \
 	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" BLACKBOXES="$(BLACKBOXES)" \
-	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC) RESETS="$(RESETS)" \
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC) RESETS="$(RESETS)" SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) \
 	$(SYNTHESIS) tools/synth.tcl > $(BUILD)/logs/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(BUILD)/logs/synth.log
@@ -97,4 +97,33 @@ define changed_points
 	$(PYTHON_EXE) scripts/eco_points.py read --report $(3)/report.json --status $$(cat $(3)/status) \
 	  --netlist $(2) --out $(4) > $(3)/points.log 2>&1 || { cat $(3)/points.log; exit 1; }
 	cat $(3)/points.log
+endef
+
+# $(call sequential_equivalence,OLD,NEW,FOLDER,REPORT): two netlists of the
+# level equal at every output in every cycle from a reset of two clocks, with
+# registers free to differ and scan held off. Only an exit of 0 passes.
+define sequential_equivalence
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	cp $(1) $(3)/in/old.v
+	cp $(2) $(3)/in/new.v
+	printf '%s\n' \
+	  "input_paths: ['in/old.v', 'in/new.v']" \
+	  "verilog_design1_top: '$(LEVEL)'" \
+	  "verilog_design2_top: '$(LEVEL)'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(realpath $(SLOW_LIBS) $(MACRO_SLOW_LIBS))))]" \
+	  "mode: reset" \
+	  "clock: [$(subst $(eval) ,$(comma) ,$(CLOCKS))]" \
+	  "reset: {$(RESETS): 0}" \
+	  "reset_cycles: 2" \
+	  "constants: {scan_en: 0}" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  > $(3)/job.yaml
+	cd "$$(realpath $(3))" && { $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; echo $$? > status; }
+	grep -E 'Verdict' $(3)/eqcheck.log > $(4).part || { tail -5 $(3)/eqcheck.log; echo "FAIL  no verdict in $(3)/eqcheck.log"; exit 1; }
+	test "$$(cat $(3)/status)" = 0 || { cat $(4).part; echo "FAIL  the netlists differ, or no answer (exit $$(cat $(3)/status))"; exit 1; }
+	mv $(4).part $(4)
+	cat $(4)
 endef
