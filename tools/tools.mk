@@ -99,10 +99,11 @@ define changed_points
 	cat $(3)/points.log
 endef
 
-# $(call sequential_equivalence,OLD,NEW,FOLDER,REPORT): two netlists of the
-# level equal at every output in every cycle from a reset of two clocks, with
-# registers free to differ and scan held off. Only an exit of 0 passes.
-define sequential_equivalence
+# $(call netlists_equal,OLD,NEW,FOLDER,REPORT,MODE): two netlists of the level
+# equal, with scan held off. In mode strict every register pairs with its
+# namesake; in mode reset the outputs are equal in every cycle after a reset
+# of two clocks, with registers free to differ. Only an exit of 0 passes.
+define netlists_equal
 	rm -rf $(3)
 	mkdir -p $(3)/in
 	cp $(1) $(3)/in/old.v
@@ -112,11 +113,11 @@ define sequential_equivalence
 	  "verilog_design1_top: '$(LEVEL)'" \
 	  "verilog_design2_top: '$(LEVEL)'" \
 	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(realpath $(SLOW_LIBS) $(MACRO_SLOW_LIBS))))]" \
-	  "mode: reset" \
+	  "mode: $(5)" \
 	  "clock: [$(subst $(eval) ,$(comma) ,$(CLOCKS))]" \
-	  "reset: {$(RESETS): 0}" \
-	  "reset_cycles: 2" \
+	  $(if $(filter reset,$(5)),"reset: {$(RESETS): 0}" "reset_cycles: 2") \
 	  "constants: {scan_en: 0}" \
+	  "max_reported_differences: 100000" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 1800" \
 	  "report_json: report.json" \
