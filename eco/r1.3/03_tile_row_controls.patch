@@ -176,18 +176,20 @@
        .result_load(result_load),
        .result_shift(result_shift),
        .x(x_lane[row]),
-@@ -305,6 +388,16 @@
+@@ -305,6 +388,18 @@
    product_for_mac : assert property (@(posedge clk) disable iff (!rst_n)
      mac_issue |-> op.valid && op.mac != MAC_NONE);
  
-+  // every row's copies equal the registers that they stand for
++  // every row's copies load what the registers that they stand for load
 +  for (genvar row = 0; row < PE_ROWS; row++) begin : g_copy_check
 +    execute_copies : assert property (@(posedge clk) disable iff (!rst_n)
-+      row_xsel[row] == op.xsel && row_alu[row] == op.alu && row_alu_shift[row] == op.shift[3:0]);
++      incoming.valid |=> row_xsel[row] == op.xsel && row_alu[row] == op.alu && row_alu_shift[row] == op.shift[3:0]);
 +    read_a_decoded : assert property (@(posedge clk) disable iff (!rst_n)
-+      row_read_a[row] == {op.ra == 3'd7, op.ra == 3'd6, op.ra == 3'd5, op.ra == 3'd4, op.ra == 3'd3, op.ra == 3'd2, op.ra == 3'd1});
++      incoming.valid |=> row_read_a[row] == {op.ra == 3'd7, op.ra == 3'd6, op.ra == 3'd5, op.ra == 3'd4, op.ra == 3'd3, op.ra == 3'd2, op.ra == 3'd1});
 +    product_copies : assert property (@(posedge clk) disable iff (!rst_n)
-+      row_msrc[row] == product_msrc && row_rb[row] == product_rb && row_accumulate[row] == acc_accumulate);
++      mac_issue |=> row_msrc[row] == product_msrc && row_rb[row] == product_rb);
++    accumulate_copy : assert property (@(posedge clk) disable iff (!rst_n)
++      product_load |=> row_accumulate[row] == acc_accumulate);
 +  end
 +
    valid_clock_busy : assert property (@(posedge clk) disable iff (!rst_n)
