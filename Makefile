@@ -46,12 +46,13 @@ include tools/tools.mk
 # Release 1.1 is an ECO on the routed release 1.0 top. Release 1.2 changes
 # it in metal alone and fills both levels. Each release's sources are the
 # frozen ones with its patches applied, in a copy.
-RELEASE := r1.2
+RELEASE := r1.3
 RELEASE_SOURCE := build/$(RELEASE)
 ECO_SOURCE := build/r1.1
 ECO_TOP := build/top_eco
-TILE_FINAL := build/tile_fill
-TOP_FINAL := build/top_fill
+TILE_FINAL := build/tile13_fill
+TOP_FINAL := build/top13_fill
+TILE_ROUTED := build/tile13
 FILL_TOP_FROM := build/top_rev
 
 .PHONY: synth-tile place-tile synth-top place-top ci-flow equiv-tile check-floorplan-fails flow-checks-fails
@@ -67,7 +68,8 @@ place-top:
 	$(MAKE) LEVEL=vpa_top place
 
 equiv-tile:
-	$(MAKE) LEVEL=vpa_tile equiv
+	$(MAKE) release-source
+	$(TILE13_MAKE) equiv
 route-tile:
 	$(MAKE) LEVEL=vpa_tile route
 gds-tile:
@@ -75,10 +77,11 @@ gds-tile:
 views-tile:
 	$(MAKE) LEVEL=vpa_tile views
 
-# the tile through placement, with the checks that a landing needs and
-# their failures on bad inputs
+# the release's tile through placement, with the checks that a landing needs
+# and their failures on bad inputs
 ci-flow:
-	$(MAKE) LEVEL=vpa_tile place flow-checks check-floorplan flow-checks-fails check-floorplan-fails
+	$(MAKE) release-source
+	$(TILE13_MAKE) place flow-checks check-floorplan flow-checks-fails check-floorplan-fails
 
 synth: $(BUILD)/synth.v
 place: $(BUILD)/7_detail_place.odb
@@ -88,7 +91,7 @@ views: $(BUILD)/$(LEVEL).lef $(addprefix $(BUILD)/$(LEVEL)_,$(addsuffix .lib,$(V
 
 # A sub-make inherits the command line, so the tile's run states every
 # setting that the top's run or the ECO's may have set.
-TILE_MAKE = $(MAKE) LEVEL=vpa_tile BUILD=build/tile ECO= FROZEN= DESIGN_JSON=designs/vpa_tile.json \
+TILE_MAKE = $(MAKE) LEVEL=vpa_tile BUILD=build/tile ECO= FROZEN= REVISION_FROM= RELEASE_SETTINGS= SYNTH_LATE_DERATE= DESIGN_JSON=designs/vpa_tile.json \
   MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS= MACRO_TYP_LIBS= MACRO_GDS=
 
 # the top reads the tile's routed views
@@ -134,6 +137,10 @@ flow-checks-fails: $(BUILD)/7_detail_place.odb
 	grep -E '^FAIL' build/syn/flow_checks_bad.txt | head -3
 	grep -q 'matches nothing' build/syn/flow_checks_bad.txt
 	grep -q 'unconstrained endpoints' build/syn/flow_checks_bad.txt
+	if STAGE=7_detail_place SDC=tests/cases/flow_bad/no_clock.sdc \
+	    $(call layout_check,flow/checks.tcl) > build/syn/flow_checks_no_clock.txt 2>&1; then \
+	  echo "the flow checks passed registers without a clock"; exit 1; fi
+	grep -m2 'unclocked register pin' $(BUILD)/reports/checks_no_clock.txt
 	if BUILD=build/syn DESIGN=tests/cases/flow_bad/macros.def SDC=tests/cases/flow_bad/macros.sdc \
 	    MACRO_LEFS=$(KIT)/sg13g2_sram/lef/$(SRAM).lef MACRO_SLOW_LIBS=$(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib \
 	    $(call layout_check,flow/checks.tcl) > build/syn/flow_checks_macros.txt 2>&1; then \
@@ -149,10 +156,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LEVEL_FILES := flow/common.tcl $(LAYOUT_HOOKS) $(wildcard flow/$(LEVEL)/*.tcl) $(wildcard constraints/$(LEVEL).*.sdc)
+# a later release's own settings for the level, which its stages read
+export RELEASE_SETTINGS ?=
+LEVEL_FILES := flow/common.tcl $(LAYOUT_HOOKS) $(wildcard flow/$(LEVEL)/*.tcl) $(wildcard constraints/$(LEVEL).*.sdc) $(RELEASE_SETTINGS)
 
 $(BUILD)/synth.inputs: $(DESIGN_JSON) $(RTL_FILES) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) tools/synth.tcl $(wildcard constraints/$(LEVEL).*.sdc) FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTHESIS_VERSION))
+	$(call stamp,$(RTL_FILES) $(SYNTHESIS_VERSION) $(SYNTH_LATE_DERATE))
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	$(call synthesize)
 
@@ -210,7 +219,10 @@ $(BUILD)/10_detail_route.odb: THREADS = 8
 $(BUILD)/10_detail_route.odb: $(BUILD)/10_detail_route.inputs $(BUILD)/9_global_route.odb
 	$(call layout,flow/detail_route.tcl,10_detail_route)
 
-ifeq ($(ECO),)
+ifneq ($(REVISION_FROM),)
+# a revision in metal on the routed level in $(REVISION_FROM)
+include flow/eco/revision_from.mk
+else ifeq ($(ECO),)
 $(BUILD)/11_final.inputs: flow/finish.tcl $(BUILD)/10_detail_route.inputs FORCE
 	$(call stamp)
 $(BUILD)/final.def: $(BUILD)/11_final.inputs $(BUILD)/10_detail_route.odb flow/def_vias.py
@@ -388,7 +400,7 @@ TOP_STAGE_NOTE := vpa_top netlist $(notdir $(TOP_NETLIST))$(if $(TOP_ROUTED),, (
 OWN_LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 OWN_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 OWN_LIBS_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
-TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(SRAM).lef build/tile/vpa_tile.lef
+TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE_ROUTED)/vpa_tile.lef
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/sg13g2_sram/verilog/$(SRAM).v
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
@@ -406,11 +418,11 @@ define own_parasitics
 	@cat $@
 endef
 
-$(CHECKS)/parasitics/vpa_tile.source: build/tile/final.def build/tile/11_final.odb scripts/signoff_parasitics.py scripts/level_parasitics.tcl
-	$(call own_parasitics,vpa_tile,build/tile/final.def,build/tile/11_final.odb,$(OWN_LIBS_slow))
+$(CHECKS)/parasitics/vpa_tile.source: $(TILE_ROUTED)/final.def $(TILE_ROUTED)/11_final.odb scripts/signoff_parasitics.py scripts/level_parasitics.tcl
+	$(call own_parasitics,vpa_tile,$(TILE_ROUTED)/final.def,$(TILE_ROUTED)/11_final.odb,$(OWN_LIBS_slow))
 
 $(CHECKS)/parasitics/vpa_top.source: $(TOP_DEF) $(TOP_DATABASE) scripts/signoff_parasitics.py scripts/level_parasitics.tcl
-	$(call own_parasitics,vpa_top,$(TOP_DEF),$(TOP_DATABASE),$(OWN_LIBS_slow) build/tile/vpa_tile_slow.lib)
+	$(call own_parasitics,vpa_top,$(TOP_DEF),$(TOP_DATABASE),$(OWN_LIBS_slow) $(TILE_ROUTED)/vpa_tile_slow.lib)
 
 # flat timing of the top with every tile, by mode and corner; each report
 # holds the timing, clock and slew sections
@@ -420,7 +432,7 @@ FLAT_REPORTS := $(addprefix $(CHECKS)/flat/,$(addsuffix .rpt,$(FLAT_RUNS)))
 # $(call own_flat,MODE,CORNER)
 define own_flat
 	mkdir -p $(@D)
-	MODE=$(1) CORNER=$(2) REPORT=$@ LIBS="$(OWN_LIBS_$(2))" NETLISTS="$(TOP_NETLIST) build/tile/final.v" \
+	MODE=$(1) CORNER=$(2) REPORT=$@ LIBS="$(OWN_LIBS_$(2))" NETLISTS="$(TOP_NETLIST) $(TILE_ROUTED)/final.v" \
 	TOP=vpa_top PART=vpa_tile CLOCK_PORT=clk SDC=constraints/vpa_top.$(1).sdc PART_SDC=constraints/vpa_tile.$(1).sdc \
 	TOP_SPEF=$(CHECKS)/parasitics/vpa_top_$(2).spef PART_SPEF=$(CHECKS)/parasitics/vpa_tile_$(2).spef \
 	NOTES="$(TOP_STAGE_NOTE); $$(cat $(CHECKS)/parasitics/vpa_top.source); $$(cat $(CHECKS)/parasitics/vpa_tile.source)" \
@@ -429,7 +441,7 @@ define own_flat
 	  $(call layout_check,scripts/flat_timing.tcl) > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
 endef
 
-$(FLAT_REPORTS): $(CHECKS)/flat/%.rpt: $(TOP_NETLIST) build/tile/final.v scripts/flat_timing.tcl \
+$(FLAT_REPORTS): $(CHECKS)/flat/%.rpt: $(TOP_NETLIST) $(TILE_ROUTED)/final.v scripts/flat_timing.tcl \
     $(CHECKS)/parasitics/vpa_top.source $(CHECKS)/parasitics/vpa_tile.source $(wildcard constraints/*.sdc)
 	$(call own_flat,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
 
@@ -497,7 +509,7 @@ own-floorplan-fails:
 # cells of hold repair over the standard-cell area of each routed level
 own-hold-share:
 	@status=0; \
-	$(PYTHON_EXE) scripts/check_hold_share.py --level vpa_tile --def build/tile/final.def --before build/tile/7_detail_place.def \
+	$(PYTHON_EXE) scripts/check_hold_share.py --level vpa_tile --def $(TILE_ROUTED)/final.def --before $(TILE_ROUTED)/7_detail_place.def \
 	  --lef $(TECH_LEF) $(CELL_LEF) --limit $(HOLD_SHARE_LIMIT) || status=1; \
 	$(PYTHON_EXE) scripts/check_hold_share.py --level vpa_top --def $(TOP_FINAL)/final.def --before build/top/7_detail_place.def \
 	  --lef $(TOP_LEFS) --limit $(HOLD_SHARE_LIMIT) || status=1; \
@@ -512,7 +524,7 @@ own-hold-share-fails:
 # static IR drop of the levels added per rail; the layout tool's analysis
 # stands in for a level that sign-off has not measured, with the tile's own
 # power on each tile of the top
-$(CHECKS)/ir/vpa_tile.txt: build/tile/11_final.odb scripts/level_ir.tcl
+$(CHECKS)/ir/vpa_tile.txt: $(TILE_ROUTED)/11_final.odb scripts/level_ir.tcl
 	mkdir -p $(@D)
 	LEVEL_NAME=vpa_tile DESIGN=$< LIBS="$(word 1,$(OWN_LIBS_typ))" SDC=constraints/vpa_tile.func.sdc PART_POWER= REPORT=$@ \
 	  $(call layout_check,scripts/level_ir.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
@@ -552,13 +564,13 @@ own-top-metal2-fails:
 # and in every window, and any other layer may be under a minimum only.
 TILE_FILLED := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5
 TOP_FILLED := $(TILE_FILLED) TopMetal1
-own-density: build/tile_fill/final.gds build/top_fill/final.gds
+own-density: $(TILE_FINAL)/final.gds $(TOP_FINAL)/final.gds
 	@mkdir -p $(CHECKS)/density
 	@status=0; \
-	$(PYTHON_EXE) scripts/measure_density.py build/tile_fill/final.gds --filled $(TILE_FILLED) \
+	$(PYTHON_EXE) scripts/measure_density.py $(TILE_FINAL)/final.gds --filled $(TILE_FILLED) \
 	  > $(CHECKS)/density/tile_fill.txt || status=1; \
 	cat $(CHECKS)/density/tile_fill.txt; \
-	$(PYTHON_EXE) scripts/measure_density.py build/top_fill/final.gds --filled $(TOP_FILLED) \
+	$(PYTHON_EXE) scripts/measure_density.py $(TOP_FINAL)/final.gds --filled $(TOP_FILLED) \
 	  > $(CHECKS)/density/top_fill.txt || status=1; \
 	cat $(CHECKS)/density/top_fill.txt; exit $$status
 own-density-fails:
@@ -577,16 +589,16 @@ own-density-fails:
 	  echo "the density check passed a missing layout"; exit 1; fi
 
 # every scan chain of both levels' netlists shifted through, top and tiles
-$(CHECKS)/scan/vpa_tile.log: build/tile/final.v build/tile/chains.json tb/scan_shift_tb.sv scripts/scan_lengths.py
+$(CHECKS)/scan/vpa_tile.log: $(TILE_ROUTED)/final.v $(TILE_ROUTED)/chains.json tb/scan_shift_tb.sv scripts/scan_lengths.py
 	mkdir -p $(@D)
 	$(call simulate,scan_shift_tb) $(SIMULATE_NETLIST) $(CELL_MODELS) $< tb/scan_shift_tb.sv \
-	  $$($(PYTHON_EXE) scripts/scan_lengths.py build/tile/chains.json) > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	  $$($(PYTHON_EXE) scripts/scan_lengths.py $(TILE_ROUTED)/chains.json) > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
-$(CHECKS)/scan/vpa_top.log: $(TOP_NETLIST) build/tile/final.v $(TOP_FINAL)/chains.json build/tile/chains.json tb/scan_shift_tb.sv scripts/scan_lengths.py
+$(CHECKS)/scan/vpa_top.log: $(TOP_NETLIST) $(TILE_ROUTED)/final.v $(TOP_FINAL)/chains.json $(TILE_ROUTED)/chains.json tb/scan_shift_tb.sv scripts/scan_lengths.py
 	mkdir -p $(@D)
 	$(call simulate,scan_shift_tb) $(call simulate_define,SCAN_TOP) $(SIMULATE_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
-	  $(TOP_NETLIST) build/tile/final.v tb/scan_shift_tb.sv \
-	  $$($(PYTHON_EXE) scripts/scan_lengths.py $(TOP_FINAL)/chains.json $(TOP_NETLIST) vpa_tile build/tile/chains.json) \
+	  $(TOP_NETLIST) $(TILE_ROUTED)/final.v tb/scan_shift_tb.sv \
+	  $$($(PYTHON_EXE) scripts/scan_lengths.py $(TOP_FINAL)/chains.json $(TOP_NETLIST) vpa_tile $(TILE_ROUTED)/chains.json) \
 	  > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 
@@ -595,9 +607,9 @@ own-scan-shift: $(CHECKS)/scan/vpa_tile.log $(CHECKS)/scan/vpa_top.log
 	@for log in $^; do echo "$$log:"; grep -E '^chain|PASS' $$log | sed 's/^/  /'; done
 own-scan-shift-fails:
 	mkdir -p $(CHECKS)/cases
-	$(PYTHON_EXE) tests/cases/scan_cut/cut_link.py build/tile/final.v build/tile/chains.json $(CHECKS)/cases/vpa_tile_cut.v
+	$(PYTHON_EXE) tests/cases/scan_cut/cut_link.py $(TILE_ROUTED)/final.v $(TILE_ROUTED)/chains.json $(CHECKS)/cases/vpa_tile_cut.v
 	if $(call simulate,scan_shift_tb) $(SIMULATE_NETLIST) $(CELL_MODELS) $(CHECKS)/cases/vpa_tile_cut.v tb/scan_shift_tb.sv \
-	    $$($(PYTHON_EXE) scripts/scan_lengths.py build/tile/chains.json) > $(CHECKS)/cases/scan_cut.log 2>&1; then \
+	    $$($(PYTHON_EXE) scripts/scan_lengths.py $(TILE_ROUTED)/chains.json) > $(CHECKS)/cases/scan_cut.log 2>&1; then \
 	  echo "the scan shift passed a cut chain"; exit 1; fi
 	grep -E 'bits came out wrong' $(CHECKS)/cases/scan_cut.log
 
@@ -609,9 +621,9 @@ $(CHECKS)/reset_x/rtl.log: $(RELEASE_SOURCE)/design.json $(TOP_RTL_FILES) tb/res
 	$(call simulate,reset_x_tb) $(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL_FILES) tb/reset_x_tb.sv > $@.part 2>&1 \
 	  || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
-$(CHECKS)/reset_x/netlist.log: $(TOP_NETLIST) build/tile/final.v tb/reset_x_tb.sv
+$(CHECKS)/reset_x/netlist.log: $(TOP_NETLIST) $(TILE_ROUTED)/final.v tb/reset_x_tb.sv
 	mkdir -p $(@D)
-	$(call simulate,reset_x_tb) $(SIMULATE_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(TOP_NETLIST) build/tile/final.v \
+	$(call simulate,reset_x_tb) $(SIMULATE_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(TOP_NETLIST) $(TILE_ROUTED)/final.v \
 	  tb/reset_x_tb.sv > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 
@@ -635,6 +647,7 @@ own-reset-x-fails:
 # A later release applies those of each release before it first.
 RELEASE_CHAIN_r1.1 := r1.1
 RELEASE_CHAIN_r1.2 := r1.1 r1.2
+RELEASE_CHAIN_r1.3 := r1.1 r1.2 r1.3
 RELEASE_PATCHES := $(foreach release,$(RELEASE_CHAIN_$(RELEASE)),$(sort $(wildcard eco/$(release)/*.patch)))
 .PHONY: release-source
 release-source: $(RELEASE_SOURCE)/design.json
@@ -659,51 +672,64 @@ frozen-except:
 	$(PYTHON_EXE) scripts/frozen_except.py $(ECO_TOP)/cones.patch signoff/r1.1/vpa_top.toml
 
 include flow/eco/revision.mk
+include flow/r1.3/release.mk
 
 # landing checks
 .PHONY: ci early-tile early-top
 ci:
 	scripts/ci.sh
 
-# early sign-off: constraints and taps before routing
+# early sign-off: constraints and taps before routing, on the release's tile
+# placed and on its top's synthesis
 early-tile:
-	$(MAKE) LEVEL=vpa_tile place
-	signoff run signoff/vpa_tile.toml --early build/tile/7_detail_place.def --out build/signoff/early_tile
+	$(MAKE) release-source
+	$(TILE13_MAKE) place
+	signoff run signoff/vpa_tile.toml --early $(TILE13)/7_detail_place.def --out build/signoff/early_tile
 
-early-top: release-source
+early-top:
 	$(MAKE) release-source RELEASE=r1.1
+	$(MAKE) release-source RELEASE=r1.2
+	$(MAKE) release-source
 	$(MAKE) LEVEL=vpa_tile gds views signoff-views
-	$(MAKE) fill-tile fill-views-tile
-	$(REVISION_SYNTH_MAKE) synth
-	signoff run signoff/vpa_top.toml --early $(REVISION_TOP)/synth.v --out build/signoff/early_top
+	$(TOP13_MAKE) synth
+	signoff run signoff/vpa_top.toml --early $(TOP13)/synth.v --out build/signoff/early_top
 
 # each release's layouts from committed files: 1.0 in build/tile and
-# build/top, 1.1 in build/top_eco, 1.2 in build/tile_fill and build/top_fill
-.PHONY: release-1.0 release-1.1 release-1.2 fill-views-tile
+# build/top, 1.1 in build/top_eco, 1.2 in build/tile_fill and build/top_fill,
+# 1.3 in build/tile13_fill and build/top13_fill
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 fill-views-tile
 release-1.0:
 	$(MAKE) LEVEL=vpa_tile gds views
 	$(MAKE) LEVEL=vpa_top gds views
 release-1.1:
 	$(MAKE) LEVEL=vpa_tile gds views
 	$(MAKE) eco-top
-release-1.2: release-source
+release-1.2:
+	$(MAKE) release-source RELEASE=r1.2
 	$(MAKE) LEVEL=vpa_tile gds views
-	$(MAKE) fill-tile fill-views-tile
+	$(MAKE) fill-tile
+	$(MAKE) fill-views-tile TILE_FINAL=build/tile_fill TOP_FINAL=build/top_fill TILE_ROUTED=build/tile CHECKS=build/checks_r1.2
 	$(MAKE) revision-top
 	$(MAKE) fill-top
+release-1.3: release-1.2
+	$(MAKE) tile-1.3
+	$(MAKE) fill-tile-1.3 fill-views-tile
+	$(MAKE) revision-top-1.3
+	$(MAKE) fill-top-1.3
 
 # the tile's models with its fill, which the top's sign-off reads
 fill-views-tile:
 	$(MAKE) $(foreach corner,$(VIEW_CORNERS),$(TILE_FINAL)/signoff_views/vpa_tile_$(corner).lib)
 
-# every level from a clean checkout to GDS, then sign-off and the own checks
+# every level from a clean checkout to GDS, then sign-off and the own checks;
+# the tile's [frozen] table compares with release 1.2's tile
 .PHONY: signoff handoff
-signoff: release-source
-	$(MAKE) LEVEL=vpa_tile gds views
-	$(MAKE) fill-tile fill-views-tile
+signoff: release-1.2
+	$(MAKE) tile-1.3
+	$(MAKE) fill-tile-1.3 fill-views-tile
 	signoff run signoff/vpa_tile.toml --out build/signoff/vpa_tile
-	$(MAKE) revision-top revision-points-fails
-	$(MAKE) fill-top
+	$(MAKE) revision-top-1.3 revision-points-fails
+	$(MAKE) fill-top-1.3
 	signoff run signoff/vpa_top.toml --out build/signoff/vpa_top
 	$(MAKE) own-checks
 
@@ -716,7 +742,7 @@ HANDOFF_MODES := func shift
 .PHONY: handoff-views handoff-fails handoff-lef-fails handoff-sdc-fails handoff-liberty-fails handoff-signoff-views-fails
 
 # every view of both filled levels
-handoff: release-1.2
+handoff: release-1.3
 	$(MAKE) fill-views
 	$(MAKE) handoff-fails
 	$(MAKE) handoff-views
@@ -868,9 +894,9 @@ $(HANDOFF_REPORTS)/files.txt: $(HANDOFF_VIEWS)
 	mkdir -p $(@D)
 	cd $(HANDOFF) && for view in $(notdir $^); do \
 	  printf '%-28s %12s  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -c1-16); done > reports/files.txt
-$(HANDOFF_REPORTS)/scan.txt: $(TOP_FINAL)/chains.json build/tile/chains.json $(HANDOFF)/vpa_top.v scripts/scan_table.py
+$(HANDOFF_REPORTS)/scan.txt: $(TOP_FINAL)/chains.json $(TILE_ROUTED)/chains.json $(HANDOFF)/vpa_top.v scripts/scan_table.py
 	mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/scan_table.py $(TOP_FINAL)/chains.json $(HANDOFF)/vpa_top.v vpa_tile build/tile/chains.json > $@.part
+	$(PYTHON_EXE) scripts/scan_table.py $(TOP_FINAL)/chains.json $(HANDOFF)/vpa_top.v vpa_tile $(TILE_ROUTED)/chains.json > $@.part
 	mv $@.part $@
 $(HANDOFF_REPORTS)/summary.txt: $(HANDOFF_REPORTS)/files.txt $(HANDOFF_REPORTS)/scan.txt $(HANDOFF_CHECKS)
 	for report in $(HANDOFF_CHECKS); do echo "$$(basename $$report): $$(grep -E '^(pass|open|FAIL)  ' $$report | tail -1)"; done > $@

@@ -21,19 +21,45 @@ if {$::env(LAYOUT_HOOKS) ne ""} { source $::env(LAYOUT_HOOKS) }
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
+# A spare flop is unclocked by design, its clock pin tied low until an ECO
+# uses it, and is counted apart.
+proc spare_clock_pin {text} {
+  set pin [get_pins -quiet $text]
+  if {$pin eq "" || ![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} { return 0 }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return 0 }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {![string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} { return 0 }
+  }
+  return 1
+}
+
 # unconstrained endpoints, unclocked registers and loops
 # an input without a delay passes only if a maximum delay bounds its paths, as
 # for asynchronous resets
 tee -variable log -quiet { check_setup -verbose }
 set listed 0
 set kind ""
+set spare_flops 0
 foreach line [split $log \n] {
   set text [string trim $line]
   if {$text eq ""} continue
   if {[string match Warning* $text]} {
-    set kind [expr {[string match "*missing set_input_delay*" $text] ? "input" : "other"}]
+    if {[string match "*missing set_input_delay*" $text]} {
+      set kind input
+    } elseif {[string match "*unclocked register/latch pins*" $text]} {
+      set kind unclocked
+    } else {
+      set kind other
+    }
     set listed 0
-    if {$kind ne "input"} { lappend failures "constraints: $text" }
+    if {$kind eq "other"} { lappend failures "constraints: $text" }
+  } elseif {$kind eq "unclocked"} {
+    if {[spare_clock_pin $text]} {
+      incr spare_flops
+    } elseif {[incr listed] <= 5} {
+      lappend failures "constraints: unclocked register pin $text"
+    }
   } elseif {$kind eq "input"} {
     if {[llength [find_timing_paths -from [get_ports $text] -path_delay max]] == 0} {
       lappend failures "constraints: input $text has neither a delay nor a bound"
@@ -81,6 +107,7 @@ foreach net {VDD VSS} {
   }
 }
 
+puts "flow checks: $spare_flops clock pins of spare flops tied low"
 set file [open $build/reports/checks_[file rootname [file tail $::env(SDC)]].txt w]
 foreach failure $failures { puts $file $failure }
 close $file

@@ -10,7 +10,14 @@ set design_margins {}
 set setup_margins {}
 set clock_tree_extra {}
 set via_resistances {}
+set die_size {}
+set spare_groups {}
 source flow/$level/settings.tcl
+
+# a later release's own settings for the level
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+  source $::env(RELEASE_SETTINGS)
+}
 
 proc read_timing {} {
   foreach lib $::slow_libs { read_liberty $lib }

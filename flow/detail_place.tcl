@@ -1,6 +1,18 @@
 source flow/common.tcl
 load_stage 6_scan_stitch
 
+# spare cells, after the scan chains are stitched so that none joins them
+if {[llength $spare_groups]} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set eco_spares {}
+  source flow/eco/spares.tcl
+  foreach inst $eco_spares {
+    $inst setDoNotTouch 1
+  }
+  global_connect
+}
+
 # ports and electrical rules
 estimate_parasitics -placement
 buffer_ports

@@ -53,11 +53,11 @@ foreach line [split $text \n] {
   if {[regexp {^Found (\d+) (partially )?unannotated drivers} $name -> count]} {
     incr counted $count
   } elseif {$name ne ""} {
-    if {[lsearch -glob $parts [lindex [split $name /] 0]] >= 0} {
-      incr inside
-    } elseif {[unloaded_driver $name]} {
+    if {[unloaded_driver $name]} {
       incr unloaded
       incr counted -1
+    } elseif {[lsearch -glob $parts [lindex [split $name /] 0]] >= 0} {
+      incr inside
     } else {
       incr outside
       if {$outside <= 10} { say "unannotated: $name" }
@@ -65,7 +65,7 @@ foreach line [split $text \n] {
   }
 }
 if {$counted != $inside + $outside} { error "parasitic annotation report not understood" }
-say "note: $unloaded drivers of $::env(TOP) drive no pin, so they have no wire to annotate"
+say "note: $unloaded drivers drive no pin, such as spare cells' outputs, so they have no wire to annotate"
 verdict timing [expr {$inside == 0}] "$inside drivers inside the [llength $parts] parts lack parasitics"
 if {$::env(CLOCK_TREE) eq "built"} {
   verdict timing [expr {$outside == 0}] "$outside drivers of $::env(TOP) lack parasitics"

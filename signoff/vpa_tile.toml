@@ -1,21 +1,37 @@
 include = "signoff/vpa_tile.limits.toml"
-# release 1.2: the frozen RTL and bench with the patches of eco/r1.1 and
-# eco/r1.2, laid out by make release-source
-design = "build/r1.2/designs/vpa_tile.json"
+# release 1.3: the frozen RTL and bench with the patches of eco/r1.1 to
+# eco/r1.3, laid out by make release-source
+design = "build/r1.3/designs/vpa_tile.json"
 
-# release 1.2: the routed release 1.0 tile with its fill
+# release 1.3: the tile built again from its revised RTL, with its fill
 [files]
-synth = "build/tile/synth.v"
-def = "build/tile_fill/final.def"
-gds = "build/tile_fill/final.gds"
+synth = "build/tile13/synth.v"
+def = "build/tile13_fill/final.def"
+gds = "build/tile13_fill/final.gds"
 
-# fill only: every cell, connection, wire below the fill and pin as routed
-# in release 1.0, and nothing above Metal5
+# the abstract that the top is routed to: ports, pins, pin order and outline
+# as in the routed release 1.2 tile
 [frozen]
-start = "build/tile/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.2 adds metal fill to the routed release 1.0 tile and changes nothing else"
+start = "build/tile_fill/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 builds the tile again for setup margin, with spare cells and a clock entry buffer, and keeps the abstract of release 1.2"
+
+# the kit's Liberty at every corner, as synthesis, layout, the own checks and
+# the hand-off read it, in place of the flow platform's copy
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [[mode]]
 name = "func"
@@ -33,6 +49,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # port budgets from the east-west hop and the north band, derived in the tile's constraints
 [[timing.port]]

@@ -1,25 +1,25 @@
 include = "signoff/vpa_top.limits.toml"
-# release 1.2: the frozen RTL and bench with the patches of eco/r1.1 and
-# eco/r1.2, laid out by make release-source
-design = "build/r1.2/design.json"
+# release 1.3: the frozen RTL and bench with the patches of eco/r1.1 to
+# eco/r1.3, laid out by make release-source
+design = "build/r1.3/design.json"
 patience = 3
 
-# release 1.2: the routed release 1.1 top with REVISION changed in metal,
-# then filled
+# release 1.3: the routed release 1.2 top with REVISION changed in metal,
+# filled again, and the revised tile
 [files]
-synth = "build/top_rev/synth.v"
-def = "build/top_fill/final.def"
-gds = "build/top_fill/final.gds"
+synth = "build/top_rev13/synth.v"
+def = "build/top13_fill/final.def"
+gds = "build/top13_fill/final.gds"
 
 [frozen]
-start = "build/top_eco/final.def"
+start = "build/top_fill/final.def"
 keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia2", "TopMetal2"]
-except = ["eco_13497", "eco_13530"]
-reason = "the loads of REVISION bits 0 and 1, moved in metal from one tie cell of each bit's pair to the other"
+except = ["eco_13497"]
+reason = "the load of REVISION bit 0, moved in metal back from one tie cell of its pair to the other"
 
 # the release's own targets: a change in metal alone, with no cell of
-# release 1.1 added, removed, moved or resized
+# release 1.2 added, removed, moved or resized
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -36,6 +36,23 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# the kit's Liberty at every corner, as synthesis, layout, the own checks and
+# the hand-off read it, in place of the flow platform's copy
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vpa_top.func.sdc"]
@@ -46,12 +63,13 @@ sdc = ["constraints/vpa_top.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "vpa_tile"
-lef = "build/tile/vpa_tile.lef"
-gds = "build/tile_fill/final.gds"
-lib = { slow = "build/tile_fill/signoff_views/vpa_tile_slow.lib", typical = "build/tile_fill/signoff_views/vpa_tile_typ.lib", fast = "build/tile_fill/signoff_views/vpa_tile_fast.lib" }
+lef = "build/tile13/vpa_tile.lef"
+gds = "build/tile13_fill/final.gds"
+lib = { slow = "build/tile13_fill/signoff_views/vpa_tile_slow.lib", typical = "build/tile13_fill/signoff_views/vpa_tile_typ.lib", fast = "build/tile13_fill/signoff_views/vpa_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

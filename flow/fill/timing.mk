@@ -17,7 +17,7 @@ FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pattern
 FILL_CUTS := Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 FILL_UNITS := slow 1.12 typ 1 fast 0.88
 FILL_LEFS_vpa_tile := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef $(SRAM).lef)
-FILL_LEFS_vpa_top := $(FILL_LEFS_vpa_tile) build/tile/vpa_tile.lef
+FILL_LEFS_vpa_top := $(FILL_LEFS_vpa_tile) $(TILE_ROUTED)/vpa_tile.lef
 
 # the extraction runs in OpenROAD, the tool that sign-off extracts with, which
 # reads the layout as DEF

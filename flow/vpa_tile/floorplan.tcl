@@ -21,6 +21,13 @@ lassign $core_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
+# a revised tile keeps the outline that the top was routed to
+if {[llength $die_size]} {
+  lassign $die_size die_width die_height
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+}
+
 puts [format "floorplan: cell area %.0f um2 with scan, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $core_width $core_height $die_width $die_height]
 

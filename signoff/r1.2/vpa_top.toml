@@ -1,0 +1,128 @@
+include = "signoff/vpa_top.limits.toml"
+# release 1.2: the frozen RTL and bench with the patches of eco/r1.1 and
+# eco/r1.2, laid out by make release-source
+design = "build/r1.2/design.json"
+patience = 3
+
+# release 1.2: the routed release 1.1 top with REVISION changed in metal,
+# then filled
+[files]
+synth = "build/top_rev/synth.v"
+def = "build/top_fill/final.def"
+gds = "build/top_fill/final.gds"
+
+[frozen]
+start = "build/top_eco/final.def"
+keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia2", "TopMetal2"]
+except = ["eco_13497", "eco_13530"]
+reason = "the loads of REVISION bits 0 and 1, moved in metal from one tie cell of each bit's pair to the other"
+
+# the release's own targets: a change in metal alone, with no cell of
+# release 1.1 added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vpa_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vpa_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "vpa_tile"
+lef = "build/tile/vpa_tile.lef"
+gds = "build/tile_fill/final.gds"
+lib = { slow = "build/tile_fill/signoff_views/vpa_tile_slow.lib", typical = "build/tile_fill/signoff_views/vpa_tile_typ.lib", fast = "build/tile_fill/signoff_views/vpa_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside resets, each sampled by its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req", "u_config.ack"]
+reason = "four-phase request and acknowledge of the APB bridge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.logic_stage"]
+reason = "the compute domain's reset state, synchronized into the APB domain so that the bridge ends accesses during a compute reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.write", "u_bridge.addr", "u_bridge.wdata", "u_config.rdata", "u_config.error"]
+reason = "held stable while the request or acknowledge that the listed synchronizers carry is high"
+
+# scan ports, and the stream budgets carried into shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "op_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# The top holds over 10,000 cells, so its runs leave out the kit's extra rules
+# as a release does; those run on one core and would take hours on this die.
+[decks]
+extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_enable", "op_data[8]", "op_data[9]"]
+reason = "APB accesses are word aligned, the bridge starts an access on apb_sel at the end of the setup phase, and bits 9:8 of the operation word are reserved"
