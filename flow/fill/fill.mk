@@ -21,14 +21,15 @@ define fill_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# $(call fill_level,NAME,LEVEL,FROM,MACRO_LEFS,MACRO_GDS)
+# $(call fill_level,NAME,LEVEL,FROM,MACRO_LEFS,MACRO_GDS[,SETTINGS]): SETTINGS
+# are read over flow/fill/settings.toml
 define fill_level
-build/$(1)/fill.inputs: $(FILL_FILES) flow/fill/$(2).keepout $(5) FORCE
+build/$(1)/fill.inputs: $(FILL_FILES) flow/fill/$(2).keepout $(5) $(6) FORCE
 	$$(call fill_stamp,$(3)/final.def $(3)/final.gds $(4))
 build/$(1)/fill.txt: build/$(1)/fill.inputs
 	@mkdir -p build/$(1)/logs
 	MACRO_LEFS="$(4)" $$(PYTHON_EXE) flow/fill/metal.py --level $(2) --def $(3)/final.def --gds $(3)/final.gds \
-	  --settings flow/fill/settings.toml --keepout flow/fill/$(2).keepout --out $$@ > build/$(1)/logs/fill_metal.log 2>&1 \
+	  --settings flow/fill/settings.toml $(6) --keepout flow/fill/$(2).keepout --out $$@ > build/$(1)/logs/fill_metal.log 2>&1 \
 	  || { tail -20 build/$(1)/logs/fill_metal.log; exit 1; }
 	@grep -E 'fill shapes' build/$(1)/logs/fill_metal.log
 

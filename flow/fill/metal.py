@@ -12,7 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--gds", required=True)
-parser.add_argument("--settings", required=True)
+parser.add_argument("--settings", nargs="+", required=True, help="settings files, each later one over the ones before")
 parser.add_argument("--keepout", required=True)
 parser.add_argument("--out", help="fill rectangles, one 'LAYER x1 y1 x2 y2' a line in DEF units")
 parser.add_argument("--sweep", help="base distances to measure, such as 0.42,0.6,0.8; writes no fill")
@@ -20,7 +20,19 @@ parser.add_argument("--timing", type=float, help="timing distance of every layer
 parser.add_argument("--layers", help="only these layers")
 options = parser.parse_args()
 
-settings = tomllib.load(open(options.settings, "rb"))
+
+def merged(base, over):
+    for key, value in over.items():
+        if isinstance(value, dict) and isinstance(base.get(key), dict):
+            merged(base[key], value)
+        else:
+            base[key] = value
+    return base
+
+
+settings = {}
+for path in options.settings:
+    merged(settings, tomllib.load(open(path, "rb")))
 level = settings["level"][options.level]
 for name, rule in settings["layer"].items():
     rule.update(level.get(name, {}))
@@ -184,10 +196,10 @@ if options.sweep:
         print(f"figures count no shape inside {', '.join(outside)}")
     print(f"{'layer':10} {'drawn %':>8} " + " ".join(f"{'d=' + str(d):>8}" for d in distances))
     for name in layers:
-        shapes = blocked(name)
+        obstacles = blocked(name)
         figures = []
         for distance in distances:
-            _, density, fill = fill_layer(name, distance, *shapes)
+            _, density, fill = fill_layer(name, distance, *obstacles)
             figures.append(100 * (density + fill))
         print(f"{name:10} {100 * density:8.2f} " + " ".join(f"{figure:8.2f}" for figure in figures), flush=True)
     sys.exit(0)

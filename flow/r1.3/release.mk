@@ -16,7 +16,7 @@ tile-1.3:
 	$(MAKE) release-source RELEASE=r1.3
 	$(TILE13_MAKE) gds views
 
-$(eval $(call fill_level,tile13_fill,vpa_tile,$(TILE13),,))
+$(eval $(call fill_level,tile13_fill,vpa_tile,$(TILE13),,,flow/r1.3/fill.toml))
 
 # the revision starts from the routed release 1.2 top, before its fill
 TOP13_START := build/top_rev

@@ -37,3 +37,9 @@ proc after_tree {} {
     -buffer_name clock_entry -net_name clock_entry
   puts [format "clock entry: %s at (%.2f, %.2f)" $::clock_entry_cell $x $y]
 }
+
+# hold repair after the tree
+# The copies deepen the branch of the op register's gated clock, which left
+# the op inputs 36 ps of hold against their budget at the fast corner, so
+# repair keeps 0.1 ns where release 1.2 kept 0.05 ns.
+set hold_margin 0.1
