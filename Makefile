@@ -334,11 +334,11 @@ include flow/fill/fill.mk
 .PHONY: image-tile
 image-tile: runs/vpa_tile.png
 
-runs/vpa_tile.png: build/tile/final.def flow/picture.tcl flow/shrink_png.py
-	DESIGN=$< PICTURE=build/tile/vpa_tile_full.png WIDTH=400 MACRO_LEFS= QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash flow/picture.tcl > build/tile/logs/picture.log 2>&1 \
-	  || { tail -20 build/tile/logs/picture.log; exit 1; }
-	$(PYTHON_EXE) flow/shrink_png.py build/tile/vpa_tile_full.png $@
+runs/vpa_tile.png: $(TILE_ROUTED)/final.def flow/picture.tcl flow/shrink_png.py
+	DESIGN=$< PICTURE=$(TILE_ROUTED)/vpa_tile_full.png WIDTH=400 MACRO_LEFS= QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(TILE_ROUTED)/logs/picture.log 2>&1 \
+	  || { tail -20 $(TILE_ROUTED)/logs/picture.log; exit 1; }
+	$(PYTHON_EXE) flow/shrink_png.py $(TILE_ROUTED)/vpa_tile_full.png $@
 
 # picture of the placed top
 .PHONY: image-top images-top
@@ -488,7 +488,7 @@ own-clock-slew-fails: $(CHECKS)/cases/flat_bad.rpt
 # routed database
 own-floorplan:
 	@status=0; for level in vpa_tile vpa_top; do \
-	  $(MAKE) --no-print-directory LEVEL=$$level $$([ $$level = vpa_top ] && echo BUILD=$(TOP_FINAL)) \
+	  $(MAKE) --no-print-directory LEVEL=$$level BUILD=$$([ $$level = vpa_top ] && echo $(TOP_FINAL) || echo $(TILE_ROUTED)) \
 	    own-floorplan-level || status=1; \
 	done; exit $$status
 own-floorplan-level:
