@@ -689,8 +689,9 @@ early-tile:
 early-top:
 	$(MAKE) release-source RELEASE=r1.1
 	$(MAKE) release-source RELEASE=r1.2
-	$(MAKE) release-source
 	$(MAKE) LEVEL=vpa_tile gds views signoff-views
+	$(MAKE) tile-1.3
+	$(MAKE) fill-tile-1.3 fill-views-tile
 	$(TOP13_MAKE) synth
 	signoff run signoff/vpa_top.toml --early $(TOP13)/synth.v --out build/signoff/early_top
 
