@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who worked concrete cases through it. The first round gave findings R1 to R13. A second round, from the requirements and the plan alone, gave cases S1 to S5. The signed-off design, read again at RTL freeze from its records, constraints and layouts, gave findings F1 to F3. Release 1.0, read again from its records and views, gave findings G1 to G4, which release 1.1 answers. Release 1.1, read again the same way, gave findings H1 to H3, which release 1.2 answers. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose covering test or run has not yet passed says so.
+The plan was reviewed before design work by reviewers who worked concrete cases through it. The first round gave findings R1 to R13. A second round, from the requirements and the plan alone, gave cases S1 to S5. The signed-off design, read again at RTL freeze from its records, constraints and layouts, gave findings F1 to F3. Release 1.0, read again from its records and views, gave findings G1 to G4, which release 1.1 answers. Release 1.1, read again the same way, gave findings H1 to H3, which release 1.2 answers but for H2. Release 1.2, rebuilt from a clean checkout and read again, gave findings J1 to J3, which release 1.3 answers together with H2. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose covering test or run has not yet passed says so.
 
 The testbench runs are named by their ``+test`` plusarg. The run records are in ``runs/``.
 
@@ -147,10 +147,25 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
    * - H2
      - Five of the tile's model figures missed the hand-off comparison by 6 to 7 ps, because the models lump the wire at the tile's ``clk`` pin into the pin.
      - moderate
-     - The models are written again from the extraction with fill. The same five figures miss by 6 to 7 ps for the same cause (66 fF of wire at the pin with the fill grounded). Only a buffer at the pin removes it, which changes the tile's cells, and release 1.2 adds fill alone. The rows stay listed with the new figures and reason, and setup at those corners has over 1.6 ns of margin.
-     - ``make handoff`` (runs 29 and 31)
+     - Release 1.2 wrote the models again from the extraction with fill, and the same five figures missed by 6 to 7 ps (66 fF of wire at the pin with the fill grounded). Release 1.3 puts an ``sg13g2_buf_8`` at the pin, placed from the pin's position after the tree is built, which drives that wire. The pin carries the buffer's 8 fF and 1.0 fF of wire, every model figure of both levels is within 5% or 5 ps at every corner, and ``signoff/model_misses`` lists nothing.
+     - ``make handoff``, ``make fill-models`` (runs 33 and 35)
    * - H3
      - The ECO found the registers that a change alters by random simulation, so a change that random values rarely reach would be missed by the patch and show only at sign-off's equivalence check, after routing.
      - moderate
      - The changed points come from the equivalence checker run between both releases' synthesis netlists, and a point that it leaves undecided stops the ECO. It gives the same 17 points for release 1.1 as the random simulation did, and the release 1.1 ECO builds the same layout byte for byte. Release 1.2's revision stage takes its 2 points from it.
      - ``make revision-top``, ``make revision-points-fails`` (run 30)
+   * - J1
+     - Sign-off read the flow platform's standard-cell Liberty files, revision 0.1.3, while synthesis, layout, the own checks and the hand-off models read the kit's, revision 0.1.4, which gives higher input capacitance. The tile's worst setup path had +0.375 ns in sign-off and +0.168 ns on the kit's library without fill, so sign-off stated a margin that the delivered models do not have.
+     - serious
+     - Release 1.3's configurations list the three corners with ``lib`` set to the kit's Liberty files, and the SRAM with the kit's SRAM files, so that sign-off, the flow, the own checks and the hand-off read one library. Release 1.2 signed off again on the kit's library gives the tile +0.168 ns; its own configurations keep the library that they were signed off with. Sign-off reads the platform's LEF files, which differ from the kit's in ways that no layout of the block uses.
+     - run 32; sign-off of release 1.3 (run 35)
+   * - J2
+     - With its fill grounded, the flat functional setup margin was +0.101 ns at the slow corner and lasted to 4.2% more wire capacitance. The worst path ran from the tile's op register through the read address decode of all four rows' register files, and synthesis had built the tile to meet the clock by 0.004 ns in its estimate.
+     - serious
+     - Each PE row reads its own kept copies of the execute controls, and read port A is selected by a decoded word registered from the incoming op; rows 1 to 3 read copies of the product and accumulate controls. Synthesis builds the tile for a late derate of 20%. With fill grounded on the kit's library the tile has +0.433 ns, lasting to about 21% more wire capacitance, and the top with the tile's models and the flat design +0.579 and +0.433 ns, lasting to 15.9%. The equivalence checker proves the revised tile equal to release 1.2's at every output in every cycle after reset, and register by register with each added register replaced by what it copies.
+     - ``make fill-margin``, ``make tile-changes-1.3`` (runs 33 and 35)
+   * - J3
+     - The tile had no spare cells, so no logic change inside a tile could be made in metal.
+     - moderate
+     - Each PE row has a group of 21 spare gates and flip-flops with their own tie cells, 108 cells and 1,451 um2 in the tile, placed at the middle of the row's registers after the scan chains are stitched, on no chain and no clock tree.
+     - run 33; the spare groups in the specification, section Revisions and spare cells

@@ -38,6 +38,24 @@ Array
 
 The tile adds the op register (the micro-operation it executes), the north input registers (``n_rdata``, ``n_halo_n``, ``n_halo_s`` and ``n_weight``, loaded in the cycle before use), the weight register that goes with each MAC, the delayed MAC and write-back controls, and the ``n_wvalid`` register. Every register of the compute domain, the register file included, is cleared by reset.
 
+From release 1.3 each PE row reads its own copies of the controls, so that no control net spans the tile's height. The copies are loaded on the same gated clocks as the registers that they stand for, are cleared by the same reset, and are kept through synthesis.
+
+.. list-table:: Control copies of each PE row
+   :header-rows: 1
+
+   * - copy
+     - bits
+     - stands for
+   * - ``g_execute[ROW].xsel``, ``.alu``, ``.alu_shift``
+     - 3, 3, 4
+     - the op register's X select, ALU function and shift bits 3:0, loaded from the incoming op
+   * - ``g_execute[ROW].read_a``
+     - 7
+     - bit N set when the op register's ``ra`` is N, for N of 1 to 7, loaded from the incoming op; read port A reads entry 0 when no bit is set
+   * - ``g_product[ROW].msrc``, ``.rb``, ``.accumulate``
+     - 2, 3, 1
+     - ``product_msrc``, ``product_rb`` and ``acc_accumulate``, for rows 1 to 3; row 0 reads those registers
+
 Micro-operations
 ----------------
 
@@ -424,6 +442,8 @@ At four rows the design as built has the counts below, without fill cells and SR
 
 Synthesis comes to 10% under the planned 98,000, because a tile maps to 12,104 cells against the trial estimate of 14,000, while the top's own logic, at 15,193, is slightly over its estimate. Placement then doubles the top's count. Its nets cross a die 2.7 mm wide, and repair adds about 11,000 single- and double-strength buffers to them. Tie cells for constant inputs, such as the SRAMs' test pins, add 1,650, and the clock tree, its balancing buffers and hold repair about 4,500 more. In the tile, whose nets are short, placement and routing add 21%. The routed total is therefore 22% over the plan.
 
+Release 1.3 builds the tile again with the control copies, a synthesis derate of 20% and 108 spare cells: 12,653 cells at synthesis, 14,167 placed and 14,843 routed with 5 antenna diodes, which brings the routed total of six tiles and the top, with release 1.1's ECO, to 121,083, antenna diodes apart. Its outline is release 1.2's.
+
 Release 1.1 changes the top by an ECO on the routed release 1.0 layout, so the counts above stay those of release 1.0. The tiles do not change. The functional patch of the REVISION register replaces the read data cones of 17 registers and removes 182 cells of the old cones (1,733 um2). The ECO adds the cells below to the top's own logic.
 
 .. list-table:: Cells that release 1.1 adds to the top
@@ -457,7 +477,7 @@ Release 1.1 changes the top by an ECO on the routed release 1.0 layout, so the c
 Revisions and spare cells
 -------------------------
 
-The REVISION register (Kinghorn-VPA interface, section Registers) reads a 16-bit value that is set in metal. Each bit comes from a ``vpa_revision_bit``, which holds a high and a low tie cell, both kept through synthesis and placement, and connects the bit to the one that gives its value. A later revision moves a bit's wire from one cell of its pair to the other, which changes only Metal1 to Metal5 and their vias. The pairs are placed beside the configuration registers. Release 1.2 reads 0x0102 and is made that way: the equivalence checker compares the synthesis netlists of both releases with the tie cells taken as inputs, each point that it finds changed must be a read data register whose cone holds a revision bit, and the revision stage moves those bits' loads in the routed database and routes the touched nets again.
+The REVISION register (Kinghorn-VPA interface, section Registers) reads a 16-bit value that is set in metal. Each bit comes from a ``vpa_revision_bit``, which holds a high and a low tie cell, both kept through synthesis and placement, and connects the bit to the one that gives its value. A later revision moves a bit's wire from one cell of its pair to the other, which changes only Metal1 to Metal5 and their vias. The pairs are placed beside the configuration registers. Release 1.2 reads 0x0102 and is made that way: the equivalence checker compares the synthesis netlists of both releases with the tie cells taken as inputs, each point that it finds changed must be a read data register whose cone holds a revision bit, and the revision stage moves those bits' loads in the routed database and routes the touched nets again. Release 1.3 reads 0x0103, made the same way on the routed release 1.2 top by moving bit 0's load back to its high tie cell.
 
 The top carries a pool of spare cells for later metal-only changes. The pool holds 147 gates and flip-flops, about 1% of the top's own 15,391 cells at synthesis, which is enough for a fix of a few gates and registers in any unit without taking spares from another. The spares are grouped beside the units of the data flow, so that a fix in a unit finds spares near it rather than across the die. Every group has the same mix.
 
@@ -511,6 +531,27 @@ The top carries a pool of spare cells for later metal-only changes. The pool hol
 
 Every spare input, a flip-flop's clock and reset included, is tied low, so that a spare gate holds a constant output and a spare flip-flop stays in reset with its clock still. The spares are on no scan chain and on no clock tree, and their outputs are left open. A fix takes a spare's inputs off its tie net and wires its output into the logic.
 
+From release 1.3 the tile carries four groups of the same mix, ``row_0`` to ``row_3``, one for each PE row, 108 cells and 1,451.5 um2 in all (0.7% of the tile's cell area). Each group is placed at the mean position of its row's registers, found by their names after global placement, and legalized around it. The groups are added after the scan chains are stitched, so that none joins a chain, and are ``dont_touch``.
+
+.. list-table:: Tile spare groups, release 1.3
+   :header-rows: 1
+
+   * - group
+     - serves
+     - placed around (x, y)
+   * - ``row_0``
+     - PE row 0
+     - (218.9, 756.9) um
+   * - ``row_1``
+     - PE row 1
+     - (187.1, 548.0) um
+   * - ``row_2``
+     - PE row 2
+     - (131.4, 303.4) um
+   * - ``row_3``
+     - PE row 3
+     - (244.8, 138.1) um
+
 Floorplan
 ---------
 
@@ -518,7 +559,7 @@ The tile is a tall rectangle of 2.0:1 to 2.2:1 at 58% utilization, PE row 0 at t
 
 The top places the six tiles in one row along the south edge with channels of at most 20 um. Above them the tile band holds the band registers, the feeders and the weight feed. The SRAMs stand above in three stacks of two back to back: column banks 0, 2 and 4 face down into the tile band, column banks 1, 3 and 5 are mirrored to face up into a second band, and the weight banks stand above that band facing down. Each stack lies over the two tiles it serves. The sequencer, op input and APB bridge are in the north-west, the pixel stream pins in the south-west corner and the result stream pins in the south-east corner. The top routes on Metal1 to Metal5 with a grid of Metal5 and TopMetal1 straps, and TopMetal2 is left to the SoC.
 
-Utilization at a level is its standard-cell area plus its SRAM area over its core area less the tile outlines and the channels between them, measured on the routed database. At 58% a tile of about 222,000 um2 of cells needs a core of about 383,000 um2, or about 417 x 917 um at 2.2:1. The outline is derived again from each synthesis, and the run records give the figures.
+Utilization at a level is its standard-cell area plus its SRAM area over its core area less the tile outlines and the channels between them, measured on the routed database. At 58% a tile of about 222,000 um2 of cells needs a core of about 383,000 um2, or about 417 x 917 um at 2.2:1. The outline is derived again from each synthesis, and the run records give the figures. From release 1.3 the tile keeps release 1.2's outline of 420.00 x 888.30 um and its pins, so that the top's routing stands.
 
 Clocking
 --------
@@ -545,6 +586,8 @@ The ``clk`` pin is on the west edge at the height of the tile band. A balanced t
      - 2.0%
      - 3.0% of each rail
 
+From release 1.3 a buffer at the tile's ``clk`` pin (``clock_entry``, ``sg13g2_buf_8``) drives the wire to the root of the tile's tree, so that the pin carries only the buffer's input and a short wire, and the tile's timing models need not lump the wire into the pin.
+
 Leaves have a fanout of 8 at most. Every register bank is clocked through a ``vpa_clock_gate`` whose enable is the bank's load condition, and whose test enable is ``scan_en``. The load conditions of the tile's banks are those of Micro-operations above.
 
 Scan
@@ -557,7 +600,7 @@ Views and fill
 
 Each level carries its own fill and is timed with it. The tile fills Metal1 to Metal5 inside its outline, and the top fills them outside the tiles and TopMetal1 over its whole outline, since the tiles own nothing above Metal5. TopMetal2 is left empty for the SoC. Metal fill is held in each level's database, so that the router's check, sign-off's trace and the GDS see the same shapes. Activ and GatPoly fill is added to the GDS alone, in the level's top cell, at least 1.1 um from every instance, because Activ is not a layer of the database and GatPoly fill must keep clear of the Activ fill. Each layer must reach the kit's global density of 35% to 60%, and 25% to 75% in every 800 um window (TopMetal1 25% to 70%, Activ 35% to 55%, GatPoly at least 15%).
 
-A fill shape adds capacitance to the wires beside, above and below it, and the flat setup margin without fill (+0.168 ns) lasts to about 7% more wire capacitance. Each metal layer's fill therefore keeps the largest distance from other shapes of its layer at which both levels still meet the 35% minimum with about a point to spare. The tile, whose free area is the smaller, sets every layer:
+A fill shape adds capacitance to the wires beside, above and below it, and in release 1.2 the flat setup margin without fill (+0.168 ns) lasted to about 7% more wire capacitance. Each metal layer's fill therefore keeps the largest distance from other shapes of its layer at which both levels still meet the 35% minimum with about a point to spare. The tile, whose free area is the smaller, sets every layer. The revised tile of release 1.3 reaches only 35.12% on Metal4 at 1.2 um, so its Metal4 fill keeps 1.0 um (``flow/r1.3/fill.toml``), while the top keeps release 1.2's settings. The densities below are release 1.3's tile:
 
 .. list-table:: Fill distances, in um
    :header-rows: 1
@@ -571,27 +614,27 @@ A fill shape adds capacitance to the wires beside, above and below it, and the f
      - 1.1
      - 1.0
      - 0.42
-     - 36.92%
+     - 36.99%
    * - Metal2
      - 0.42
      - 1.0
      - 0.42
-     - 36.49%
+     - 36.39%
    * - Metal3
      - 0.42
      - none
      - 0.42
-     - 36.35%
+     - 35.10%
    * - Metal4
-     - 1.2
+     - 1.2 at the top, 1.0 in the release 1.3 tile
      - 1.0
      - 0.42
-     - 37.13%
+     - 37.12%
    * - Metal5
      - 2.0
      - 1.0
      - 2.5 in the tile, 1.0 at the top
-     - 39.24%
+     - 39.34%
    * - TopMetal1
      - 3.0
      - 3.0

@@ -317,3 +317,43 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (router and deck)
      - tile 206,589 (57.2%); top 675,675 (53.3%)
      - 21f87e5
+   * - :doc:`32_library_baseline`
+     - both
+     - release 1.2 as released, signed off on scratch configurations with the kit's Liberty at every corner
+     - tile +0.168, top +0.821
+     - 0
+     - tile +0.059, top +0.076
+     - unchanged
+     - 0 (deck)
+     - unchanged
+     - e84565b
+   * - :doc:`33_tile_margin`
+     - vpa_tile
+     - the tile built again with control copies, a synthesis derate, a clock entry buffer and spares, in release 1.2's outline; three variants filled and timed with the fill grounded
+     - +0.529; own with fill grounded +0.433
+     - 0
+     - +0.081; own with fill grounded +0.083
+     - 1 track
+     - 0 (router and deck)
+     - 212,005 (58.7%)
+     - 6e98fb9
+   * - :doc:`34_revision_1_3`
+     - vpa_top
+     - release 1.3 revision in metal on the routed release 1.2 top, changed points from the equivalence checker, then the top filled again
+     - +0.646
+     - 0
+     - +0.076
+     - incremental route of 2 nets
+     - 0 (router and deck)
+     - unchanged
+     - 6e98fb9
+   * - :doc:`35_release_1_3`
+     - both
+     - release 1.3: make signoff from a clean checkout with both whole runs SIGNOFF PASS, both frozen checks and the record, own checks, hand-off, the tile comparisons, signoff run --release on both, the kit's density deck
+     - tile +0.529, top +0.646; own with fill grounded: tile +0.433, flat +0.433
+     - 0
+     - tile +0.081, top +0.076; own with fill grounded: flat +0.083
+     - tile 1 track at global route; 2 nets routed again at the top
+     - 0 (router and deck)
+     - tile 212,005 (58.7%); top 675,675 (53.3%)
+     - 6e98fb9
