@@ -32,6 +32,8 @@ The typical and fast top models and both shift-mode SDC files passed alike. With
     SIGNOFF PASS vpa_tile: 30 passed; not applicable: macros, rebuilt, levels, faults
     SIGNOFF PASS vpa_top: 32 passed; not applicable: rebuilt, faults
 
+Both levels were then run whole again on the same build with ``--record``, SIGNOFF PASS, which left ``runs/signoff.csv`` as it was: every figure equals that of the working build's runs. The sequence up to the release runs took 46 minutes, and the two record runs 21 more.
+
 The kit's density deck (``run_drc.py --density_only``) took 403 s on the top's GDS with the tiles merged, at 3 threads, and reports only ``Violated rules are : {'TM2.c'}``, TopMetal2 at 0.00% against 25%, with no window marker; its global figures equal the own measure below. The layouts of this run are byte for byte those of the working build on which the deck ran, and on which the figures of runs 33 and 34 were taken.
 
 Release 1.2 against release 1.3

@@ -10,7 +10,7 @@ This is release 1.3 of Kinghorn-VPA. The tile is built again for setup margin, i
 
 The tile's `[frozen]` table holds its ports, pins, pin order and outline to the routed release 1.2 tile, and its LEF differs from release 1.2's only in the antenna areas of its pins. The top's `[frozen]` table holds ports, netlist but for that one load, placement, base layers, pins, pin order, outline and TopMetal2 to the routed release 1.2 top, and its goals hold cells added, removed, moved and resized at 0. The equivalence checker proves the revised tile's netlist equal to release 1.2's at every output in every cycle after reset, and register by register once each added register is replaced by what it copies (`make tile-changes-1.3`, run 33).
 
-Release 1.3 is commit 6e98fb9. From a clean checkout of it, `make signoff` built release 1.0, the release 1.1 ECO and release 1.2 (each layout byte for byte as released), then the revised tile, its fill, the release 1.3 revision and the top's fill, and gave SIGNOFF PASS on `vpa_tile` (30 checks, the frozen check and record included) and `vpa_top` (32 checks, the frozen check, goals and record included); the own checks passed, 11 of 11. `make handoff` then passed with no model figure off, the tile comparisons of `make tile-changes-1.3` passed, and `signoff run --release` gave SIGNOFF PASS on both levels (run 35). Nothing is open at sign-off: `signoff/pending` is empty. The figures below come from that run; later commits change the early sign-off target of the landing checks, and documents and records.
+Release 1.3 is commit 6e98fb9. From a clean checkout of it, `make signoff` built release 1.0, the release 1.1 ECO and release 1.2 (each layout byte for byte as released), then the revised tile, its fill, the release 1.3 revision and the top's fill, and gave SIGNOFF PASS on `vpa_tile` (30 checks, the frozen check and record included) and `vpa_top` (32 checks, the frozen check, goals and record included); the own checks passed, 11 of 11. `make handoff` then passed with no model figure off, the tile comparisons of `make tile-changes-1.3` passed, `signoff run --release` gave SIGNOFF PASS on both levels, and both whole runs repeated with `--record` left the record as it was (run 35). Nothing is open at sign-off: `signoff/pending` is empty. The figures below come from that run; later commits change the early sign-off target of the landing checks, and documents and records.
 
 Which figures include fill: sign-off's extraction leaves fill shapes out (run 28), so sign-off's timing, power and IR figures are without fill, except that the top's sign-off times the tiles through the tile's models written with fill. The own checks `make own-fill-timing`, `make fill-margin` and the hand-off's models and SPEF files repeat sign-off's extraction with every fill shape as grounded metal, an upper bound for floating fill. `make own-flat-timing` and the clock checks are without fill.
 
