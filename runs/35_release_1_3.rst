@@ -39,7 +39,7 @@ The kit's density deck (``run_drc.py --density_only``) took 403 s on the top's G
 Release 1.2 against release 1.3
 -------------------------------
 
-Release 1.2's figures are those of runs 31 and 32. Sign-off leaves fill out in both releases (run 28); the own timing with fill reads the kit's cell library with the fill grounded.
+Release 1.2's figures are those of runs 31 and 32. Sign-off leaves fill out in both releases (run 28); the own timing with fill reads the kit's cell library with the fill grounded. Release 1.3's figures on the platform's library come from ``--only slack,electrical`` runs on scratch copies of its configurations without the corner and SRAM library entries, which passed both groups; the top's run reads the tile's models, which are written on the kit's library, in both.
 
 .. list-table:: Worst slack, ns
    :header-rows: 1
@@ -49,19 +49,19 @@ Release 1.2's figures are those of runs 31 and 32. Sign-off leaves fill out in b
      - release 1.3
    * - tile setup, slow, sign-off, platform library 0.1.3
      - +0.375
-     - not run
+     - +0.784
    * - tile setup, slow, sign-off, kit library 0.1.4
      - +0.168
      - +0.529
    * - top setup, slow, sign-off, platform and kit library
      - +0.883, +0.821
-     - not run, +0.646
+     - +0.688, +0.646
    * - tile hold, fast, sign-off, platform and kit library
      - +0.091, +0.059
-     - not run, +0.081
+     - +0.122, +0.081
    * - top hold, fast, sign-off, platform and kit library
      - +0.086, +0.076
-     - not run, +0.076
+     - +0.086, +0.076
    * - tile setup, slow, own with fill
      - +0.101
      - +0.433
@@ -203,4 +203,4 @@ On the same library the tile's power rose by 11%, from 4.82 to 5.34 mW: its cloc
 Not run
 -------
 
-Release 1.3 was not signed off on the platform's library. The fill keep-out lists were not derived again, since that derivation reads the tile's timing on sign-off's extraction of an unfilled layout, which release 1.3 does not keep apart; they stay empty. The kit's density deck on the tile alone ran on the working build in 46 s; its global figures fail only TM1.c and TM2.c, the layers that the tile does not own, as in release 1.2, and the tile's windows rest on the own measure, since the tile is narrower than one window.
+Release 1.3 was timed on the platform's library only by the slack and electrical groups. The fill keep-out lists were not derived again, since that derivation reads the tile's timing on sign-off's extraction of an unfilled layout, which release 1.3 does not keep apart; they stay empty. The kit's density deck on the tile alone ran on the working build in 46 s; its global figures fail only TM1.c and TM2.c, the layers that the tile does not own, as in release 1.2, and the tile's windows rest on the own measure, since the tile is narrower than one window.
