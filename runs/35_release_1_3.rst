@@ -203,4 +203,4 @@ On the same library the tile's power rose by 11%, from 4.82 to 5.34 mW: its cloc
 Not run
 -------
 
-Release 1.3 was timed on the platform's library only by the slack and electrical groups. The fill keep-out lists were not derived again, since that derivation reads the tile's timing on sign-off's extraction of an unfilled layout, which release 1.3 does not keep apart; they stay empty. The kit's density deck on the tile alone ran on the working build in 46 s; its global figures fail only TM1.c and TM2.c, the layers that the tile does not own, as in release 1.2, and the tile's windows rest on the own measure, since the tile is narrower than one window.
+Release 1.3 was timed on the platform's library only by the slack and electrical groups. ``make fill-keepout`` was not run, since its timing without fill still reads release 1.1's layouts. Its rule gives the keep-out lists from the figures above instead: a level's list holds the nets of every setup path whose slack with the fill grounded is under what the fill costs the level's worst path. That cost is 0.096 ns in the tile (+0.529 ns in sign-off, whose extraction leaves fill out, against +0.433 ns with fill) and 0.067 ns at the top (+0.646 against +0.579 ns), and no path of either level has less slack than that with fill, so both lists stay empty. The kit's density deck on the tile alone ran on the working build in 46 s; its global figures fail only TM1.c and TM2.c, the layers that the tile does not own, as in release 1.2, and the tile's windows rest on the own measure, since the tile is narrower than one window.

@@ -58,7 +58,7 @@ Open, and listed here as weaknesses:
 - The simulator that runs the bench at sign-off does not always evaluate a netlist's gates again when a class writes an interface member that they read (run 13); the bench's top module therefore copies every design input from the interface.
 - The stream rates are checked only with no kernel running, since the interface does not say which bank cycles a kernel holds (run 17).
 - A metal-only change through the spare cells has not been tried at either level; both revisions went through the revision tie cells.
-- The fill keep-out lists were not derived again for the revised tile, because that derivation reads the tile's timing on sign-off's extraction without fill, which release 1.3 does not run apart from its filled layout; they stay empty, and the tile's worst path with fill keeps +0.433 ns.
+- `make fill-keepout` still reads release 1.1's layouts for its timing without fill. The keep-out lists of release 1.3 follow from its rule by hand instead, and stay empty (run 35).
 
 ## Using it
 
