@@ -88,7 +88,7 @@ The detail placement stage places a group of spare cells at the middle of each P
 The layout
 ----------
 
-The outline is release 1.2's, 420.00 x 888.30 um, given to the floorplan, and the pins are placed by the same query on the same ports, so every pin lies where it did. The tile's LEF differs from release 1.2's only in the antenna lines of its pins; pins, shapes, layers, obstructions and size are equal line for line. The lines differ on 610 of the 630 pins: the partial metal areas, which give the tile's own wire behind each pin, on all of them, and the gate or diffusion areas on 301, whose first cell inside the tile changed. The top's routing does not read these values, but its antenna check does: sign-off's antenna check of the top takes the gate areas of the tile's LEF (it found a net into ``u_tile_0/w_x_in[47]`` in run 07), and it passes with the revised LEF, as do the top's DRC and LVS on the merged GDS (run 35). A copy of the kit's antenna deck made stricter at run time, so that only a diode of over 0.16 um2 on a net protects it, found no marker on the top's GDS with the revised tiles merged, in 10 minutes at one thread.
+The outline is release 1.2's, 420.00 x 888.30 um, given to the floorplan, and the pins are placed by the same query on the same ports, so every pin lies where it did. The tile's LEF differs from release 1.2's only in the antenna lines of its pins; pins, shapes, layers, obstructions and size are equal line for line. The lines differ on 610 of the 630 pins: the partial metal areas, which give the tile's own wire behind each pin, on all of them, and the gate or diffusion areas on 301, whose first cell inside the tile changed. The top's routing does not read these values, but its antenna check does: sign-off's antenna check of the top takes the gate areas of the tile's LEF (it found a net into ``u_tile_0/w_x_in[47]`` in run 07), and it passes with the revised LEF, as do the top's DRC and LVS on the merged GDS (run 35). A copy of the kit's antenna deck made stricter at run time, so that only a diode of over 0.16 um2 on a net protects it, found no marker on the top's GDS with the revised tiles merged, in 10 minutes.
 
 The flow's report of the routed tile, on the kit's library without fill, before and after the hold margin below::
 
