@@ -330,7 +330,7 @@ The registers are in the compute domain and are reached through the APB bridge. 
    * - 0x014
      - REVISION
      - read
-     - 0x00000103
+     - 0x00000104
      - bits 15:8: major revision, bits 7:0: minor revision
    * - 0x040 + 4i
      - DESCi (i = 0 to 7)
@@ -346,7 +346,7 @@ The registers are in the compute domain and are reached through the APB bridge. 
      - meaning
    * - 0
      - KBUSY
-     - a kernel operation is running or its last bank writes are pending
+     - a kernel operation has started and its last bank write is still to come
    * - 1
      - LBUSY
      - a LOAD is running
@@ -366,9 +366,11 @@ The registers are in the compute domain and are reached through the APB bridge. 
      - DONE
      - count of operations finished since reset, NOPs and reserved opcodes included, modulo 65536
 
-KCYCLES counts from the cycle in which the sequencer starts a kernel operation to the cycle in which its last result word is written to its bank, both included. A write to a register whose access is read only (ID, KCYCLES and REVISION) has no effect and ends without ``apb_slverr``. An access to any other offset has no effect, returns 0 and ends with ``apb_slverr``.
+STATUS gives the state of one ``clk`` cycle, the cycle in which the read is performed. DONE counts an operation from the cycle in which it finishes, and in that cycle its busy bit no longer counts it. A busy bit is 1 only while an operation of its class that DONE does not yet count has started, or for QUEUED is waiting. A read therefore never shows an operation both finished and busy. A kernel operation finishes in the cycle of its last bank write. A second kernel operation that is still running keeps KBUSY at 1. LOAD, DRAIN, NOP and reserved opcodes behave in the same way.
 
-REVISION reads 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 has no REVISION register, so software that reads 0x014 there gets 0 with ``apb_slverr``, and can tell the releases apart.
+KCYCLES counts the cycles that follow the cycle in which the sequencer starts a kernel operation, up to and including the cycle in which its last result word is written to its bank. The start cycle itself is not counted. CONVMAX compares and keeps the same count. A write to a register whose access is read only (ID, KCYCLES and REVISION) has no effect and ends without ``apb_slverr``. An access to any other offset has no effect, returns 0 and ends with ``apb_slverr``.
+
+REVISION reads 0x00000104 in release 1.4, 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 has no REVISION register, so software that reads 0x014 there gets 0 with ``apb_slverr``, and can tell the releases apart.
 
 An APB access takes a few cycles of both clocks, because it is forwarded to the compute domain by a four-phase request and acknowledge. ``apb_ready`` stays 0 until the acknowledge returns and the compute domain's reset state has been sampled once more, so an access takes 8 to 9 ``pclk`` cycles at the nominal clocks. Each access takes effect exactly once. The request is raised at the end of the setup phase.
 
@@ -418,7 +420,7 @@ Resets
 
 ``rst_n`` resets the compute domain. It may be asserted at any time. The block samples it on ``clk``, and the reset takes effect three ``clk`` cycles after the first edge that sees it low. From then on every compute register is cleared, the queues, the streams and the running operations are dropped, the configuration registers return to their reset values, and ``op_ready``, ``pix_ready`` and ``res_valid`` are 0. The bank contents survive: a bank write either completes with its whole word at its own address or does not happen, and no other word changes. A transfer accepted in the cycles between ``rst_n`` falling and the reset taking effect is dropped. After ``rst_n`` rises, the domain leaves reset at the fourth ``clk`` edge that sees it high. ``op_ready`` rises after the fifth, so the first transfer can happen at the sixth. An APB access is served normally once its setup phase ends at or after the third ``pclk`` edge after the domain has left reset, which is at most four ``clk`` and three ``pclk`` cycles after ``rst_n`` rises. ``rst_n`` must stay low for at least 10 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer.
 
-``presetn`` resets the APB domain alone. The bridge is cleared as soon as ``presetn`` falls, so ``apb_ready`` is 0 while it is low. It returns the bridge's handshake to idle, and a forwarded access that the compute domain has already performed keeps its effect, while one that it has not performed has none. ``presetn`` must stay low for at least 2 ``pclk`` cycles and 3 ``clk`` cycles. The first access after ``presetn`` rises completes normally.
+``presetn`` resets the APB domain alone. The bridge's handshake is cleared as soon as ``presetn`` falls, so ``apb_ready`` is 0 while it is low. The address, direction and write data of the last forwarded access are not reset. They keep their values until the bridge starts the next access, so an access that was forwarded before ``presetn`` falls either takes its whole effect or has none, and never writes a mix of old and new bits or another register. Such an access can still be performed in the compute domain up to and including the ``clk`` cycle that begins at the second rising edge of ``clk`` after ``presetn`` falls. It is performed if the compute domain sampled the request at a rising edge of ``clk`` before ``presetn`` fell, and it may be performed if ``presetn`` falls close to such an edge. An access that is not performed by that cycle has no effect. The master gets no response to it in either case. ``presetn`` must stay low for at least 2 ``pclk`` cycles and 3 ``clk`` cycles. The first access after ``presetn`` rises completes normally.
 
 While the compute domain is in reset, an APB access completes at once with ``apb_slverr``, reads 0 and has no effect. An access that is waiting for its acknowledge when the compute domain enters reset completes the same way.
 
