@@ -91,7 +91,7 @@ views: $(BUILD)/$(LEVEL).lef $(addprefix $(BUILD)/$(LEVEL)_,$(addsuffix .lib,$(V
 
 # A sub-make inherits the command line, so the tile's run states every
 # setting that the top's run or the ECO's may have set.
-TILE_MAKE = $(MAKE) LEVEL=vpa_tile BUILD=build/tile ECO= FROZEN= REVISION_FROM= RELEASE_SETTINGS= SYNTH_LATE_DERATE= DESIGN_JSON=designs/vpa_tile.json \
+TILE_MAKE = $(MAKE) LEVEL=vpa_tile BUILD=build/tile ECO= FROZEN= REVISION_FROM= SPARES_FROM= RELEASE_SETTINGS= SYNTH_LATE_DERATE= DESIGN_JSON=designs/vpa_tile.json \
   MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS= MACRO_TYP_LIBS= MACRO_GDS=
 
 # the top reads the tile's routed views
@@ -222,6 +222,9 @@ $(BUILD)/10_detail_route.odb: $(BUILD)/10_detail_route.inputs $(BUILD)/9_global_
 ifneq ($(REVISION_FROM),)
 # a revision in metal on the routed level in $(REVISION_FROM)
 include flow/eco/revision_from.mk
+else ifneq ($(SPARES_FROM),)
+# a change through the spare cells of the routed level in $(SPARES_FROM)
+include flow/eco/spares_from.mk
 else ifeq ($(ECO),)
 $(BUILD)/11_final.inputs: flow/finish.tcl $(BUILD)/10_detail_route.inputs FORCE
 	$(call stamp)
@@ -368,7 +371,7 @@ build/top/vpa_top.png: build/top/7_detail_place.odb flow/vpa_top/image.tcl
 # its bad input in tests/cases
 CHECKS := build/checks
 OWN_CHECKS := own-flat-timing own-fill-timing own-clock-tree own-clock-slew own-floorplan own-hold-share \
-  own-ir-drop own-top-metal2 own-density own-scan-shift own-reset-x
+  own-ir-drop own-top-metal2 own-density own-scan-shift own-reset-x own-reset-domains
 .PHONY: own-checks own-checks-fail $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) own-floorplan-level
 
 # the specification's limits
@@ -642,12 +645,62 @@ own-reset-x-fails:
 	grep -E 'op_ready x' $(CHECKS)/cases/reset_x.log | head -3
 	grep 'control outputs were unknown after reset' $(CHECKS)/cases/reset_x.log
 
+# registers that another clock domain samples without a synchronizer, and
+# the resets that clear them, in both levels' netlists
+.PHONY: own-reset-domains own-reset-domains-fails
+
+RESET_DOMAIN_TOP_LEFS := $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE_ROUTED)/vpa_tile.lef
+own-reset-domains:
+	@mkdir -p $(CHECKS)/reset_domains
+	@echo "$(TOP_STAGE_NOTE)"
+	@status=0; \
+	$(PYTHON_EXE) scripts/check_reset_domains.py $(TILE_ROUTED)/final.v --lef $(CELL_LEF) --clock clk --static scan_en \
+	  > $(CHECKS)/reset_domains/vpa_tile.txt || status=1; \
+	cat $(CHECKS)/reset_domains/vpa_tile.txt; \
+	$(PYTHON_EXE) scripts/check_reset_domains.py $(TOP_NETLIST) --lef $(RESET_DOMAIN_TOP_LEFS) --clock clk pclk \
+	  --static test_mode scan_en --config scripts/check_reset_domains.vpa_top.toml \
+	  > $(CHECKS)/reset_domains/vpa_top.txt || status=1; \
+	cat $(CHECKS)/reset_domains/vpa_top.txt; exit $$status
+
+# two registers of clk_a sampled directly on clk_b, one cleared by clk_a's
+# synchronized reset and one by clk_b's, whose assertion is asynchronous;
+# the same registers with their resets tied high must pass
+RESET_DOMAIN_BAD := tests/cases/reset_domain_bad
+RESET_DOMAIN_REPORT := $(CHECKS)/cases/reset_domain_bad.txt
+own-reset-domains-fails:
+	mkdir -p $(CHECKS)/cases
+	status=0; $(PYTHON_EXE) scripts/check_reset_domains.py $(RESET_DOMAIN_BAD)/two_domains.v --lef $(CELL_LEF) \
+	  --clock clk_a clk_b --static test_mode > $(RESET_DOMAIN_REPORT) || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  cat $(RESET_DOMAIN_REPORT); echo "the reset domain check ended with $$status on a bad netlist, not 1"; exit 1; fi
+	grep -F -x 'FAIL  launch on clk_a, sampled by capture D on clk_b, reset by reset_sync_a_2 on clk_a' $(RESET_DOMAIN_REPORT)
+	grep -F -x 'FAIL  mode on clk_a, sampled by mode_capture D on clk_b, reset by reset_sync_b_2 on clk_b (cleared by port rst_n)' \
+	  $(RESET_DOMAIN_REPORT)
+	test $$(grep -c '^FAIL' $(RESET_DOMAIN_REPORT)) -eq 2
+	$(PYTHON_EXE) scripts/check_reset_domains.py $(RESET_DOMAIN_BAD)/two_domains_tied.v --lef $(CELL_LEF) \
+	  --clock clk_a clk_b --static test_mode > $(CHECKS)/cases/reset_domain_tied.txt \
+	  || { cat $(CHECKS)/cases/reset_domain_tied.txt; echo "the reset domain check failed registers without reset"; exit 1; }
+
+# release 1.3's top, whose request fields the APB reset clears
+.PHONY: reset-domains-r1.3
+reset-domains-r1.3: build/top13_fill/final.v
+	mkdir -p $(CHECKS)/cases
+	status=0; $(PYTHON_EXE) scripts/check_reset_domains.py $< --lef $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(SRAM).lef \
+	  build/tile13/vpa_tile.lef --clock clk pclk --static test_mode scan_en --config scripts/check_reset_domains.vpa_top.toml \
+	  > $(CHECKS)/cases/reset_domains_r1.3.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  cat $(CHECKS)/cases/reset_domains_r1.3.txt; echo "the reset domain check ended with $$status on release 1.3's top, not 1"; exit 1; fi
+	test $$(grep -c -E '^FAIL  u_bridge\.(write|addr\[[0-9]+\]|wdata\[[0-9]+\]) on pclk' $(CHECKS)/cases/reset_domains_r1.3.txt) -eq 43
+	test $$(grep -c '^FAIL' $(CHECKS)/cases/reset_domains_r1.3.txt) -eq 43
+	grep -m3 '^FAIL' $(CHECKS)/cases/reset_domains_r1.3.txt
+
 # release 1.1 changes the frozen release 1.0 by ECO: its RTL, testbench and
 # model are the frozen ones with the patches of eco/r1.1 applied, in a copy.
 # A later release applies those of each release before it first.
 RELEASE_CHAIN_r1.1 := r1.1
 RELEASE_CHAIN_r1.2 := r1.1 r1.2
 RELEASE_CHAIN_r1.3 := r1.1 r1.2 r1.3
+RELEASE_CHAIN_r1.4 := r1.1 r1.2 r1.3 r1.4
 RELEASE_PATCHES := $(foreach release,$(RELEASE_CHAIN_$(RELEASE)),$(sort $(wildcard eco/$(release)/*.patch)))
 .PHONY: release-source
 release-source: $(RELEASE_SOURCE)/design.json
@@ -655,7 +708,7 @@ $(RELEASE_SOURCE)/design.json: $(RELEASE_PATCHES) design.json $(wildcard designs
 	$(PYTHON_EXE) scripts/eco_source.py $(RELEASE_PATCHES) --out $(RELEASE_SOURCE)
 
 # release 1.1's top: an ECO on the routed frozen top
-ECO_MAKE := $(MAKE) LEVEL=vpa_top ECO=1 BUILD=$(ECO_TOP) FROZEN=build/top DESIGN_JSON=$(ECO_SOURCE)/design.json
+ECO_MAKE := $(MAKE) LEVEL=vpa_top ECO=1 BUILD=$(ECO_TOP) FROZEN=build/top SPARES_FROM= DESIGN_JSON=$(ECO_SOURCE)/design.json
 .PHONY: eco-top
 eco-top:
 	$(MAKE) release-source RELEASE=r1.1
@@ -673,6 +726,7 @@ frozen-except:
 
 include flow/eco/revision.mk
 include flow/r1.3/release.mk
+include flow/r1.4/release.mk
 
 # landing checks
 .PHONY: ci early-tile early-top
