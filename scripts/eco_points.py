@@ -13,7 +13,10 @@ HEADER = re.compile(r"module\s+(\w+)\s*\((.*?)\);", re.S)
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl]|s?lgcp)")
 TIES = ("sg13g2_tiehi", "sg13g2_tielo")
-REGISTER_PINS = {"data": "D"}
+REGISTER_PINS = {"data": "D", "clear": "RESET_B", "clear or preset": "RESET_B"}
+# synthesis names a register after its RTL name and its kind, which changes
+# with its reset, so the copies that are compared drop the kind
+REGISTER_KIND = re.compile(r"\$_DFF_[A-Z0-9]+_(?=[\s:]|$)")
 
 
 def tie_port(instance):
@@ -55,8 +58,12 @@ def cut_ties(text, ports):
     return text, sorted(cut)
 
 
+def register_name(name):
+    return REGISTER_KIND.sub("", name)
+
+
 def inputs(args):
-    texts = [pathlib.Path(path).read_text() for path in (args.old, args.new)]
+    texts = [register_name(pathlib.Path(path).read_text()) for path in (args.old, args.new)]
     ports = sorted({tie_port(instance) for text in texts for _, instance in named_ties(text)})
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -119,7 +126,8 @@ def read(args):
             if points.get(key) != 0:
                 failures.append(f"{design.get('role')}: {key.replace('_', ' ')} points: {points.get(key)}")
 
-    masters = {plain(name.lstrip("\\")): master for master, name in INSTANCE.findall(pathlib.Path(args.netlist).read_text())}
+    masters = {register_name(plain(name.lstrip("\\"))): master
+               for master, name in INSTANCE.findall(pathlib.Path(args.netlist).read_text())}
     lines = []
     for difference in differences:
         if difference.get("golden") != difference.get("candidate"):
@@ -217,13 +225,32 @@ def bits(args):
     # the new netlist takes from the other cell of its pair
     moves = {}
     changed = set()
+    releases = []
+    registers = {register_name(instance): instance for instance in routed.instances}
+    answered = set()
+    if args.answered:
+        answered = {tuple(line.split()) for line in pathlib.Path(args.answered).read_text().splitlines()
+                    if line.strip() and not line.startswith("#")}
+        for point in sorted(answered - {tuple(point) for point in points}):
+            failures.append(f"{' '.join(point)} is answered by the patch, but the comparison finds it unchanged")
     for point in points:
         if point[0] != "register":
             failures.append(f"{' '.join(point)} is not a register, so a revision bit cannot make it")
             continue
-        instance, pin = escaped(point[1]), point[2]
+        instance, pin = registers.get(escaped(point[1]), escaped(point[1])), point[2]
         if instance not in routed.instances or pin not in routed.instances[instance][1]:
             failures.append(f"{point[1]}/{pin} is not in the routed netlist")
+            continue
+
+        # a register that loses its reset has its reset pin moved to a constant
+        if pin == "RESET_B" and args.resets:
+            new_instance = {register_name(name): name for name in new.instances}.get(escaped(point[1]))
+            reset_net = new.instances[new_instance][1].get(pin) if new_instance else None
+            driver = new.drivers.get(reset_net)
+            if driver is None or driver[0] == "port" or new.instances[driver[0]][0] != "sg13g2_tiehi":
+                failures.append(f"{point[1]}: its reset pin in the new netlist is not tied high")
+            else:
+                releases.append(plain(instance))
             continue
         moved = set()
         for prefix in sorted(fanin_ties(routed, routed.instances[instance][1][pin], ties)):
@@ -235,7 +262,7 @@ def bits(args):
             if before != after:
                 moves[prefix] = (before, after)
                 moved.add(prefix)
-        if not moved:
+        if not moved and tuple(point) not in answered:
             failures.append(f"{point[1]} reads no revision bit that changes, so a metal-only change cannot make it")
         changed.add((instance, pin))
 
@@ -251,8 +278,10 @@ def bits(args):
         return 1
     lines = [f"move {plain(pairs[prefix][before][0])} {plain(pairs[prefix][after][0])}"
              for prefix, (before, after) in sorted(moves.items())]
+    lines += [f"release {instance}" for instance in sorted(releases)]
     pathlib.Path(args.out).write_text("".join(line + "\n" for line in lines))
-    print(f"{len(points)} points, {len(lines)} revision bits to move")
+    print(f"{len(points)} points, {len(moves)} revision bits to move, {len(releases)} registers released from reset, "
+          f"{len(answered)} points answered by the patch")
     for line in lines:
         print(" ", line)
     return 0
@@ -280,6 +309,8 @@ def main():
     command.add_argument("--routed", required=True, help="routed netlist of the release before")
     command.add_argument("--new", required=True, help="synthesis netlist of the new release")
     command.add_argument("--lef", nargs="+", required=True)
+    command.add_argument("--answered", help="points that the release's own patch answers")
+    command.add_argument("--resets", action="store_true", help="move the reset pin of a register that loses its reset")
     command.add_argument("--out", required=True)
     command.set_defaults(run=bits)
 

@@ -7,10 +7,10 @@ REVISION_TOP := build/top_rev
 TILE_GDS ?= build/tile/final.gds
 
 # the release's synthesis and its changed points, in the ECO's own mode
-REVISION_SYNTH_MAKE = $(MAKE) LEVEL=vpa_top ECO=1 BUILD=$(REVISION_TOP) FROZEN=$(REVISION_START) \
+REVISION_SYNTH_MAKE = $(MAKE) LEVEL=vpa_top ECO=1 BUILD=$(REVISION_TOP) FROZEN=$(REVISION_START) SPARES_FROM= \
   DESIGN_JSON=$(REVISION_SOURCE)/design.json
 # the stages, beside the release 1.1 ECO that they start from
-REVISION_MAKE = $(MAKE) LEVEL=vpa_top ECO=1 BUILD=$(REVISION_START) FROZEN=build/top DESIGN_JSON=build/r1.1/design.json
+REVISION_MAKE = $(MAKE) LEVEL=vpa_top ECO=1 BUILD=$(REVISION_START) FROZEN=build/top SPARES_FROM= DESIGN_JSON=build/r1.1/design.json
 
 .PHONY: revision-top
 revision-top:

@@ -7,7 +7,7 @@ TILE13_SOURCE := build/r1.3
 # builds for a late derate of 20%, against layout's 5%, to leave time for
 # extraction, the library and floating fill.
 TILE13_SYNTH_DERATE := 1.20
-TILE13_MAKE = $(MAKE) LEVEL=vpa_tile BUILD=$(TILE13) ECO= FROZEN= REVISION_FROM= DESIGN_JSON=$(TILE13_SOURCE)/designs/vpa_tile.json \
+TILE13_MAKE = $(MAKE) LEVEL=vpa_tile BUILD=$(TILE13) ECO= FROZEN= REVISION_FROM= SPARES_FROM= DESIGN_JSON=$(TILE13_SOURCE)/designs/vpa_tile.json \
   MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS= MACRO_TYP_LIBS= MACRO_GDS= \
   RELEASE_SETTINGS=flow/r1.3/vpa_tile.tcl SYNTH_LATE_DERATE=$(TILE13_SYNTH_DERATE)
 
@@ -21,7 +21,7 @@ $(eval $(call fill_level,tile13_fill,vpa_tile,$(TILE13),,,flow/r1.3/fill.toml))
 # the revision starts from the routed release 1.2 top, before its fill
 TOP13_START := build/top_rev
 TOP13 := build/top_rev13
-TOP13_MAKE = $(MAKE) LEVEL=vpa_top ECO=1 BUILD=$(TOP13) FROZEN= REVISION_FROM=$(TOP13_START) \
+TOP13_MAKE = $(MAKE) LEVEL=vpa_top ECO=1 BUILD=$(TOP13) FROZEN= REVISION_FROM=$(TOP13_START) SPARES_FROM= \
   DESIGN_JSON=$(TILE13_SOURCE)/design.json MACRO_GDS="$(KIT)/sg13g2_sram/gds/$(SRAM).gds $(TILE13)/final.gds"
 revision-top-1.3:
 	$(MAKE) revision-top
