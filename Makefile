@@ -44,14 +44,15 @@ export MACRO_SLOW_LIBS ?=
 include tools/tools.mk
 
 # Release 1.1 is an ECO on the routed release 1.0 top. Release 1.2 changes
-# it in metal alone and fills both levels. Each release's sources are the
-# frozen ones with its patches applied, in a copy.
-RELEASE := r1.3
+# it in metal alone and fills both levels, release 1.3 builds the tile again,
+# and release 1.4 changes the top through its spare cells. Each release's
+# sources are the frozen ones with its patches applied, in a copy.
+RELEASE := r1.4
 RELEASE_SOURCE := build/$(RELEASE)
 ECO_SOURCE := build/r1.1
 ECO_TOP := build/top_eco
 TILE_FINAL := build/tile13_fill
-TOP_FINAL := build/top13_fill
+TOP_FINAL := build/top14_fill
 TILE_ROUTED := build/tile13
 FILL_TOP_FROM := build/top_rev
 
@@ -746,13 +747,15 @@ early-top:
 	$(MAKE) LEVEL=vpa_tile gds views signoff-views
 	$(MAKE) tile-1.3
 	$(MAKE) fill-tile-1.3 fill-views-tile
-	$(TOP13_MAKE) synth
-	signoff run signoff/vpa_top.toml --early $(TOP13)/synth.v --out build/signoff/early_top
+	$(MAKE) release-source RELEASE=r1.4
+	$(TOP14_MAKE) synth
+	signoff run signoff/vpa_top.toml --early $(TOP14)/synth.v --out build/signoff/early_top
 
 # each release's layouts from committed files: 1.0 in build/tile and
 # build/top, 1.1 in build/top_eco, 1.2 in build/tile_fill and build/top_fill,
-# 1.3 in build/tile13_fill and build/top13_fill
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 fill-views-tile
+# 1.3 in build/tile13_fill and build/top13_fill, 1.4 in build/top14_fill with
+# the tiles of 1.3
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 fill-views-tile
 release-1.0:
 	$(MAKE) LEVEL=vpa_tile gds views
 	$(MAKE) LEVEL=vpa_top gds views
@@ -771,20 +774,26 @@ release-1.3: release-1.2
 	$(MAKE) fill-tile-1.3 fill-views-tile
 	$(MAKE) revision-top-1.3
 	$(MAKE) fill-top-1.3
+release-1.4: release-1.3
+	$(MAKE) top-1.4
+	$(MAKE) fill-top-1.4
 
 # the tile's models with its fill, which the top's sign-off reads
 fill-views-tile:
 	$(MAKE) $(foreach corner,$(VIEW_CORNERS),$(TILE_FINAL)/signoff_views/vpa_tile_$(corner).lib)
 
 # every level from a clean checkout to GDS, then sign-off and the own checks;
-# the tile's [frozen] table compares with release 1.2's tile
+# the tile's [frozen] table compares with release 1.2's tile, the top's with
+# release 1.3's filled top
 .PHONY: signoff handoff
 signoff: release-1.2
 	$(MAKE) tile-1.3
 	$(MAKE) fill-tile-1.3 fill-views-tile
 	signoff run signoff/vpa_tile.toml --out build/signoff/vpa_tile
 	$(MAKE) revision-top-1.3 revision-points-fails
-	$(MAKE) fill-top-1.3
+	$(MAKE) fill-top-1.3 reset-domains-r1.3
+	$(MAKE) top-1.4
+	$(MAKE) fill-top-1.4
 	signoff run signoff/vpa_top.toml --out build/signoff/vpa_top
 	$(MAKE) own-checks
 
@@ -797,7 +806,7 @@ HANDOFF_MODES := func shift
 .PHONY: handoff-views handoff-fails handoff-lef-fails handoff-sdc-fails handoff-liberty-fails handoff-signoff-views-fails
 
 # every view of both filled levels
-handoff: release-1.3
+handoff: release-1.4
 	$(MAKE) fill-views
 	$(MAKE) handoff-fails
 	$(MAKE) handoff-views
