@@ -13,9 +13,7 @@ Each endpoint class of release 1.2's tile, timed alone with the fill grounded on
     g_row*u_pe.u_mac.acc*/D         0.190 from acc_accumulate      (40-bit add and select)
     g_row*u_regfile*/D              0.283 from op_fields[12]       (read, ALU, write data)
 
-Each class starts at a control register that one register drives into all four PE rows. The op register's read address (``op_fields[14:12]``) loads 16 bits of eight-to-one read mux in each row; in the report with fill, 1.11 ns passed between its output and the first mux cell, most of it in buffers and wire over the 880 um of the tile's height. ``product_msrc``, ``product_rb`` and ``acc_accumulate`` load the operand select and the accumulate select of all rows alike. The launch clock of the op register also arrived 0.14 ns after the capture clock of the X register. Synthesis had built the tile to meet the clock by 0.004 ns in its own estimate, since it spends every spare picosecond on area::
-
-    Note: [FLOW-040] 12104 cells, 1246 of them registers, area 166017.0; the clock of 7.50 ns is met with 0.004 ns to spare
+Each class starts at a control register that one register drives into all four PE rows. The op register's read address (``op_fields[14:12]``) loads 16 bits of eight-to-one read mux in each row; in the report with fill, 1.11 ns passed between its output and the first mux cell, most of it in buffers and wire over the 880 um of the tile's height. ``product_msrc``, ``product_rb`` and ``acc_accumulate`` load the operand select and the accumulate select of all rows alike. The launch clock of the op register also arrived 0.14 ns after the capture clock of the X register. Synthesis had built the tile, 12,104 cells with 1,246 registers, to meet the clock by 0.004 ns in its own estimate, since it spends every spare picosecond on area. Its note is quoted in the tools manual, section Log excerpts.
 
 Changes
 -------
@@ -109,8 +107,8 @@ What the revision changes
 
     86 added registers: 57 copies of a shared register, 29 cones over shared registers
     792 register pins read added registers, 0 ports do
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset, 2 ticks of clk: rst_n=0
+
+Both comparisons passed with exit code 0: register by register once the added registers are replaced (mode strict), and output by output in every cycle after a reset of two ``clk`` ticks, with ``scan_en`` held at 0 (mode reset). The checker's verdict lines are quoted in the tools manual, section Log excerpts.
 
 ``scripts/copy_sources.py`` lists every added register (``build/tile13/changes/copies.txt``), and ties each to the shared register with the same data, clock and reset, or, for the 28 decoded read selects and for one copy that synthesis built at another drive strength than its source, clones its data cone onto the shared registers whose data that cone reads. The 792 rewritten register inputs are those of the X registers and register file entries of every row, and of the product registers and accumulators of rows 1 to 3, and no port reads an added register. With the added registers so replaced, the checker pairs every register by name and finds all of them and every port equal to release 1.2's. The second comparison needs no such replacement: from a reset on, every output of the revised tile equals release 1.2's in every cycle, with scan held off. A comparison with the added registers cut to free inputs instead counts the same 792 differing points, but its report lists only some of them, so it is not used.
 
