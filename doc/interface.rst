@@ -368,7 +368,29 @@ The registers are in the compute domain and are reached through the APB bridge. 
 
 STATUS gives the state of one ``clk`` cycle, the cycle in which the read is performed. DONE counts an operation from the cycle in which it finishes, and in that cycle its busy bit no longer counts it. A busy bit is 1 only while an operation of its class that DONE does not yet count has started, or for QUEUED is waiting. A read therefore never shows an operation both finished and busy. A kernel operation finishes in the cycle of its last bank write. A second kernel operation that is still running keeps KBUSY at 1. LOAD, DRAIN, NOP and reserved opcodes behave in the same way.
 
-KCYCLES counts the cycles that follow the cycle in which the sequencer starts a kernel operation, up to and including the cycle in which its last result word is written to its bank. The start cycle itself is not counted. CONVMAX compares and keeps the same count. A write to a register whose access is read only (ID, KCYCLES and REVISION) has no effect and ends without ``apb_slverr``. An access to any other offset has no effect, returns 0 and ends with ``apb_slverr``.
+KCYCLES counts the cycles that follow the cycle in which the sequencer starts a kernel operation, up to and including the cycle in which its last result word is written to its bank. The start cycle itself is not counted. CONVMAX compares and keeps the same count. For a kernel operation that is accepted while the block is idle and runs alone, KCYCLES is exactly the figure below, with n the block count and K the tap count of the weight region (a count of 0 stands for 256). The halo flags, region addresses, shift and KEEP change nothing. A CONV3X3 of 64 blocks reads 662.
+
+.. list-table:: KCYCLES of a kernel operation alone
+   :header-rows: 1
+
+   * - operation
+     - KCYCLES
+   * - CONV3X3
+     - 10n + 22
+   * - WINDOW
+     - 11n + 22
+   * - EWISE SHL and ASR (four micro-operations a block)
+     - 4n + 22
+   * - other EWISE functions (three micro-operations a block)
+     - 3n + floor((n - 1) / 4) + 22
+   * - CNN with NOWB
+     - Kn + 22
+   * - CNN with write-back, K of 15 or more
+     - Kn + n + 21
+   * - CNN with write-back, K of 14 or less
+     - t + 22, with t as below
+
+In an EWISE of three micro-operations a block, every fourth block after the first waits one cycle, because its read meets the bank write of an earlier block. In a CNN with write-back, the taps issue one a cycle, except that no tap issues in the cycle that comes exactly 10 + ``abank`` cycles after the cycle of the last tap of a block. t is the cycle of the last tap, with the first tap's cycle counted as 1. With K of 15 or more this costs one cycle for every block but the last. A write to a register whose access is read only (ID, KCYCLES and REVISION) has no effect and ends without ``apb_slverr``. An access to any other offset has no effect, returns 0 and ends with ``apb_slverr``.
 
 REVISION reads 0x00000104 in release 1.4, 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 has no REVISION register, so software that reads 0x014 there gets 0 with ``apb_slverr``, and can tell the releases apart.
 

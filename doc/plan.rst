@@ -374,7 +374,7 @@ Resets
 
 The reset block samples ``rst_n`` through a two-stage synchronizer on ``clk``. Its output drives a third register, the reset of the SRAM pin registers, which is applied synchronously. A fourth register, one cycle later, drives the reset of the rest of the compute domain and of the tiles. Both are released in the same order. The SRAM enables are thus cleared one cycle before the logic that feeds them, so an asynchronous assertion of ``rst_n`` can never leave a partly cleared address or data word in front of an enabled SRAM. In shift mode ``test_mode`` holds both resets inactive.
 
-``presetn`` resets the APB bridge through a reset synchronizer on ``pclk``. The bridge forwards each access by a request that is held until the acknowledge returns, through two-stage synchronizers in both directions, with the address, write data and read data held stable while they cross. The compute domain's reset state reaches the bridge through another synchronizer, and the bridge then ends any access at once with ``apb_slverr``. After an access it lowers the request and waits for the acknowledge to fall before it takes the next one. The minimum reset lengths of the interface cover both synchronizers and the handshake's return to idle.
+``presetn`` resets the APB bridge through a reset synchronizer on ``pclk``. The bridge forwards each access by a request that is held until the acknowledge returns, through two-stage synchronizers in both directions, with the address, write data and read data held stable while they cross. The request's address, direction and write data registers have no reset, since the compute domain samples them without a synchronizer in the cycle in which it performs the access, and that cycle can come up to two ``clk`` edges after ``presetn`` has cleared the request. A reset of those registers would change them at an arbitrary point of that cycle. They load only when the bridge starts an access, so their value after power-up is unknown but never read, because the compute domain reads them only while the request is high. The request bit itself keeps its reset, which ends the handshake. The compute domain's reset state reaches the bridge through another synchronizer, and the bridge then ends any access at once with ``apb_slverr``. After an access it lowers the request and waits for the acknowledge to fall before it takes the next one. The minimum reset lengths of the interface cover both synchronizers and the handshake's return to idle.
 
 Throughput
 ----------
@@ -530,6 +530,50 @@ The top carries a pool of spare cells for later metal-only changes. The pool hol
      - ``spare_GROUP_tie_N``
 
 Every spare input, a flip-flop's clock and reset included, is tied low, so that a spare gate holds a constant output and a spare flip-flop stays in reset with its clock still. The spares are on no scan chain and on no clock tree, and their outputs are left open. A fix takes a spare's inputs off its tie net and wires its output into the logic.
+
+Release 1.4 is the first change through the top's spares. The equivalence checker compares the synthesis netlists of releases 1.3 and 1.4 with the revision tie cells taken as inputs, and each changed point becomes one of three edits on the routed release 1.3 top. A read data register whose cone holds a revision bit that changes has that bit's loads moved to the other cell of its pair (REVISION bits 0 to 2). A register whose reset pin the new netlist ties high has that pin moved to a constant one, which a spare gate of its unit's group gives with its inputs left on their tie net (an inverter, a NAND2 or a NOR2). Each such gate drives at most eight reset pins, as a tie cell does, taken in order of position. Any other point must be listed as answered by the release's own patch, a short script that wires spares by the names of the registers that they read. Release 1.4's patch makes KBUSY from two multiplexers of the ``sequencer`` group: the first gives both contexts' valid bits ANDed (its select is context 0, its inputs a tie and context 1), and the second selects that in the cycle in which a kernel ends and the existing OR of both bits otherwise. The two loads of the OR, the STATUS read multiplexer and the IDLE gate, move to its output. No cell is added, removed or moved, and only the touched nets are routed again.
+
+.. list-table:: Spares used in release 1.4
+   :header-rows: 1
+
+   * - spare
+     - group
+     - drives
+     - loads
+   * - ``spare_config_inv_0``
+     - ``config``
+     - ``spare_config_high_0``
+     - ``RESET_B`` of ``write``, ``addr[1:0]``, ``wdata[0]``, ``wdata[5:3]``, ``wdata[7]``
+   * - ``spare_config_nand2_0``
+     - ``config``
+     - ``spare_config_high_1``
+     - ``RESET_B`` of ``addr[2]``, ``addr[6:4]``, ``wdata[2]``, ``wdata[6]``, ``wdata[26:25]``
+   * - ``spare_config_nor2_0``
+     - ``config``
+     - ``spare_config_high_2``
+     - ``RESET_B`` of ``addr[3]``, ``addr[8:7]``, ``wdata[8]``, ``wdata[13]``, ``wdata[19]``, ``wdata[22]``, ``wdata[24]``
+   * - ``spare_config_inv_1``
+     - ``config``
+     - ``spare_config_high_3``
+     - ``RESET_B`` of ``addr[9]``, ``wdata[1]``, ``wdata[11:9]``, ``wdata[16]``, ``wdata[20]``, ``wdata[23]``
+   * - ``spare_config_nand2_1``
+     - ``config``
+     - ``spare_config_high_4``
+     - ``RESET_B`` of ``wdata[12]``, ``wdata[15:14]``, ``wdata[18:17]``, ``wdata[21]``, ``wdata[28:27]``
+   * - ``spare_config_nor2_1``
+     - ``config``
+     - ``spare_config_high_5``
+     - ``RESET_B`` of ``wdata[31:29]``
+   * - ``spare_sequencer_mux2_0``
+     - ``sequencer``
+     - ``eco14_contexts_both``
+     - the second multiplexer
+   * - ``spare_sequencer_mux2_1``
+     - ``sequencer``
+     - ``eco14_kernel_busy``
+     - STATUS bit 0 read multiplexer, IDLE gate
+
+The registers are those of ``u_bridge``. After release 1.4 the ``config`` group holds 2 inverters, 2 NAND2, 2 NOR2, 3 MUX2, 3 buffers and 3 flip-flops, the ``sequencer`` group 4, 4, 4, 1, 3 and 3, and every other group its full mix.
 
 From release 1.3 the tile carries four groups of the same mix, ``row_0`` to ``row_3``, one for each PE row, 108 cells and 1,451.5 um2 in all (0.7% of the tile's cell area). Each group is placed at the mean position of its row's registers, found by their names after global placement, and legalized around it. The groups are added after the scan chains are stitched, so that none joins a chain, and are ``dont_touch``.
 

@@ -15,8 +15,9 @@ gds = "build/top14_fill/final.gds"
 start = "build/top13_fill/final.def"
 keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia2", "TopMetal2"]
-except = []
-reason = "the spare cells and loads that the change in metal connects anew"
+except = ["u_bridge.write*", "u_bridge.addr*", "u_bridge.wdata*", "spare_sequencer_mux2_*",
+  "eco_13497", "eco_13530", "eco_13551", "eco_13576"]
+reason = "the request registers, whose reset pins move to constant nets from spare gates that keep their tied inputs; the two sequencer multiplexers wired for KBUSY; the loads of REVISION bits 0 to 2 and the two loads of KBUSY"
 
 # the release's own targets: a change in metal alone, with no cell of
 # release 1.3 added, removed, moved or resized
