@@ -69,7 +69,7 @@ place-top:
 	$(MAKE) LEVEL=vpa_top place
 
 equiv-tile:
-	$(MAKE) release-source
+	$(MAKE) release-source RELEASE=r1.3
 	$(TILE13_MAKE) equiv
 route-tile:
 	$(MAKE) LEVEL=vpa_tile route
@@ -81,7 +81,7 @@ views-tile:
 # the release's tile through placement, with the checks that a landing needs
 # and their failures on bad inputs
 ci-flow:
-	$(MAKE) release-source
+	$(MAKE) release-source RELEASE=r1.3
 	$(TILE13_MAKE) place flow-checks check-floorplan flow-checks-fails check-floorplan-fails
 
 synth: $(BUILD)/synth.v
@@ -737,7 +737,7 @@ ci:
 # early sign-off: constraints and taps before routing, on the release's tile
 # placed and on its top's synthesis
 early-tile:
-	$(MAKE) release-source
+	$(MAKE) release-source RELEASE=r1.3
 	$(TILE13_MAKE) place
 	signoff run signoff/vpa_tile.toml --early $(TILE13)/7_detail_place.def --out build/signoff/early_tile
 

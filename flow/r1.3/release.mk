@@ -44,12 +44,12 @@ fill-top-1.3: build/top13_fill/final.gds
 # equal in every cycle from reset on, with the registers free.
 .PHONY: tile-changes-1.3 tile-changes-fails
 tile-changes-1.3:
-	$(MAKE) release-source
+	$(MAKE) release-source RELEASE=r1.3
 	$(TILE13_MAKE) $(TILE13)/changes/copies.txt $(TILE13)/changes/registers.txt $(TILE13)/changes/sequential.txt
 
 # the comparisons fail on a netlist in which one copy loads another bit
 tile-changes-fails:
-	$(MAKE) release-source
+	$(MAKE) release-source RELEASE=r1.3
 	$(TILE13_MAKE) $(TILE13)/changes/swapped.txt
 
 ifeq ($(BUILD),$(TILE13))
