@@ -695,6 +695,50 @@ reset-domains-r1.3: build/top13_fill/final.v
 	test $$(grep -c '^FAIL' $(CHECKS)/cases/reset_domains_r1.3.txt) -eq 43
 	grep -m3 '^FAIL' $(CHECKS)/cases/reset_domains_r1.3.txt
 
+# The bench's checks that look inside the design, built with DESIGN_PROBES:
+# the request fields never change as presetn falls, and each STATUS read of
+# the sweeps is performed in the cycle that it is meant for. Sign-off builds
+# the bench without them, since it runs the bench on netlists too. On release
+# 1.3's RTL both runs must fail where its findings say.
+PROBE_TESTS := apb resets
+PROBE_MODELS := $(CELL_MODELS) $(SRAM_MODELS)
+design_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(1)/design.json)
+bench_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(1)/design.json)
+
+# $(call bench_probes,RTL SOURCES,BENCH SOURCES,TEST,LOG)
+define bench_probes
+	mkdir -p $(dir $(4))
+	$(call simulate,vpa_tb) $(call simulate_define,DESIGN_PROBES) $(PROBE_MODELS) $(call design_files,$(1)) \
+	  $(call bench_files,$(2)) +test=$(3) +period_ns=7.5 > $(4) 2>&1
+endef
+
+.PHONY: bench-probes bench-probes-r1.3
+bench-probes:
+	$(MAKE) release-source
+	@for test in $(PROBE_TESTS); do \
+	  $(MAKE) --no-print-directory bench-probe-run TEST=$$test SOURCES=$(RELEASE_SOURCE) \
+	    LOG=$(CHECKS)/probes/$$test.log || exit 1; \
+	  grep -q '^BENCH PASS' $(CHECKS)/probes/$$test.log && ! grep -q '^BENCH FAIL' $(CHECKS)/probes/$$test.log \
+	    || { tail -5 $(CHECKS)/probes/$$test.log; echo "FAIL  $$test with the design probes"; exit 1; }; \
+	  echo "pass  $$test with the design probes"; \
+	done
+
+bench-probes-r1.3:
+	$(MAKE) release-source RELEASE=r1.3
+	$(MAKE) release-source
+	@for test in $(PROBE_TESTS); do \
+	  $(MAKE) --no-print-directory bench-probe-run TEST=$$test SOURCES=build/r1.3 LOG=$(CHECKS)/probes/r1.3_$$test.log; \
+	  grep -q '^BENCH FAIL' $(CHECKS)/probes/r1.3_$$test.log || { tail -5 $(CHECKS)/probes/r1.3_$$test.log; \
+	    echo "the bench did not fail release 1.3's RTL in $$test"; exit 1; }; \
+	done
+	grep -m1 'is neither running (DONE [0-9]*, busy bits 0001) nor finished' $(CHECKS)/probes/r1.3_apb.log
+	grep -m1 "the bridge's request fields changed to .* with no access starting (presetn 0)" $(CHECKS)/probes/r1.3_resets.log
+	grep -m1 'DESC3 kept its old value' $(CHECKS)/probes/r1.3_resets.log
+
+.PHONY: bench-probe-run
+bench-probe-run:
+	$(call bench_probes,$(SOURCES),$(RELEASE_SOURCE),$(TEST),$(LOG))
+
 # release 1.1 changes the frozen release 1.0 by ECO: its RTL, testbench and
 # model are the frozen ones with the patches of eco/r1.1 applied, in a copy.
 # A later release applies those of each release before it first.
@@ -791,8 +835,8 @@ signoff: release-1.2
 	$(MAKE) fill-tile-1.3 fill-views-tile
 	signoff run signoff/vpa_tile.toml --out build/signoff/vpa_tile
 	$(MAKE) revision-top-1.3 revision-points-fails
-	$(MAKE) fill-top-1.3 reset-domains-r1.3
-	$(MAKE) top-1.4
+	$(MAKE) fill-top-1.3 reset-domains-r1.3 bench-probes-r1.3
+	$(MAKE) top-1.4 bench-probes
 	$(MAKE) fill-top-1.4
 	signoff run signoff/vpa_top.toml --out build/signoff/vpa_top
 	$(MAKE) own-checks
