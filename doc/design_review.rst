@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who worked concrete cases through it. The first round gave findings R1 to R13. A second round, from the requirements and the plan alone, gave cases S1 to S5. The signed-off design, read again at RTL freeze from its records, constraints and layouts, gave findings F1 to F3. Release 1.0, read again from its records and views, gave findings G1 to G4, which release 1.1 answers. Release 1.1, read again the same way, gave findings H1 to H3, which release 1.2 answers but for H2. Release 1.2, rebuilt from a clean checkout and read again, gave findings J1 to J3, which release 1.3 answers together with H2. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose covering test or run has not yet passed says so.
+The plan was reviewed before design work by reviewers who worked concrete cases through it. The first round gave findings R1 to R13. A second round, from the requirements and the plan alone, gave cases S1 to S5. The signed-off design, read again at RTL freeze from its records, constraints and layouts, gave findings F1 to F3. Release 1.0, read again from its records and views, gave findings G1 to G4, which release 1.1 answers. Release 1.1, read again the same way, gave findings H1 to H3, which release 1.2 answers but for H2. Release 1.2, rebuilt from a clean checkout and read again, gave findings J1 to J3, which release 1.3 answers together with H2. Release 1.3's sources, read against the interface and the specification, and its records gave findings K1 to K5, which release 1.4 answers. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose covering test or run has not yet passed says so.
 
 The testbench runs are named by their ``+test`` plusarg. The run records are in ``runs/``.
 
@@ -169,3 +169,28 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
      - moderate
      - Each PE row has a group of 21 spare gates and flip-flops with their own tie cells, 108 cells and 1,451 um2 in the tile, placed at the middle of the row's registers after the scan chains are stitched, on no chain and no clock tree.
      - run 33; the spare groups in the specification, section Revisions and spare cells
+   * - K1
+     - ``presetn`` cleared the bridge's request registers (``write``, ``addr``, ``wdata``) asynchronously while the compute domain sampled them without a synchronizer in the cycle in which it performed the access. With DESC3 at 0, a write of 0x00123456 to 0x04C cut by ``presetn`` just before the ``clk`` edge that ends that cycle could leave DESC3 with a mix of old and new bits, or write DESC2, DESC1 or CONVMAX. The interface promises that a forwarded access keeps its whole effect or has none.
+     - moderate
+     - The request fields have no reset and load only when an access starts; ``req`` keeps its reset. The interface says until which ``clk`` cycle an access forwarded before ``presetn`` falls can still be performed. Made in metal: the 43 reset pins move to constant-one nets from six spare gates of the ``config`` group. An own check fails any register that another domain samples without a synchronizer while a reset asynchronous to that domain clears it.
+     - ``resets`` (DESC3 cut by ``presetn`` in each cycle), ``make bench-probes``, ``make own-reset-domains``, ``make reset-domains-r1.3`` and ``make bench-probes-r1.3`` failing on release 1.3 (run 36)
+   * - K2
+     - KCYCLES read one less than the interface defined: a CONV3X3 of 64 blocks read 662 where the definition gave 663, and the bench checked only a range.
+     - minor
+     - The interface defines KCYCLES as the hardware counts it, from the cycle after the start, and gives its exact value for each kernel class run alone from idle, measured over 4,787 kernels. CONVMAX keeps the same count. No hardware change.
+     - ``workload`` (28 kernels checked exactly, run 36)
+   * - K3
+     - For one cycle at the end of every kernel STATUS read DONE already counting the kernel while KBUSY was still 1 and IDLE 0 (0x00010001 in the cycle of the last bank write of the first kernel). A driver reading both in one access saw an operation finished and running at once.
+     - minor
+     - KBUSY reads both contexts valid in the cycle in which a kernel ends and either context otherwise, so only a second running kernel keeps it set. Made in metal with two multiplexers of the ``sequencer`` spare group.
+     - ``apb`` (STATUS read in every cycle around the end of a kernel, a LOAD and a DRAIN), ``make bench-probes-r1.3`` failing on release 1.3 (run 36)
+   * - K4
+     - Run 33 quoted the synthesis tool's note and the equivalence checker's verdict lines, which belong with the tools.
+     - minor
+     - The excerpts stand in the tools manual, section Log excerpts, and run 33 states the results in its own words.
+     - run 33, the tools manual
+   * - K5
+     - Sign-off read the flow platform's technology, cell and SRAM LEF files while the flow read the kit's, which differ in Metal2 wire extension, TopMetal1 pitch, TopMetal2 wide-line spacing and the via rules above Metal5.
+     - minor
+     - Release 1.4's configurations give sign-off the kit's technology and cell LEF files (``[platform]``) and the kit's SRAM LEF. No check fails because of the tool, so no pending row is needed.
+     - sign-off of release 1.4 on both levels (runs 36 and 37)

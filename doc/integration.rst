@@ -274,6 +274,8 @@ Resets
 
 The sequence of each reset, its minimum length and the treatment of an APB access while the compute domain is in reset are specified in the Kinghorn-VPA interface, section Resets. ``rst_n`` and ``presetn`` are asynchronous inputs, each sampled by its own synchronizer, so the SoC can drive them from any domain and release them at any time. The constraints bound each from its pin to its synchronizer at 5.0 ns and give it no hold check. In shift mode ``test_mode`` holds both internal resets inactive.
 
+From release 1.4 the bridge's request registers (``u_bridge.write``, ``u_bridge.addr`` and ``u_bridge.wdata``, 43 flip-flops) have no reset, because the compute domain samples them without a synchronizer and ``presetn`` must not change them while it may (Kinghorn-VPA interface, section Resets). They load when an access starts, so after power-up they are unknown until the first APB access, and are read only while the request is high. Their reset pins are tied to constant-one nets from spare gates. A reset-domain or X-propagation check of the SoC will find them without reset, and in the block's netlist also the buffers of the bridge's reset tree that drove them and now drive nothing. Every other register of the APB domain is cleared by ``presetn``, and every register of the compute domain by ``rst_n``.
+
 Scan
 ----
 
@@ -380,9 +382,9 @@ The block's input pins have no diode. Each of the 163 inputs that the design rea
 Revisions and metal-only changes
 --------------------------------
 
-Software reads the block's revision in the REVISION register at 0x014 (Kinghorn-VPA interface, section Registers): 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 answers that offset with 0 and ``apb_slverr``. The 16 revision bits come from pairs of tie cells (``u_config.g_revision[i].u_bit.u_high`` and ``u_low``), and a revision moves a bit from one cell of its pair to the other in metal alone. Release 1.2 moved bits 0 and 1 so: two loads moved, 14 nets routed again, and no cell added, removed, moved or resized (run 30). Release 1.3 moved bit 0 back: one load moved and 2 nets routed again (run 34).
+Software reads the block's revision in the REVISION register at 0x014 (Kinghorn-VPA interface, section Registers): 0x00000104 in release 1.4, 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 answers that offset with 0 and ``apb_slverr``. The 16 revision bits come from pairs of tie cells (``u_config.g_revision[i].u_bit.u_high`` and ``u_low``), and a revision moves a bit from one cell of its pair to the other in metal alone. Release 1.2 moved bits 0 and 1 so: two loads moved, 14 nets routed again, and no cell added, removed, moved or resized (run 30). Release 1.3 moved bit 0 back: one load moved and 2 nets routed again (run 34). Release 1.4 moved bits 0 to 2 together with its other changes (run 36).
 
-For such changes the top carries 147 spare gates and flip-flops in seven groups beside its units, named ``spare_GROUP_KIND_N``, and from release 1.3 each tile carries 84 more in four groups, one beside each PE row (``spare_row_N_KIND_M``, Kinghorn-VPA specification, section Revisions and spare cells). Their inputs are tied low through ``spare_GROUP_tie_N`` cells and their outputs are open. They are on no scan chain and no clock tree, and the SoC's tools should keep them (don't-touch). A metal-only change of the block changes Metal1 to Metal5 and their vias only, so the SoC's base layers and the block's outline, pins and TopMetal1 straps stay as delivered.
+For such changes the top carries 147 spare gates and flip-flops in seven groups beside its units, named ``spare_GROUP_KIND_N``, and from release 1.3 each tile carries 84 more in four groups, one beside each PE row (``spare_row_N_KIND_M``, Kinghorn-VPA specification, section Revisions and spare cells). Their inputs are tied low through ``spare_GROUP_tie_N`` cells and their outputs are open. They are on no scan chain and no clock tree, and the SoC's tools should keep them (don't-touch). Release 1.4 is the first change through them: six gates of the ``config`` group drive the request registers' reset pins with a constant one, and two multiplexers of the ``sequencer`` group make KBUSY, 8 spares in all, 31 nets routed again and no cell added, removed, moved or resized (run 36). The specification, section Revisions and spare cells, lists the spares used and what each group has left. A metal-only change of the block changes Metal1 to Metal5 and their vias only, so the SoC's base layers and the block's outline, pins and TopMetal1 straps stay as delivered.
 
 SRAM fast model
 ---------------

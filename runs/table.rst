@@ -357,3 +357,13 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (router and deck)
      - tile 212,005 (58.7%); top 675,675 (53.3%)
      - 6e98fb9
+   * - :doc:`36_spares_1_4`
+     - vpa_top
+     - release 1.4 in metal through the top's spare cells on the routed release 1.3 top: request fields released from reset, KBUSY from two spare multiplexers, REVISION 0x0104; filled again; reset-domain check and bench checks failing on release 1.3
+     - +0.645
+     - 0
+     - +0.076
+     - incremental route of 31 nets
+     - 0 (router and deck)
+     - unchanged
+     - ee4cfec
