@@ -80,9 +80,9 @@ def point_line(name, masters):
     instance, colon, function = name.rpartition(":")
     if not colon:
         return f"output {name}"
-    master = masters.get(instance)
-    if master is None:
+    if instance not in masters:
         raise ValueError(f"{name}: no instance {instance} in the new netlist")
+    instance, master = masters[instance]
     if not master.startswith("sg13g2_"):
         return f"box {instance} {function}"
     if SEQUENTIAL.match(master) and function in REGISTER_PINS:
@@ -126,7 +126,8 @@ def read(args):
             if points.get(key) != 0:
                 failures.append(f"{design.get('role')}: {key.replace('_', ' ')} points: {points.get(key)}")
 
-    masters = {register_name(plain(name.lstrip("\\"))): master
+    # the points keep the new netlist's own names
+    masters = {register_name(plain(name.lstrip("\\"))): (plain(name.lstrip("\\")), master)
                for master, name in INSTANCE.findall(pathlib.Path(args.netlist).read_text())}
     lines = []
     for difference in differences:
@@ -211,6 +212,10 @@ def fanout_ends(netlist, net):
     return ends
 
 
+def point_key(point):
+    return (point[0], register_name(point[1]), *point[2:])
+
+
 def bits(args):
     directions = lef_directions(args.lef)
     routed = Netlist(args.routed, directions)
@@ -231,20 +236,20 @@ def bits(args):
     if args.answered:
         answered = {tuple(line.split()) for line in pathlib.Path(args.answered).read_text().splitlines()
                     if line.strip() and not line.startswith("#")}
-        for point in sorted(answered - {tuple(point) for point in points}):
+        for point in sorted(answered - {point_key(point) for point in points}):
             failures.append(f"{' '.join(point)} is answered by the patch, but the comparison finds it unchanged")
     for point in points:
         if point[0] != "register":
             failures.append(f"{' '.join(point)} is not a register, so a revision bit cannot make it")
             continue
-        instance, pin = registers.get(escaped(point[1]), escaped(point[1])), point[2]
+        instance, pin = registers.get(register_name(escaped(point[1])), escaped(point[1])), point[2]
         if instance not in routed.instances or pin not in routed.instances[instance][1]:
             failures.append(f"{point[1]}/{pin} is not in the routed netlist")
             continue
 
         # a register that loses its reset has its reset pin moved to a constant
         if pin == "RESET_B" and args.resets:
-            new_instance = {register_name(name): name for name in new.instances}.get(escaped(point[1]))
+            new_instance = {register_name(name): name for name in new.instances}.get(register_name(escaped(point[1])))
             reset_net = new.instances[new_instance][1].get(pin) if new_instance else None
             driver = new.drivers.get(reset_net)
             if driver is None or driver[0] == "port" or new.instances[driver[0]][0] != "sg13g2_tiehi":
@@ -262,7 +267,7 @@ def bits(args):
             if before != after:
                 moves[prefix] = (before, after)
                 moved.add(prefix)
-        if not moved and tuple(point) not in answered:
+        if not moved and point_key(point) not in answered:
             failures.append(f"{point[1]} reads no revision bit that changes, so a metal-only change cannot make it")
         changed.add((instance, pin))
 
