@@ -735,6 +735,21 @@ bench-probes-r1.3:
 	grep -m1 "the bridge's request fields changed to .* with no access starting (presetn 0)" $(CHECKS)/probes/r1.3_resets.log
 	grep -m1 'DESC3 kept its old value' $(CHECKS)/probes/r1.3_resets.log
 
+# KBUSY cleared whenever a kernel ends, even with a second one running, must
+# fail the apb run's sweep of two kernels
+.PHONY: bench-probes-fails
+bench-probes-fails:
+	$(MAKE) release-source
+	rm -rf $(CHECKS)/cases/kernel_busy
+	mkdir -p $(CHECKS)/cases/kernel_busy
+	cp -r $(RELEASE_SOURCE)/rtl $(RELEASE_SOURCE)/design.json $(CHECKS)/cases/kernel_busy/
+	patch -s -d $(CHECKS)/cases/kernel_busy -p1 < tests/cases/kernel_busy_bad/ends_every_kernel.patch
+	sed -i 's|$(RELEASE_SOURCE)/rtl/|$(CHECKS)/cases/kernel_busy/rtl/|' $(CHECKS)/cases/kernel_busy/design.json
+	$(MAKE) --no-print-directory bench-probe-run TEST=apb SOURCES=$(CHECKS)/cases/kernel_busy LOG=$(CHECKS)/cases/kernel_busy/apb.log
+	grep -q '^BENCH FAIL' $(CHECKS)/cases/kernel_busy/apb.log || { echo "the bench passed KBUSY cleared at every kernel's end"; exit 1; }
+	grep -m1 'after the first of two CONV3X3 of 2 blocks was accepted: STATUS [0-9a-f]* is neither both running' \
+	  $(CHECKS)/cases/kernel_busy/apb.log
+
 .PHONY: bench-probe-run
 bench-probe-run:
 	$(call bench_probes,$(SOURCES),$(RELEASE_SOURCE),$(TEST),$(LOG))
@@ -835,7 +850,7 @@ signoff: release-1.2
 	$(MAKE) fill-tile-1.3 fill-views-tile
 	signoff run signoff/vpa_tile.toml --out build/signoff/vpa_tile
 	$(MAKE) revision-top-1.3 revision-points-fails
-	$(MAKE) fill-top-1.3 reset-domains-r1.3 bench-probes-r1.3
+	$(MAKE) fill-top-1.3 reset-domains-r1.3 bench-probes-r1.3 bench-probes-fails
 	$(MAKE) top-1.4 bench-probes
 	$(MAKE) fill-top-1.4
 	signoff run signoff/vpa_top.toml --out build/signoff/vpa_top

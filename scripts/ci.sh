@@ -27,7 +27,7 @@ step() {
 step sources make release-source
 step function-top signoff run signoff/vpa_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top
 step function-tile signoff run signoff/vpa_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/function_tile
-step bench-probes make bench-probes bench-probes-r1.3
+step bench-probes make bench-probes bench-probes-r1.3 bench-probes-fails
 step flow-tile make ci-flow
 step equivalence-tile make equiv-tile
 step early-tile make early-tile

@@ -185,20 +185,23 @@
      // stream rates
  
      // a LOAD or DRAIN alone, with its partner ready throughout, moves its N words in N consecutive cycles
-@@ -1115,6 +1157,141 @@
+@@ -1115,6 +1157,258 @@
            fail($sformatf("%s: writes to REVISION changed %s from %h to %h", where, names[i], first[i], last[i]));
      endtask
  
 +    // one operation from idle, and a STATUS read whose request the compute
 +    // domain samples exactly delay clk cycles after the operation was accepted.
 +    // offset is the clk edge that ended the read's perform cycle, counted from
-+    // the acceptance, or -1 in a build without probes.
-+    task status_point(int opcode, int count, int delay, output bit [31:0] value, output int offset);
++    // the acceptance, or -1 in a build without probes. With pair set, a second
++    // CONV3X3 on other regions follows the first in the next cycle.
++    task status_point(int opcode, int count, int delay, output bit [31:0] value, output int offset, input bit pair = 0);
 +      real setup;
 +      real request;
 +      real sample;
 +      real accept;
++      realtime first_accept;
 +      int periods;
++      int accepted;
 +      bit slverr;
 +      bit aborted;
 +      int cycles;
@@ -223,31 +226,42 @@
 +        end
 +        begin
 +          while ($realtime < accept - period_ns - 0.1) @(posedge bus.clk);
++          accepted = ops_accepted;
 +          case (opcode)
 +            OP_LOAD: begin
 +              for (int i = 0; i < COLUMNS * count; i++) words.push_back(random_word(-1));
 +              load(column_region(150), count, words, "LOAD for the STATUS sweep");
 +            end
 +            OP_DRAIN: drain(column_region(0), count, "DRAIN for the STATUS sweep");
-+            default: kernel(OP_CONV3X3, column_region(0), weight_region(0), column_region(100), 4, 0, count, "CONV3X3 for the STATUS sweep");
++            OP_CONV3X3: kernel(OP_CONV3X3, column_region(0), weight_region(0), column_region(100), 4, 0, count, "CONV3X3 for the STATUS sweep");
++            OP_NOP: queue_op(encode_op(OP_NOP, $urandom_range(7), $urandom_range(7), $urandom_range(7), $urandom_range(63), $urandom_range(7), $urandom_range(255)),
++                             "NOP for the STATUS sweep");
++            default: reserved_op(opcode);
 +          endcase
++          for (int edges = 0; ops_accepted == accepted && edges < delay + 100; edges++) @(posedge bus.clk);
++          first_accept = accept_time;
++          if (pair)
++            kernel(OP_CONV3X3, column_region(150), weight_region(0), column_region(120), 4, 0, count, "second CONV3X3 for the STATUS sweep");
 +        end
 +      join
 +
 +      if (aborted || slverr) fail($sformatf("STATUS read of the sweep ended with apb_slverr %0d, abandoned %0d", slverr, aborted));
-+      if (accept_time - accept > 0.01 || accept - accept_time > 0.01 || apb_setup_time - setup > 0.1 || setup - apb_setup_time > 0.1)
++      if (first_accept - accept > 0.01 || accept - first_accept > 0.01 || apb_setup_time - setup > 0.1 || setup - apb_setup_time > 0.1)
 +        fail($sformatf("STATUS sweep: %s accepted at %0t and read from %0t, where %0t and %0t were set", op_name(opcode),
-+                       $rtoi(accept_time * 1000), $rtoi(apb_setup_time * 1000), $rtoi(accept * 1000), $rtoi(setup * 1000)));
++                       $rtoi(first_accept * 1000), $rtoi(apb_setup_time * 1000), $rtoi(accept * 1000), $rtoi(setup * 1000)));
++      if (pair && (accept_time - first_accept > period_ns + 0.01 || accept_time - first_accept < period_ns - 0.01))
++        fail($sformatf("STATUS sweep: the second CONV3X3 was accepted %0.2f ns after the first, not in the next cycle", accept_time - first_accept));
 +      offset = -1;
 +      foreach (perform_times[i])
 +        if (offset < 0 && perform_times[i] > setup && perform_offsets[i] == ADDR_STATUS / 4)
-+          offset = $rtoi((perform_times[i] - accept_time) / period_ns + 0.5);
++          offset = $rtoi((perform_times[i] - first_accept) / period_ns + 0.5);
 +      if (probes && offset < 0) fail("STATUS sweep: the probe saw no STATUS read performed");
 +    endtask
 +
 +    // STATUS read in each cycle around the end of an operation that runs alone:
 +    // every value is the operation running (DONE as before, its busy bit alone,
-+    // IDLE 0) or finished (DONE one higher, IDLE 1), never a mix
++    // IDLE 0) or finished (DONE one higher, IDLE 1), never a mix. QUEUED is the
++    // busy bit of a NOP or a reserved opcode.
 +    task status_sweep(int opcode, int count, int first_delay, int around);
 +      int busy;
 +      int done;
@@ -257,8 +271,8 @@
 +      int last;
 +      bit [31:0] value;
 +      string name;
-+      name = $sformatf("%s of %0d blocks", op_name(opcode), count);
-+      busy = opcode == OP_LOAD ? STATUS_LBUSY : opcode == OP_DRAIN ? STATUS_DBUSY : STATUS_KBUSY;
++      name = opcode == OP_NOP ? "NOP" : opcode > OP_CNN ? $sformatf("reserved opcode %0d", opcode) : $sformatf("%s of %0d blocks", op_name(opcode), count);
++      busy = opcode == OP_LOAD ? STATUS_LBUSY : opcode == OP_DRAIN ? STATUS_DBUSY : is_kernel(opcode) ? STATUS_KBUSY : STATUS_QUEUED;
 +      wait_idle($sformatf("before the STATUS sweep of a %s", name));
 +      apb_read_check(ADDR_STATUS, 1, value);
 +      done = value[31:16];
@@ -309,6 +323,101 @@
 +               name, running_offsets.size() > 0 ? running_offsets[0] : last, finished_offsets[finished_offsets.size() - 1], last);
 +    endtask
 +
++    // STATUS read in each cycle around the ends of two CONV3X3 on disjoint
++    // regions, the second accepted in the cycle after the first, so that it
++    // starts before the first's last bank write. Each value shows both running
++    // (DONE as before), the second alone (DONE one higher) or both finished
++    // (DONE two higher, IDLE 1). KBUSY alone is set in the first two, so it
++    // stays 1 through the first's end.
++    task status_pair_sweep(int count, int first_delay, int around);
++      int done;
++      int kcycles;
++      int stages[$];
++      int delays[$];
++      int offsets[$];
++      int tally[3];
++      int first_end;
++      int second_end;
++      int start;
++      int offset;
++      bit [31:0] value;
++      string name;
++      name = $sformatf("two CONV3X3 of %0d blocks", count);
++      wait_idle($sformatf("before the STATUS sweep of %s", name));
++      apb_read_check(ADDR_STATUS, 1, value);
++      done = value[31:16];
++      kcycles = -1;
++      tally = '{0, 0, 0};
++      for (int delay = first_delay; tally[2] < around; delay++) begin
++        string where;
++        int stage;
++        if (delay > first_delay + 100) begin
++          fail($sformatf("STATUS sweep of %s: no read showed both finished within %0d cycles", name, delay));
++          break;
++        end
++        status_point(OP_CONV3X3, count, delay, value, offset, 1);
++        where = $sformatf("STATUS sampled %0d cycles after the first of %s was accepted", delay, name);
++        regs.check_status(value, 0, where);
++        stage = 16'(value[31:16] - done);
++        if (stage > 2 || value[4:0] != (stage == 2 ? 5'b10000 : 5'b00001))
++          fail($sformatf("%s: STATUS %h is neither both running (DONE %0d), the second alone (DONE %0d) with KBUSY alone, nor both finished (DONE %0d, IDLE)",
++                         where, value, done, 16'(done + 1), 16'(done + 2)));
++        if (stage <= 2) begin
++          if (stages.size() > 0 && stage < stages[$])
++            fail($sformatf("%s: STATUS %h shows fewer kernels finished than the read a cycle earlier", where, value));
++          stages.push_back(stage);
++          delays.push_back(delay);
++          offsets.push_back(offset);
++          tally[stage]++;
++        end
++        done = (done + 2) % 65536;
++        wait_idle(where);
++
++        // the delays stand for cycles only while both kernels keep the same timing
++        if (kcycles >= 0 && kcycles_read != kcycles)
++          fail($sformatf("%s: KCYCLES %0d, where the reads before gave %0d", where, kcycles_read, kcycles));
++        kcycles = kcycles_read;
++      end
++      if (tally[0] < around || tally[1] < around) begin
++        fail($sformatf("STATUS sweep of %s: %0d reads before the first's end and %0d between the ends, fewer than %0d",
++                       name, tally[0], tally[1], around));
++        return;
++      end
++
++      // KCYCLES of the second dates its start from its end
++      first_end = -1;
++      second_end = -1;
++      foreach (stages[i]) begin
++        if (first_end < 0 && stages[i] >= 1) first_end = probes ? offsets[i] : delays[i];
++        if (second_end < 0 && stages[i] == 2) second_end = probes ? offsets[i] : delays[i];
++      end
++      start = second_end - kcycles;
++      if (start >= first_end) begin
++        fail($sformatf("STATUS sweep of %s: the second started %0d cycles after the first's end (KCYCLES %0d, %0d cycles between the ends), so they never ran together",
++                       name, start - first_end, kcycles, second_end - first_end));
++        return;
++      end
++      if (!probes) begin
++        $display("note: STATUS sweep of %s: %0d reads with both running, %0d with the second alone, %0d with both finished; the second started %0d cycles before the first's end; the cycles of the reads were not recorded in this build",
++                 name, tally[0], tally[1], tally[2], first_end - start);
++        return;
++      end
++
++      // every cycle from around before the first's end to around - 1 after the second's
++      foreach (stages[i])
++        if (offsets[i] < first_end ? stages[i] != 0 : offsets[i] < second_end ? stages[i] != 1 : stages[i] != 2)
++          fail($sformatf("STATUS sweep of %s: a read in cycle %0d showed %0d finished, with the ends in cycles %0d and %0d",
++                         name, offsets[i], stages[i], first_end, second_end));
++      for (int cycle = first_end - around; cycle < second_end + around; cycle++) begin
++        bit hit;
++        hit = 0;
++        foreach (offsets[i]) if (offsets[i] == cycle) hit = 1;
++        if (!hit) fail($sformatf("STATUS sweep of %s: no read in cycle %0d, %0d from the first's end", name, cycle, cycle - first_end));
++      end
++      $display("STATUS sweep of %s: reads in cycles %0d to %0d after the first's acceptance, the first's end in cycle %0d, the second's start in cycle %0d and end in cycle %0d",
++               name, offsets[0], offsets[offsets.size() - 1], first_end, start, second_end);
++    endtask
++
 +    task status_at_end();
 +      streams_fast();
 +      wait_idle("before the STATUS sweeps");
@@ -316,18 +425,26 @@
 +      set_desc(1, weight_region(0));
 +      set_desc(2, column_region(100));
 +      set_desc(3, column_region(150));
++      set_desc(4, column_region(120));
 +
 +      // each sweep starts 8 cycles before the least time its operation can
 +      // take, which is KCYCLES for the kernel and one cycle a word for the streams
 +      status_sweep(OP_CONV3X3, 2, kernel_cycles(encode_op(OP_CONV3X3, 0, 0, 0, 0, 0, 2), 0, 0) - 8, 4);
++      status_pair_sweep(2, kernel_cycles(encode_op(OP_CONV3X3, 0, 0, 0, 0, 0, 2), 0, 0) - 8, 4);
 +      status_sweep(OP_LOAD, 4, 4 * COLUMNS - 8, 4);
 +      status_sweep(OP_DRAIN, 4, 4 * COLUMNS - 8, 4);
++
++      // A NOP or a reserved opcode is queued for two cycles after its
++      // acceptance. Their sweeps start at delay -1, the read performed in the
++      // first cycle after the acceptance, as a read before it shows STATUS idle.
++      status_sweep(OP_NOP, 1, -1, 2);
++      status_sweep(15, 1, -1, 2);
 +    endtask
 +
      task test_apb();
        bit [31:0] value;
        bit [31:0] kcycles;
-@@ -1230,6 +1407,7 @@
+@@ -1230,6 +1524,7 @@
        if (!value[STATUS_KBUSY]) fail($sformatf("STATUS %h during a long CONV3X3", value));
        drain(column_region(150), 2, "DRAIN of the CONV3X3 of the held LOAD");
        wait_idle("status bits");
@@ -335,7 +452,7 @@
        check_all_registers("end of the APB run");
      endtask
  
-@@ -1549,8 +1727,64 @@
+@@ -1549,8 +1844,64 @@
        wait_idle("after accesses in reset");
      endtask
  
@@ -400,7 +517,7 @@
        bit [31:0] rdata;
        bit slverr;
        bit aborted;
-@@ -1617,6 +1851,20 @@
+@@ -1617,6 +1968,20 @@
        drain(column_region(100), 24, "DRAIN of the CONV3X3 beside presetn");
        drain(column_region(160), 12, "DRAIN of the LOAD beside presetn");
        wait_idle("presetn in mid-traffic");
