@@ -183,7 +183,7 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
      - For one cycle at the end of every kernel STATUS read DONE already counting the kernel while KBUSY was still 1 and IDLE 0 (0x00010001 in the cycle of the last bank write of the first kernel). A driver reading both in one access saw an operation finished and running at once.
      - minor
      - KBUSY reads both contexts valid in the cycle in which a kernel ends and either context otherwise, so only a second running kernel keeps it set. Made in metal with two multiplexers of the ``sequencer`` spare group.
-     - ``apb`` (STATUS read in every cycle around the end of a kernel, a LOAD and a DRAIN), ``make bench-probes-r1.3`` failing on release 1.3 (run 36)
+     - ``apb`` (STATUS read in every cycle around the end of a kernel, two kernels together, a LOAD, a DRAIN and a NOP), ``make bench-probes-r1.3`` failing on release 1.3, ``make bench-probes-fails`` failing on KBUSY cleared at every kernel's end (run 36)
    * - K4
      - Run 33 quoted the synthesis tool's note and the equivalence checker's verdict lines, which belong with the tools.
      - minor

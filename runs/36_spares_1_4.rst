@@ -19,13 +19,13 @@ K5: sign-off read the flow platform's LEF files. Release 1.4's configurations li
 Changed points
 --------------
 
-``make top-1.4`` builds release 1.3's top, synthesizes the release 1.4 sources in the ECO's mode into ``build/top14``, takes the changed points from the equivalence checker against release 1.3's synthesis netlist, and runs the spare stage on the routed release 1.3 top before its fill (``build/top_rev13``). The first comparison ended with a single refuted trace and a list marked as cut short, because synthesis names a register after its kind and the 43 registers without a clear had new names, so the checker could not pair them (tools manual, section Equivalence). With the kinds dropped from the names in the compared copies, all 24,819 points were compared, none undecided, and 47 changed::
+``make top-1.4`` builds release 1.3's top, synthesizes the release 1.4 sources in the ECO's mode into ``build/top14``, takes the changed points from the equivalence checker against release 1.3's synthesis netlist, and runs the spare stage on the routed release 1.3 top before its fill (``build/top_rev13``). The first comparison ended with a single refuted trace and a list marked as cut short, because synthesis names a register after its kind and the 43 registers without a clear had new names, so the checker could not pair them (tools manual, section Equivalence). With the kinds dropped from the names in the compared copies, all 24,819 points were compared, none undecided, and 47 changed. The points keep the new netlist's names, with their kinds, as the release 1.1 ECO's cone copy expects; a first clean build that wrote them without kinds stopped there::
 
-    register u_bridge.addr[0] RESET_B        (and 42 more: addr[9:0], wdata[31:0], write)
-    register u_config.rdata[0] D
-    register u_config.rdata[1] D
-    register u_config.rdata[2] D
-    register u_config.rdata[4] D
+    register u_bridge.addr[0]$_DFF_P_ RESET_B        (and 42 more: addr[9:0], wdata[31:0], write)
+    register u_config.rdata[0]$_DFF_PP0_ D
+    register u_config.rdata[1]$_DFF_PP0_ D
+    register u_config.rdata[2]$_DFF_PP0_ D
+    register u_config.rdata[4]$_DFF_PP0_ D
 
 ``scripts/eco_points.py bits`` maps each point. Bits 0 to 2 of REVISION change (0x0103 to 0x0104), so their loads move between the tie cells of their pairs. A register whose reset pin the new netlist ties high is released. ``u_config.rdata[0]`` and ``rdata[4]`` read KBUSY, which no revision bit makes, and are listed in ``flow/r1.4/answered.txt`` as answered by the release's patch, ``flow/r1.4/kernel_busy.tcl``. The mapping fails on a point that none of the three answers, and on a listed point that the comparison does not find::
 
@@ -74,13 +74,17 @@ On release 1.4's top the same 43 are sampled directly with no asynchronous reset
 The bench
 ---------
 
-``eco/r1.4/05_bench_checks.patch`` adds three checks to existing runs, since sign-off allows 12 runs and the bench has 12: KCYCLES of 28 kernels alone from idle equal to the interface's table (``workload``); an APB read of STATUS performed in each cycle from a few before to a few after the end of a CONV3X3, a LOAD and a DRAIN, each read showing the operation either running or finished (``apb``); and a DESC3 write whose old and new values differ in every byte, cut by ``presetn`` in each ``clk`` cycle of its crossing, which must keep its whole old or its whole new value, and the new one when the request was sampled before ``presetn`` fell (``resets``). Built with ``DESIGN_PROBES``, the bench also asserts that the request fields never change but when an access starts, and checks that every cycle of each STATUS window was read; sign-off builds the bench without those probes, because it runs the bench on netlists too, so ``make bench-probes`` runs them. On release 1.3's RTL with the release 1.4 bench (``make bench-probes-r1.3``)::
+``eco/r1.4/05_bench_checks.patch`` adds three checks to existing runs, since sign-off allows 12 runs and the bench has 12: KCYCLES of 28 kernels alone from idle equal to the interface's table (``workload``); an APB read of STATUS performed in each cycle from a few before to a few after the end of a CONV3X3, a LOAD, a DRAIN, a NOP and a reserved opcode, each read showing the operation either running or finished, and the same across two CONV3X3 that run together, where KBUSY must stay set until the second ends and DONE may only count up (``apb``); and a DESC3 write whose old and new values differ in every byte, cut by ``presetn`` in each ``clk`` cycle of its crossing, which must keep its whole old or its whole new value, and the new one when the request was sampled before ``presetn`` fell (``resets``). Built with ``DESIGN_PROBES``, the bench also asserts that the request fields never change but when an access starts, and checks that every cycle of each STATUS window was read; sign-off builds the bench without those probes, because it runs the bench on netlists too, so ``make bench-probes`` runs them. On release 1.3's RTL with the release 1.4 bench (``make bench-probes-r1.3``)::
 
     ERROR ...: STATUS sampled 42 cycles after a CONV3X3 of 2 blocks was accepted: STATUS 00260101 is neither running (DONE 37, busy bits 0001) nor finished (DONE 38, IDLE)
     ERROR ...: presetn 5.90 ns after the request of a DESC3 write, in cycle 1 of its crossing: DESC3 kept its old value 668b9190, though the request was sampled 3.75 ns before presetn fell
     ERROR ...: the bridge's request fields changed to write 0 addr 000 wdata 00000000 with no access starting (presetn 0)
 
-The LOAD and DRAIN sweeps pass on release 1.3, as the finding says. REVISION also differs there (0x103 against 0x104), which the runs report apart. Each new check was also seen to fail on a scratch mutant: KCYCLES counting the start cycle, ``wdata[15:0]`` cleared at ``presetn``, ``addr`` reset to SCRATCH's offset, a sweep stepped by two cycles and a blinded probe. The simulated cycles of the bench rose from 163,821 to 186,198.
+The LOAD, DRAIN and NOP sweeps pass on release 1.3, as the finding says, and so does the first end of the two-kernel sweep; its second end fails like the single kernel. ``make bench-probes-fails`` runs the apb run on a copy of release 1.4's RTL whose KBUSY clears whenever a kernel ends, and passes only on the two-kernel sweep's failure::
+
+    ERROR 91601000: STATUS sampled 42 cycles after the first of two CONV3X3 of 2 blocks was accepted: STATUS 003a0110 is neither both running (DONE 57), the second alone (DONE 58) with KBUSY alone, nor both finished (DONE 59, IDLE)
+
+ REVISION also differs there (0x103 against 0x104), which the runs report apart. Each new check was also seen to fail on a scratch mutant: KCYCLES counting the start cycle, ``wdata[15:0]`` cleared at ``presetn``, ``addr`` reset to SCRATCH's offset, a sweep stepped by two cycles and a blinded probe. The second kernel's start is worked out at the ports as its end less its KCYCLES and must fall before the first's end (22 cycles before it in release 1.4). The apb run rose from 14,928 to 20,022 simulated cycles and stays far inside sign-off's budget.
 
 Not checked
 -----------
@@ -88,6 +92,7 @@ Not checked
 - Zero-delay simulation cannot show a partial asynchronous clear or metastability. In release 1.3 the cleared fields sent the write to ID, which the bench sees as a lost write, not as the mixed value of the finding; the mix itself rests on the reset-domain check and on reasoning.
 - A ``presetn`` fall well before the first sampling edge may give either outcome in the bench, since the interface allows both.
 - Without the probes, which sign-off does not build, the cover of every STATUS cycle rests on the constant latency of the synchronizers.
-- The STATUS sweeps cover a CONV3X3 of 2 blocks, a LOAD of 4 and a DRAIN of 4, each alone from idle with the streams ready. A second kernel holding KBUSY, overlapping operations, QUEUED, NOP and reserved opcodes and stalled streams are not swept.
+- The STATUS sweeps cover a CONV3X3 of 2 blocks, a LOAD of 4, a DRAIN of 4, a NOP and a reserved opcode, each alone from idle with the streams ready, and two CONV3X3 that run together. A LOAD or DRAIN beside a kernel, QUEUED while another operation waits, and stalled streams are not swept. The cycle in which BADOP rises is not checked, since the interface gives none.
+- The check that KCYCLES reads the same at every sample point of the two-kernel sweep was not seen failing on a bad input.
 - KCYCLES is checked exactly only for kernels alone from idle. Only DESC3 is written under ``presetn``, with one pair of values.
 - The reset-domain check recognizes synchronizers by structure alone, sees nothing inside the tiles and SRAMs, and stops at a clock mux.
