@@ -848,6 +848,7 @@ fill-views-tile:
 signoff: release-1.2
 	$(MAKE) tile-1.3
 	$(MAKE) fill-tile-1.3 fill-views-tile
+	$(MAKE) release-source
 	signoff run signoff/vpa_tile.toml --out build/signoff/vpa_tile
 	$(MAKE) revision-top-1.3 revision-points-fails
 	$(MAKE) fill-top-1.3 reset-domains-r1.3 bench-probes-r1.3 bench-probes-fails
