@@ -274,7 +274,7 @@ Resets
 
 The sequence of each reset, its minimum length and the treatment of an APB access while the compute domain is in reset are specified in the Kinghorn-VPA interface, section Resets. ``rst_n`` and ``presetn`` are asynchronous inputs, each sampled by its own synchronizer, so the SoC can drive them from any domain and release them at any time. The constraints bound each from its pin to its synchronizer at 5.0 ns and give it no hold check. In shift mode ``test_mode`` holds both internal resets inactive.
 
-From release 1.4 the bridge's request registers (``u_bridge.write``, ``u_bridge.addr`` and ``u_bridge.wdata``, 43 flip-flops) have no reset, because the compute domain samples them without a synchronizer and ``presetn`` must not change them while it may (Kinghorn-VPA interface, section Resets). They load when an access starts, so after power-up they are unknown until the first APB access, and are read only while the request is high. Their reset pins are tied to constant-one nets from spare gates. A reset-domain or X-propagation check of the SoC will find them without reset, and in the block's netlist also the buffers of the bridge's reset tree that drove them and now drive nothing. Every other register of the APB domain is cleared by ``presetn``, and every register of the compute domain by ``rst_n``.
+From release 1.4 the bridge's request registers (``u_bridge.write``, ``u_bridge.addr`` and ``u_bridge.wdata``, 43 flip-flops) have no reset, because the compute domain samples them without a synchronizer and ``presetn`` must not change them while it may (Kinghorn-VPA interface, section Resets). They load when an access starts, so after power-up they are unknown until the first APB access, and are read only while the request is high. Their reset pins are tied to constant-one nets from spare gates. A reset-domain or X-propagation check of the SoC will find them without reset, and in the block's netlist also three buffers of the bridge's reset tree that drove only them and now drive nothing. Every other register of the APB domain is cleared by ``presetn``, and every register of the compute domain by ``rst_n``.
 
 Scan
 ----

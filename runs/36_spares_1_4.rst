@@ -39,7 +39,7 @@ The spare stage
     spares: 43 registers released from reset by 6 gates
     spares: 46 lines, 8 spares used, 31 nets routed again, 0 antenna nets
 
-The router left no violation, and the cell count is unchanged. The specification, section Revisions and spare cells, lists each spare used, the net that it drives and its loads. Left after the release: ``config`` 2 inverters, 2 NAND2, 2 NOR2, 3 MUX2, 3 buffers, 3 flip-flops; ``sequencer`` 4, 4, 4, 1, 3, 3; the other five groups their full mix. The buffers of the bridge's reset tree that drove only the released pins are left in place without loads, since no cell may be removed.
+The router left no violation, and the cell count is unchanged. The specification, section Revisions and spare cells, lists each spare used, the net that it drives and its loads. Left after the release: ``config`` 2 inverters, 2 NAND2, 2 NOR2, 3 MUX2, 3 buffers, 3 flip-flops; ``sequencer`` 4, 4, 4, 1, 3, 3; the other five groups their full mix. Three buffers of the bridge's reset tree (``rebuffer1135``, ``rebuffer1139`` and ``rebuffer1142``) drove only released pins and are left in place without loads, since no cell may be removed.
 
 Fill
 ----
