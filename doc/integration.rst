@@ -1,7 +1,7 @@
 Kinghorn-VPA integration
 ========================
 
-Kinghorn-VPA is delivered to the SoC as one hard macro, ``vpa_top``, on IHP SG13G2. Its six column tiles (``vpa_tile``) and eight SRAMs are already placed, routed and merged into its layout, so the SoC places one block, connects its supplies on TopMetal1, and routes over it on TopMetal2 only. The ports, operation, registers, resets and port timing seen by software and verification are specified in the Kinghorn-VPA interface. This manual gives what physical design and timing closure of the SoC need, for release 1.3. Release 1.1 is the release 1.0 layout changed by an ECO, with the same outline, pins and power pins. Release 1.2 is release 1.1 with its REVISION value changed in metal and both levels filled. Release 1.3 is release 1.2 with the tile built again for setup margin in the same outline and pins, REVISION changed in metal again, and both levels filled again. Figures with fill, the density, the clocks and the timing models are from run 35, the sign-off and hand-off of release 1.3, with the kit's cell library at every corner. Other figures are from run 24, the sign-off of release 1.1, whose top cells and wires release 1.3 keeps but for the 16 nets that its revisions routed again, unless another run is named.
+Kinghorn-VPA is delivered to the SoC as one hard macro, ``vpa_top``, on IHP SG13G2. Its six column tiles (``vpa_tile``) and eight SRAMs are already placed, routed and merged into its layout, so the SoC places one block, connects its supplies on TopMetal1, and routes over it on TopMetal2 only. The ports, operation, registers, resets and port timing seen by software and verification are specified in the Kinghorn-VPA interface. This manual gives what physical design and timing closure of the SoC need, for release 1.4. Release 1.1 is the release 1.0 layout changed by an ECO, with the same outline, pins and power pins. Release 1.2 is release 1.1 with its REVISION value changed in metal and both levels filled. Release 1.3 is release 1.2 with the tile built again for setup margin in the same outline and pins, REVISION changed in metal again, and both levels filled again. Release 1.4 is release 1.3 with the top changed in metal through its spare cells (the APB bridge's request registers released from reset, KBUSY and REVISION) and filled again, and with release 1.3's tiles. Figures with fill, the density, the clocks and the timing models are from run 37, the sign-off and hand-off of release 1.4, with the kit's cell library and LEF files at every corner. Other figures are from run 24, the sign-off of release 1.1, whose top cells and wires release 1.4 keeps but for the 47 nets that its revisions and its change through the spares routed again, unless another run is named.
 
 Views
 -----
@@ -82,7 +82,7 @@ Power
 
 ``VDD`` and ``VSS`` are the block's only supplies. The SRAMs' array and periphery supplies are joined to them inside. Both are pins on the block's TopMetal1 straps, which run north to south, most of them over the full height, 2.2 um wide, one pair every 49.2 um with ``VSS`` 24.6 um east of ``VDD``. The SoC's grid connects by TopMetal2 straps running east to west across them, with TopVia2 at each crossing of the same net. The LEF lists 170 ``VDD`` and 171 ``VSS`` rectangles, all on TopMetal1.
 
-The specification gives each rail a static drop of 3% of the supply inside the block, 1% to the tile and 2% to the top. The drop of the SoC's grid up to the TopMetal1 pins is the SoC's own share and is not part of these. Sign-off measured the drop on the workload at the typical corner (run 35):
+The specification gives each rail a static drop of 3% of the supply inside the block, 1% to the tile and 2% to the top. The drop of the SoC's grid up to the TopMetal1 pins is the SoC's own share and is not part of these. Sign-off measured the drop on release 1.4's workload at the typical corner (run 37):
 
 .. list-table::
    :header-rows: 1
@@ -93,14 +93,14 @@ The specification gives each rail a static drop of 3% of the supply inside the b
      - both levels
    * - ``VDD``
      - 0.021%
-     - 0.215%
-     - 0.235%
+     - 0.234%
+     - 0.255%
    * - ``VSS``
      - 0.022%
-     - 0.106%
-     - 0.128%
+     - 0.114%
+     - 0.136%
 
-The top's worst drop lies at the buffers beside the pixel pins, 65 of which sit close together in the rows at the south-west corner of the die. Release 1.0 had 0.037% and 0.042% at the top, in the middle of the clock tree.
+The top's worst drop lies at the buffers beside the pixel pins (0.215% on release 1.3's workload, whose bench ran fewer kernels), 65 of which sit close together in the rows at the south-west corner of the die. Release 1.0 had 0.037% and 0.042% at the top, in the middle of the clock tree.
 
 Routing over the block
 ----------------------
@@ -112,7 +112,7 @@ Fill and density
 
 The block is delivered filled on every layer that it owns. The tile fills Activ, GatPoly and Metal1 to Metal5 inside its outline. The top fills the same layers outside the tiles, and TopMetal1 over its whole outline, the tiles included. TopMetal2 is empty and left to the SoC. Metal fill is held in each level's database and DEF, so the router's check, sign-off's trace and the GDS see the same shapes, and it is streamed on datatype 22. Activ and GatPoly fill is in the GDS alone, in each level's top cell, at least 1.1 um from every instance. The fill distances and their derivation are given in the Kinghorn-VPA specification, section Views and fill.
 
-.. list-table:: Density of each layer with fill, in percent of the area (``make own-density``, run 35)
+.. list-table:: Density of each layer with fill, in percent of the area (``make own-density``, run 37)
    :header-rows: 1
 
    * - layer
@@ -149,28 +149,28 @@ The block is delivered filled on every layer that it owns. The tile fills Activ,
      - 36.39
      - 42.04
      - 37.50 to 48.60
-     - 15,165, 189,667
+     - 15,165, 189,664
    * - Metal3
      - 35 to 60
      - 25 to 75
      - 35.10
      - 42.84
      - 35.50 to 53.37
-     - 10,151, 135,485
+     - 10,151, 135,481
    * - Metal4
      - 35 to 60
      - 25 to 75
      - 37.12
-     - 38.31
+     - 38.30
      - 31.65 to 47.27
-     - 4,236, 84,253
+     - 4,236, 84,079
    * - Metal5
      - 35 to 60
      - 25 to 75
      - 39.34
-     - 37.67
-     - 33.33 to 42.32
-     - 6,581, 78,668
+     - 37.62
+     - 33.29 to 42.32
+     - 6,581, 78,495
    * - TopMetal1
      - 25 to 70
      -
@@ -198,7 +198,7 @@ The SoC's fill must meet the following over the block:
 
 Sign-off's extraction leaves fill shapes out (run 28), so sign-off's timing of both levels is without fill, except that the top's run reads the tile's models written with fill. The project's own extraction repeats sign-off's with every fill shape taken as grounded metal, which is an upper bound for floating fill. The hand-off SPEF files and timing models come from it. On it, with the kit's cell library and 5% derates:
 
-.. list-table:: Worst slack with the fill grounded, slow corner setup and fast corner hold, in ns (``make own-fill-timing``, ``make fill-margin``, run 35)
+.. list-table:: Worst slack with the fill grounded, slow corner setup and fast corner hold, in ns (``make own-fill-timing``, ``make fill-margin``, run 37)
    :header-rows: 1
 
    * - timing
@@ -212,7 +212,7 @@ Sign-off's extraction leaves fill shapes out (run 28), so sign-off's timing of b
      - about +21%
      - +0.083
    * - top with the tile's models
-     - +0.579
+     - +0.578
      - +0.219
      - +15.9%
      - +0.083
@@ -222,7 +222,7 @@ Sign-off's extraction leaves fill shapes out (run 28), so sign-off's timing of b
      - +15.9%
      - +0.083
 
-"Lasts to" is the uniform rise of every wire capacitance, fill included, that the setup margin with fill still covers. The tile's worst path with fill is a multiply, from the shared weight register through the multiplier. The top's runs from ``scan_in[13]`` into tile 4 in the functional mode, and at 10% more capacitance a path of the top's own, from the load engine to the weight feed, sets both the top's and the flat margin. Shift mode has over 1.8 ns of setup margin at every level and the same hold figures. Sign-off, without fill and on the same library, gives the tile +0.529 ns of setup and +0.081 ns of hold, and the top +0.646 ns and +0.076 ns. Release 1.2's tile had +0.101 ns with fill, which lasted to 4.2% (run 31).
+"Lasts to" is the uniform rise of every wire capacitance, fill included, that the setup margin with fill still covers. The tile's worst path with fill is a multiply, from the shared weight register through the multiplier. The top's runs from ``scan_in[13]`` into tile 4 in the functional mode, and at 10% more capacitance a path of the top's own, from the load engine to the weight feed, sets both the top's and the flat margin. Shift mode has over 1.8 ns of setup margin at every level and the same hold figures. Sign-off, without fill and on the same library, gives the tile +0.529 ns of setup and +0.081 ns of hold, and the top +0.645 ns and +0.076 ns. Release 1.2's tile had +0.101 ns with fill, which lasted to 4.2% (run 31).
 
 Clocks
 ------
@@ -231,7 +231,7 @@ Clocks
 
 The port budgets of the Kinghorn-VPA interface count from the mean clock arrival at the block's registers, not from the pin. The SoC therefore balances the block as one sink whose registers lie, on average, the mean insertion delay behind its clock pin. It brings ``clk`` to the pin that much earlier than to the registers of the DMA engine and the post-processor that feed the op and pixel streams and take the result stream, and treats ``pclk`` the same way against its APB master.
 
-.. list-table:: Insertion delay from the clock pin, flat timing of the top and tiles with the fill grounded and 5% derates (``make handoff``, run 35)
+.. list-table:: Insertion delay from the clock pin, flat timing of the top and tiles with the fill grounded and 5% derates (``make handoff``, run 37)
    :header-rows: 1
 
    * - clock
@@ -244,7 +244,7 @@ The port budgets of the Kinghorn-VPA interface count from the mean clock arrival
      - slow
      - 1.960 ns
      - 2.487 ns
-     - 2.222 ns
+     - 2.223 ns
      - 14,383
    * - ``clk``
      - fast
@@ -255,8 +255,8 @@ The port budgets of the Kinghorn-VPA interface count from the mean clock arrival
    * - ``pclk``
      - slow
      - 0.728 ns
-     - 0.872 ns
-     - 0.809 ns
+     - 0.871 ns
+     - 0.808 ns
      - 88
    * - ``pclk``
      - fast
@@ -265,9 +265,9 @@ The port budgets of the Kinghorn-VPA interface count from the mean clock arrival
      - 0.343 ns
      - 88
 
-The skew over the whole ``clk`` domain, late to early, is 0.480 ns at the slow corner without fill against the specification's 0.6 ns (own clock check, insertion 2.419 ns), and 0.527 ns with the fill grounded (0.288 ns at the fast corner). The tree is balanced after it is built (run 19). The sinks include the 8 SRAM clock pins and the tiles' registers. From release 1.3 each tile's ``clk`` pin drives one ``sg13g2_buf_8`` beside it, which drives the tile's tree; the tiles' pins are reached at 1.167 to 1.245 ns at the slow corner without fill, and their registers 1.082 to 1.166 ns after their pins.
+The skew over the whole ``clk`` domain, late to early, is 0.479 ns at the slow corner without fill against the specification's 0.6 ns (own clock check, insertion 2.422 ns), and 0.527 ns with the fill grounded (0.288 ns at the fast corner). The tree is balanced after it is built (run 19). The sinks include the 8 SRAM clock pins and the tiles' registers. From release 1.3 each tile's ``clk`` pin drives one ``sg13g2_buf_8`` beside it, which drives the tile's tree; the tiles' pins are reached at 1.166 to 1.245 ns at the slow corner without fill, and their registers 1.082 to 1.166 ns after their pins.
 
-The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver the models with fill give 2.065 and 2.372 ns (slow) and 0.902 and 1.091 ns (fast) on ``clk``, against 2.063 and 2.369 ns (slow) and 0.901 and 1.089 ns (fast) in the flat timing with the fill grounded, without derates. ``pclk`` gives 0.767 and 0.831 ns (slow) in the models and 0.766 and 0.830 ns in the flat timing. The figures are those of run 35.
+The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver the models with fill give 2.066 and 2.372 ns (slow) and 0.902 and 1.091 ns (fast) on ``clk``, against 2.063 and 2.369 ns (slow) and 0.901 and 1.089 ns (fast) in the flat timing with the fill grounded, without derates. ``pclk`` gives 0.767 and 0.830 ns (slow) in the models and 0.766 and 0.830 ns in the flat timing. The figures are those of run 37.
 
 Resets
 ------
@@ -326,7 +326,7 @@ The block was closed against the port timing, driver and load of the Kinghorn-VP
 
 Every input presents at most 20 fF, the load that the specification allows on the SoC's side. In release 1.1 a ``sg13g2_buf_4`` stands beside each data input pin whose wire loaded the driver with more than 10 fF on the flow's extraction, and beside ``pclk``, 98 pins in all. The long wires of ``pix_*`` and ``res_ready`` from the south corners up the side strips, up to 235 fF in release 1.0, are now driven by these buffers inside the block.
 
-.. list-table:: Largest input capacitance in the models with fill (run 35, equal to release 1.2's)
+.. list-table:: Largest input capacitance in the models with fill (run 37, equal to release 1.2's)
    :header-rows: 1
 
    * - pins
@@ -367,7 +367,7 @@ Each corner's model of both levels is written from the extraction of that corner
 
 ``make handoff`` compares each model with the timing of its own layout on the same corner's parasitics: the top's with the top and its six tiles timed flat, and the tile's with the tile's netlist alone. Both sides get the same clocks, a ``sg13g2_buf_4`` driver on every input, 20 fF on every output, 5% derates, and each port group timed from zero at its clock pin. Setup and hold are what an input needs before and after the clock pin, output figures are clock to output, and insertion runs from the clock pin to every register and SRAM without derates. The top gives 20 figures a corner (the op, pix, res and APB groups and both clocks), the tile 34 (each of its 16 port groups and ``clk``). A figure fails when it differs from the layout's by more than 5% and by more than 5 ps.
 
-Measured on the release 1.3 layout with its fill (run 35), every figure of both levels' models is within 5% or 5 ps of the layout's at every corner. The top's models agree within 6 ps (the slow ``pix_*`` clock to output, 0.1%) and the tile's within 5 ps (the slow ``rst_n`` setup, 0.2%). ``signoff/model_misses`` lists nothing.
+Measured on the release 1.4 layout with its fill (run 37), every figure of both levels' models is within 5% or 5 ps of the layout's at every corner. The top's models agree within 6 ps (the slow ``pix_*`` clock to output, 0.1%) and the tile's within 5 ps (the slow ``rst_n`` setup, 0.2%). ``signoff/model_misses`` lists nothing.
 
 In release 1.2 five of the tile's input setup figures missed by 6 to 7 ps at the typical and fast corners, because the 66 fF wire from the tile's north ``clk`` pin to the root of its tree was lumped into the pin's capacitance in the models. From release 1.3 a buffer beside the pin drives that wire, and the pin carries the buffer's 8 fF input and 1.0 fF of wire.
 
@@ -397,7 +397,7 @@ Not checked
 - The SDC read-back compares the project's constraints and the hand-off SDC in one kind of session, with all three corners loaded. In a session with one corner the register nearest the mean arrival can be another, which moves port slack by a few picoseconds.
 - The models are compared with the ``sg13g2_buf_4`` driver only. A stronger driver makes the differences from lumped pin capacitance smaller, and a weaker one larger.
 - The top's models are compared on the op, pix, res and APB groups and the clock tree paths. The scan, reset and test ports are not compared.
-- The release 1.1 ECO read the tile's models written from sign-off's extraction without fill, and the frozen release 1.0 layout under it was placed, routed and repaired with the tile's models at nominal RC. The top's sign-off of release 1.3 reads the revised tile's models with fill; the top's own routing, which the revisions keep, was not repaired against them.
+- The release 1.1 ECO read the tile's models written from sign-off's extraction without fill, and the frozen release 1.0 layout under it was placed, routed and repaired with the tile's models at nominal RC. The top's sign-off of releases 1.3 and 1.4 reads the revised tile's models with fill; the top's own routing, which the revisions and the change through the spares keep, was not repaired against them.
 - Coupling between the SoC's TopMetal2 wires and the block's TopMetal1 and Metal5 is not extracted.
 - Fill is timed as grounded metal, an upper bound for its capacitance. Coupling through floating fill, and crosstalk, are not analysed. Sign-off's own timing leaves fill out.
 - Sign-off's density check is not run, because TopMetal2 is the SoC's (Fill and density).

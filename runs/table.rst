@@ -366,4 +366,14 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - incremental route of 31 nets
      - 0 (router and deck)
      - unchanged
-     - ee4cfec
+     - 734ab5a
+   * - :doc:`37_release_1_4`
+     - both
+     - release 1.4: make signoff from a clean checkout with both whole runs SIGNOFF PASS, the top's frozen check and goals, the record, own checks 12 of 12, hand-off, signoff run --release and --record on both, the kit's density deck on the top
+     - tile +0.529, top +0.645; own with fill grounded: tile +0.433, flat +0.433
+     - 0
+     - tile +0.081, top +0.076; own with fill grounded: flat +0.083
+     - 31 nets routed again at the top
+     - 0 (router and deck)
+     - tile 212,005 (58.7%); top 675,675 (53.3%)
+     - 734ab5a
