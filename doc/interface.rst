@@ -390,7 +390,9 @@ KCYCLES counts the cycles that follow the cycle in which the sequencer starts a 
    * - CNN with write-back, K of 14 or less
      - t + 22, with t as below
 
-In an EWISE of three micro-operations a block, every fourth block after the first waits one cycle, because its read meets the bank write of an earlier block. In a CNN with write-back, the taps issue one a cycle, except that no tap issues in the cycle that comes exactly 10 + ``abank`` cycles after the cycle of the last tap of a block. t is the cycle of the last tap, with the first tap's cycle counted as 1. With K of 15 or more this costs one cycle for every block but the last. A write to a register whose access is read only (ID, KCYCLES and REVISION) has no effect and ends without ``apb_slverr``. An access to any other offset has no effect, returns 0 and ends with ``apb_slverr``.
+In an EWISE of three micro-operations a block, every fourth block after the first waits one cycle, because its read meets the bank write of an earlier block. In a CNN with write-back, the taps issue one a cycle, except that no tap issues in the cycle that comes exactly 10 + ``abank`` cycles after the cycle of the last tap of a block. t is the cycle of the last tap, with the first tap's cycle counted as 1. With K of 15 or more this costs one cycle for every block but the last.
+
+A write to a register whose access is read only (ID, KCYCLES and REVISION) has no effect and ends without ``apb_slverr``. An access to any other offset has no effect, returns 0 and ends with ``apb_slverr``.
 
 REVISION reads 0x00000104 in release 1.4, 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 has no REVISION register, so software that reads 0x014 there gets 0 with ``apb_slverr``, and can tell the releases apart.
 
