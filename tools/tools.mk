@@ -18,6 +18,14 @@ define synthesize
 	grep -E 'FLOW-04[0-2]' $(BUILD)/logs/synth.log
 endef
 
+# $(call synthesize_unit,TOP,FILES,NETLIST): one unit of the RTL alone, for a
+# comparison of releases, with every register kept in its polarity
+define synthesize_unit
+	mkdir -p $(dir $(3))
+	$(SYNTHESIS) --top $(1) --lib $(word 1,$(SLOW_LIBS)) --lef $(TECH_LEF) --threads $(THREADS) --same-polarity \
+	  -o $(3) $(2) > $(3:.v=.log) 2>&1 || { tail -5 $(3:.v=.log); exit 1; }
+endef
+
 # $(call layout,SCRIPT,STAGE[,SETTINGS]): one layout stage, logged under the stage name
 define layout
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -115,12 +123,13 @@ define netlists_equal
 	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(realpath $(SLOW_LIBS) $(MACRO_SLOW_LIBS))))]" \
 	  "mode: $(5)" \
 	  "clock: [$(subst $(eval) ,$(comma) ,$(CLOCKS))]" \
-	  $(if $(filter reset,$(5)),"reset: {$(RESETS): 0}" "reset_cycles: 2") \
-	  "constants: {scan_en: 0}" \
+	  $(if $(filter reset,$(5)),"reset: {$(subst $(eval) ,: 0$(comma) ,$(strip $(RESETS))): 0}" "reset_cycles: 2") \
+	  "constants: {scan_en: 0$(if $(filter vpa_top,$(LEVEL)),$(comma) test_mode: 0)}" \
 	  "max_reported_differences: 100000" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 1800" \
 	  "report_json: report.json" \
+	  $(if $(word 2,$(CLOCKS)),"control_rule: off") \
 	  > $(3)/job.yaml
 	cd "$$(realpath $(3))" && { $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; echo $$? > status; }
 	grep -E 'Verdict' $(3)/eqcheck.log > $(4).part || { tail -5 $(3)/eqcheck.log; echo "FAIL  no verdict in $(3)/eqcheck.log"; exit 1; }
