@@ -45,15 +45,17 @@ include tools/tools.mk
 
 # Release 1.1 is an ECO on the routed release 1.0 top. Release 1.2 changes
 # it in metal alone and fills both levels, release 1.3 builds the tile again,
-# and release 1.4 changes the top through its spare cells. Each release's
-# sources are the frozen ones with its patches applied, in a copy.
-RELEASE := r1.4
+# release 1.4 changes the top through its spare cells, and release 1.5 lays
+# both levels out again. Each release's sources are the frozen ones with its
+# patches applied, in a copy.
+RELEASE := r1.5
 RELEASE_SOURCE := build/$(RELEASE)
 ECO_SOURCE := build/r1.1
 ECO_TOP := build/top_eco
-TILE_FINAL := build/tile13_fill
-TOP_FINAL := build/top14_fill
-TILE_ROUTED := build/tile13
+TILE_FINAL := build/tile15_fill
+TOP_FINAL := build/top15_fill
+TILE_ROUTED := build/tile15
+TOP_PLACED := build/top15
 FILL_TOP_FROM := build/top_rev
 
 .PHONY: synth-tile place-tile synth-top place-top ci-flow equiv-tile check-floorplan-fails flow-checks-fails
@@ -69,8 +71,8 @@ place-top:
 	$(MAKE) LEVEL=vpa_top place
 
 equiv-tile:
-	$(MAKE) release-source RELEASE=r1.3
-	$(TILE13_MAKE) equiv
+	$(MAKE) release-source
+	$(TILE15_MAKE) equiv
 route-tile:
 	$(MAKE) LEVEL=vpa_tile route
 gds-tile:
@@ -81,8 +83,8 @@ views-tile:
 # the release's tile through placement, with the checks that a landing needs
 # and their failures on bad inputs
 ci-flow:
-	$(MAKE) release-source RELEASE=r1.3
-	$(TILE13_MAKE) place flow-checks check-floorplan flow-checks-fails check-floorplan-fails
+	$(MAKE) release-source
+	$(TILE15_MAKE) place flow-checks check-floorplan flow-checks-fails check-floorplan-fails
 
 synth: $(BUILD)/synth.v
 place: $(BUILD)/7_detail_place.odb
@@ -159,7 +161,10 @@ endef
 
 # a later release's own settings for the level, which its stages read
 export RELEASE_SETTINGS ?=
-LEVEL_FILES := flow/common.tcl $(LAYOUT_HOOKS) $(wildcard flow/$(LEVEL)/*.tcl) $(wildcard constraints/$(LEVEL).*.sdc) $(RELEASE_SETTINGS)
+# files that the release's settings read in turn
+RELEASE_READS ?=
+LEVEL_FILES := flow/common.tcl $(LAYOUT_HOOKS) $(wildcard flow/$(LEVEL)/*.tcl) $(wildcard constraints/$(LEVEL).*.sdc) $(RELEASE_SETTINGS) \
+  $(RELEASE_READS)
 
 $(BUILD)/synth.inputs: $(DESIGN_JSON) $(RTL_FILES) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) tools/synth.tcl $(wildcard constraints/$(LEVEL).*.sdc) FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTHESIS_VERSION) $(SYNTH_LATE_DERATE))
@@ -372,7 +377,7 @@ build/top/vpa_top.png: build/top/7_detail_place.odb flow/vpa_top/image.tcl
 # its bad input in tests/cases
 CHECKS := build/checks
 OWN_CHECKS := own-flat-timing own-fill-timing own-clock-tree own-clock-slew own-floorplan own-hold-share \
-  own-ir-drop own-top-metal2 own-density own-scan-shift own-reset-x own-reset-domains
+  own-ir-drop own-current-density own-top-metal2 own-density own-scan-shift own-reset-x own-reset-domains
 .PHONY: own-checks own-checks-fail $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) own-floorplan-level
 
 # the specification's limits
@@ -395,9 +400,9 @@ own-checks-fail:
 
 # the top is judged on its routed database once it has one, else on its placement
 TOP_ROUTED := $(wildcard $(TOP_FINAL)/final.def)
-TOP_DEF := $(if $(TOP_ROUTED),$(TOP_FINAL)/final.def,build/top/7_detail_place.def)
-TOP_DATABASE := $(if $(TOP_ROUTED),$(TOP_FINAL)/11_final.odb,build/top/7_detail_place.odb)
-TOP_NETLIST := $(if $(TOP_ROUTED),$(TOP_FINAL)/final.v,build/top/7_detail_place.v)
+TOP_DEF := $(if $(TOP_ROUTED),$(TOP_FINAL)/final.def,$(TOP_PLACED)/7_detail_place.def)
+TOP_DATABASE := $(if $(TOP_ROUTED),$(TOP_FINAL)/11_final.odb,$(TOP_PLACED)/7_detail_place.odb)
+TOP_NETLIST := $(if $(TOP_ROUTED),$(TOP_FINAL)/final.v,$(TOP_PLACED)/7_detail_place.v)
 TOP_TREE := $(if $(TOP_ROUTED),built,none)
 TOP_STAGE_NOTE := vpa_top netlist $(notdir $(TOP_NETLIST))$(if $(TOP_ROUTED),, (placed, not yet routed))
 
@@ -515,7 +520,7 @@ own-hold-share:
 	@status=0; \
 	$(PYTHON_EXE) scripts/check_hold_share.py --level vpa_tile --def $(TILE_ROUTED)/final.def --before $(TILE_ROUTED)/7_detail_place.def \
 	  --lef $(TECH_LEF) $(CELL_LEF) --limit $(HOLD_SHARE_LIMIT) || status=1; \
-	$(PYTHON_EXE) scripts/check_hold_share.py --level vpa_top --def $(TOP_FINAL)/final.def --before build/top/7_detail_place.def \
+	$(PYTHON_EXE) scripts/check_hold_share.py --level vpa_top --def $(TOP_FINAL)/final.def --before $(TOP_PLACED)/7_detail_place.def \
 	  --lef $(TOP_LEFS) --limit $(HOLD_SHARE_LIMIT) || status=1; \
 	exit $$status
 own-hold-share-fails:
@@ -546,6 +551,39 @@ own-ir-drop-fails:
 	    --levels vpa_tile vpa_top --limit $(IR_LIMIT) > $(CHECKS)/cases/ir_bad.txt; then \
 	  cat $(CHECKS)/cases/ir_bad.txt; echo "the IR check passed drops over the limit"; exit 1; fi
 	grep '^FAIL  VDD' $(CHECKS)/cases/ir_bad.txt
+
+# DC current density of each level's own grid at the power of sign-off's
+# window, from the current of each segment and via of sign-off's IR model,
+# against the kit's limit for each layer and cut
+SIGNOFF_RUN_vpa_tile := build/signoff/vpa_tile
+SIGNOFF_RUN_vpa_top := build/signoff/vpa_top
+CURRENT_LEFS_vpa_tile := $(CELL_LEF)
+CURRENT_LEFS_vpa_top := $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE_FINAL)/vpa_tile.lef
+own-current-density:
+	@mkdir -p $(CHECKS)/current
+	@status=0; for level in vpa_tile vpa_top; do \
+	  run=$$(eval echo \$$SIGNOFF_RUN_$$level); \
+	  case $$level in vpa_tile) lefs="$(CURRENT_LEFS_vpa_tile)";; *) lefs="$(CURRENT_LEFS_vpa_top)";; esac; \
+	  $(PYTHON_EXE) scripts/check_current_density.py --level $$level --def $$run/layout/final.def --lef $(TECH_LEF) \
+	    --run $$run --cell-lef $$lefs > $(CHECKS)/current/$$level.txt || status=1; \
+	  cat $(CHECKS)/current/$$level.txt; \
+	done; exit $$status
+export SIGNOFF_RUN_vpa_tile SIGNOFF_RUN_vpa_top
+
+# a rail and a via over their limits, and a segment off every shape of its net
+CURRENT_BAD := tests/cases/current_density_bad
+own-current-density-fails:
+	mkdir -p $(CHECKS)/cases
+	for case in rail via; do \
+	  if $(PYTHON_EXE) scripts/check_current_density.py --level vpa_tile --def $(CURRENT_BAD)/grid.def \
+	      --lef $(TECH_LEF) --run $(CURRENT_BAD)/$$case --nets VDD > $(CHECKS)/cases/current_density_$$case.txt; then \
+	    cat $(CHECKS)/cases/current_density_$$case.txt; echo "the current density check passed the $$case case"; exit 1; fi; \
+	done
+	grep '^FAIL  vpa_tile: worst current density ratio 1.364 (Metal1 at 2.500, 3.780)' $(CHECKS)/cases/current_density_rail.txt
+	grep '^FAIL  vpa_tile: worst current density ratio 1.250 (Via1 at 10.000, 3.780)' $(CHECKS)/cases/current_density_via.txt
+	status=0; $(PYTHON_EXE) scripts/check_current_density.py --level vpa_tile --def $(CURRENT_BAD)/grid.def \
+	  --lef $(TECH_LEF) --run $(CURRENT_BAD)/stray --nets VDD > $(CHECKS)/cases/current_density_stray.txt || status=$$?; \
+	test $$status = 2 && grep '^FAIL  vpa_tile: VDD: 1 of 4 rows match no shape of the net in the DEF' $(CHECKS)/cases/current_density_stray.txt
 
 # TopMetal2 is left to the SoC: no shape on it in either level's GDS or DEF
 own-top-metal2:
@@ -761,7 +799,13 @@ RELEASE_CHAIN_r1.1 := r1.1
 RELEASE_CHAIN_r1.2 := r1.1 r1.2
 RELEASE_CHAIN_r1.3 := r1.1 r1.2 r1.3
 RELEASE_CHAIN_r1.4 := r1.1 r1.2 r1.3 r1.4
-RELEASE_PATCHES := $(foreach release,$(RELEASE_CHAIN_$(RELEASE)),$(sort $(wildcard eco/$(release)/*.patch)))
+RELEASE_CHAIN_r1.5 := r1.1 r1.2 r1.3 r1.4 r1.5
+# release 1.4 with release 1.5's power window in the bench, for the power
+# baseline on release 1.4's layouts
+RELEASE_CHAIN_r1.4-window := $(RELEASE_CHAIN_r1.4)
+RELEASE_EXTRA_r1.4-window := eco/r1.5/03_bench_power_window.patch
+RELEASE_PATCHES := $(foreach release,$(RELEASE_CHAIN_$(RELEASE)),$(sort $(wildcard eco/$(release)/*.patch))) \
+  $(RELEASE_EXTRA_$(RELEASE))
 .PHONY: release-source
 release-source: $(RELEASE_SOURCE)/design.json
 $(RELEASE_SOURCE)/design.json: $(RELEASE_PATCHES) design.json $(wildcard designs/*.json rtl/*.sv tb/* model/*) scripts/eco_source.py
@@ -787,6 +831,7 @@ frozen-except:
 include flow/eco/revision.mk
 include flow/r1.3/release.mk
 include flow/r1.4/release.mk
+include flow/r1.5/release.mk
 
 # landing checks
 .PHONY: ci early-tile early-top
@@ -796,19 +841,16 @@ ci:
 # early sign-off: constraints and taps before routing, on the release's tile
 # placed and on its top's synthesis
 early-tile:
-	$(MAKE) release-source RELEASE=r1.3
-	$(TILE13_MAKE) place
-	signoff run signoff/vpa_tile.toml --early $(TILE13)/7_detail_place.def --out build/signoff/early_tile
+	$(MAKE) release-source
+	$(TILE15_MAKE) place
+	signoff run signoff/vpa_tile.toml --early $(TILE15)/7_detail_place.def --out build/signoff/early_tile
 
 early-top:
-	$(MAKE) release-source RELEASE=r1.1
-	$(MAKE) release-source RELEASE=r1.2
-	$(MAKE) LEVEL=vpa_tile gds views signoff-views
-	$(MAKE) tile-1.3
-	$(MAKE) fill-tile-1.3 fill-views-tile
-	$(MAKE) release-source RELEASE=r1.4
-	$(TOP14_MAKE) synth
-	signoff run signoff/vpa_top.toml --early $(TOP14)/synth.v --out build/signoff/early_top
+	$(MAKE) release-source
+	$(MAKE) tile-1.5 fill-tile-1.5
+	$(MAKE) fill-views-tile
+	$(TOP15_MAKE) synth
+	signoff run signoff/vpa_top.toml --early $(TOP15)/synth.v --out build/signoff/early_top
 
 # each release's layouts from committed files: 1.0 in build/tile and
 # build/top, 1.1 in build/top_eco, 1.2 in build/tile_fill and build/top_fill,
@@ -830,7 +872,8 @@ release-1.2:
 	$(MAKE) fill-top
 release-1.3: release-1.2
 	$(MAKE) tile-1.3
-	$(MAKE) fill-tile-1.3 fill-views-tile
+	$(MAKE) fill-tile-1.3
+	$(MAKE) fill-views-tile TILE_FINAL=build/tile13_fill TILE_ROUTED=build/tile13
 	$(MAKE) revision-top-1.3
 	$(MAKE) fill-top-1.3
 release-1.4: release-1.3
@@ -843,19 +886,83 @@ fill-views-tile:
 
 # every level from a clean checkout to GDS, then sign-off and the own checks;
 # the tile's [frozen] table compares with release 1.2's tile, the top's with
-# release 1.3's filled top
-.PHONY: signoff handoff
-signoff: release-1.2
-	$(MAKE) tile-1.3
-	$(MAKE) fill-tile-1.3 fill-views-tile
-	$(MAKE) release-source
+# release 1.4's filled top
+.PHONY: signoff handoff drc-extra-rules
+signoff: release-1.4
+	$(MAKE) revision-points-fails reset-domains-r1.3 bench-probes-r1.3 bench-probes-fails bench-probes
+	$(MAKE) tile-1.5
+	$(MAKE) fill-tile-1.5 fill-views-tile
 	signoff run signoff/vpa_tile.toml --out build/signoff/vpa_tile
-	$(MAKE) revision-top-1.3 revision-points-fails
-	$(MAKE) fill-top-1.3 reset-domains-r1.3 bench-probes-r1.3 bench-probes-fails
-	$(MAKE) top-1.4 bench-probes
-	$(MAKE) fill-top-1.4
+	$(MAKE) top-1.5
+	$(MAKE) fill-top-1.5
 	signoff run signoff/vpa_top.toml --out build/signoff/vpa_top
 	$(MAKE) own-checks
+
+# the kit's extra rules on the whole filled top, which its sign-off leaves
+# out as a release of over 10,000 cells does; they run on one core
+drc-extra-rules:
+	signoff run signoff/vpa_top.extra_rules.toml --only drc --out build/signoff/vpa_top_extra_rules
+
+# The block's power for the integration notes, at the typical corner without
+# fill: sign-off's window split into tiles, SRAMs, clock tree, registers and
+# the rest, idle from sign-off's power check on the idle window of the
+# workload run, and in scan shift from the layout tool's estimate.
+POWER := build/power
+TYPICAL_SPEF = build/signoff/$(1)/parasitics/typ_1p20V_25C.spef
+.PHONY: power-figures
+power-figures: $(POWER)/window.txt $(POWER)/idle.txt $(POWER)/shift.txt
+	@cat $^
+
+$(POWER)/window.txt: build/signoff/vpa_tile/report.json build/signoff/vpa_top/report.json scripts/power_split.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/power_split.py --tile-run build/signoff/vpa_tile --tile-def $(TILE_FINAL)/final.def \
+	  --top-run build/signoff/vpa_top --top-def $(TOP_FINAL)/final.def > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+# the top's idle run counts each tile at the tile's own idle power
+figure_of = $(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' $(1) $(2)
+$(POWER)/idle.txt: signoff/vpa_tile.idle.toml signoff/vpa_top.idle.toml $(TILE_FINAL)/final.def $(TOP_FINAL)/final.def
+	mkdir -p $(@D)
+	signoff run signoff/vpa_tile.idle.toml --only power --out build/signoff/vpa_tile_idle > $(POWER)/idle_tile.log 2>&1 \
+	  || { tail -5 $(POWER)/idle_tile.log; exit 1; }
+	{ cat signoff/vpa_top.idle.toml; echo "macro_mw.vpa_tile = $$($(call figure_of,build/signoff/vpa_tile_idle/report.json,power_mw))"; } \
+	  > $(POWER)/vpa_top.idle.toml
+	signoff run $(POWER)/vpa_top.idle.toml --only power --out build/signoff/vpa_top_idle > $(POWER)/idle_top.log 2>&1 \
+	  || { tail -5 $(POWER)/idle_top.log; exit 1; }
+	{ echo "idle power, typical corner: tile $$($(call figure_of,build/signoff/vpa_tile_idle/report.json,power_mw)) mW," \
+	  "block $$($(call figure_of,build/signoff/vpa_top_idle/report.json,power_mw)) mW"; } > $@
+
+$(POWER)/shift_vpa_tile.txt: $(TILE_FINAL)/11_final.odb build/signoff/vpa_tile/report.json scripts/shift_power.tcl
+	mkdir -p $(@D)
+	LEVEL_NAME=vpa_tile DESIGN=$< LIBS="$(word 1,$(OWN_LIBS_typ))" SDC=constraints/vpa_tile.shift.sdc \
+	SPEF=$(call TYPICAL_SPEF,vpa_tile) PART_POWER= REPORT=$@ \
+	  $(call layout_check,scripts/shift_power.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+$(POWER)/shift_vpa_top.txt: $(TOP_FINAL)/11_final.odb build/signoff/vpa_top/report.json $(POWER)/shift_vpa_tile.txt scripts/shift_power.tcl
+	LEVEL_NAME=vpa_top DESIGN=$< LIBS="$(OWN_LIBS_typ) $(TILE_FINAL)/signoff_views/vpa_tile_typ.lib" SDC=constraints/vpa_top.shift.sdc \
+	SPEF=$(call TYPICAL_SPEF,vpa_top) REPORT=$@ \
+	PART_POWER="vpa_tile $$(sed -n 's/^vpa_tile shift power \([0-9.]*\) W.*/\1/p' $(POWER)/shift_vpa_tile.txt)" \
+	  $(call layout_check,scripts/shift_power.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+$(POWER)/shift.txt: $(POWER)/shift_vpa_tile.txt $(POWER)/shift_vpa_top.txt
+	grep -h 'shift power' $^ > $@
+
+# Each level's tree at the tree stage, at the placement's estimate, with the
+# activity of the release's sign-off run on the power window: the figures by
+# which the trees were judged before routing.
+.PHONY: tree-power
+tree-power: $(POWER)/tree_vpa_tile.txt $(POWER)/tree_vpa_top.txt
+	@for report in $^; do echo "$$report:"; cat $$report; done
+TREE_STAGE_vpa_tile := $(TILE_ROUTED)/8_clock_tree.odb
+TREE_STAGE_vpa_top := $(TOP_PLACED)/8_clock_tree.odb
+TREE_LIBS_vpa_tile := $(word 1,$(OWN_LIBS_typ))
+TREE_LIBS_vpa_top := $(OWN_LIBS_typ) $(TILE_FINAL)/signoff_views/vpa_tile_typ.lib
+$(POWER)/tree_%.txt: build/signoff/%/report.json scripts/tree_power.tcl scripts/tree_power_sum.py
+	rm -rf $(POWER)/tree_$*
+	mkdir -p $(POWER)/tree_$*
+	OUT=$(POWER)/tree_$* DESIGN=$(TREE_STAGE_$*) LIBS="$(TREE_LIBS_$*)" SDC=constraints/$*.func.sdc \
+	ACTIVITY=build/signoff/$*/activity/activity.tcl \
+	  $(call layout_check,scripts/tree_power.tcl) > $(POWER)/tree_$*.log 2>&1 || { tail -20 $(POWER)/tree_$*.log; exit 1; }
+	$(PYTHON_EXE) scripts/tree_power_sum.py $(POWER)/tree_$* > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
 
 # hand-off views of both levels in build/handoff, each read back and checked
 HANDOFF := build/handoff
@@ -866,7 +973,7 @@ HANDOFF_MODES := func shift
 .PHONY: handoff-views handoff-fails handoff-lef-fails handoff-sdc-fails handoff-liberty-fails handoff-signoff-views-fails
 
 # every view of both filled levels
-handoff: release-1.4
+handoff: release-1.5
 	$(MAKE) fill-views
 	$(MAKE) handoff-fails
 	$(MAKE) handoff-views

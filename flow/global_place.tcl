@@ -4,6 +4,9 @@ load_stage 4_grid
 # level settings for placement, such as regions that the scan swap dropped
 if {[file exists flow/$level/place.tcl]} { source flow/$level/place.tcl }
 
+# nets that the level holds as they are through placement and every repair
+if {[llength [info procs hold_nets]]} { hold_nets }
+
 global_placement -timing_driven -density $place_density
 
 # Placement groups steer the global placement alone. Legalization keeps every

@@ -1,20 +1,26 @@
 include = "signoff/vpa_tile.limits.toml"
-# release 1.4: the frozen RTL and bench with the patches of eco/r1.1 to
-# eco/r1.4, laid out by make release-source
-design = "build/r1.4/designs/vpa_tile.json"
+# release 1.5: the frozen RTL and bench with the patches of eco/r1.1 to
+# eco/r1.5, laid out by make release-source
+design = "build/r1.5/designs/vpa_tile.json"
 
-# release 1.4 keeps the tile of release 1.3 with its fill
+# release 1.3's tile laid out again with its clock tree built for power, and filled
 [files]
-synth = "build/tile13/synth.v"
-def = "build/tile13_fill/final.def"
-gds = "build/tile13_fill/final.gds"
+synth = "build/tile15/synth.v"
+def = "build/tile15_fill/final.def"
+gds = "build/tile15_fill/final.gds"
 
 # the abstract that the top is routed to: ports, pins, pin order and outline
 # as in the routed release 1.2 tile
 [frozen]
 start = "build/tile_fill/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 built the tile again for setup margin, with spare cells and a clock entry buffer, and kept the abstract of release 1.2"
+reason = "release 1.5 lays the tile out again for a clock tree of lower power, and keeps the abstract of release 1.2"
+
+# power on the workload run's window of sustained work: three 64-block
+# strips convolved, drained and loaded in turn
+[power]
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
 
 # the kit's Liberty at every corner, as synthesis, layout, the own checks and
 # the hand-off read it, in place of the flow platform's copy

@@ -1,41 +1,35 @@
 include = "signoff/vpa_top.limits.toml"
-# release 1.4: the frozen RTL and bench with the patches of eco/r1.1 to
-# eco/r1.4, laid out by make release-source
-design = "build/r1.4/design.json"
+# release 1.5: the frozen RTL and bench with the patches of eco/r1.1 to
+# eco/r1.5, laid out by make release-source
+design = "build/r1.5/design.json"
 patience = 3
 
-# release 1.4: the routed release 1.3 top changed through its spare cells,
-# filled again, and the tiles of release 1.3
+# release 1.5: the top laid out again from its sources in its outline and
+# pins, with the tiles of release 1.5, and filled
 [files]
-synth = "build/top14/synth.v"
-def = "build/top14_fill/final.def"
-gds = "build/top14_fill/final.gds"
+synth = "build/top15/synth.v"
+def = "build/top15_fill/final.def"
+gds = "build/top15_fill/final.gds"
 
+# what the SoC is built around: ports, pins, pin order, outline and the
+# SoC's own layers as in the routed release 1.4 top
 [frozen]
-start = "build/top13_fill/final.def"
-keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
+start = "build/top14_fill/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopVia2", "TopMetal2"]
-except = ["u_bridge.write*", "u_bridge.addr*", "u_bridge.wdata*", "spare_sequencer_mux2_*",
-  "eco_13497", "eco_13530", "eco_13551", "eco_13576"]
-reason = "the request registers, whose reset pins move to constant nets from spare gates that keep their tied inputs; the two sequencer multiplexers wired for KBUSY; the loads of REVISION bits 0 to 2 and the two loads of KBUSY"
+reason = "release 1.5 lays the top out again for clock trees of lower power, and keeps what the SoC's floorplan and routing depend on"
 
-# the release's own targets: a change in metal alone, with no cell of
-# release 1.3 added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
+# power on the workload run's window of sustained work, with each tile at
+# its own run's power on the same window
+[power]
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
 
+# the release's own target: the block's power on the window at least 10%
+# below release 1.4's 66.982 mW on the same window (signoff/r1.4/vpa_top.window.toml)
 [[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+figure = "power_mw"
+max = 60.28
 
 # the kit's Liberty at every corner, as synthesis, layout, the own checks and
 # the hand-off read it, in place of the flow platform's copy
@@ -69,9 +63,9 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 
 [[macro]]
 name = "vpa_tile"
-lef = "build/tile13/vpa_tile.lef"
-gds = "build/tile13_fill/final.gds"
-lib = { slow = "build/tile13_fill/signoff_views/vpa_tile_slow.lib", typical = "build/tile13_fill/signoff_views/vpa_tile_typ.lib", fast = "build/tile13_fill/signoff_views/vpa_tile_fast.lib" }
+lef = "build/tile15_fill/vpa_tile.lef"
+gds = "build/tile15_fill/final.gds"
+lib = { slow = "build/tile15_fill/signoff_views/vpa_tile_slow.lib", typical = "build/tile15_fill/signoff_views/vpa_tile_typ.lib", fast = "build/tile15_fill/signoff_views/vpa_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -138,7 +132,8 @@ input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
 # The top holds over 10,000 cells, so its runs leave out the kit's extra rules
-# as a release does; those run on one core and would take hours on this die.
+# as a release does; they run on one core, and make drc-extra-rules runs them
+# on the whole filled top with signoff/vpa_top.extra_rules.toml.
 [decks]
 extra_rules = false
 

@@ -75,6 +75,7 @@ proc after_tree {} {
       [expr {[mean_arrival [dict get $registers $sram]] - [get_property $pin arrival_max_rise]}]]
   }
   balance_leaves
+  if {[llength [info procs after_balance]]} { after_balance }
 }
 
 # the input of a leaf driver that its clock enters by
@@ -110,7 +111,11 @@ proc balance_leaves {} {
       dict set tiles [$tile getName] [expr {[get_property [get_pins [$tile getName]/clk] arrival_max_rise] + $::tile_latency}]
     }
     set latest [tcl::mathfunc::max {*}[concat {*}[dict values $groups]] {*}[dict values $tiles]]
-    if {$round == 0} { set target [expr {$latest - $::balance_window}] }
+    if {$round == 0} {
+      set target [expr {$latest - $::balance_window}]
+      set tile_window [expr {[info exists ::tile_balance_window] ? $::tile_balance_window : $::balance_window}]
+      set tile_target [expr {$latest - $tile_window}]
+    }
 
     set report [open $::build/reports/clock_balance_$round.txt w]
     dict for {name times} $groups {
@@ -129,7 +134,7 @@ proc balance_leaves {} {
       incr added
     }
     dict for {name time} $tiles {
-      if {$time >= $target} continue
+      if {$time >= $tile_target} continue
       buffer_pin [$block findInst $name] clk $::tile_balance_buffer balance_${round}_$added 1
       incr added
     }

@@ -3,6 +3,26 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# A release that keeps an earlier release's pins places every port from
+# its table, since the rules below order each edge by the netlist.
+if {[info exists ::pin_table] && $::pin_table ne ""} {
+  set table [open $::pin_table]
+  set placed 0
+  foreach line [split [read $table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+  close $table
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} { error "pins: [$bterm getName] is not in $::pin_table" }
+  }
+  puts "pins: $placed ports placed from $::pin_table"
+  return
+}
+
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
