@@ -894,9 +894,11 @@ signoff: release-1.4
 	$(MAKE) fill-tile-1.5 fill-views-tile
 	signoff run signoff/vpa_tile.toml --out build/signoff/vpa_tile
 	$(MAKE) top-1.5
+	$(MAKE) tile-changes-1.5 top-changes-1.5 changes-1.5-fails
 	$(MAKE) fill-top-1.5
 	signoff run signoff/vpa_top.toml --out build/signoff/vpa_top
 	$(MAKE) own-checks
+	$(MAKE) power-figures tree-power
 
 # the kit's extra rules on the whole filled top, which its sign-off leaves
 # out as a release of over 10,000 cells does; they run on one core
