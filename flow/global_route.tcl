@@ -31,6 +31,9 @@ if {[llength [info procs after_repair]]} {
   global_route -end_incremental
 }
 
+# the level's own work on the repaired global routes, such as the clock tree's balance
+if {[llength [info procs after_global_route]]} { after_global_route }
+
 # antennas
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 check_antennas -report_file $build/reports/antennas_9.txt

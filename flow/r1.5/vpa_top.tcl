@@ -11,26 +11,26 @@ set pin_table flow/r1.5/vpa_top.pins
 # clock tree
 # The tree of release 1.4 aimed at the libraries' clock slew of 0.1 ns with
 # 4x to 16x buffers, and with its clock gates took 9.3 mW of the top's own
-# 30.5 mW on the power window.
-# Leaves aim at 0.15 ns here, inside the cells' limit of 2.5 ns, clusters may
-# span 200 um, and the tree takes no 16x buffers. A slower aim of 0.25 ns
-# cost the top 0.45 ns more insertion, and with it the skew budget, for no
-# less power.
-set clock_tree_extra {-buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_max_diameter 200 -max_slew 0.15}
+# 30.5 mW on the power window. It keeps that aim here, since slower edges
+# left the top's leaves up to 0.37 ns apart in sign-off's extraction and
+# the skew over the domain at 0.73 ns (run 40), but its clusters may span
+# 200 um and it takes no 16x buffers.
+set clock_tree_extra {-buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_max_diameter 200 -max_slew 0.1}
 
-# Leaves are balanced into a window of 0.1 ns as before. At 0.15 ns the
-# balance took about 300 buffers fewer, 0.3 mW less at the placement's
-# estimate, but the skew over the domain came to 0.544 ns of its 0.6 ns
-# without fill.
-set balance_window 0.10
+# The balance at the tree stage works on the placement's estimate, so it
+# only brings the leaves into 0.2 ns, and the balance on the global routes
+# (below) does the rest.
+set balance_window 0.2
 
 # The tiles' clock pins came out 0.1 ns apart, so the tiles are balanced
-# into a window of 0.05 ns. Their latency from the clock pin is the mean of
-# 1.17 to 1.30 ns that flat timing of the routed release 1.5 tile gives.
-# The slow view's 1.52 ns, which carries the fill, left the tiles' registers
-# 0.25 ns before the top's and the skew at 0.687 ns.
+# into a window of 0.05 ns. Their latency from the clock pin is taken at
+# 1.15 ns, against the 1.17 to 1.30 ns that flat timing of the routed tile
+# gives, because in sign-off's extraction the top's own leaves come out
+# later against the tiles' pins than at the placement's estimate. With
+# 1.25 ns the tiles' registers were the earliest sinks of the domain, and
+# with the slow view's 1.52 ns the skew came to 0.687 ns.
 set tile_balance_window 0.05
-set tile_latency 1.25
+set tile_latency 1.15
 
 # compute reset
 # The last stage of the compute reset drives the reset pins of every
@@ -89,6 +89,37 @@ proc after_balance {} {
   }
   $root setSigType SIGNAL
   puts "reset tree: $built buffers built"
+}
+
+# Balanced at the placement's estimate alone, the top's own registers came
+# out 0.22 ns apart in sign-off's extraction. Their clock arrivals at the
+# placement's estimate follow sign-off's with a correlation of 0.54, those
+# on the global routes with 0.976, so the top's own leaves are balanced
+# again on the global routes, a round at a time, into a window of 0.15 ns,
+# and hold is repaired after them. The tiles keep the balance of the tree
+# stage. A window of 0.1 ns took three times the buffers and left the skew
+# larger.
+set route_balance_window 0.15
+
+proc after_global_route {} {
+  source flow/vpa_top/clock.tcl
+  set ::sram_clocks [instances_of $::sram_master]
+  set ::balance_window $::route_balance_window
+  set ::tile_balance_window 1.0
+  set rounds $::balance_rounds
+  set ::balance_rounds 1
+  for {set round 0} {$round < $rounds} {incr round} {
+    global_route -start_incremental
+    balance_leaves -global_routing route_balance_$round
+    detailed_placement
+    global_route -end_incremental
+  }
+  set ::balance_rounds $rounds
+
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::hold_margin
+  detailed_placement
+  global_route -end_incremental
 }
 
 # placement

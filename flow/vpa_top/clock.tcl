@@ -93,11 +93,11 @@ proc clock_input {inst} {
 # clocked more than a window before the latest sink gets a buffer in front of
 # its clock input, unless the buffer would take it past the latest sink. The
 # tiles take a stronger buffer, since their pins load the trunk most.
-proc balance_leaves {} {
+proc balance_leaves {{estimate -placement} {prefix balance}} {
   set block [ord::get_db_block]
   set clock [get_clocks clk]
   for {set round 0} {$round < $::balance_rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics $estimate
 
     # arrivals at the sinks of each leaf driver, and of each tile
     set groups [dict create]
@@ -117,7 +117,7 @@ proc balance_leaves {} {
       set tile_target [expr {$latest - $tile_window}]
     }
 
-    set report [open $::build/reports/clock_balance_$round.txt w]
+    set report [open $::build/reports/clock_${prefix}_$round.txt w]
     dict for {name times} $groups {
       puts $report [format "%s %.4f %.4f" $name [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
     }
@@ -130,16 +130,16 @@ proc balance_leaves {} {
       if {[tcl::mathfunc::min {*}$times] >= $target} continue
       if {[tcl::mathfunc::max {*}$times] + $::balance_step > $latest - $::balance_headroom} continue
       set inst [$block findInst $name]
-      buffer_pin $inst [[[clock_input $inst] getMTerm] getName] $::balance_buffer balance_${round}_$added 1
+      buffer_pin $inst [[[clock_input $inst] getMTerm] getName] $::balance_buffer ${prefix}_${round}_$added 1
       incr added
     }
     dict for {name time} $tiles {
       if {$time >= $tile_target} continue
-      buffer_pin [$block findInst $name] clk $::tile_balance_buffer balance_${round}_$added 1
+      buffer_pin [$block findInst $name] clk $::tile_balance_buffer ${prefix}_${round}_$added 1
       incr added
     }
-    puts [format "clock tree: balance round %d, latest sink %.3f ns, window from %.3f ns, %d buffers added" \
-      $round $latest $target $added]
+    puts [format "clock tree: %s round %d, latest sink %.3f ns, window from %.3f ns, %d buffers added" \
+      $prefix $round $latest $target $added]
     if {!$added} break
   }
 }
