@@ -29,16 +29,16 @@ vpa_top,bench_strip32_cycles,330
 vpa_top,bench_strip64_cycles,1051
 vpa_top,bench_window_from_ns,67518.2
 vpa_top,bench_window_to_ns,91567.5
-vpa_top,cell_area_um2,676583
+vpa_top,cell_area_um2,677967
 vpa_top,core_area_um2,4.99064e+06
 vpa_top,die_area_um2,5.0673e+06
 vpa_top,excepted_endpoints,1482
 vpa_top,exceptions,10
-vpa_top,hold_slack_ns,0.080916
+vpa_top,hold_slack_ns,0.087415
 vpa_top,max_delays_ns,12.5
 vpa_top,period_ns,7.5
-vpa_top,power_mw,59.4447
-vpa_top,setup_slack_ns,0.675626
+vpa_top,power_mw,59.7294
+vpa_top,setup_slack_ns,0.732584
 vpa_top,synth_cells,15881
 vpa_top,timed_endpoints,37863
-vpa_top,wire_length_um,3.8995e+06
+vpa_top,wire_length_um,3.90084e+06

@@ -101,7 +101,27 @@ proc after_balance {} {
 # larger.
 set route_balance_window 0.15
 
+# Inputs whose pin carries more than the port load limit take a buffer beside
+# the pin, as release 1.1's ECO gave them. The ports' own buffers went in
+# at placement and were legalized away from the pins, which left up to
+# 272 fF of wire on the pixel inputs.
+proc buffer_inputs {} {
+  global port_buffer port_load_limit clock_port_load_limit
+  set ::db [ord::get_db]
+  set ::block [ord::get_db_block]
+  set ::eco_nets {}
+  set ::eco_cells {}
+  set ::eco_kept {}
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  source flow/eco/ports.tcl
+  foreach inst $::eco_cells { $inst setDoNotTouch 1 }
+  detailed_placement
+  global_route -end_incremental
+}
+
 proc after_global_route {} {
+  buffer_inputs
   source flow/vpa_top/clock.tcl
   set ::sram_clocks [instances_of $::sram_master]
   set ::balance_window $::route_balance_window
