@@ -137,3 +137,8 @@ define netlists_equal
 	mv $(4).part $(4)
 	cat $(4)
 endef
+
+# $(call netlists_differ,FOLDER): passes only where the comparison that
+# netlists_equal ran in FOLDER found the netlists different, and shows its
+# verdict; no verdict, an undecided one or an equal one fails
+netlists_differ = grep -h 'Verdict: NOT-EQUIVALENT' $(1)/eqcheck.log
