@@ -75,24 +75,30 @@ top-changes-1.5:
 	    $(CHANGES15)/$$unit/sequential.txt || exit 1; \
 	done
 
-# a weight feed whose high bits load only when lane 0's change must fail
+# Weight feeds whose held bits miss a change must fail the comparison: one
+# whose high bits load only when lane 0's change, and release 1.5's surviving
+# mutant of the weight feed, which reads one held bit of stage 2 as 0 in the
+# compare. Each case runs in a folder of its own under $(CHANGES15)/bad.
+HELD_BAD := $(sort $(wildcard tests/cases/held_bad/*.patch))
 .PHONY: changes-1.5-fails
 changes-1.5-fails:
 	$(MAKE) release-source RELEASE=r1.4
 	$(MAKE) release-source
 	rm -rf $(CHANGES15)/bad
-	mkdir -p $(CHANGES15)/bad
-	cp -r $(R15_SOURCE)/rtl $(CHANGES15)/bad/
-	patch -s -d $(CHANGES15)/bad -p1 < tests/cases/held_bad/lane_zero_only.patch
-	if $(MAKE) --no-print-directory LEVEL=vpa_weight_feed BUILD=$(CHANGES15)/bad DESIGN_JSON=design.json CLOCKS=clk RESETS=rst_n \
-	    MACRO_SLOW_LIBS= $(CHANGES15)/bad/sequential.txt > $(CHANGES15)/bad/make.log 2>&1; then \
-	  echo "the comparison passed a weight feed that holds bits which change"; exit 1; fi
-	grep -h 'Verdict: NOT-EQUIVALENT' $(CHANGES15)/bad/compare/eqcheck.log
+	test -n "$(HELD_BAD)"
+	for case in $(HELD_BAD); do \
+	  folder=$(CHANGES15)/bad/$$(basename $$case .patch); \
+	  mkdir -p $$folder && cp -r $(R15_SOURCE)/rtl $$folder/ && patch -s -d $$folder -p1 < $$case || exit 1; \
+	  if $(MAKE) --no-print-directory LEVEL=vpa_weight_feed BUILD=$$folder DESIGN_JSON=design.json CLOCKS=clk RESETS=rst_n \
+	      MACRO_SLOW_LIBS= $$folder/sequential.txt > $$folder/make.log 2>&1; then \
+	    echo "FAIL  the comparison passed $$case"; exit 1; fi; \
+	  printf '%s: ' $$case; $(call netlists_differ,$$folder/compare) || exit 1; \
+	done
 
-ifeq ($(BUILD),$(CHANGES15)/bad)
-$(CHANGES15)/bad/sequential.txt:
+ifneq ($(filter $(CHANGES15)/bad/%,$(BUILD)),)
+$(BUILD)/sequential.txt:
 	$(call synthesize_unit,$(LEVEL),$(call rtl_files,build/r1.4),$(@D)/r1.4.v)
-	$(call synthesize_unit,$(LEVEL),$(patsubst $(R15_SOURCE)/rtl/%,$(CHANGES15)/bad/rtl/%,$(call rtl_files,$(R15_SOURCE))),$(@D)/r1.5.v)
+	$(call synthesize_unit,$(LEVEL),$(patsubst $(R15_SOURCE)/rtl/%,$(BUILD)/rtl/%,$(call rtl_files,$(R15_SOURCE))),$(@D)/r1.5.v)
 	$(call netlists_equal,$(@D)/r1.4.v,$(@D)/r1.5.v,$(@D)/compare,$@,reset)
 endif
 
