@@ -900,9 +900,11 @@ signoff: release-1.4
 	$(MAKE) own-checks
 	$(MAKE) power-figures tree-power
 
-# the kit's extra rules on the whole filled top, which its sign-off leaves
-# out as a release of over 10,000 cells does; they run on one core
+# the kit's extra rules on the whole filled tile and top, which their
+# sign-off leaves out as a release of over 10,000 cells does; they run on
+# one core, and the top's run sees each tile as a black box
 drc-extra-rules:
+	signoff run signoff/vpa_tile.extra_rules.toml --only drc --out build/signoff/vpa_tile_extra_rules
 	signoff run signoff/vpa_top.extra_rules.toml --only drc --out build/signoff/vpa_top_extra_rules
 
 # The block's power for the integration notes, at the typical corner without

@@ -126,3 +126,7 @@ output_ns = [0.0, 4.0]
 # in place of the flow platform's copies
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# The tile holds over 10,000 cells, so its runs leave out the kit's extra
+# rules as a release does; make drc-extra-rules runs them on the whole filled
+# tile with signoff/vpa_tile.extra_rules.toml.
