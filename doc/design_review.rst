@@ -194,3 +194,28 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
      - minor
      - Release 1.4's configurations give sign-off the kit's technology and cell LEF files (``[platform]``) and the kit's SRAM LEF. No check fails because of the tool, so no pending row is needed.
      - sign-off of release 1.4 on both levels (runs 36 and 37)
+   * - L1
+     - The top's clock tree held 2,376 buffers for 6,492 registers and 333 clock gates, and each tile's 324 for 1,344 registers, at about four sinks a leaf buffer. On the workload the trees took about 14 mW of the block's 57.14 mW, 1.5 times the eight SRAMs, while the skew budget had 0.12 ns left and no constraint asked for the sharp clock edges that the trees were built to.
+     - moderate
+     - Both levels are laid out again with trees built for power: the tile's leaves aim at a clock slew of 0.3 ns with 2x and 4x buffers, no inverters and no wide-wire rules in clusters of up to 120 um, and the top keeps the aim of 0.1 ns with 4x and 8x buffers in clusters of up to 200 um and is balanced again on the global routes, since a slower top tree broke the skew budget in sign-off's extraction. Registers that the window shows clocked while holding their value load only when it changes (``eco/r1.5/04_held_fields.patch``). The specification gives each tree's plan from the insertion, skew and hold budgets. The block takes 59.73 mW on the window against 66.98 mW.
+     - runs 39 and 40, the goal on ``power_mw`` in the top's sign-off, ``make changes-1.5``
+   * - L2
+     - Sign-off's power came from the whole workload run, whose mix changes whenever the bench grows: release 1.4's bench raised the tile's figure from 5.34 to 5.47 mW with the tile unchanged.
+     - minor
+     - The workload run prints ``window_from_ns`` and ``window_to_ns`` around three 64-block strips convolved, drained and loaded in turn, and ``idle_from_ns`` and ``idle_to_ns`` around 1,000 idle cycles (``eco/r1.5/03_bench_power_window.patch``). Both levels' ``[power]`` read the window by these names. Release 1.4's layouts were measured on the same window before any change.
+     - run 38, ``[power]`` in both configurations
+   * - L3
+     - The integration notes gave no power figure, and the README's 57.14 mW did not say that the top's figure already counts the six tiles at their own runs' power.
+     - minor
+     - The integration notes state the block's power on the window, idle and in scan shift at the typical corner, each split into tiles, SRAMs, clock tree, registers and the rest, with what each figure leaves out.
+     - ``make power-figures`` (run 40), the integration notes, section Power
+   * - L4
+     - The kit's extra rules had never run on the whole top, since its configuration leaves them out as a release of over 10,000 cells does.
+     - minor
+     - A configuration of its own (``signoff/vpa_top.extra_rules.toml``) runs the drc check with the extra rules on the whole filled top: 862 rules and no marker, in 23 minutes on release 1.4 and in 25 minutes on release 1.5. The top's run sees each tile as a black box, and the tile's sign-off leaves the extra rules out as well, so the tile has a run of its own too (``signoff/vpa_tile.extra_rules.toml``): 862 rules and no marker on release 1.5's filled tile, in 152 s.
+     - ``make drc-extra-rules`` (runs 38 and 40)
+   * - L5
+     - The current density of the block's own grid was not checked, while the integration notes left only the TopMetal1 straps' electromigration at the pins to the SoC.
+     - minor
+     - ``scripts/check_current_density.py`` reads the current of every segment and via of sign-off's IR model at the window's power, finds each one's wire width or cut count in the DEF, and compares it with the kit's DC current-density limit of its layer. It fails on a rail and a via over their limits and on a segment that matches no shape.
+     - ``make own-current-density``, ``make own-current-density-fails`` (run 40)

@@ -1,7 +1,7 @@
 Kinghorn-VPA integration
 ========================
 
-Kinghorn-VPA is delivered to the SoC as one hard macro, ``vpa_top``, on IHP SG13G2. Its six column tiles (``vpa_tile``) and eight SRAMs are already placed, routed and merged into its layout, so the SoC places one block, connects its supplies on TopMetal1, and routes over it on TopMetal2 only. The ports, operation, registers, resets and port timing seen by software and verification are specified in the Kinghorn-VPA interface. This manual gives what physical design and timing closure of the SoC need, for release 1.4. Release 1.1 is the release 1.0 layout changed by an ECO, with the same outline, pins and power pins. Release 1.2 is release 1.1 with its REVISION value changed in metal and both levels filled. Release 1.3 is release 1.2 with the tile built again for setup margin in the same outline and pins, REVISION changed in metal again, and both levels filled again. Release 1.4 is release 1.3 with the top changed in metal through its spare cells (the APB bridge's request registers released from reset, KBUSY and REVISION) and filled again, and with release 1.3's tiles. Figures with fill, the density, the clocks and the timing models are from run 37, the sign-off and hand-off of release 1.4, with the kit's cell library and LEF files at every corner. Other figures are from run 24, the sign-off of release 1.1, whose top cells and wires release 1.4 keeps but for the 47 nets that its revisions and its change through the spares routed again, unless another run is named.
+Kinghorn-VPA is delivered to the SoC as one hard macro, ``vpa_top``, on IHP SG13G2. Its six column tiles (``vpa_tile``) and eight SRAMs are already placed, routed and merged into its layout, so the SoC places one block, connects its supplies on TopMetal1, and routes over it on TopMetal2 only. The ports, operation, registers, resets and port timing seen by software and verification are specified in the Kinghorn-VPA interface. This manual gives what physical design and timing closure of the SoC need, for release 1.5. Release 1.5 lays both levels out again from its sources in the same outlines, with the same pins and power pins as release 1.4, and with clock trees built for power. Its function is release 1.4's, apart from REVISION. Figures are from run 40, the sign-off and hand-off of release 1.5, unless another run is named.
 
 Views
 -----
@@ -82,7 +82,7 @@ Power
 
 ``VDD`` and ``VSS`` are the block's only supplies. The SRAMs' array and periphery supplies are joined to them inside. Both are pins on the block's TopMetal1 straps, which run north to south, most of them over the full height, 2.2 um wide, one pair every 49.2 um with ``VSS`` 24.6 um east of ``VDD``. The SoC's grid connects by TopMetal2 straps running east to west across them, with TopVia2 at each crossing of the same net. The LEF lists 170 ``VDD`` and 171 ``VSS`` rectangles, all on TopMetal1.
 
-The specification gives each rail a static drop of 3% of the supply inside the block, 1% to the tile and 2% to the top. The drop of the SoC's grid up to the TopMetal1 pins is the SoC's own share and is not part of these. Sign-off measured the drop on release 1.4's workload at the typical corner (run 37):
+The specification gives each rail a static drop of 3% of the supply inside the block, 1% to the tile and 2% to the top. The drop of the SoC's grid up to the TopMetal1 pins is the SoC's own share and is not part of these. Sign-off measured the drop at the power of the window below, at the typical corner (run 40):
 
 .. list-table::
    :header-rows: 1
@@ -92,15 +92,58 @@ The specification gives each rail a static drop of 3% of the supply inside the b
      - top
      - both levels
    * - ``VDD``
-     - 0.021%
-     - 0.234%
-     - 0.255%
+     - 0.026%
+     - 0.147%
+     - 0.174%
    * - ``VSS``
      - 0.022%
-     - 0.114%
-     - 0.136%
+     - 0.069%
+     - 0.090%
 
-The top's worst drop lies at the buffers beside the pixel pins (0.215% on release 1.3's workload, whose bench ran fewer kernels), 65 of which sit close together in the rows at the south-west corner of the die. Release 1.0 had 0.037% and 0.042% at the top, in the middle of the clock tree.
+The top's worst drop lies at the buffers beside the pixel pins in the rows at the south-west corner of the die (``port_buffer_pix_data_42`` on ``VDD``), where release 1.4's also lay (0.234% on release 1.4's whole workload).
+
+Power consumption
+~~~~~~~~~~~~~~~~~
+
+The block's power is given at the typical corner (1.20 V, 25 C) on three operating points. The power window is the sustained work of the bench's workload run between its figures ``window_from_ns`` and ``window_to_ns``: three strips of 64 blocks convolved (CONV3X3), drained and loaded in turn, about 3,200 cycles of 7.5 ns. Idle is 1,000 cycles at the end of that run, with the clock running and no operation or stream transfer. Scan shift is an estimate without a simulation, at the tester's 25 MHz, in which every scan flip-flop changes in half of the shift cycles and every clock gate is open.
+
+.. list-table:: Block power, typical corner, without fill, mW (run 40)
+   :header-rows: 1
+
+   * - part
+     - on the window
+     - idle
+   * - six tiles: clock tree and gates
+     - 7.25
+     - 3.34
+   * - six tiles: registers
+     - 16.23
+     - 0.01
+   * - six tiles: the rest
+     - 9.21
+     - 0.01
+   * - top: clock tree and gates
+     - 7.01
+     - 4.29
+   * - top: registers
+     - 7.47
+     - 0.70
+   * - top: SRAMs
+     - 7.98
+     - 0.00
+   * - top: the rest
+     - 4.58
+     - 1.74
+   * - block
+     - 59.73
+     - 10.09
+
+The window's figure is sign-off's ``power_mw`` of the top, which counts each tile at its own run's power on the same window (5.447 mW, tile 0 inside the same bench), so 59.73 mW is the whole block's power. Clock tree counts the buffers that drive clock nets and the clock gates, and registers count the flip-flops with their clock pins. The activity comes from the bench on the final netlist without cell delays, so glitches are not counted. Fill is left out, because sign-off's extraction does not see it, so the wires' switching power is without the capacitance that the fill adds. Leakage is 0.03 mW at this corner, 0.003 mW of it in each tile. In scan shift the estimate gives 13.3 mW for each tile and 27.1 mW for the top's own logic, 106.7 mW in all (``make power-figures``). It takes the flip-flops' activity from a rule, not a pattern set, and the logic behind them the activity that the timer propagates, so it stands for random patterns only. Release 1.4 took 66.98 mW on the same window and 12.28 mW idle (run 38).
+
+Current density
+~~~~~~~~~~~~~~~
+
+Each level's own grid (rails, stripes, straps and the vias between them) was checked against the kit's DC current-density limits (technology LEF: 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1, 0.4 mA a cut on Via1 to Via4 and 1.4 mA on TopVia1) at the current of sign-off's IR analysis on the power window. The worst ratio of current to limit is 0.079 in the tile and 0.120 at the top, both on Metal1 rails, the top's beside the pixel pins' buffers at the south-west corner (``make own-current-density``, run 40). The cells' and the SRAMs' own pins are the kit's and are not checked. Sign-off's IR model feeds the grid over the whole TopMetal1 straps, so the straps themselves carry almost no current in it. The current at the SoC's TopVia2 connections, and its electromigration, is the SoC's to check.
 
 Routing over the block
 ----------------------
@@ -112,7 +155,7 @@ Fill and density
 
 The block is delivered filled on every layer that it owns. The tile fills Activ, GatPoly and Metal1 to Metal5 inside its outline. The top fills the same layers outside the tiles, and TopMetal1 over its whole outline, the tiles included. TopMetal2 is empty and left to the SoC. Metal fill is held in each level's database and DEF, so the router's check, sign-off's trace and the GDS see the same shapes, and it is streamed on datatype 22. Activ and GatPoly fill is in the GDS alone, in each level's top cell, at least 1.1 um from every instance. The fill distances and their derivation are given in the Kinghorn-VPA specification, section Views and fill.
 
-.. list-table:: Density of each layer with fill, in percent of the area (``make own-density``, run 37)
+.. list-table:: Density of each layer with fill, in percent of the area (``make own-density``, run 40)
    :header-rows: 1
 
    * - layer
@@ -125,59 +168,59 @@ The block is delivered filled on every layer that it owns. The tile fills Activ,
    * - Activ
      - 35 to 55
      - 25 to 65
-     - 37.00
-     - 38.30
-     - 35.73 to 40.37
+     - 37.05
+     - 38.31
+     - 35.74 to 40.42
      - 482, 16,029
    * - GatPoly
      - 15 minimum
      -
-     - 22.30
-     - 22.17
+     - 22.16
+     - 22.10
      -
      - 0, 366
    * - Metal1
      - 35 to 60
      - 25 to 75
-     - 36.99
-     - 38.94
-     - 37.02 to 42.10
-     - 8,162, 117,009
+     - 36.74
+     - 38.85
+     - 36.89 to 42.05
+     - 7,946, 115,601
    * - Metal2
      - 35 to 60
      - 25 to 75
-     - 36.39
-     - 42.04
-     - 37.50 to 48.60
-     - 15,165, 189,664
+     - 36.51
+     - 42.27
+     - 37.85 to 48.85
+     - 15,519, 192,760
    * - Metal3
      - 35 to 60
      - 25 to 75
-     - 35.10
-     - 42.84
-     - 35.50 to 53.37
-     - 10,151, 135,481
+     - 35.54
+     - 43.17
+     - 36.16 to 53.17
+     - 10,395, 135,114
    * - Metal4
      - 35 to 60
      - 25 to 75
-     - 37.12
-     - 38.30
-     - 31.65 to 47.27
-     - 4,236, 84,079
+     - 38.11
+     - 38.99
+     - 32.42 to 47.21
+     - 4,540, 87,189
    * - Metal5
      - 35 to 60
      - 25 to 75
-     - 39.34
-     - 37.62
-     - 33.29 to 42.32
-     - 6,581, 78,495
+     - 39.48
+     - 37.86
+     - 33.73 to 41.27
+     - 6,579, 78,907
    * - TopMetal1
      - 25 to 70
      -
      - not filled
-     - 44.49
+     - 44.05
      -
-     - 0, 27,509
+     - 0, 27,194
    * - TopMetal2
      - 25 to 70
      -
@@ -186,9 +229,9 @@ The block is delivered filled on every layer that it owns. The tile fills Activ,
      -
      - none
 
-The kit's density deck (``run_drc.py --density_only``) on the top's GDS, with the tiles and SRAMs merged, agrees with these figures and marks only TM2.c, the global TopMetal2 minimum, at 0.00%. No window of any layer fails. The tile is 420 um wide, narrower than one window, so the deck checks only its global figures, which fail only on TM1.c and TM2.c, the layers that the tile does not own. The tile's windows rest on ``make own-density``, which cuts them to its outline, and which fails a filled layer under its minimum or over its maximum.
+The kit's density deck (``run_drc.py --density_only``) on release 1.5's top GDS, with the tiles and SRAMs merged, marks only TM2.c, the global TopMetal2 minimum, at 0.00% (run 40). No window of any layer fails. The tile is 420 um wide, narrower than one window, so the deck checks only its global figures, which fail only on TM1.c and TM2.c, the layers that the tile does not own. The tile's windows rest on ``make own-density``, which cuts them to its outline, and which fails a filled layer under its minimum or over its maximum.
 
-Sign-off's own density check (``[decks] density``) is not set for either level and is not checked. It would judge TopMetal2 on the block alone, which stays empty for the SoC and cannot reach 25% before the SoC's fill. Sign-off's drc runs the fill width and spacing rules (AFil, GFil, MnFil, TM1Fil) and passed on both levels. The top's runs leave out the kit's extra rules, where the fill width and spacing rules of the maximal deck lie, so they were run on the top's fill layers alone and gave no marker (run 27).
+Sign-off's own density check (``[decks] density``) is not set for either level and is not checked. It would judge TopMetal2 on the block alone, which stays empty for the SoC and cannot reach 25% before the SoC's fill. Sign-off's drc runs the fill width and spacing rules (AFil, GFil, MnFil, TM1Fil) and passed on both levels. The top's whole runs leave out the kit's extra rules, as for a release of over 10,000 cells, so a drc run of its own with the extra rules (``make drc-extra-rules``) checks the whole filled top: 862 rules and no marker, in 25 minutes on release 1.5 and in 23 minutes on release 1.4 (runs 38 and 40).
 
 The SoC's fill must meet the following over the block:
 
@@ -198,7 +241,7 @@ The SoC's fill must meet the following over the block:
 
 Sign-off's extraction leaves fill shapes out (run 28), so sign-off's timing of both levels is without fill, except that the top's run reads the tile's models written with fill. The project's own extraction repeats sign-off's with every fill shape taken as grounded metal, which is an upper bound for floating fill. The hand-off SPEF files and timing models come from it. On it, with the kit's cell library and 5% derates:
 
-.. list-table:: Worst slack with the fill grounded, slow corner setup and fast corner hold, in ns (``make own-fill-timing``, ``make fill-margin``, run 37)
+.. list-table:: Worst slack with the fill grounded, slow corner setup and fast corner hold, in ns (``make own-fill-timing``, ``make fill-margin``, run 40)
    :header-rows: 1
 
    * - timing
@@ -207,31 +250,31 @@ Sign-off's extraction leaves fill shapes out (run 28), so sign-off's timing of b
      - lasts to
      - hold
    * - tile
-     - +0.433
-     - +0.223
-     - about +21%
-     - +0.083
+     - +0.465
+     - +0.323
+     - about +32%
+     - +0.091
    * - top with the tile's models
-     - +0.578
-     - +0.219
-     - +15.9%
-     - +0.083
+     - +0.500
+     - +0.081
+     - +12.0%
+     - +0.092
    * - flat, tiles and top together
-     - +0.433
-     - +0.219
-     - +15.9%
-     - +0.083
+     - +0.500
+     - +0.081
+     - +12.0%
+     - +0.092
 
-"Lasts to" is the uniform rise of every wire capacitance, fill included, that the setup margin with fill still covers. The tile's worst path with fill is a multiply, from the shared weight register through the multiplier. The top's runs from ``scan_in[13]`` into tile 4 in the functional mode, and at 10% more capacitance a path of the top's own, from the load engine to the weight feed, sets both the top's and the flat margin. Shift mode has over 1.8 ns of setup margin at every level and the same hold figures. Sign-off, without fill and on the same library, gives the tile +0.529 ns of setup and +0.081 ns of hold, and the top +0.645 ns and +0.076 ns. Release 1.2's tile had +0.101 ns with fill, which lasted to 4.2% (run 31).
+"Lasts to" is the uniform rise of every wire capacitance, fill included, that the setup margin with fill still covers. Both levels' worst paths with fill are recoveries of the compute reset: in the tile from its ``rst_n`` pin to a MAC product register, and at the top from the reset stage ``u_reset.logic_stage`` through its buffer tree to ``u_bank_5.u_band.q[60]``, which sets the flat margin too. The top's path loses 0.42 ns at 10% more capacitance, where release 1.4's worst lost 0.36 ns. Shift mode has over 2.5 ns of setup margin at every level and the same hold figures. Sign-off, without fill and on the same library, gives the tile +0.560 ns of setup and +0.097 ns of hold, and the top +0.733 ns and +0.087 ns. Release 1.4 had +0.433 ns with fill in the tile and flat, and +0.219 ns at 10% more capacitance at the top and flat, which lasted to 15.9% (run 37).
 
 Clocks
 ------
 
-``clk`` (7.5 ns) and ``pclk`` (20 ns) are asynchronous to each other. In shift mode both carry the tester's 40 ns shift clock. Inside the block ``clk`` runs along a balanced trunk to the six tiles and to the top's own registers and SRAMs, which are balanced to the tiles' internal latency. The clock budget is derived in the Kinghorn-VPA specification, section Clocking.
+``clk`` (7.5 ns) and ``pclk`` (20 ns) are asynchronous to each other. In shift mode both carry the tester's 40 ns shift clock. Inside the block ``clk`` runs from a buffer beside its pin along a balanced trunk to the six tiles and to the top's own registers and SRAMs, which are balanced to the tiles' internal latency. The clock budget is derived in the Kinghorn-VPA specification, section Clocking.
 
 The port budgets of the Kinghorn-VPA interface count from the mean clock arrival at the block's registers, not from the pin. The SoC therefore balances the block as one sink whose registers lie, on average, the mean insertion delay behind its clock pin. It brings ``clk`` to the pin that much earlier than to the registers of the DMA engine and the post-processor that feed the op and pixel streams and take the result stream, and treats ``pclk`` the same way against its APB master.
 
-.. list-table:: Insertion delay from the clock pin, flat timing of the top and tiles with the fill grounded and 5% derates (``make handoff``, run 37)
+.. list-table:: Insertion delay from the clock pin, flat timing of the top and tiles with the fill grounded and 5% derates (``make handoff``, run 40)
    :header-rows: 1
 
    * - clock
@@ -242,39 +285,39 @@ The port budgets of the Kinghorn-VPA interface count from the mean clock arrival
      - sinks
    * - ``clk``
      - slow
-     - 1.960 ns
-     - 2.487 ns
-     - 2.223 ns
+     - 2.716 ns
+     - 3.286 ns
+     - 2.978 ns
      - 14,383
    * - ``clk``
      - fast
-     - 0.856 ns
-     - 1.144 ns
-     - 0.991 ns
+     - 1.090 ns
+     - 1.370 ns
+     - 1.223 ns
      - 14,383
    * - ``pclk``
      - slow
-     - 0.728 ns
-     - 0.871 ns
-     - 0.808 ns
+     - 0.590 ns
+     - 0.701 ns
+     - 0.649 ns
      - 88
    * - ``pclk``
      - fast
-     - 0.301 ns
-     - 0.371 ns
-     - 0.343 ns
+     - 0.240 ns
+     - 0.294 ns
+     - 0.270 ns
      - 88
 
-The skew over the whole ``clk`` domain, late to early, is 0.479 ns at the slow corner without fill against the specification's 0.6 ns (own clock check, insertion 2.422 ns), and 0.527 ns with the fill grounded (0.288 ns at the fast corner). The tree is balanced after it is built (run 19). The sinks include the 8 SRAM clock pins and the tiles' registers. From release 1.3 each tile's ``clk`` pin drives one ``sg13g2_buf_8`` beside it, which drives the tile's tree; the tiles' pins are reached at 1.166 to 1.245 ns at the slow corner without fill, and their registers 1.082 to 1.166 ns after their pins.
+The skew over the whole ``clk`` domain, late to early, is 0.535 ns at the slow corner without fill against the specification's 0.6 ns (own clock check, insertion 3.180 ns), and 0.570 ns with the fill grounded (0.279 ns at the fast corner). The trees are built for power with slower edges than release 1.4's (Kinghorn-VPA specification, section Clock trees), so the insertion is 0.76 ns longer and the 5% derates take more of the skew budget. The top's tree is balanced at the tree stage and again on the global routes (run 40). The sinks include the 8 SRAM clock pins and the tiles' registers. Each tile's ``clk`` pin drives two ``sg13g2_buf_8`` beside it, which drive the tile's tree. The tiles' pins are reached at 1.811 to 1.880 ns at the slow corner without fill, and their registers 1.169 to 1.296 ns after their pins.
 
-The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver the models with fill give 2.066 and 2.372 ns (slow) and 0.902 and 1.091 ns (fast) on ``clk``, against 2.063 and 2.369 ns (slow) and 0.901 and 1.089 ns (fast) in the flat timing with the fill grounded, without derates. ``pclk`` gives 0.767 and 0.830 ns (slow) in the models and 0.766 and 0.830 ns in the flat timing. The figures are those of run 37.
+The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver the models with fill give 2.859 and 3.130 ns (slow) and 1.148 and 1.305 ns (fast) on ``clk``, against 2.859 and 3.130 ns (slow) and 1.148 and 1.304 ns (fast) in the flat timing with the fill grounded, without derates. ``pclk`` gives 0.621 and 0.668 ns (slow) in the models and in the flat timing. The figures are those of run 40.
 
 Resets
 ------
 
 The sequence of each reset, its minimum length and the treatment of an APB access while the compute domain is in reset are specified in the Kinghorn-VPA interface, section Resets. ``rst_n`` and ``presetn`` are asynchronous inputs, each sampled by its own synchronizer, so the SoC can drive them from any domain and release them at any time. The constraints bound each from its pin to its synchronizer at 5.0 ns and give it no hold check. In shift mode ``test_mode`` holds both internal resets inactive.
 
-From release 1.4 the bridge's request registers (``u_bridge.write``, ``u_bridge.addr`` and ``u_bridge.wdata``, 43 flip-flops) have no reset, because the compute domain samples them without a synchronizer and ``presetn`` must not change them while it may (Kinghorn-VPA interface, section Resets). They load when an access starts, so after power-up they are unknown until the first APB access, and are read only while the request is high. Their reset pins are tied to constant-one nets from spare gates. A reset-domain or X-propagation check of the SoC will find them without reset, and in the block's netlist also three buffers of the bridge's reset tree that drove only them and now drive nothing. Every other register of the APB domain is cleared by ``presetn``, and every register of the compute domain by ``rst_n``.
+From release 1.4 the bridge's request registers (``u_bridge.write``, ``u_bridge.addr`` and ``u_bridge.wdata``, 43 flip-flops) have no reset, because the compute domain samples them without a synchronizer and ``presetn`` must not change them while it may (Kinghorn-VPA interface, section Resets). They load when an access starts, so after power-up they are unknown until the first APB access, and are read only while the request is high. In release 1.4 their reset pins were tied to constant-one nets from spare gates. Release 1.5 is synthesized with them, so their reset pins are on the constant-one net of a tie cell, with every other register that has no reset. A reset-domain or X-propagation check of the SoC will find them without reset. Every other register of the APB domain is cleared by ``presetn``, and every register of the compute domain by ``rst_n``.
 
 Scan
 ----
@@ -324,9 +367,9 @@ The block was closed against the port timing, driver and load of the Kinghorn-VP
      - 0 ns, bounded at 5.0 ns
      -
 
-Every input presents at most 20 fF, the load that the specification allows on the SoC's side. In release 1.1 a ``sg13g2_buf_4`` stands beside each data input pin whose wire loaded the driver with more than 10 fF on the flow's extraction, and beside ``pclk``, 98 pins in all. The long wires of ``pix_*`` and ``res_ready`` from the south corners up the side strips, up to 235 fF in release 1.0, are now driven by these buffers inside the block.
+Every input presents at most 20 fF, the load that the specification allows on the SoC's side. A ``sg13g2_buf_4`` stands beside each input pin whose wire loaded the driver with more than 10 fF on the global routes, and beside each clock pin over 20 fF: in release 1.5, 96 pins (64 ``pix_data``, 14 ``op_data``, 12 ``scan_in``, ``op_valid``, ``pix_valid``, ``res_ready``, ``rst_n``, ``clk`` and ``pclk``). The long wires of ``pix_*`` and ``res_ready`` from the south corners up the side strips, up to 272 fF without the buffers, are driven by them inside the block. Release 1.1's ECO had given 98 pins such buffers.
 
-.. list-table:: Largest input capacitance in the models with fill (run 37, equal to release 1.2's)
+.. list-table:: Largest input capacitance in the models with fill (run 40)
    :header-rows: 1
 
    * - pins
@@ -334,31 +377,31 @@ Every input presents at most 20 fF, the load that the specification allows on th
      - typical
      - fast
    * - ``clk``
-     - 18.4 fF
-     - 18.0 fF
-     - 17.7 fF
-   * - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``
-     - 15.5 fF
-     - 14.5 fF
-     - 13.5 fF
-   * - ``pix_*``
-     - 13.2 fF
-     - 12.4 fF
-     - 11.7 fF
-   * - ``apb_*``, ``pclk``, ``presetn``
-     - 12.8 fF
-     - 12.0 fF
-     - 11.4 fF
-   * - ``op_*``
-     - 11.2 fF
-     - 10.7 fF
-     - 10.2 fF
-   * - ``res_ready``
-     - 5.7 fF
-     - 5.8 fF
      - 5.9 fF
+     - 5.9 fF
+     - 6.0 fF
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``
+     - 18.7 fF
+     - 17.1 fF
+     - 15.6 fF
+   * - ``op_*``
+     - 16.6 fF
+     - 15.2 fF
+     - 13.9 fF
+   * - ``pix_*``
+     - 10.1 fF
+     - 9.6 fF
+     - 9.3 fF
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - 8.9 fF
+     - 8.3 fF
+     - 7.8 fF
+   * - ``res_ready``
+     - 6.8 fF
+     - 6.7 fF
+     - 6.7 fF
 
-``clk`` keeps its 17 fF of wire to the root of the tree, since a buffer there would add to the insertion delay of every register.
+The largest are ``scan_in[4]`` and ``op_data[6]``, which carried less than the 10 fF limit on the global routes, where the buffers are placed, and have no buffer, and more in the routed layout with its fill. ``clk`` now has a buffer beside its pin as the root of its tree, since its wire to the tree carried more than 20 fF.
 
 Timing models
 -------------
@@ -367,7 +410,7 @@ Each corner's model of both levels is written from the extraction of that corner
 
 ``make handoff`` compares each model with the timing of its own layout on the same corner's parasitics: the top's with the top and its six tiles timed flat, and the tile's with the tile's netlist alone. Both sides get the same clocks, a ``sg13g2_buf_4`` driver on every input, 20 fF on every output, 5% derates, and each port group timed from zero at its clock pin. Setup and hold are what an input needs before and after the clock pin, output figures are clock to output, and insertion runs from the clock pin to every register and SRAM without derates. The top gives 20 figures a corner (the op, pix, res and APB groups and both clocks), the tile 34 (each of its 16 port groups and ``clk``). A figure fails when it differs from the layout's by more than 5% and by more than 5 ps.
 
-Measured on the release 1.4 layout with its fill (run 37), every figure of both levels' models is within 5% or 5 ps of the layout's at every corner. The top's models agree within 6 ps (the slow ``pix_*`` clock to output, 0.1%) and the tile's within 5 ps (the slow ``rst_n`` setup, 0.2%). ``signoff/model_misses`` lists nothing.
+Measured on the release 1.5 layout with its fill (run 40), every figure of both levels' models is within 5% or 5 ps of the layout's at every corner. The top's models agree within 6 ps (the slow ``pix_*`` clock to output, 0.1%) and the tile's within 3 ps (the slow ``w_x_out`` clock to output). ``signoff/model_misses`` lists nothing.
 
 In release 1.2 five of the tile's input setup figures missed by 6 to 7 ps at the typical and fast corners, because the 66 fF wire from the tile's north ``clk`` pin to the root of its tree was lumped into the pin's capacitance in the models. From release 1.3 a buffer beside the pin drives that wire, and the pin carries the buffer's 8 fF input and 1.0 fF of wire.
 
@@ -382,9 +425,9 @@ The block's input pins have no diode. Each of the 163 inputs that the design rea
 Revisions and metal-only changes
 --------------------------------
 
-Software reads the block's revision in the REVISION register at 0x014 (Kinghorn-VPA interface, section Registers): 0x00000104 in release 1.4, 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 answers that offset with 0 and ``apb_slverr``. The 16 revision bits come from pairs of tie cells (``u_config.g_revision[i].u_bit.u_high`` and ``u_low``), and a revision moves a bit from one cell of its pair to the other in metal alone. Release 1.2 moved bits 0 and 1 so: two loads moved, 14 nets routed again, and no cell added, removed, moved or resized (run 30). Release 1.3 moved bit 0 back: one load moved and 2 nets routed again (run 34). Release 1.4 moved bits 0 to 2 together with its other changes (run 36).
+Software reads the block's revision in the REVISION register at 0x014 (Kinghorn-VPA interface, section Registers): 0x00000105 in release 1.5, 0x00000104 in release 1.4, 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 answers that offset with 0 and ``apb_slverr``. The 16 revision bits come from pairs of tie cells (``u_config.g_revision[i].u_bit.u_high`` and ``u_low``), and a revision moves a bit from one cell of its pair to the other in metal alone. Release 1.2 moved bits 0 and 1 so: two loads moved, 14 nets routed again, and no cell added, removed, moved or resized (run 30). Release 1.3 moved bit 0 back: one load moved and 2 nets routed again (run 34). Release 1.4 moved bits 0 to 2 together with its other changes (run 36). Release 1.5 is laid out again, with REVISION set in its RTL and the same pairs of tie cells.
 
-For such changes the top carries 147 spare gates and flip-flops in seven groups beside its units, named ``spare_GROUP_KIND_N``, and from release 1.3 each tile carries 84 more in four groups, one beside each PE row (``spare_row_N_KIND_M``, Kinghorn-VPA specification, section Revisions and spare cells). Their inputs are tied low through ``spare_GROUP_tie_N`` cells and their outputs are open. They are on no scan chain and no clock tree, and the SoC's tools should keep them (don't-touch). Release 1.4 is the first change through them: six gates of the ``config`` group drive the request registers' reset pins with a constant one, and two multiplexers of the ``sequencer`` group make KBUSY, 8 spares in all, 31 nets routed again and no cell added, removed, moved or resized (run 36). The specification, section Revisions and spare cells, lists the spares used and what each group has left. A metal-only change of the block changes Metal1 to Metal5 and their vias only, so the SoC's base layers and the block's outline, pins and TopMetal1 straps stay as delivered.
+For such changes the top carries 147 spare gates and flip-flops in seven groups beside its units, named ``spare_GROUP_KIND_N``, and from release 1.3 each tile carries 84 more in four groups, one beside each PE row (``spare_row_N_KIND_M``, Kinghorn-VPA specification, section Revisions and spare cells). Their inputs are tied low through ``spare_GROUP_tie_N`` cells and their outputs are open. They are on no scan chain and no clock tree, and the SoC's tools should keep them (don't-touch). Release 1.4 is the first change through them: six gates of the ``config`` group drive the request registers' reset pins with a constant one, and two multiplexers of the ``sequencer`` group make KBUSY, 8 spares in all, 31 nets routed again and no cell added, removed, moved or resized (run 36). The specification, section Revisions and spare cells, lists the spares used and what each group has left. Release 1.5 lays both levels out again with every group's full mix, so all 147 spares of the top and the 84 of each tile are free. A metal-only change of the block changes Metal1 to Metal5 and their vias only, so the SoC's base layers and the block's outline, pins and TopMetal1 straps stay as delivered.
 
 SRAM fast model
 ---------------
@@ -397,9 +440,9 @@ Not checked
 - The SDC read-back compares the project's constraints and the hand-off SDC in one kind of session, with all three corners loaded. In a session with one corner the register nearest the mean arrival can be another, which moves port slack by a few picoseconds.
 - The models are compared with the ``sg13g2_buf_4`` driver only. A stronger driver makes the differences from lumped pin capacitance smaller, and a weaker one larger.
 - The top's models are compared on the op, pix, res and APB groups and the clock tree paths. The scan, reset and test ports are not compared.
-- The release 1.1 ECO read the tile's models written from sign-off's extraction without fill, and the frozen release 1.0 layout under it was placed, routed and repaired with the tile's models at nominal RC. The top's sign-off of releases 1.3 and 1.4 reads the revised tile's models with fill; the top's own routing, which the revisions and the change through the spares keep, was not repaired against them.
+- Release 1.5's top is placed, routed and repaired against the tile's models written with the tile's fill, but without its own fill, which is added after routing and timed only by the own checks.
 - Coupling between the SoC's TopMetal2 wires and the block's TopMetal1 and Metal5 is not extracted.
 - Fill is timed as grounded metal, an upper bound for its capacitance. Coupling through floating fill, and crosstalk, are not analysed. Sign-off's own timing leaves fill out.
 - Sign-off's density check is not run, because TopMetal2 is the SoC's (Fill and density).
 - Activ and GatPoly fill is not extracted.
-- The SoC's grid, its drop up to the block's pins and the electromigration of the TopMetal1 straps are the SoC's.
+- The SoC's grid and its drop up to the block's pins are the SoC's. The block's own grid is checked for current density at the power window's current (Power, above). TopMetal1 carries almost no current in sign-off's model, whose sources are the whole straps, so the straps' electromigration at the SoC's connections is the SoC's to check.

@@ -127,7 +127,7 @@ Execution of micro-operation k in tile c, with ``E`` as above:
    * - ``E + 4``
      - ``n_wvalid`` is 1 and ``n_wdata`` carries R (lane r is row r)
 
-Each register of the tile loads at the rising edge of ``clk`` that ends its cycle in this table, and only when the micro-operation asks for it. X loads when ``xsel`` is not hold, A when ``asel`` is 1, and register-file entry ``rf_wa`` when ``rf_we`` is 1. The weight register, P and ACC load only for a micro-operation whose ``mac`` is not 0, and R only for one with ``wb`` set. XE loads in the cycle after X loads. The op register's fields and the north input registers load only for a valid micro-operation, so an idle micro-operation loads no register of the tile apart from the valid bits. The valid bits that carry each micro-operation down the pipeline load only in a cycle in which one of them is 1 or ``w_op_in`` carries a valid micro-operation. In functional mode a register holds its value with its clock stopped in every other cycle, even where a load would store the same value.
+Each register of the tile loads at the rising edge of ``clk`` that ends its cycle in this table, and only when the micro-operation asks for it. X loads when ``xsel`` is not hold, A when ``asel`` is 1, and register-file entry ``rf_wa`` when ``rf_we`` is 1. The weight register, P and ACC load only for a micro-operation whose ``mac`` is not 0, and R only for one with ``wb`` set. XE loads in the cycle after X loads. The op register's fields and the north input registers load only for a valid micro-operation, so an idle micro-operation loads no register of the tile apart from the valid bits. The valid bits that carry each micro-operation down the pipeline load only in a cycle in which one of them is 1 or ``w_op_in`` carries a valid micro-operation. In functional mode a register holds its value with its clock stopped in every other cycle, even where a load would store the same value. From release 1.5 the op register's fields that a kernel seldom changes between its steps (``msrc``, ``alu``, ``ra``, ``rb``, ``rf_we``, ``rf_wa``, ``rf_wsrc`` and ``shift``), and the row copies of ``alu``, ``shift`` and the decoded ``ra``, load only for a valid micro-operation whose fields differ from those held, on a gated clock of their own. They hold the value that a load would have stored, so every register of the tile holds in every cycle what it held in release 1.4.
 
 The ALU takes ``a`` = RF[``ra``] and ``b`` = X. Add, sub (``a - b``) and absdiff are computed on 17 bits and saturated. Min and max are signed. Shl gives ``sat16(a << shift[3:0])`` and asr ``a >>> shift[3:0]``. Pass gives ``a``.
 
@@ -444,6 +444,8 @@ Synthesis comes to 10% under the planned 98,000, because a tile maps to 12,104 c
 
 Release 1.3 builds the tile again with the control copies, a synthesis derate of 20% and 108 spare cells: 12,653 cells at synthesis, 14,167 placed and 14,843 routed with 5 antenna diodes, which brings the routed total of six tiles and the top, with release 1.1's ECO, to 121,083, antenna diodes apart. Its outline is release 1.2's.
 
+Release 1.5 lays both levels out again from its sources. Counted from the final layouts, with fill cells, antenna diodes, tiles and SRAMs apart, the tile has 12,655 cells at synthesis and 15,069 routed, with no antenna diode, and the top's own logic 15,881 at synthesis and 32,758 routed, with 1,321 antenna diodes, so six tiles and the top come to 123,172. Release 1.4's layouts give 14,859 a tile and 32,025 at the top by the same count, 121,179 in all.
+
 Release 1.1 changes the top by an ECO on the routed release 1.0 layout, so the counts above stay those of release 1.0. The tiles do not change. The functional patch of the REVISION register replaces the read data cones of 17 registers and removes 182 cells of the old cones (1,733 um2). The ECO adds the cells below to the top's own logic.
 
 .. list-table:: Cells that release 1.1 adds to the top
@@ -575,6 +577,8 @@ Release 1.4 is the first change through the top's spares. The equivalence checke
 
 The registers are those of ``u_bridge``. After release 1.4 the ``config`` group holds 2 inverters, 2 NAND2, 2 NOR2, 3 MUX2, 3 buffers and 3 flip-flops, the ``sequencer`` group 4, 4, 4, 1, 3 and 3, and every other group its full mix.
 
+Release 1.5 lays the top out again from its sources, which hold release 1.4's changes in the RTL, so the spares of release 1.4 are free again. The top's layout adds the seven groups with their full mix and tie cells in its own detailed placement stage, after the scan chains are stitched, each at the mean position of its units' cells, as the release 1.1 ECO did, and the tile's four groups are added as in release 1.3.
+
 From release 1.3 the tile carries four groups of the same mix, ``row_0`` to ``row_3``, one for each PE row, 108 cells and 1,451.5 um2 in all (0.7% of the tile's cell area). Each group is placed at the mean position of its row's registers, found by their names after global placement, and legalized around it. The groups are added after the scan chains are stitched, so that none joins a chain, and are ``dont_touch``.
 
 .. list-table:: Tile spare groups, release 1.3
@@ -633,6 +637,63 @@ The ``clk`` pin is on the west edge at the height of the tile band. A balanced t
 From release 1.3 a buffer at the tile's ``clk`` pin (``clock_entry``, ``sg13g2_buf_8``) drives the wire to the root of the tile's tree, so that the pin carries only the buffer's input and a short wire, and the tile's timing models need not lump the wire into the pin.
 
 Leaves have a fanout of 8 at most. Every register bank is clocked through a ``vpa_clock_gate`` whose enable is the bank's load condition, and whose test enable is ``scan_en``. The load conditions of the tile's banks are those of Micro-operations above.
+
+Clock trees
+~~~~~~~~~~~
+
+From release 1.5 both trees are built for power. Most of a tree's power goes into the wire and pins that it switches, and the sharper the edges that it aims at, the more and the stronger the buffers that drive them. No constraint asks for sharp clock edges: the cells' limit is 2.5 ns, and the registers' own power hardly moves between edges of 0.1 and 0.3 ns. The trees are therefore bounded by the budgets above.
+
+The skew over the whole domain is the sum of the spreads that the levels leave and of the derates, which add about 10% of the insertion delay at the slow corner (5% late on the latest path, 5% early on the earliest). At 3 ns of insertion the derates take about 0.3 ns of the 0.6 ns, which leaves 0.3 ns for the spreads: 0.13 ns inside a tile, 0.1 ns between the six tiles' clock pins, and 0.15 ns between the top's own leaves, of which part overlaps. Each 0.1 ns of insertion costs 0.01 ns of skew. A slow aim saves little at the top, whose tree spans a die of 2.7 mm: aimed at 0.15 ns its leaves spread over 0.37 ns in sign-off's extraction and the skew came to 0.73 ns (run 40), so the top keeps the libraries' aim of 0.1 ns and saves its power in the cluster span, the buffer sizes and the balance instead. Hold is repaired at both corners with 0.1 ns of margin at both levels after the tree is built.
+
+.. list-table:: Clock trees, release 1.5
+   :header-rows: 1
+
+   * - item
+     - tile
+     - top
+   * - sinks
+     - 1,332 registers, 64 clock gates
+     - 6,383 registers, 346 clock gates, 8 SRAM clock pins, 6 tile pins
+   * - sinks a leaf buffer
+     - at most 8, 4.1 on average
+     - at most 8, 5.8 on average
+   * - cluster span
+     - 120 um
+     - 200 um
+   * - edge aimed at the registers
+     - 0.3 ns
+     - 0.1 ns
+   * - cells
+     - ``sg13g2_buf_2`` and ``sg13g2_buf_4``, no inverters, no wide-wire rules
+     - ``sg13g2_buf_4`` and ``sg13g2_buf_8``
+   * - levels from the root
+     - 4 to 6
+     - 5 to 14
+   * - buffers
+     - 408, 336 of them leaves, and two at the clock pin
+     - 1,600 at the tree stage, 1,095 of them leaves, then 28 ``sg13g2_buf_2`` balancing early leaves at the tree stage, 364 on the global routes, 23 to the SRAM clocks and one at the ``clk`` pin: 2,016 on ``clk``, and 19 on ``pclk``
+   * - balance
+     - the tree builder's, within 0.1 ns
+     - leaves into 0.2 ns at the placement's estimate, then into 0.15 ns on the global routes, and the tiles' pins into 0.05 ns, with the tiles' latency taken at 1.15 ns
+   * - tree power on the window at the tree stage, at the placement's estimate
+     - 1.02 mW, and 0.18 mW in the clock gates
+     - 5.46 mW, and 1.00 mW in the clock gates
+   * - latency, slow corner, sign-off's extraction without fill
+     - 1.17 to 1.30 ns from the clock pin
+     - 1.81 to 1.88 ns to the tile pins, 3.02 to 3.18 ns to the top's registers
+
+The tile's tree builder leaves up to eleven loads on its root net, where no fanout limit binds it. The loads are grouped by position into groups of at most eight, and each group takes its own ``sg13g2_buf_8`` beside the ``clk`` pin. The top's clock arrivals at the placement's estimate follow those of sign-off's extraction with a correlation of only 0.54, and those on the global routes with 0.976, so the top's own leaves are balanced a second time there. The tiles' latency at 1.15 ns, under the 1.17 to 1.30 ns of the routed tile, makes up for the top's leaves coming out later in sign-off's extraction than at the estimate.
+
+The compute reset's last stage drives 5,786 reset pins. From release 1.5 the top's tree builder builds its buffer tree too, after the clock tree: 884 buffers in 6 levels, in place of the placer's tree of up to 25 levels, whose recovery paths had the least margin of the top.
+
+Power
+-----
+
+The block's power figure is sign-off's power check of the top on the power window of the bench's workload run, at the typical corner (1.20 V, 25 C), without fill. The window runs from ``window_from_ns`` to ``window_to_ns``, which the workload run prints around three 64-block strips that are convolved, drained and loaded in turn, about 3,200 cycles of sustained work. The activity comes from the run on the final netlist without cell delays, so glitches are left out. The top counts each of its six tiles at the power of the tile's own sign-off run on the same window, which measures tile 0 inside the same bench. The six tiles run the same micro-operations one cycle apart, so tile 0 stands for each.
+
+Release 1.5's target is a power on the window at least 10% below release 1.4's 66.98 mW on the same window, that is at most 60.28 mW, and it stands as a goal in the top's sign-off configuration. The integration notes give the figure split into its parts, idle and in scan shift.
+
+The registers that the window shows clocked while they hold their value load only when their value changes, from release 1.5: the op register's fields that a kernel keeps for its steps in each tile (Micro-operations, above), the fields from ``msrc`` to ``shift`` of the words in the kernel pipeline's micro-operation delay line, and bits 4 to 15 of each lane of the weight feed. Each of these has a clock gate of its own whose enable is the load condition and a difference between the new value and the held one.
 
 Scan
 ----

@@ -377,3 +377,33 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (router and deck)
      - tile 212,005 (58.7%); top 675,675 (53.3%)
      - 734ab5a
+   * - :doc:`38_power_baseline`
+     - both
+     - release 1.4's layouts on the power window: sign-off's power check alone with release 1.5's window in the bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - 113c065
+   * - :doc:`39_clock_trees_1_5`
+     - both
+     - clock tree trials at the tree stage on fixed placements, priced with the window's activity, and the held fields
+     - tile +0.560 in sign-off with the chosen tree
+     - 0
+     - tile +0.097
+     - not judged
+     - 0 (router)
+     - tile 213,341 (59.0%)
+     - 113c065
+   * - :doc:`40_release_1_5`
+     - both
+     - release 1.5: make signoff from a clean checkout with both whole runs SIGNOFF PASS, the power goal at 59.73 mW, the frozen checks and the record, own checks 13 of 13, hand-off, signoff run --release and --record on both, the kit's extra rules on the whole tile and top
+     - tile +0.560, top +0.733; own with fill grounded: tile +0.465, flat +0.500
+     - 0
+     - tile +0.097, top +0.087; own with fill grounded: flat +0.092
+     - tile 3; top 392 over the adjusted capacity, with free tracks on every edge
+     - 0 (router and deck)
+     - tile 213,341 (59.0%); top 677,967 (53.4%)
+     - d28ddf0
