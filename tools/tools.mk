@@ -142,3 +142,52 @@ endef
 # netlists_equal ran in FOLDER found the netlists different, and shows its
 # verdict; no verdict, an undecided one or an equal one fails
 netlists_differ = grep -h 'Verdict: NOT-EQUIVALENT' $(1)/eqcheck.log
+
+# $(call synthesize_shell,TOP,BOXES,FILES,NETLIST): the level's own logic with
+# the named units as black boxes and every register kept, for a comparison of
+# releases; NETLIST.boxes gets the boxes' ports, which the checker reads
+define synthesize_shell
+	mkdir -p $(dir $(4))
+	TOP=$(1) LIB_FILES="$(word 1,$(SLOW_LIBS))" TECH_LEF=$(TECH_LEF) THREADS=$(THREADS) BLACKBOXES="$(2)" RTL_FILES="$(3)" \
+	NETLIST=$(4) $(SYNTHESIS) tools/synth_shell.tcl > $(4:.v=.log) 2>&1 || { tail -5 $(4:.v=.log); exit 1; }
+	$(SYNTHESIS) ref --top $(1) --lib $(word 1,$(SLOW_LIBS)) $(2:%=--blackbox %) --boxes-by-parameters \
+	  -o $(4:.v=.ref.v) $(3) > $(4:.v=.ref.log) 2>&1 || { tail -5 $(4:.v=.ref.log); exit 1; }
+	mv $(4:.v=.ref.v).boxes $(4).boxes
+endef
+
+# $(call shells_equal,OLD,NEW,FOLDER,REPORT,CYCLES): two shells of a level
+# equal at every output and box pin in every cycle after a reset held for
+# CYCLES cycles of each clock, with registers free; what the shells do while
+# the reset is held is not compared. Only an exit of 0 passes.
+define shells_equal
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	cp $(1) $(3)/in/old.v
+	cp $(1).boxes $(3)/in/old.v.boxes
+	cp $(2) $(3)/in/new.v
+	cp $(2).boxes $(3)/in/new.v.boxes
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/old.v', 'in/old.v.boxes']" \
+	  "  - ['in/new.v', 'in/new.v.boxes']" \
+	  "verilog_design1_top: '$(LEVEL)'" \
+	  "verilog_design2_top: '$(LEVEL)'" \
+	  "liberty_files: [$(realpath $(word 1,$(SLOW_LIBS)))]" \
+	  "mode: reset" \
+	  "clock: [$(subst $(eval) ,$(comma) ,$(CLOCKS))]" \
+	  "reset: {$(subst $(eval) ,: 0$(comma) ,$(strip $(RESETS))): 0}" \
+	  "reset_cycles: $(5)" \
+	  "settle_on: each_clock" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "max_reported_differences: 100000" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  $(if $(word 2,$(CLOCKS)),"control_rule: off") \
+	  > $(3)/job.yaml
+	cd "$$(realpath $(3))" && { $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; echo $$? > status; }
+	grep -E 'Verdict' $(3)/eqcheck.log > $(4).part || { tail -5 $(3)/eqcheck.log; echo "FAIL  no verdict in $(3)/eqcheck.log"; exit 1; }
+	test "$$(cat $(3)/status)" = 0 || { cat $(4).part; echo "FAIL  the shells differ, or no answer (exit $$(cat $(3)/status))"; exit 1; }
+	mv $(4).part $(4)
+	cat $(4)
+endef
