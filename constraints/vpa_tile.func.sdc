@@ -1,4 +1,9 @@
-create_clock -name clk -period 7.5 [get_ports clk]
+# the grade's period, 7.5 ns unless CLK_PERIOD sets a faster grade
+set clk_period 7.5
+if {[info exists ::env(CLK_PERIOD)]} {
+  set clk_period $::env(CLK_PERIOD)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.225 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

@@ -1,4 +1,9 @@
-create_clock -name clk -period 7.5 [get_ports clk]
+# the grade's period, 7.5 ns unless CLK_PERIOD sets a faster grade
+set clk_period 7.5
+if {[info exists ::env(CLK_PERIOD)]} {
+  set clk_period $::env(CLK_PERIOD)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -50,8 +50,12 @@ set_output_delay {*}$bus -min 0.0 $apb_outputs
 # the APB bridge hands each access over by request and acknowledge through
 # two-stage synchronizers and holds its data stable meanwhile, so every path
 # between the two clocks is bounded to one clk period and has no hold check
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set clk_bound 7.5
+if {[info exists ::env(CLK_PERIOD)]} {
+  set clk_bound $::env(CLK_PERIOD)
+}
+set_max_delay $clk_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
