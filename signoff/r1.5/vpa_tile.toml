@@ -129,4 +129,4 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 
 # The tile holds over 10,000 cells, so its runs leave out the kit's extra
 # rules as a release does; make drc-extra-rules runs them on the whole filled
-# tile with signoff/vpa_tile.extra_rules.toml.
+# tile with signoff/r1.5/vpa_tile.extra_rules.toml.

@@ -123,7 +123,7 @@ output_ns = [0.0, 9.0]
 
 # The top holds over 10,000 cells, so its runs leave out the kit's extra rules
 # as a release does; they run on one core, and make drc-extra-rules runs them
-# on the whole filled top with signoff/vpa_top.extra_rules.toml.
+# on the whole filled top with signoff/r1.5/vpa_top.extra_rules.toml.
 [decks]
 extra_rules = false
 
