@@ -1,8 +1,7 @@
 # power of a routed level in scan shift at the typical corner, without a
-# simulation: every scan flip-flop's output changes in half of the shift
-# cycles, as random patterns make it, every clock gate is open under
-# scan_en, and the logic behind the flip-flops takes the activity that the
-# timer propagates from them
+# simulation
+source scripts/shift_activity.tcl
+
 set level $::env(LEVEL_NAME)
 read_db $::env(DESIGN)
 foreach lib $::env(LIBS) { read_liberty $lib }
@@ -11,15 +10,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
-# flip-flops of the chains: their outputs change in half the cycles
-set flops 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
-  set_power_activity -pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/Q] -activity 0.5 -duty 0.5
-  incr flops
-}
-if {$flops == 0} { error "shift power: no scan flip-flop in $::env(DESIGN)" }
-set_power_activity -input -activity 0.5 -duty 0.5
+set flops [set_shift_activity]
 
 # hardened parts add their own shift power, which their views do not carry
 set part_watts 0.0
