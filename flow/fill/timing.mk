@@ -43,25 +43,19 @@ $(FILL_PARASITICS)/$(1).source $(foreach corner,$(VIEW_CORNERS),$(FILL_PARASITIC
 endef
 $(foreach level,$(FILL_LEVELS),$(eval $(call fill_parasitics_level,$(level))))
 
-.PHONY: fill-parasitics own-fill-timing own-fill-timing-fails own-nofill-timing fill-margin fill-views fill-models
+.PHONY: fill-parasitics own-fill-timing own-fill-timing-fails fill-margin fill-views fill-models
 fill-parasitics: $(foreach level,$(FILL_LEVELS),$(FILL_PARASITICS)/$(level).source)
 
-# Two sets of inputs are timed alike: the filled layouts on the extraction
-# with fill, and the released layouts on sign-off's extraction for the
-# figures without fill. Cell libraries are the own checks' unless overridden.
+# The filled layouts are timed on the extraction with fill. Cell libraries
+# are the own checks' unless overridden.
 FILL_LIBS_slow ?= $(OWN_LIBS_slow)
 FILL_LIBS_typ ?= $(OWN_LIBS_typ)
 FILL_LIBS_fast ?= $(OWN_LIBS_fast)
 SET_DIR_fill := $(FILL_CHECKS)/timing
-SET_DIR_nofill := $(CHECKS)/nofill/timing
 SET_NETLIST_fill_vpa_tile := $(FILL_TILE)/final.v
 SET_NETLIST_fill_vpa_top := $(FILL_TOP)/final.v
-SET_NETLIST_nofill_vpa_tile := build/tile/final.v
-SET_NETLIST_nofill_vpa_top := $(ECO_TOP)/final.v
 SET_MODELS_fill := $(FILL_TILE)/signoff_views
-SET_MODELS_nofill := build/tile/signoff_views
 SET_NOTE_fill := parasitics of both levels with their fill grounded ($(FILL_TILE), $(FILL_TOP))
-SET_NOTE_nofill := sign-off's parasitics of release 1.1 without fill (build/tile, $(ECO_TOP))
 set_spef = $(if $(filter fill,$(1)),$(FILL_PARASITICS)/$(2)_$(3).spef,$(call signoff_parasitics,$(2),$(3)))
 
 # $(call level_timing,SET,LEVEL,MODE,CORNER,SPEF,LIBS,REPORT)
@@ -96,7 +90,7 @@ $(SET_DIR_$(1))/flat_$(2)_$(3).rpt: $(SET_NETLIST_$(1)_vpa_top) $(SET_NETLIST_$(
     $(call set_spef,$(1),vpa_top,$(3)) $(call set_spef,$(1),vpa_tile,$(3)) scripts/flat_timing.tcl $(wildcard constraints/*.sdc)
 	$$(call flat_fill_timing,$(1),$(2),$(3),$(call set_spef,$(1),vpa_top,$(3)),$(call set_spef,$(1),vpa_tile,$(3)),$$@)
 endef
-$(foreach set,fill nofill,$(foreach mode,$(FILL_MODES),$(foreach corner,slow fast,\
+$(foreach set,fill,$(foreach mode,$(FILL_MODES),$(foreach corner,slow fast,\
   $(eval $(call timing_set,$(set),$(mode),$(corner))))))
 
 set_reports = $(foreach part,vpa_tile vpa_top flat,$(foreach mode,$(FILL_MODES),$(foreach corner,slow fast,\
@@ -107,8 +101,6 @@ set_reports = $(foreach part,vpa_tile vpa_top flat,$(foreach mode,$(FILL_MODES),
 fill_verdict = status=0; for report in $(1); do echo "$$report:"; grep -E '^(design|note:|timing )' $$report | sed 's/^/  /'; \
   grep -q '^timing verdict: pass$$' $$report || status=1; done; [ $$status -eq 0 ]
 own-fill-timing: $(call set_reports,fill)
-	@$(call fill_verdict,$^)
-own-nofill-timing: $(call set_reports,nofill)
 	@$(call fill_verdict,$^)
 
 # a layout without fill is refused, a path that misses fails, and a report
@@ -226,25 +218,3 @@ fill-margin: $(addprefix $(SET_DIR_fill)/,$(FILL_MARGIN_REPORTS)) \
 	  --reports $(FILL_MARGIN_REPORTS) > $(FILL_MARGIN)/summary.txt.part || { cat $(FILL_MARGIN)/summary.txt.part; exit 1; }
 	mv $(FILL_MARGIN)/summary.txt.part $(FILL_MARGIN)/summary.txt
 	@cat $(FILL_MARGIN)/summary.txt
-
-# Nets beside which the fill stage keeps a wider distance: those of every
-# setup path whose slack with fill is under the fill's loss on the level's
-# worst path, that is, every path that a fill twice as heavy would break.
-FILL_KEEPOUT := $(FILL_CHECKS)/keepout
-worst_setup = $(shell sed -n 's/^timing \(pass\|FAIL\)  worst setup slack \(-\?[0-9.]*\) ns$$/\2/p' $(1))
-.PHONY: fill-keepout
-fill-keepout: $(foreach level,vpa_tile vpa_top,$(FILL_KEEPOUT)/$(level).keepout)
-define fill_keepout_level
-$(FILL_KEEPOUT)/$(1).keepout: $(SET_DIR_fill)/$(1)_func_slow.rpt $(SET_DIR_nofill)/$(1)_func_slow.rpt scripts/fill_keepout.tcl
-	mkdir -p $$(@D)
-	threshold=$$$$(awk -v with=$$(call worst_setup,$(SET_DIR_fill)/$(1)_func_slow.rpt) \
-	  -v without=$$(call worst_setup,$(SET_DIR_nofill)/$(1)_func_slow.rpt) \
-	  'BEGIN { if (with == "" || without == "") exit 1; loss = without - with; printf "%.3f", (loss > 0 ? loss : 0) }') \
-	  || { echo "FAIL  no worst setup slack of $(1) with and without fill"; exit 1; }; \
-	TOP=$(1) LIBS="$(FILL_LIBS_slow) $(if $(filter vpa_top,$(1)),$(SET_MODELS_fill)/vpa_tile_slow.lib)" \
-	NETLIST=$(SET_NETLIST_fill_$(1)) SPEF=$(FILL_PARASITICS)/$(1)_slow.spef SDC=constraints/$(1).func.sdc \
-	THRESHOLD=$$$$threshold OUT=$$@ $(call layout_check,scripts/fill_keepout.tcl) > $$(@:.keepout=.log) 2>&1 \
-	  || { tail -20 $$(@:.keepout=.log); exit 1; }
-	@tail -1 $$(@:.keepout=.log)
-endef
-$(foreach level,vpa_tile vpa_top,$(eval $(call fill_keepout_level,$(level))))
