@@ -45,17 +45,18 @@ include tools/tools.mk
 
 # Release 1.1 is an ECO on the routed release 1.0 top. Release 1.2 changes
 # it in metal alone and fills both levels, release 1.3 builds the tile again,
-# release 1.4 changes the top through its spare cells, and release 1.5 lays
-# both levels out again. Each release's sources are the frozen ones with its
-# patches applied, in a copy.
-RELEASE := r1.5
+# release 1.4 changes the top through its spare cells, release 1.5 lays
+# both levels out again, and release 1.6 lays them out again for the 150 MHz
+# grade. Each release's sources are the frozen ones with its patches
+# applied, in a copy.
+RELEASE := r1.6
 RELEASE_SOURCE := build/$(RELEASE)
 ECO_SOURCE := build/r1.1
 ECO_TOP := build/top_eco
-TILE_FINAL := build/tile15_fill
-TOP_FINAL := build/top15_fill
-TILE_ROUTED := build/tile15
-TOP_PLACED := build/top15
+TILE_FINAL := build/tile16_fill
+TOP_FINAL := build/top16_fill
+TILE_ROUTED := build/tile16
+TOP_PLACED := build/top16
 FILL_TOP_FROM := build/top_rev
 
 .PHONY: synth-tile place-tile synth-top place-top ci-flow equiv-tile check-floorplan-fails flow-checks-fails
@@ -72,7 +73,7 @@ place-top:
 
 equiv-tile:
 	$(MAKE) release-source
-	$(TILE15_MAKE) equiv
+	$(TILE16_MAKE) equiv
 route-tile:
 	$(MAKE) LEVEL=vpa_tile route
 gds-tile:
@@ -84,7 +85,7 @@ views-tile:
 # and their failures on bad inputs
 ci-flow:
 	$(MAKE) release-source
-	$(TILE15_MAKE) place flow-checks check-floorplan flow-checks-fails check-floorplan-fails
+	$(TILE16_MAKE) place flow-checks check-floorplan flow-checks-fails check-floorplan-fails
 
 synth: $(BUILD)/synth.v
 place: $(BUILD)/7_detail_place.odb
@@ -167,7 +168,7 @@ LEVEL_FILES := flow/common.tcl $(LAYOUT_HOOKS) $(wildcard flow/$(LEVEL)/*.tcl) $
   $(RELEASE_READS)
 
 $(BUILD)/synth.inputs: $(DESIGN_JSON) $(RTL_FILES) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) tools/synth.tcl $(wildcard constraints/$(LEVEL).*.sdc) FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTHESIS_VERSION) $(SYNTH_LATE_DERATE))
+	$(call stamp,$(RTL_FILES) $(SYNTHESIS_VERSION) $(SYNTH_LATE_DERATE) $(CLK_PERIOD))
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	$(call synthesize)
 
@@ -377,7 +378,7 @@ build/top/vpa_top.png: build/top/7_detail_place.odb flow/vpa_top/image.tcl
 # its bad input in tests/cases
 CHECKS := build/checks
 OWN_CHECKS := own-flat-timing own-fill-timing own-clock-tree own-clock-slew own-floorplan own-hold-share \
-  own-ir-drop own-current-density own-top-metal2 own-density own-scan-shift own-reset-x own-reset-domains
+  own-ir-drop own-current-density own-top-metal2 own-density own-scan-shift own-reset-x own-reset-domains own-tie-cells
 .PHONY: own-checks own-checks-fail $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) own-floorplan-level
 
 # the specification's limits
@@ -551,6 +552,28 @@ own-ir-drop-fails:
 	    --levels vpa_tile vpa_top --limit $(IR_LIMIT) > $(CHECKS)/cases/ir_bad.txt; then \
 	  cat $(CHECKS)/cases/ir_bad.txt; echo "the IR check passed drops over the limit"; exit 1; fi
 	grep '^FAIL  VDD' $(CHECKS)/cases/ir_bad.txt
+
+# Tie cells: each drives at most the cells' fanout limit of 8, from within
+# TIE_DISTANCE of its loads, and no constant net carries a buffer. Spare
+# cells' tied inputs and macros' pins are exempt from the buffer and distance
+# rules. Release 1.5's top fails, with its buffered tie nets.
+TIE_FANOUT := 8
+TIE_DISTANCE := 60
+own-tie-cells:
+	@status=0; \
+	$(PYTHON_EXE) scripts/check_tie_cells.py --level vpa_tile --def $(TILE_ROUTED)/final.def --fanout $(TIE_FANOUT) \
+	  --distance $(TIE_DISTANCE) || status=1; \
+	$(PYTHON_EXE) scripts/check_tie_cells.py --level vpa_top --def $(TOP_DEF) --fanout $(TIE_FANOUT) \
+	  --distance $(TIE_DISTANCE) || status=1; \
+	exit $$status
+own-tie-cells-fails:
+	$(MAKE) --no-print-directory fill-top-1.5
+	mkdir -p $(CHECKS)/cases
+	if $(PYTHON_EXE) scripts/check_tie_cells.py --level vpa_top --def build/top15/final.def --fanout $(TIE_FANOUT) \
+	    --distance $(TIE_DISTANCE) > $(CHECKS)/cases/tie_cells_r1.5.txt; then \
+	  cat $(CHECKS)/cases/tie_cells_r1.5.txt; echo "the tie check passed release 1.5's top"; exit 1; fi
+	grep -m1 '^tie FAIL  sg13g2_buf_[0-9] [^ ]* is a buffer on the constant net' $(CHECKS)/cases/tie_cells_r1.5.txt
+	grep '^tie vpa_top verdict: FAIL$$' $(CHECKS)/cases/tie_cells_r1.5.txt
 
 # DC current density of each level's own grid at the power of sign-off's
 # window, from the current of each segment and via of sign-off's IR model,
@@ -800,6 +823,7 @@ RELEASE_CHAIN_r1.2 := r1.1 r1.2
 RELEASE_CHAIN_r1.3 := r1.1 r1.2 r1.3
 RELEASE_CHAIN_r1.4 := r1.1 r1.2 r1.3 r1.4
 RELEASE_CHAIN_r1.5 := r1.1 r1.2 r1.3 r1.4 r1.5
+RELEASE_CHAIN_r1.6 := r1.1 r1.2 r1.3 r1.4 r1.5 r1.6
 # release 1.4 with release 1.5's power window in the bench, for the power
 # baseline on release 1.4's layouts
 RELEASE_CHAIN_r1.4-window := $(RELEASE_CHAIN_r1.4)
@@ -832,6 +856,7 @@ include flow/eco/revision.mk
 include flow/r1.3/release.mk
 include flow/r1.4/release.mk
 include flow/r1.5/release.mk
+include flow/r1.6/release.mk
 
 # landing checks
 .PHONY: ci early-tile early-top
@@ -842,15 +867,15 @@ ci:
 # placed and on its top's synthesis
 early-tile:
 	$(MAKE) release-source
-	$(TILE15_MAKE) place
-	signoff run signoff/vpa_tile.toml --early $(TILE15)/7_detail_place.def --out build/signoff/early_tile
+	$(TILE16_MAKE) place
+	signoff run signoff/vpa_tile.toml --early $(TILE16)/7_detail_place.def --out build/signoff/early_tile
 
 early-top:
 	$(MAKE) release-source
-	$(MAKE) tile-1.5 fill-tile-1.5
+	$(MAKE) tile-1.6 fill-tile-1.6
 	$(MAKE) fill-views-tile
-	$(TOP15_MAKE) synth
-	signoff run signoff/vpa_top.toml --early $(TOP15)/synth.v --out build/signoff/early_top
+	$(TOP16_MAKE) synth
+	signoff run signoff/vpa_top.toml --early $(TOP16)/synth.v --out build/signoff/early_top
 
 # each release's layouts from committed files: 1.0 in build/tile and
 # build/top, 1.1 in build/top_eco, 1.2 in build/tile_fill and build/top_fill,
@@ -884,21 +909,25 @@ release-1.4: release-1.3
 fill-views-tile:
 	$(MAKE) $(foreach corner,$(VIEW_CORNERS),$(TILE_FINAL)/signoff_views/vpa_tile_$(corner).lib)
 
-# every level from a clean checkout to GDS, then sign-off and the own checks;
-# the tile's [frozen] table compares with release 1.2's tile, the top's with
-# release 1.4's filled top
+# every level from a clean checkout to GDS, then sign-off at both periods and
+# the own checks; the tile's [frozen] table compares with release 1.2's tile,
+# the top's with release 1.5's filled top
 .PHONY: signoff handoff drc-extra-rules
 signoff: release-1.4
 	$(MAKE) revision-points-fails reset-domains-r1.3 bench-probes-r1.3 bench-probes-fails bench-probes
-	$(MAKE) tile-1.5
-	$(MAKE) fill-tile-1.5 fill-views-tile
+	$(MAKE) release-1.5
+	$(MAKE) tile-1.6
+	$(MAKE) fill-tile-1.6 fill-views-tile
 	signoff run signoff/vpa_tile.toml --out build/signoff/vpa_tile
-	$(MAKE) top-1.5
-	$(MAKE) tile-changes-1.5 top-changes-1.5 changes-1.5-fails
-	$(MAKE) fill-top-1.5
+	signoff run signoff/vpa_tile.150.toml --out build/signoff/vpa_tile.150
+	$(MAKE) top-1.6
+	$(MAKE) tile-changes-1.6 top-changes-1.6 changes-1.6-fails
+	$(MAKE) fill-top-1.6
 	signoff run signoff/vpa_top.toml --out build/signoff/vpa_top
+	signoff run signoff/vpa_top.150.toml --out build/signoff/vpa_top.150
 	$(MAKE) own-checks
-	$(MAKE) power-figures tree-power
+	$(MAKE) own-checks-150
+	$(MAKE) power-figures power-figures-150 tree-power shift-grid
 
 # the kit's extra rules on the whole filled tile and top, which their
 # sign-off leaves out as a release of over 10,000 cells does; they run on
@@ -912,36 +941,41 @@ drc-extra-rules:
 # the rest, idle from sign-off's power check on the idle window of the
 # workload run, and in scan shift from the layout tool's estimate.
 POWER := build/power
-TYPICAL_SPEF = build/signoff/$(1)/parasitics/typ_1p20V_25C.spef
-.PHONY: power-figures
+# GRADE names the grade's configurations (.150 for the 150 MHz grade) and
+# POWER its folder, as power-figures-150 sets them
+GRADE :=
+TYPICAL_SPEF = build/signoff/$(1)$(GRADE)/parasitics/typ_1p20V_25C.spef
+.PHONY: power-figures power-figures-150
 power-figures: $(POWER)/window.txt $(POWER)/idle.txt $(POWER)/shift.txt
 	@cat $^
+power-figures-150:
+	$(MAKE) --no-print-directory power-figures GRADE=.150 POWER=build/power150
 
-$(POWER)/window.txt: build/signoff/vpa_tile/report.json build/signoff/vpa_top/report.json scripts/power_split.py
+$(POWER)/window.txt: build/signoff/vpa_tile$(GRADE)/report.json build/signoff/vpa_top$(GRADE)/report.json scripts/power_split.py
 	mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/power_split.py --tile-run build/signoff/vpa_tile --tile-def $(TILE_FINAL)/final.def \
-	  --top-run build/signoff/vpa_top --top-def $(TOP_FINAL)/final.def > $@.part || { cat $@.part; exit 1; }
+	$(PYTHON_EXE) scripts/power_split.py --tile-run build/signoff/vpa_tile$(GRADE) --tile-def $(TILE_FINAL)/final.def \
+	  --top-run build/signoff/vpa_top$(GRADE) --top-def $(TOP_FINAL)/final.def > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 
 # the top's idle run counts each tile at the tile's own idle power
 figure_of = $(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' $(1) $(2)
-$(POWER)/idle.txt: signoff/vpa_tile.idle.toml signoff/vpa_top.idle.toml $(TILE_FINAL)/final.def $(TOP_FINAL)/final.def
+$(POWER)/idle.txt: signoff/vpa_tile$(GRADE).idle.toml signoff/vpa_top$(GRADE).idle.toml $(TILE_FINAL)/final.def $(TOP_FINAL)/final.def
 	mkdir -p $(@D)
-	signoff run signoff/vpa_tile.idle.toml --only power --out build/signoff/vpa_tile_idle > $(POWER)/idle_tile.log 2>&1 \
+	signoff run signoff/vpa_tile$(GRADE).idle.toml --only power --out build/signoff/vpa_tile$(GRADE)_idle > $(POWER)/idle_tile.log 2>&1 \
 	  || { tail -5 $(POWER)/idle_tile.log; exit 1; }
-	{ cat signoff/vpa_top.idle.toml; echo "macro_mw.vpa_tile = $$($(call figure_of,build/signoff/vpa_tile_idle/report.json,power_mw))"; } \
+	{ cat signoff/vpa_top$(GRADE).idle.toml; echo "macro_mw.vpa_tile = $$($(call figure_of,build/signoff/vpa_tile$(GRADE)_idle/report.json,power_mw))"; } \
 	  > $(POWER)/vpa_top.idle.toml
-	signoff run $(POWER)/vpa_top.idle.toml --only power --out build/signoff/vpa_top_idle > $(POWER)/idle_top.log 2>&1 \
+	signoff run $(POWER)/vpa_top.idle.toml --only power --out build/signoff/vpa_top$(GRADE)_idle > $(POWER)/idle_top.log 2>&1 \
 	  || { tail -5 $(POWER)/idle_top.log; exit 1; }
-	{ echo "idle power, typical corner: tile $$($(call figure_of,build/signoff/vpa_tile_idle/report.json,power_mw)) mW," \
-	  "block $$($(call figure_of,build/signoff/vpa_top_idle/report.json,power_mw)) mW"; } > $@
+	{ echo "idle power, typical corner: tile $$($(call figure_of,build/signoff/vpa_tile$(GRADE)_idle/report.json,power_mw)) mW," \
+	  "block $$($(call figure_of,build/signoff/vpa_top$(GRADE)_idle/report.json,power_mw)) mW"; } > $@
 
-$(POWER)/shift_vpa_tile.txt: $(TILE_FINAL)/11_final.odb build/signoff/vpa_tile/report.json scripts/shift_power.tcl
+$(POWER)/shift_vpa_tile.txt: $(TILE_FINAL)/11_final.odb build/signoff/vpa_tile$(GRADE)/report.json scripts/shift_power.tcl
 	mkdir -p $(@D)
 	LEVEL_NAME=vpa_tile DESIGN=$< LIBS="$(word 1,$(OWN_LIBS_typ))" SDC=constraints/vpa_tile.shift.sdc \
 	SPEF=$(call TYPICAL_SPEF,vpa_tile) PART_POWER= REPORT=$@ \
 	  $(call layout_check,scripts/shift_power.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
-$(POWER)/shift_vpa_top.txt: $(TOP_FINAL)/11_final.odb build/signoff/vpa_top/report.json $(POWER)/shift_vpa_tile.txt scripts/shift_power.tcl
+$(POWER)/shift_vpa_top.txt: $(TOP_FINAL)/11_final.odb build/signoff/vpa_top$(GRADE)/report.json $(POWER)/shift_vpa_tile.txt scripts/shift_power.tcl
 	LEVEL_NAME=vpa_top DESIGN=$< LIBS="$(OWN_LIBS_typ) $(TILE_FINAL)/signoff_views/vpa_tile_typ.lib" SDC=constraints/vpa_top.shift.sdc \
 	SPEF=$(call TYPICAL_SPEF,vpa_top) REPORT=$@ \
 	PART_POWER="vpa_tile $$(sed -n 's/^vpa_tile shift power \([0-9.]*\) W.*/\1/p' $(POWER)/shift_vpa_tile.txt)" \
@@ -973,11 +1007,11 @@ HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_LEVELS := vpa_tile vpa_top
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift func_150 shift_150
 .PHONY: handoff-views handoff-fails handoff-lef-fails handoff-sdc-fails handoff-liberty-fails handoff-signoff-views-fails
 
 # every view of both filled levels
-handoff: release-1.5
+handoff: release-1.6
 	$(MAKE) fill-views
 	$(MAKE) handoff-fails
 	$(MAKE) handoff-views
@@ -1030,9 +1064,13 @@ HANDOFF_INPUTS_$(1) := $(HANDOFF)/$(1).v $(foreach corner,$(VIEW_CORNERS),$(HAND
   $(filter $(HANDOFF)/%,$(HANDOFF_LEFS_$(1)) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_LIBS_$(1)_$(corner)))) \
   $(wildcard constraints/$(1).*.sdc) scripts/handoff_sdc.tcl scripts/compare_slack.py
 
-# each mode's constraints written out by the timer, and read back against the project's
+# each mode's constraints written out by the timer, and read back against the
+# project's; MODE_150 is the mode in the 150 MHz grade
 $(HANDOFF)/$(1).%.sdc $(HANDOFF_WORK)/sdc_$(1)_%.project.txt &: $$(HANDOFF_INPUTS_$(1))
 	$$(call handoff_timing,$(1),constraints/$(1).$$*.sdc,$(HANDOFF_WORK)/sdc_$(1)_$$*.project.txt,$(HANDOFF)/$(1).$$*.sdc)
+$(HANDOFF)/$(1).%_150.sdc $(HANDOFF_WORK)/sdc_$(1)_%_150.project.txt: export CLK_PERIOD = $(GRADE_PERIOD)
+$(HANDOFF)/$(1).%_150.sdc $(HANDOFF_WORK)/sdc_$(1)_%_150.project.txt &: $$(HANDOFF_INPUTS_$(1))
+	$$(call handoff_timing,$(1),constraints/$(1).$$*.sdc,$(HANDOFF_WORK)/sdc_$(1)_$$*_150.project.txt,$(HANDOFF)/$(1).$$*_150.sdc)
 $(HANDOFF_REPORTS)/sdc_$(1)_%.txt: $(HANDOFF)/$(1).%.sdc $(HANDOFF_WORK)/sdc_$(1)_%.project.txt
 	mkdir -p $$(@D)
 	$$(call standalone_sdc,$$<) || { echo "FAIL  $$< is not standalone"; exit 1; }
@@ -1066,6 +1104,8 @@ $(HANDOFF_REPORTS)/lef_%.txt: $(HANDOFF)/%.lef $(HANDOFF)/%.v $(HANDOFF)/vpa_til
 # the parasitics with fill: the top flat with its tiles, the tile alone. A figure
 # fails when it is off by more than LIBERTY_SHARE percent and LIBERTY_FLOOR ps.
 LIBERTY_CORNERS := slow typ fast
+# the grades' reports, 133 MHz and 150 MHz
+LIBERTY_GRADES := _133 _150
 LIBERTY_SHARE := 5
 LIBERTY_FLOOR := 5
 LIBERTY_RULE := --share $(LIBERTY_SHARE) --floor $(LIBERTY_FLOOR)
@@ -1074,21 +1114,23 @@ MODEL_MISSES := signoff/model_misses
 
 # clocks with their periods, port groups with their clocks, and inputs held by case analysis
 LIBERTY_CLOCKS_vpa_top := clk 7.5 pclk 20.0
+LIBERTY_CLOCKS_150_vpa_top := clk $(GRADE_PERIOD) pclk 20.0
 LIBERTY_GROUPS_vpa_top := op_ clk pix_ clk res_ clk apb_ pclk
 LIBERTY_HELD_vpa_top := scan_en test_mode
 LIBERTY_NETLISTS_vpa_top := $(HANDOFF)/vpa_top.v $(HANDOFF)/vpa_tile.v
 LIBERTY_PART_vpa_top := vpa_tile
 LIBERTY_CLOCKS_vpa_tile := clk 7.5
+LIBERTY_CLOCKS_150_vpa_tile := clk $(GRADE_PERIOD)
 LIBERTY_GROUPS_vpa_tile := w_op_in clk w_x_in clk w_act_in clk w_x_out clk e_x_in clk e_op_out clk e_x_out clk e_act_out clk \
   n_rdata clk n_halo clk n_weight clk n_wdata clk n_wvalid clk rst_n clk scan_in clk scan_out clk
 LIBERTY_HELD_vpa_tile := scan_en
 LIBERTY_NETLISTS_vpa_tile := $(HANDOFF)/vpa_tile.v
 LIBERTY_PART_vpa_tile :=
 
-# $(call liberty_timing,LEVEL,CORNER,VIEW,SETTINGS): the level's port groups timed on one view
+# $(call liberty_timing,LEVEL,CORNER,VIEW,SETTINGS,CLOCKS): the level's port groups timed on one view
 define liberty_timing
 	mkdir -p $(@D)
-	TOP=$(1) CORNER=$(2) VIEW=$(3) CLOCKS="$(LIBERTY_CLOCKS_$(1))" GROUPS="$(LIBERTY_GROUPS_$(1))" HELD="$(LIBERTY_HELD_$(1))" \
+	TOP=$(1) CORNER=$(2) VIEW=$(3) CLOCKS="$(5)" GROUPS="$(LIBERTY_GROUPS_$(1))" HELD="$(LIBERTY_HELD_$(1))" \
 	$(4) REPORT=$@ $(call layout_check,scripts/handoff_liberty.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 endef
 
@@ -1097,34 +1139,42 @@ define liberty_level
 $(HANDOFF_WORK)/$(1)_wrapper.v: $(HANDOFF)/$(1).v scripts/model_wrapper.py
 	mkdir -p $$(@D)
 	$(PYTHON_EXE) scripts/model_wrapper.py $$< $(1) $(1)_model $$@
-$(HANDOFF_WORK)/liberty_$(1)_model_%.txt: $(HANDOFF)/$(1)_%.lib $(HANDOFF_WORK)/$(1)_wrapper.v scripts/handoff_liberty.tcl
-	$$(call liberty_timing,$(1),$$*,model,LIBS="$$(word 1,$$(OWN_LIBS_$$*)) $$<" \
-	  WRAPPER=$(HANDOFF_WORK)/$(1)_wrapper.v WRAPPER_TOP=$(1)_model)
-$(HANDOFF_WORK)/liberty_$(1)_flat_%.txt: $(LIBERTY_NETLISTS_$(1)) $(HANDOFF)/$(1)_%.spef \
-    $(if $(LIBERTY_PART_$(1)),$(HANDOFF)/$(LIBERTY_PART_$(1))_%.spef) scripts/handoff_liberty.tcl
-	$$(call liberty_timing,$(1),$$*,flat,LIBS="$$(OWN_LIBS_$$*)" NETLISTS="$(LIBERTY_NETLISTS_$(1))" \
-	  TOP_SPEF=$(HANDOFF)/$(1)_$$*.spef PART=$(LIBERTY_PART_$(1)) \
-	  PART_SPEF=$(if $(LIBERTY_PART_$(1)),$(HANDOFF)/$(LIBERTY_PART_$(1))_$$*.spef))
+endef
+$(eval $(call liberty_level,vpa_tile))
+$(eval $(call liberty_level,vpa_top))
 
-# the report is kept with either verdict, which the summary collects
-$(HANDOFF_REPORTS)/liberty_$(1)_%.txt: $(HANDOFF_WORK)/liberty_$(1)_model_%.txt $(HANDOFF_WORK)/liberty_$(1)_flat_%.txt \
+# $(call liberty_view,LEVEL,CORNER,SUFFIX,CLOCKS): the model against the flat
+# timing at one corner, with the clocks of one grade; the report is kept with
+# either verdict, which the summary collects
+define liberty_view
+$(HANDOFF_WORK)/liberty_$(1)_model_$(2)$(3).txt: $(HANDOFF)/$(1)_$(2).lib $(HANDOFF_WORK)/$(1)_wrapper.v scripts/handoff_liberty.tcl
+	$$(call liberty_timing,$(1),$(2),model,LIBS="$(word 1,$(OWN_LIBS_$(2))) $$<" \
+	  WRAPPER=$(HANDOFF_WORK)/$(1)_wrapper.v WRAPPER_TOP=$(1)_model,$(4))
+$(HANDOFF_WORK)/liberty_$(1)_flat_$(2)$(3).txt: $(LIBERTY_NETLISTS_$(1)) $(HANDOFF)/$(1)_$(2).spef \
+    $(if $(LIBERTY_PART_$(1)),$(HANDOFF)/$(LIBERTY_PART_$(1))_$(2).spef) scripts/handoff_liberty.tcl
+	$$(call liberty_timing,$(1),$(2),flat,LIBS="$(OWN_LIBS_$(2))" NETLISTS="$(LIBERTY_NETLISTS_$(1))" \
+	  TOP_SPEF=$(HANDOFF)/$(1)_$(2).spef PART=$(LIBERTY_PART_$(1)) \
+	  PART_SPEF=$(if $(LIBERTY_PART_$(1)),$(HANDOFF)/$(LIBERTY_PART_$(1))_$(2).spef),$(4))
+$(HANDOFF_REPORTS)/liberty_$(1)_$(2)$(3).txt: $(HANDOFF_WORK)/liberty_$(1)_model_$(2)$(3).txt $(HANDOFF_WORK)/liberty_$(1)_flat_$(2)$(3).txt \
     scripts/compare_liberty.py $(MODEL_MISSES)
 	mkdir -p $$(@D)
 	$(PYTHON_EXE) scripts/compare_liberty.py --model $$(word 1,$$^) --flat $$(word 2,$$^) $(LIBERTY_RULE) \
-	  --listed $(MODEL_MISSES) --view "$(1) $$*" > $$@.part; \
+	  --listed $(MODEL_MISSES) --view "$(1) $(2)$(3)" > $$@.part; \
 	  grep -qE '^(pass|open|FAIL)  ' $$@.part || { cat $$@.part; exit 1; }
 	mv $$@.part $$@
 	grep -E '^(pass|open|FAIL)  ' $$@
 endef
-$(eval $(call liberty_level,vpa_tile))
-$(eval $(call liberty_level,vpa_top))
+$(foreach level,vpa_tile vpa_top,$(foreach corner,$(LIBERTY_CORNERS),\
+  $(eval $(call liberty_view,$(level),$(corner),_133,$(LIBERTY_CLOCKS_$(level))))\
+  $(eval $(call liberty_view,$(level),$(corner),_150,$(LIBERTY_CLOCKS_150_$(level))))))
 
 # every view with its size and checksum, the scan chains, and the verdicts of the checks
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.gds .lef .v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)))
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_REPORTS)/lef_$(level).txt \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/sdc_$(level)_$(mode).txt)) \
-  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(LIBERTY_CORNERS),$(HANDOFF_REPORTS)/liberty_$(level)_$(corner).txt))
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(LIBERTY_CORNERS),$(foreach grade,$(LIBERTY_GRADES),\
+    $(HANDOFF_REPORTS)/liberty_$(level)_$(corner)$(grade).txt)))
 $(HANDOFF_REPORTS)/files.txt: $(HANDOFF_VIEWS)
 	mkdir -p $(@D)
 	cd $(HANDOFF) && for view in $(notdir $^); do \
@@ -1139,7 +1189,8 @@ handoff-views: $(HANDOFF_REPORTS)/summary.txt
 	@cat $<
 	@! grep -v -E ': (pass|open)  ' $<
 .SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(level)_$(mode).project.txt) \
-  $(foreach corner,$(LIBERTY_CORNERS),$(foreach view,model flat,$(HANDOFF_WORK)/liberty_$(level)_$(view)_$(corner).txt)))
+  $(foreach corner,$(LIBERTY_CORNERS),$(foreach grade,$(LIBERTY_GRADES),$(foreach view,model flat,\
+    $(HANDOFF_WORK)/liberty_$(level)_$(view)_$(corner)$(grade).txt))))
 
 # each hand-off check failing on a bad input
 handoff-fails: handoff-lef-fails handoff-sdc-fails handoff-liberty-fails handoff-signoff-views-fails
@@ -1198,3 +1249,4 @@ handoff-signoff-views-fails:
 	if $(call signoff_read_layout,build/signoff/handoff_vpa_tile/report.json,$(TOP_FINAL)/final.def); then \
 	  echo "the tile's sign-off run passed as a run on $(TOP_FINAL)/final.def"; exit 1; fi
 include flow/fill/timing.mk
+include flow/shift_grid.mk

@@ -13,6 +13,9 @@ if {[llength $spare_groups]} {
   global_connect
 }
 
+# the level's own work before any repair, such as its tie cells
+if {[llength [info procs before_repair]]} { before_repair }
+
 # ports and electrical rules
 estimate_parasitics -placement
 buffer_ports

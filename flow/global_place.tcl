@@ -9,6 +9,9 @@ if {[llength [info procs hold_nets]]} { hold_nets }
 
 global_placement -timing_driven -density $place_density
 
+# the level's own work once the cells are placed
+if {[llength [info procs after_placement]]} { after_placement }
+
 # Placement groups steer the global placement alone. Legalization keeps every
 # cell out of a group's region but its own, which would push the later repair
 # buffers away from the pins that they serve.
