@@ -924,10 +924,19 @@ signoff: release-1.4
 	$(MAKE) tile-changes-1.6 top-changes-1.6 changes-1.6-fails
 	$(MAKE) fill-top-1.6
 	signoff run signoff/vpa_top.toml --out build/signoff/vpa_top
-	signoff run signoff/vpa_top.150.toml --out build/signoff/vpa_top.150
+	$(MAKE) $(GRADE_TOP_CONFIG)
+	signoff run $(GRADE_TOP_CONFIG) --out build/signoff/vpa_top.150
 	$(MAKE) own-checks
 	$(MAKE) own-checks-150
 	$(MAKE) power-figures power-figures-150 tree-power shift-grid
+
+# Sign-off counts each tile at the power of its own run of the 133 MHz
+# grade, so the top's run in the 150 MHz grade reads a copy of its
+# configuration that gives the tile's power from the tile's run in the grade.
+GRADE_TOP_CONFIG := build/signoff/configs/vpa_top.150.toml
+$(GRADE_TOP_CONFIG): signoff/vpa_top.150.toml signoff/vpa_top.common.toml build/signoff/vpa_tile.150/report.json
+	mkdir -p $(@D)
+	{ cat $<; echo "macro_mw.vpa_tile = $$($(call figure_of,build/signoff/vpa_tile.150/report.json,power_mw))"; } > $@
 
 # the kit's extra rules on the whole filled tile and top, which their
 # sign-off leaves out as a release of over 10,000 cells does; they run on

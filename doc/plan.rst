@@ -372,7 +372,7 @@ The sequencer keeps the address ranges of each running operation: what it reads 
 Resets
 ------
 
-The reset block samples ``rst_n`` through a two-stage synchronizer on ``clk``. Its output drives a third register, the reset of the SRAM pin registers, which is applied synchronously. A fourth register, one cycle later, drives the reset of the rest of the compute domain and of the tiles. Both are released in the same order. The SRAM enables are thus cleared one cycle before the logic that feeds them, so an asynchronous assertion of ``rst_n`` can never leave a partly cleared address or data word in front of an enabled SRAM. In shift mode ``test_mode`` holds both resets inactive.
+The reset block samples ``rst_n`` through a two-stage synchronizer on ``clk``. Its output drives a third register, the reset of the SRAM pin registers, which is applied synchronously. A fourth register, one cycle later, drives the reset of the rest of the compute domain and of the tiles. Both are released in the same order. From release 1.6 the fourth register is copied by region: one copy for the control units (sequencer, op and pixel inputs, kernel unit, reservation, load and drain engines, activation feed and configuration registers), one each for the kernel pipe, the halo feeder, the weight feed and the result output, one for each of the eight banks and one for each tile. Every copy loads from the third register, so all copies hold the same value from the first clock edge on and release in the same cycle, and an assertion in the reset block checks that they agree. The bridge samples the control units' copy. The SRAM enables are thus cleared one cycle before the logic that feeds them, so an asynchronous assertion of ``rst_n`` can never leave a partly cleared address or data word in front of an enabled SRAM. In shift mode ``test_mode`` holds both resets inactive.
 
 ``presetn`` resets the APB bridge through a reset synchronizer on ``pclk``. The bridge forwards each access by a request that is held until the acknowledge returns, through two-stage synchronizers in both directions, with the address, write data and read data held stable while they cross. The request's address, direction and write data registers have no reset, since the compute domain samples them without a synchronizer in the cycle in which it performs the access, and that cycle can come up to two ``clk`` edges after ``presetn`` has cleared the request. A reset of those registers would change them at an arbitrary point of that cycle. They load only when the bridge starts an access, so their value after power-up is unknown but never read, because the compute domain reads them only while the request is high. The request bit itself keeps its reset, which ends the handshake. The compute domain's reset state reaches the bridge through another synchronizer, and the bridge then ends any access at once with ``apb_slverr``. After an access it lowers the request and waits for the acknowledge to fall before it takes the next one. The minimum reset lengths of the interface cover both synchronizers and the handshake's return to idle.
 
@@ -685,6 +685,71 @@ The skew over the whole domain is the sum of the spreads that the levels leave a
 The tile's tree builder leaves up to eleven loads on its root net, where no fanout limit binds it. The loads are grouped by position into groups of at most eight, and each group takes its own ``sg13g2_buf_8`` beside the ``clk`` pin. The top's clock arrivals at the placement's estimate follow those of sign-off's extraction with a correlation of only 0.54, and those on the global routes with 0.976, so the top's own leaves are balanced a second time there. The tiles' latency at 1.15 ns, under the 1.17 to 1.30 ns of the routed tile, makes up for the top's leaves coming out later in sign-off's extraction than at the estimate.
 
 The compute reset's last stage drives 5,786 reset pins. From release 1.5 the top's tree builder builds its buffer tree too, after the clock tree: 884 buffers in 6 levels, in place of the placer's tree of up to 25 levels, whose recovery paths had the least margin of the top.
+
+Speed grades
+------------
+
+From release 1.6 the block is sold in two grades from the same layouts: the 133 MHz part at the specification's 7.5 ns, and a 150 MHz part whose ``clk`` period is 6.666 ns at the slow corner. Everything else is the same in both grades: the outlines and pins, the function in every cycle, the setup uncertainty of 0.225 ns and the hold uncertainty of 0.05 ns, the 5% derates, the top's port budgets in nanoseconds (op stream 3.8 ns, pixel stream 3.4 ns, result stream 3.0 ns, APB 9 ns of its 20 ns period), the 25 MHz scan shift, and every limit of the clock trees, hold cells, IR drop and density. The 3x3 convolution takes the same number of cycles. The constraints take the grade's period from ``CLK_PERIOD`` and default to 7.5 ns. What changes with the period is the bound on the APB bridge's crossings, which is one ``clk`` period, and the tile's own port budgets.
+
+The tile's hop from tile c-1 to tile c keeps the channel's 0.3 ns and shares the rest of 6.666 - 0.225 = 6.441 ns in the proportions of the 133 MHz grade: 2.65 ns from the register to the east pin of tile c-1, 0.3 ns across the channel and 3.491 ns from the west pin to the register of tile c. An east-west input therefore arrives at 2.95 ns and an output is given 3.791 ns outside the tile. The north band gets 4.45 ns of the top's and 1.991 ns of the tile's, the result word 2.9 ns inside the tile and 3.541 ns to the band's capture register, and ``rst_n`` keeps its arrival at 3.0 ns.
+
+Each path class was timed on release 1.5's layouts at 6.666 ns, in sign-off's extraction without fill, before any change (run 41). Each class must fit in 6.441 ns less its setup time and its clock skew, with the margin that the fill and 10% more wire capacitance take, which were up to 0.10 ns and 0.25 ns on release 1.5's long wires.
+
+.. list-table:: Path classes at 6.666 ns, release 1.5's layouts (slack in ns, slow corner)
+   :header-rows: 1
+
+   * - class
+     - from, to
+     - slack
+     - what binds it
+   * - multiply
+     - product operands to the product register
+     - -0.184
+     - the 16x16 product in one cycle, laid out for 7.5 ns
+   * - accumulate
+     - product to the 40-bit accumulator
+     - -0.085
+     - the 40-bit carry
+   * - register file write
+     - operand through the ALU to an entry
+     - -0.133
+     - the ALU's add and shift
+   * - neighbour and activation hops
+     - register in tile c-1 to register in tile c, flat
+     - +2.48 or more
+     - the wire across the channel
+   * - op wavefront
+     - ``w_op_in`` to the op register and its held fields' clock gate
+     - +0.076 against the grade's budget
+     - the held fields' compare
+   * - SRAM read
+     - ``A_DOUT`` to the read data register
+     - +0.346
+     - the SRAM's 5.04 to 5.46 ns from clock to data
+   * - SRAM address and data setup
+     - bank registers to the SRAM's pins
+     - +4.34 or more
+     - the SRAM's setup of up to 0.97 ns
+   * - bank address to operand
+     - five stages from the bank address register to the PE operand
+     - +0.346 (the SRAM read), +0.565 (band to tile pins)
+     - each stage is one cycle, so the SRAM read binds
+   * - load write data
+     - load engine to every bank's write data register
+     - -0.101
+     - one register feeding eight banks across the die
+   * - stream inputs
+     - ``op_data`` and ``pix_data`` to their first registers
+     - -0.042 and -0.017
+     - the fixed input budgets of 3.8 and 3.4 ns
+   * - reset release
+     - the last reset stage to every reset pin, recovery
+     - tile -0.172, top +0.769, and -0.334 with the fill grounded
+     - one register driving 5,786 pins across the die, and a chain of 13 buffers on the tile's ``rst_n``
+
+Only the reset release has its cause in the design's structure. The data classes miss by less than a tenth of the period and were laid out for 7.5 ns, so they are closed in layout. The reset is copied by region (Resets, above), and each copy and the tile's ``rst_n`` get a balanced tree of their own from the tree builder.
+
+The clock trees keep release 1.5's plan. The insertion delay does not depend on the period, so it stays near 3.3 ns against 4.6 ns, and the derates still take about 0.33 ns of the 0.6 ns of skew. Hold is the same check in both grades. The trees' power grows with the frequency, by 12.5% at 150 MHz.
 
 Power
 -----
