@@ -914,7 +914,7 @@ fill-views-tile:
 # the top's with release 1.5's filled top
 .PHONY: signoff handoff drc-extra-rules
 signoff: release-1.4
-	$(MAKE) revision-points-fails reset-domains-r1.3 bench-probes-r1.3 bench-probes-fails bench-probes
+	$(MAKE) revision-points-fails reset-domains-r1.3 bench-probes-r1.3 bench-probes-fails bench-probes bench-150
 	$(MAKE) release-1.5
 	$(MAKE) tile-1.6
 	$(MAKE) fill-tile-1.6 fill-views-tile

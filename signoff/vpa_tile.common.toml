@@ -31,7 +31,8 @@ name = "fast_1p32V_m40C"
 role = "fast"
 lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
-# CLK_PERIOD sets the grade's functional period and port budgets in the constraints
+# CLK_PERIOD sets the grade's functional period and port budgets in the
+# constraints
 [[mode]]
 name = "func"
 sdc = ["constraints/vpa_tile.func.sdc"]

@@ -6,7 +6,8 @@ tile = "build/tile16"
 tile_fill = "build/tile16_fill"
 period = "7.5"
 
-# power on the workload run's idle window: the clock running, no operation or stream transfer
+# power on the workload run's idle window: the clock running, no operation or
+# stream transfer
 [power]
 from_ns = "idle_from_ns"
 to_ns = "idle_to_ns"

@@ -6,7 +6,8 @@ tile = "build/tile16"
 tile_fill = "build/tile16_fill"
 period = "7.5"
 
-# power on the workload run's window of sustained work: three 64-block strips convolved, drained and loaded in turn
+# power on the workload run's window of sustained work: three 64-block strips
+# convolved, drained and loaded in turn
 [power]
 from_ns = "window_from_ns"
 to_ns = "window_to_ns"

@@ -1,5 +1,6 @@
 include = ["signoff/vpa_top.common.toml"]
-# release 1.6's top in the 150 MHz grade (6.666 ns), idle, for the integration notes
+# release 1.6's top in the 150 MHz grade (6.666 ns), idle, for the integration
+# notes
 [vars]
 source = "build/r1.6"
 top = "build/top16"
@@ -13,7 +14,9 @@ period = "6.666"
 figure = "period_ns"
 max = 6.666
 
-# power on the workload run's idle window: the clock running, no operation or stream transfer
+# power on the workload run at the grade's period, on its idle window: the
+# clock running, no operation or stream transfer
 [power]
+workload = "test=workload +period_ns=6.666"
 from_ns = "idle_from_ns"
 to_ns = "idle_to_ns"

@@ -13,7 +13,9 @@ period = "6.666"
 figure = "period_ns"
 max = 6.666
 
-# power on the workload run's window of sustained work, with each tile at its own run's power on the same window
+# power on the workload run at the grade's period, on its window of sustained
+# work, with each tile at its own run's power on the same window
 [power]
+workload = "test=workload +period_ns=6.666"
 from_ns = "window_from_ns"
 to_ns = "window_to_ns"

@@ -8,7 +8,8 @@ tile_fill = "build/tile16_fill"
 frozen_top = "build/top15_fill"
 period = "7.5"
 
-# power on the workload run's window of sustained work, with each tile at its own run's power on the same window
+# power on the workload run's window of sustained work, with each tile at its
+# own run's power on the same window
 [power]
 from_ns = "window_from_ns"
 to_ns = "window_to_ns"

@@ -87,8 +87,10 @@ $(CHANGES16)/shell/sequential.txt: $(call design_files,$(R15_SOURCE)) $(call des
 	$(call shells_equal,$(@D)/r1.5.v,$(@D)/r1.6.v,$(@D)/compare,$@,$(RESET_MINIMUM))
 
 # Copies that release apart from the rest must fail the comparison: the
-# tiles' copies loaded a stage early, and the result output's a stage late.
-# Each case runs in a folder of its own under $(CHANGES16)/bad.
+# tiles' copies loaded a stage early, the result output's a stage late, and
+# the weight feed's held at 1, which is sign-off's surviving mutant 109 of
+# release 1.6's top. Each case runs in a folder of its own under
+# $(CHANGES16)/bad.
 RESET_BAD := $(sort $(wildcard tests/cases/reset_bad/*.patch))
 changes-1.6-fails:
 	$(MAKE) release-source RELEASE=r1.5
@@ -122,3 +124,19 @@ own-checks-150:
 fill-margin-150:
 	$(MAKE) --no-print-directory fill-parasitics
 	$(GRADE_MAKE) fill-margin
+
+# The whole bench, every run that sign-off makes, on release 1.6's RTL at
+# the 150 MHz grade's period; sign-off's own bench runs at the first clock's
+# 7.5 ns, and its power check runs the workload at 6.666 ns on the netlist
+.PHONY: bench-150
+bench-150:
+	$(MAKE) release-source RELEASE=r1.6
+	mkdir -p $(GRADE_CHECKS)/bench
+	@python3 -c 'import json; print(*json.load(open("$(R16_SOURCE)/design.json"))["bench"]["plusargs"], sep="\n")' | \
+	{ status=0; while read -r plusargs; do \
+	  log=$(GRADE_CHECKS)/bench/$$(echo $$plusargs | tr -d '+' | tr ' =' ',_').log; \
+	  $(call simulate,vpa_tb) $(PROBE_MODELS) $(call design_files,$(R16_SOURCE)) $(call bench_files,$(R16_SOURCE)) $$plusargs \
+	    +period_ns=$(GRADE_PERIOD) > $$log 2>&1; \
+	  if grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then echo "pass  $$plusargs at $(GRADE_PERIOD) ns"; \
+	  else tail -3 $$log; echo "FAIL  $$plusargs at $(GRADE_PERIOD) ns"; status=1; fi; \
+	done; exit $$status; }
