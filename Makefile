@@ -909,34 +909,42 @@ release-1.4: release-1.3
 fill-views-tile:
 	$(MAKE) $(foreach corner,$(VIEW_CORNERS),$(TILE_FINAL)/signoff_views/vpa_tile_$(corner).lib)
 
-# every level from a clean checkout to GDS, then sign-off at both periods and
-# the own checks; the tile's [frozen] table compares with release 1.2's tile,
-# the top's with release 1.5's filled top
+# every level from a clean checkout to GDS, then sign-off at both periods
+# with the release bars, so that nothing may be open, and the own checks; the
+# tile's [frozen] table compares with release 1.2's tile, the top's with
+# release 1.5's filled top
 .PHONY: signoff handoff drc-extra-rules
 signoff: release-1.4
 	$(MAKE) revision-points-fails reset-domains-r1.3 bench-probes-r1.3 bench-probes-fails bench-probes bench-150
 	$(MAKE) release-1.5
 	$(MAKE) tile-1.6
 	$(MAKE) fill-tile-1.6 fill-views-tile
-	signoff run signoff/vpa_tile.toml --out build/signoff/vpa_tile
-	signoff run signoff/vpa_tile.150.toml --out build/signoff/vpa_tile.150
+	signoff run signoff/vpa_tile.toml --release --out build/signoff/vpa_tile
+	signoff run signoff/vpa_tile.150.toml --release --out build/signoff/vpa_tile.150
 	$(MAKE) top-1.6
 	$(MAKE) tile-changes-1.6 top-changes-1.6 changes-1.6-fails
 	$(MAKE) fill-top-1.6
-	signoff run signoff/vpa_top.toml --out build/signoff/vpa_top
-	$(MAKE) $(GRADE_TOP_CONFIG)
-	signoff run $(GRADE_TOP_CONFIG) --out build/signoff/vpa_top.150
+	$(MAKE) $(TOP_CONFIG) $(GRADE_TOP_CONFIG)
+	signoff run $(TOP_CONFIG) --release --out build/signoff/vpa_top
+	signoff run $(GRADE_TOP_CONFIG) --release --out build/signoff/vpa_top.150
 	$(MAKE) own-checks
 	$(MAKE) own-checks-150
 	$(MAKE) power-figures power-figures-150 tree-power shift-grid
 
-# Sign-off counts each tile at the power of its own run of the 133 MHz
-# grade, so the top's run in the 150 MHz grade reads a copy of its
-# configuration that gives the tile's power from the tile's run in the grade.
+# The top's sign-off counts each tile at the power of the tile's own run,
+# which it cannot tell apart from the tile's run in the other grade, so each
+# of the top's runs reads a copy of its configuration that gives the tile's
+# power from the tile's run in the same grade.
+TOP_CONFIG := build/signoff/configs/vpa_top.toml
 GRADE_TOP_CONFIG := build/signoff/configs/vpa_top.150.toml
-$(GRADE_TOP_CONFIG): signoff/vpa_top.150.toml signoff/vpa_top.common.toml build/signoff/vpa_tile.150/report.json
-	mkdir -p $(@D)
-	{ cat $<; echo "macro_mw.vpa_tile = $$($(call figure_of,build/signoff/vpa_tile.150/report.json,power_mw))"; } > $@
+# $(call top_config,GRADE): the copy for a grade ('' or .150)
+define top_config
+build/signoff/configs/vpa_top$(1).toml: signoff/vpa_top$(1).toml signoff/vpa_top.common.toml build/signoff/vpa_tile$(1)/report.json
+	mkdir -p $$(@D)
+	{ cat $$<; echo "macro_mw.vpa_tile = $$$$($$(call figure_of,build/signoff/vpa_tile$(1)/report.json,power_mw))"; } > $$@
+endef
+$(eval $(call top_config,))
+$(eval $(call top_config,.150))
 
 # the kit's extra rules on the whole filled tile and top, which their
 # sign-off leaves out as a release of over 10,000 cells does; they run on

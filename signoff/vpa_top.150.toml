@@ -14,7 +14,8 @@ figure = "period_ns"
 max = 6.666
 
 # power on the workload run at the grade's period, on its window of sustained
-# work, with each tile at its own run's power on the same window
+# work, in a copy that make signoff writes with each tile's power from the
+# tile's own run in the grade
 [power]
 workload = "test=workload +period_ns=6.666"
 from_ns = "window_from_ns"

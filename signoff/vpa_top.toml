@@ -8,14 +8,15 @@ tile_fill = "build/tile16_fill"
 frozen_top = "build/top15_fill"
 period = "7.5"
 
-# power on the workload run's window of sustained work, with each tile at its
-# own run's power on the same window
-[power]
-from_ns = "window_from_ns"
-to_ns = "window_to_ns"
-
 # the release's own target: the block's power on the window at most 3% above
 # release 1.5's 59.729 mW on the same window
 [[goal]]
 figure = "power_mw"
 max = 61.52
+
+# power on the workload run's window of sustained work, in a copy that make
+# signoff writes with each tile's power from the tile's own run at 7.5 ns
+[power]
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
+
