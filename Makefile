@@ -924,27 +924,11 @@ signoff: release-1.4
 	$(MAKE) top-1.6
 	$(MAKE) tile-changes-1.6 top-changes-1.6 changes-1.6-fails
 	$(MAKE) fill-top-1.6
-	$(MAKE) $(TOP_CONFIG) $(GRADE_TOP_CONFIG)
-	signoff run $(TOP_CONFIG) --release --out build/signoff/vpa_top
-	signoff run $(GRADE_TOP_CONFIG) --release --out build/signoff/vpa_top.150
+	signoff run signoff/vpa_top.toml --release --out build/signoff/vpa_top
+	signoff run signoff/vpa_top.150.toml --release --out build/signoff/vpa_top.150
 	$(MAKE) own-checks
 	$(MAKE) own-checks-150
 	$(MAKE) power-figures power-figures-150 tree-power shift-grid
-
-# The top's sign-off counts each tile at the power of the tile's own run,
-# which it cannot tell apart from the tile's run in the other grade, so each
-# of the top's runs reads a copy of its configuration that gives the tile's
-# power from the tile's run in the same grade.
-TOP_CONFIG := build/signoff/configs/vpa_top.toml
-GRADE_TOP_CONFIG := build/signoff/configs/vpa_top.150.toml
-# $(call top_config,GRADE): the copy for a grade ('' or .150)
-define top_config
-build/signoff/configs/vpa_top$(1).toml: signoff/vpa_top$(1).toml signoff/vpa_top.common.toml build/signoff/vpa_tile$(1)/report.json
-	mkdir -p $$(@D)
-	{ cat $$<; echo "macro_mw.vpa_tile = $$$$($$(call figure_of,build/signoff/vpa_tile$(1)/report.json,power_mw))"; } > $$@
-endef
-$(eval $(call top_config,))
-$(eval $(call top_config,.150))
 
 # the kit's extra rules on the whole filled tile and top, which their
 # sign-off leaves out as a release of over 10,000 cells does; they run on

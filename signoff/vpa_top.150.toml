@@ -5,6 +5,7 @@ source = "build/r1.6"
 top = "build/top16"
 top_fill = "build/top16_fill"
 tile_fill = "build/tile16_fill"
+tile_run = "build/signoff/vpa_tile.150"
 frozen_top = "build/top15_fill"
 period = "6.666"
 
@@ -14,8 +15,7 @@ figure = "period_ns"
 max = 6.666
 
 # power on the workload run at the grade's period, on its window of sustained
-# work, in a copy that make signoff writes with each tile's power from the
-# tile's own run in the grade
+# work, with each tile at the power of its own run in the grade
 [power]
 workload = "test=workload +period_ns=6.666"
 from_ns = "window_from_ns"

@@ -55,6 +55,8 @@ name = "vpa_tile"
 lef = "$tile_fill/vpa_tile.lef"
 gds = "$tile_fill/final.gds"
 lib = { slow = "$tile_fill/signoff_views/vpa_tile_slow.lib", typical = "$tile_fill/signoff_views/vpa_tile_typ.lib", fast = "$tile_fill/signoff_views/vpa_tile_fast.lib" }
+# the tile's own run in the same grade, whose power each tile counts with
+report = "$tile_run/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

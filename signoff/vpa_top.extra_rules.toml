@@ -5,6 +5,7 @@ source = "build/r1.6"
 top = "build/top16"
 top_fill = "build/top16_fill"
 tile_fill = "build/tile16_fill"
+tile_run = "build/signoff/vpa_tile"
 frozen_top = "build/top15_fill"
 period = "7.5"
 

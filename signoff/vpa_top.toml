@@ -5,6 +5,7 @@ source = "build/r1.6"
 top = "build/top16"
 top_fill = "build/top16_fill"
 tile_fill = "build/tile16_fill"
+tile_run = "build/signoff/vpa_tile"
 frozen_top = "build/top15_fill"
 period = "7.5"
 
@@ -14,8 +15,8 @@ period = "7.5"
 figure = "power_mw"
 max = 61.52
 
-# power on the workload run's window of sustained work, in a copy that make
-# signoff writes with each tile's power from the tile's own run at 7.5 ns
+# power on the workload run's window of sustained work, with each tile at
+# the power of its own run at 7.5 ns
 [power]
 from_ns = "window_from_ns"
 to_ns = "window_to_ns"

@@ -5,6 +5,7 @@ source = "build/r1.5"
 top = "build/top15"
 top_fill = "build/top15_fill"
 tile_fill = "build/tile15_fill"
+tile_run = "build/signoff/r1.5_tile"
 frozen_top = "build/top14_fill"
 period = "6.666"
 
