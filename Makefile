@@ -545,7 +545,8 @@ $(CHECKS)/ir/vpa_top.txt: $(TOP_DATABASE) $(CHECKS)/ir/vpa_tile.txt scripts/leve
 	  $(call layout_check,scripts/level_ir.tcl) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 
 own-ir-drop: $(CHECKS)/ir/vpa_tile.txt $(CHECKS)/ir/vpa_top.txt
-	$(PYTHON_EXE) scripts/check_ir_sum.py --levels vpa_tile vpa_top --limit $(IR_LIMIT)
+	$(PYTHON_EXE) scripts/check_ir_sum.py --levels vpa_tile vpa_top --limit $(IR_LIMIT) \
+	  --runs $(SIGNOFF_RUN_vpa_tile)/report.json $(SIGNOFF_RUN_vpa_top)/report.json
 own-ir-drop-fails:
 	mkdir -p $(CHECKS)/cases
 	if $(PYTHON_EXE) scripts/check_ir_sum.py --runs 'tests/cases/ir_bad/*/report.json' --reports tests/cases/ir_bad \

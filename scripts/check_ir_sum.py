@@ -14,7 +14,7 @@ import sys
 
 def signoff_drops(level):
     runs = []
-    for path in glob.glob(options.runs):
+    for path in [path for pattern in options.runs for path in glob.glob(pattern)]:
         record = json.load(open(path))
         check = record.get("checks", {}).get("ir", {})
         if record.get("top") != level or check.get("status") not in ("pass", "fail"):
@@ -44,7 +44,7 @@ def layout_drops(path):
 parser = argparse.ArgumentParser()
 parser.add_argument("--signoff")
 parser.add_argument("--levels", nargs="+")
-parser.add_argument("--runs", default="build/signoff/*/report.json")
+parser.add_argument("--runs", nargs="+", default=["build/signoff/*/report.json"])
 parser.add_argument("--reports", default="build/checks/ir")
 parser.add_argument("--limit", type=float)
 options = parser.parse_args()
