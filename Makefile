@@ -899,7 +899,7 @@ release-1.2:
 release-1.3: release-1.2
 	$(MAKE) tile-1.3
 	$(MAKE) fill-tile-1.3
-	$(MAKE) fill-views-tile TILE_FINAL=build/tile13_fill TILE_ROUTED=build/tile13
+	$(MAKE) fill-views-tile TILE_FINAL=build/tile13_fill TILE_ROUTED=build/tile13 CHECKS=build/checks_r1.3
 	$(MAKE) revision-top-1.3
 	$(MAKE) fill-top-1.3
 release-1.4: release-1.3

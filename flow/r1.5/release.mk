@@ -31,7 +31,7 @@ top-1.5:
 	$(MAKE) release-source RELEASE=r1.5
 	$(MAKE) tile-1.5
 	$(MAKE) fill-tile-1.5
-	$(MAKE) fill-views-tile TILE_FINAL=$(TILE15_FILL) TILE_ROUTED=$(TILE15)
+	$(MAKE) fill-views-tile TILE_FINAL=$(TILE15_FILL) TILE_ROUTED=$(TILE15) CHECKS=build/checks_r1.5
 	$(TOP15_MAKE) gds views
 
 TOP15_FILL_MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE15_FILL)/vpa_tile.lef
