@@ -970,7 +970,10 @@ $(POWER)/idle.txt: signoff/vpa_tile$(GRADE).idle.toml signoff/vpa_top$(GRADE).id
 	signoff run $(POWER)/vpa_top.idle.toml --only power --out build/signoff/vpa_top$(GRADE)_idle > $(POWER)/idle_top.log 2>&1 \
 	  || { tail -5 $(POWER)/idle_top.log; exit 1; }
 	{ echo "idle power, typical corner: tile $$($(call figure_of,build/signoff/vpa_tile$(GRADE)_idle/report.json,power_mw)) mW," \
-	  "block $$($(call figure_of,build/signoff/vpa_top$(GRADE)_idle/report.json,power_mw)) mW"; } > $@
+	  "block $$($(call figure_of,build/signoff/vpa_top$(GRADE)_idle/report.json,power_mw)) mW"; } > $@.part
+	$(PYTHON_EXE) scripts/power_split.py --tile-run build/signoff/vpa_tile$(GRADE)_idle --tile-def $(TILE_FINAL)/final.def \
+	  --top-run build/signoff/vpa_top$(GRADE)_idle --top-def $(TOP_FINAL)/final.def >> $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
 
 $(POWER)/shift_vpa_tile.txt: $(TILE_FINAL)/11_final.odb build/signoff/vpa_tile$(GRADE)/report.json scripts/shift_power.tcl
 	mkdir -p $(@D)
