@@ -219,3 +219,28 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
      - minor
      - ``scripts/check_current_density.py`` reads the current of every segment and via of sign-off's IR model at the window's power, finds each one's wire width or cut count in the DEF, and compares it with the kit's DC current-density limit of its layer. It fails on a rail and a via over their limits and on a segment that matches no shape.
      - ``make own-current-density``, ``make own-current-density-fails`` (run 40)
+   * - M1
+     - With the fill grounded, both levels' worst setup paths were recoveries of the compute reset: at the top from ``u_reset.logic_stage`` through its tree of 883 buffers to 5,786 reset pins (+0.500 ns at 7.5 ns, +0.081 ns at 10% more wire capacitance), and in the tile from its ``rst_n`` pin through a chain of 13 buffers to a MAC product register. At 6.666 ns this class failed first (-0.334 ns at the top and -0.307 ns in the tile with the fill grounded, run 41).
+     - moderate
+     - The last stage is copied for the control units, the kernel pipe, the halo feeder, the weight feed, the result output, each bank and each tile, every copy loaded from the stage before so that all release in the same cycle, and an assertion checks that they agree (``eco/r1.6/03_reset_copies.patch``). Each copy and the tile's ``rst_n`` get a balanced tree of their own from the tree builder. The top, with its other units as black boxes, is proved equal to release 1.5's at every output and unit pin in every cycle after a reset of 10 cycles.
+     - ``make changes-1.6``, ``make changes-1.6-fails``, ``make own-reset-domains``, runs 41 to 43
+   * - M2
+     - One tie cell at the top drove the reset pins of 651 flip-flops without reset through 204 buffers up to 20 deep (1,965 um2), which the timing-driven placement and the repairs had strung on a constant net (run 40).
+     - minor
+     - The tie nets are held through the global placement, and before any repair each tie cell's loads are split by position into groups of at most 8 pins and 40 um across, each group with a tie cell of its own at its middle, on a net that the repairs leave as it is.
+     - ``make own-tie-cells`` (every tie cell within the fanout limit of 8 and 60 um of its loads, no buffer on a constant net), failing on release 1.5's top (``make own-tie-cells-fails``), run 42
+   * - M3
+     - ``make fill-keepout`` read release 1.1's layouts for its timing without fill, and the keep-out lists of later releases were empty (runs 35 and 37).
+     - minor
+     - The target and release 1.1's timing set that only it read are removed. The fill stage's keep-out lists are kept by hand and stay empty, because the timing with the fill grounded and its margin at more wire capacitance are checked on every release. The integration notes say where the keep-outs come from.
+     - the integration notes, section Fill and density
+   * - M4
+     - The integration notes gave scan shift at an estimated 106.7 mW, 1.8 times the window, without the static IR drop or the grid's current density at that power.
+     - minor
+     - ``make shift-grid`` runs the layout tool's grid analysis of each level with the shift estimate's activity, writes the current of every segment and via, and holds each level's drop to its share of the 3% and the current density to the kit's limits, with what the estimate leaves out in the integration notes.
+     - ``make shift-grid``, ``make shift-grid-fails``, run 43
+   * - M5
+     - Each level had several sign-off configurations of 120 to 160 lines that differed in a few lines, so a setting changed in one had to be changed in each.
+     - minor
+     - Release 1.6's configurations of each level include one file of common settings (``signoff/vpa_tile.common.toml``, ``signoff/vpa_top.common.toml``) and the tile's port budgets of its grade, and hold only the release's folders, the period, the power window and the goals, 10 to 20 lines each. Earlier releases' configurations stay as released.
+     - every configuration of release 1.6 in ``make signoff`` (run 43)

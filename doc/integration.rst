@@ -1,7 +1,28 @@
 Kinghorn-VPA integration
 ========================
 
-Kinghorn-VPA is delivered to the SoC as one hard macro, ``vpa_top``, on IHP SG13G2. Its six column tiles (``vpa_tile``) and eight SRAMs are already placed, routed and merged into its layout, so the SoC places one block, connects its supplies on TopMetal1, and routes over it on TopMetal2 only. The ports, operation, registers, resets and port timing seen by software and verification are specified in the Kinghorn-VPA interface. This manual gives what physical design and timing closure of the SoC need, for release 1.5. Release 1.5 lays both levels out again from its sources in the same outlines, with the same pins and power pins as release 1.4, and with clock trees built for power. Its function is release 1.4's, apart from REVISION. Figures are from run 40, the sign-off and hand-off of release 1.5, unless another run is named.
+Kinghorn-VPA is delivered to the SoC as one hard macro, ``vpa_top``, on IHP SG13G2. Its six column tiles (``vpa_tile``) and eight SRAMs are already placed, routed and merged into its layout, so the SoC places one block, connects its supplies on TopMetal1, and routes over it on TopMetal2 only. The ports, operation, registers, resets and port timing seen by software and verification are specified in the Kinghorn-VPA interface. This manual gives what physical design and timing closure of the SoC need, for release 1.6. Release 1.6 is sold in two speed grades from the same layouts: the 133 MHz part (``clk`` at 7.5 ns) and the 150 MHz part (6.666 ns). Both levels are laid out again from release 1.6's sources at 6.666 ns in the same outlines, with the same pins and power pins as release 1.5. Its function is release 1.5's, apart from REVISION. Figures are from run 43, the sign-off and hand-off of release 1.6, unless another run is named.
+
+Speed grades
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 133 MHz part
+     - 150 MHz part
+   * - ``clk`` period, slow corner
+     - 7.5 ns
+     - 6.666 ns
+   * - constraints
+     - ``vpa_top.func.sdc``, ``vpa_top.shift.sdc``
+     - ``vpa_top.func_150.sdc``, ``vpa_top.shift_150.sdc``
+   * - bound on the APB bridge's crossings
+     - 7.5 ns
+     - 6.666 ns
+
+Everything else is the same in both grades: ``pclk`` at 20 ns, 0.225 ns of setup and 0.05 ns of hold uncertainty, 5% derates, the port budgets in nanoseconds, scan shift at 25 MHz, the outline, the pins and every view but the constraints. The SoC signs the block off with the constraints of the grade that it builds. The layout meets every limit in both grades, so a 150 MHz part also serves at 133 MHz.
 
 Views
 -----
@@ -24,7 +45,9 @@ Views
    * - ``vpa_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - sign-off's extraction at maximum, typical and minimum RC, repeated with every fill shape as grounded metal
    * - ``vpa_top.func.sdc``, ``vpa_top.shift.sdc``
-     - the constraints of each mode, every value resolved
+     - the constraints of each mode in the 133 MHz grade, every value resolved
+   * - ``vpa_top.func_150.sdc``, ``vpa_top.shift_150.sdc``
+     - the same in the 150 MHz grade
    * - ``vpa_tile.*``
      - the same views of the tile
 
@@ -82,68 +105,101 @@ Power
 
 ``VDD`` and ``VSS`` are the block's only supplies. The SRAMs' array and periphery supplies are joined to them inside. Both are pins on the block's TopMetal1 straps, which run north to south, most of them over the full height, 2.2 um wide, one pair every 49.2 um with ``VSS`` 24.6 um east of ``VDD``. The SoC's grid connects by TopMetal2 straps running east to west across them, with TopVia2 at each crossing of the same net. The LEF lists 170 ``VDD`` and 171 ``VSS`` rectangles, all on TopMetal1.
 
-The specification gives each rail a static drop of 3% of the supply inside the block, 1% to the tile and 2% to the top. The drop of the SoC's grid up to the TopMetal1 pins is the SoC's own share and is not part of these. Sign-off measured the drop at the power of the window below, at the typical corner (run 40):
+The specification gives each rail a static drop of 3% of the supply inside the block, 1% to the tile and 2% to the top. The drop of the SoC's grid up to the TopMetal1 pins is the SoC's own share and is not part of these. Sign-off measured the drop at the power of the window below, at the typical corner, in each grade (run 43):
 
 .. list-table::
    :header-rows: 1
 
    * - rail
+     - grade
      - tile
      - top
      - both levels
    * - ``VDD``
-     - 0.026%
-     - 0.147%
-     - 0.174%
+     - 133 MHz
+     - 0.014%
+     - 0.168%
+     - 0.182%
    * - ``VSS``
-     - 0.022%
-     - 0.069%
-     - 0.090%
+     - 133 MHz
+     - 0.017%
+     - 0.082%
+     - 0.099%
+   * - ``VDD``
+     - 150 MHz
+     - 0.016%
+     - 0.188%
+     - 0.204%
+   * - ``VSS``
+     - 150 MHz
+     - 0.019%
+     - 0.092%
+     - 0.111%
 
-The top's worst drop lies at the buffers beside the pixel pins in the rows at the south-west corner of the die (``port_buffer_pix_data_42`` on ``VDD``), where release 1.4's also lay (0.234% on release 1.4's whole workload).
+The top's worst drop lies at the buffers beside the pixel pins in the rows at the south-west corner of the die (``port_buffer_pix_data_6`` on ``VDD`` at 150 MHz), where release 1.5's also lay.
+
+In scan shift, at the estimate's current below, the layout tool's grid analysis with the shift activity gives a drop of 0.114% on ``VDD`` and 0.192% on ``VSS`` in the tile, and 0.114% and 0.072% at the top, 0.227% and 0.263% for both levels added (``make shift-grid``, run 43). These figures feed each level's grid at its block pins, one source every 10 um, where sign-off feeds the top over the whole TopMetal1 straps, so they are an estimate on a model of their own. They count every scan flip-flop's output at half the shift cycles and the logic behind at what the timer propagates, with no glitches, no peak current at the clock edge and no SRAM activity in shift, and each tile as one load at its own estimate.
 
 Power consumption
 ~~~~~~~~~~~~~~~~~
 
-The block's power is given at the typical corner (1.20 V, 25 C) on three operating points. The power window is the sustained work of the bench's workload run between its figures ``window_from_ns`` and ``window_to_ns``: three strips of 64 blocks convolved (CONV3X3), drained and loaded in turn, about 3,200 cycles of 7.5 ns. Idle is 1,000 cycles at the end of that run, with the clock running and no operation or stream transfer. Scan shift is an estimate without a simulation, at the tester's 25 MHz, in which every scan flip-flop changes in half of the shift cycles and every clock gate is open.
+The block's power is given at the typical corner (1.20 V, 25 C) on three operating points, in each grade. The power window is the sustained work of the bench's workload run between its figures ``window_from_ns`` and ``window_to_ns``: three strips of 64 blocks convolved (CONV3X3), drained and loaded in turn, about 3,200 cycles of the grade's period. Idle is 1,000 cycles at the end of that run, with the clock running and no operation or stream transfer. Scan shift is an estimate without a simulation, at the tester's 25 MHz, in which every scan flip-flop changes in half of the shift cycles and every clock gate is open.
 
-.. list-table:: Block power, typical corner, without fill, mW (run 40)
+.. list-table:: Block power, typical corner, without fill, mW (run 43)
    :header-rows: 1
 
    * - part
-     - on the window
-     - idle
+     - window, 133 MHz
+     - idle, 133 MHz
+     - window, 150 MHz
+     - idle, 150 MHz
    * - six tiles: clock tree and gates
-     - 7.25
-     - 3.34
+     - 6.79
+     - 2.68
+     - 7.63
+     - 3.01
    * - six tiles: registers
-     - 16.23
+     - 16.34
+     - 0.01
+     - 18.37
      - 0.01
    * - six tiles: the rest
-     - 9.21
+     - 9.34
+     - 0.01
+     - 10.55
      - 0.01
    * - top: clock tree and gates
-     - 7.01
-     - 4.29
+     - 9.07
+     - 5.44
+     - 10.20
+     - 6.12
    * - top: registers
-     - 7.47
-     - 0.70
+     - 7.81
+     - 0.81
+     - 8.75
+     - 0.91
    * - top: SRAMs
-     - 7.98
+     - 7.96
+     - 0.00
+     - 8.93
      - 0.00
    * - top: the rest
-     - 4.58
-     - 1.74
+     - 3.99
+     - 1.45
+     - 4.47
+     - 1.63
    * - block
-     - 59.73
-     - 10.09
+     - 61.31
+     - 10.40
+     - 68.89
+     - 11.68
 
-The window's figure is sign-off's ``power_mw`` of the top, which counts each tile at its own run's power on the same window (5.447 mW, tile 0 inside the same bench), so 59.73 mW is the whole block's power. Clock tree counts the buffers that drive clock nets and the clock gates, and registers count the flip-flops with their clock pins. The activity comes from the bench on the final netlist without cell delays, so glitches are not counted. Fill is left out, because sign-off's extraction does not see it, so the wires' switching power is without the capacitance that the fill adds. Leakage is 0.03 mW at this corner, 0.003 mW of it in each tile. In scan shift the estimate gives 13.3 mW for each tile and 27.1 mW for the top's own logic, 106.7 mW in all (``make power-figures``). It takes the flip-flops' activity from a rule, not a pattern set, and the logic behind them the activity that the timer propagates, so it stands for random patterns only. Release 1.4 took 66.98 mW on the same window and 12.28 mW idle (run 38).
+The idle split comes from ``scripts/power_split.py`` on the idle runs. The window's figure is sign-off's ``power_mw`` of the top, which counts each tile at its own run's power on the same window in the same grade (5.411 mW at 133 MHz and 6.092 mW at 150 MHz, tile 0 inside the same bench), so it is the whole block's power. At 150 MHz the workload runs at 6.666 ns. Clock tree counts the buffers that drive clock nets and the clock gates, and registers count the flip-flops with their clock pins. The activity comes from the bench on the final netlist without cell delays, so glitches are not counted. Fill is left out, because sign-off's extraction does not see it, so the wires' switching power is without the capacitance that the fill adds. Leakage is 0.01 mW at this corner. In scan shift the estimate gives 14.1 mW for each tile and 27.4 mW for the top's own logic, 112.1 mW in all in either grade (``make power-figures``). It takes the flip-flops' activity from a rule, not a pattern set, and the logic behind them the activity that the timer propagates, so it stands for random patterns only. Release 1.5 took 59.73 mW on the same window at 133 MHz and 10.09 mW idle (run 40).
 
 Current density
 ~~~~~~~~~~~~~~~
 
-Each level's own grid (rails, stripes, straps and the vias between them) was checked against the kit's DC current-density limits (technology LEF: 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1, 0.4 mA a cut on Via1 to Via4 and 1.4 mA on TopVia1) at the current of sign-off's IR analysis on the power window. The worst ratio of current to limit is 0.079 in the tile and 0.120 at the top, both on Metal1 rails, the top's beside the pixel pins' buffers at the south-west corner (``make own-current-density``, run 40). The cells' and the SRAMs' own pins are the kit's and are not checked. Sign-off's IR model feeds the grid over the whole TopMetal1 straps, so the straps themselves carry almost no current in it. The current at the SoC's TopVia2 connections, and its electromigration, is the SoC's to check.
+Each level's own grid (rails, stripes, straps and the vias between them) was checked against the kit's DC current-density limits (technology LEF: 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1, 0.4 mA a cut on Via1 to Via4 and 1.4 mA on TopVia1) at the current of sign-off's IR analysis on the power window at 133 MHz. The worst ratio of current to limit is 0.042 in the tile and 0.124 at the top, both on Metal1 rails, the top's beside the pixel pins' buffers at the south-west corner (``make own-current-density``, run 43). At the scan shift estimate's current the worst ratios are 0.074 in the tile, on a Metal5 strap, and 0.022 at the top, on a Via1 (``make shift-grid``). The cells' and the SRAMs' own pins are the kit's and are not checked. Sign-off's IR model feeds the grid over the whole TopMetal1 straps, so the straps themselves carry almost no current in it. The current at the SoC's TopVia2 connections, and its electromigration, is the SoC's to check.
 
 Routing over the block
 ----------------------
@@ -155,7 +211,7 @@ Fill and density
 
 The block is delivered filled on every layer that it owns. The tile fills Activ, GatPoly and Metal1 to Metal5 inside its outline. The top fills the same layers outside the tiles, and TopMetal1 over its whole outline, the tiles included. TopMetal2 is empty and left to the SoC. Metal fill is held in each level's database and DEF, so the router's check, sign-off's trace and the GDS see the same shapes, and it is streamed on datatype 22. Activ and GatPoly fill is in the GDS alone, in each level's top cell, at least 1.1 um from every instance. The fill distances and their derivation are given in the Kinghorn-VPA specification, section Views and fill.
 
-.. list-table:: Density of each layer with fill, in percent of the area (``make own-density``, run 40)
+.. list-table:: Density of each layer with fill, in percent of the area (``make own-density``, run 43)
    :header-rows: 1
 
    * - layer
@@ -168,59 +224,59 @@ The block is delivered filled on every layer that it owns. The tile fills Activ,
    * - Activ
      - 35 to 55
      - 25 to 65
-     - 37.05
-     - 38.31
-     - 35.74 to 40.42
+     - 37.32
+     - 38.47
+     - 35.79 to 40.57
      - 482, 16,029
    * - GatPoly
      - 15 minimum
      -
-     - 22.16
-     - 22.10
+     - 21.88
+     - 22.02
      -
      - 0, 366
    * - Metal1
      - 35 to 60
      - 25 to 75
-     - 36.74
-     - 38.85
-     - 36.89 to 42.05
-     - 7,946, 115,601
+     - 36.90
+     - 39.02
+     - 36.98 to 42.18
+     - 7,623, 113,840
    * - Metal2
      - 35 to 60
      - 25 to 75
-     - 36.51
-     - 42.27
-     - 37.85 to 48.85
-     - 15,519, 192,760
+     - 35.44
+     - 41.87
+     - 36.41 to 48.98
+     - 15,001, 188,663
    * - Metal3
      - 35 to 60
      - 25 to 75
-     - 35.54
-     - 43.17
-     - 36.16 to 53.17
-     - 10,395, 135,114
+     - 35.39
+     - 43.23
+     - 35.94 to 53.32
+     - 10,224, 137,307
    * - Metal4
      - 35 to 60
      - 25 to 75
-     - 38.11
-     - 38.99
-     - 32.42 to 47.21
-     - 4,540, 87,189
+     - 39.62
+     - 39.60
+     - 31.93 to 48.58
+     - 4,901, 87,432
    * - Metal5
      - 35 to 60
      - 25 to 75
-     - 39.48
-     - 37.86
-     - 33.73 to 41.27
-     - 6,579, 78,907
+     - 39.74
+     - 37.55
+     - 32.97 to 41.07
+     - 6,551, 77,912
    * - TopMetal1
      - 25 to 70
      -
      - not filled
-     - 44.05
+     - 44.46
      -
-     - 0, 27,194
+     - 0, 27,430
    * - TopMetal2
      - 25 to 70
      -
@@ -229,9 +285,9 @@ The block is delivered filled on every layer that it owns. The tile fills Activ,
      -
      - none
 
-The kit's density deck (``run_drc.py --density_only``) on release 1.5's top GDS, with the tiles and SRAMs merged, marks only TM2.c, the global TopMetal2 minimum, at 0.00% (run 40). No window of any layer fails. The tile is 420 um wide, narrower than one window, so the deck checks only its global figures, which fail only on TM1.c and TM2.c, the layers that the tile does not own. The tile's windows rest on ``make own-density``, which cuts them to its outline, and which fails a filled layer under its minimum or over its maximum.
+The kit's density deck (``run_drc.py --density_only``) on release 1.6's top GDS, with the tiles and SRAMs merged, marks only TM2.c, the global TopMetal2 minimum, at 0.00% (run 43). No window of any layer fails. The tile is 420 um wide, narrower than one window, so the deck checks only its global figures, which fail only on TM1.c and TM2.c, the layers that the tile does not own. The tile's windows rest on ``make own-density``, which cuts them to its outline, and which fails a filled layer under its minimum or over its maximum.
 
-Sign-off's own density check (``[decks] density``) is not set for either level and is not checked. It would judge TopMetal2 on the block alone, which stays empty for the SoC and cannot reach 25% before the SoC's fill. Sign-off's drc runs the fill width and spacing rules (AFil, GFil, MnFil, TM1Fil) and passed on both levels. The top's whole runs leave out the kit's extra rules, as for a release of over 10,000 cells, so a drc run of its own with the extra rules (``make drc-extra-rules``) checks the whole filled top: 862 rules and no marker, in 25 minutes on release 1.5 and in 23 minutes on release 1.4 (runs 38 and 40).
+Sign-off's own density check (``[decks] density``) is not set for either level and is not checked. It would judge TopMetal2 on the block alone, which stays empty for the SoC and cannot reach 25% before the SoC's fill. Sign-off's drc runs the fill width and spacing rules (AFil, GFil, MnFil, TM1Fil) and passed on both levels. The top's whole runs leave out the kit's extra rules, as for a release of over 10,000 cells, so a drc run of its own with the extra rules (``make drc-extra-rules``) checks the whole filled top: no marker, in 24 minutes on release 1.6 and in 25 minutes on release 1.5 (runs 40 and 43).
 
 The SoC's fill must meet the following over the block:
 
@@ -239,42 +295,66 @@ The SoC's fill must meet the following over the block:
 - No other layer is filled over the block. A fill step that reads the block's LEF sees Metal1 to TopMetal1 obstructed over the whole outline and leaves them empty. A step that fills the merged GDS must mark the block's outline as a keep-out on every layer but TopMetal2, since the block's own fill already holds each layer in its density range and more fill beside its wires would add capacitance that the block was not timed with.
 - The block asks for no other keep-out. It carries no nofill or ``NoMetFiller`` shape.
 
+The block's own fill keeps the kit's distances from every wire and a wider one from the clock nets (Kinghorn-VPA specification, section Views and fill). Its fill stage can also keep that wider distance from listed nets (``flow/fill/vpa_tile.keepout`` and ``vpa_top.keepout``). The lists are kept by hand and are empty in every release, because the timing with the fill grounded and its margin at 10% more wire capacitance pass on each release's layouts in both grades.
+
 Sign-off's extraction leaves fill shapes out (run 28), so sign-off's timing of both levels is without fill, except that the top's run reads the tile's models written with fill. The project's own extraction repeats sign-off's with every fill shape taken as grounded metal, which is an upper bound for floating fill. The hand-off SPEF files and timing models come from it. On it, with the kit's cell library and 5% derates:
 
-.. list-table:: Worst slack with the fill grounded, slow corner setup and fast corner hold, in ns (``make own-fill-timing``, ``make fill-margin``, run 40)
+.. list-table:: Worst slack with the fill grounded, slow corner setup and fast corner hold, in ns (``make own-fill-timing``, ``make fill-margin``, ``make fill-margin-150``, run 43)
    :header-rows: 1
 
    * - timing
+     - grade
      - setup
      - setup at 10% more wire capacitance
      - lasts to
      - hold
    * - tile
-     - +0.465
-     - +0.323
-     - about +32%
-     - +0.091
+     - 133 MHz
+     - +0.702
+     - +0.568
+     - about +52%
+     - +0.096
+   * - tile
+     - 150 MHz
+     - +0.219
+     - +0.084
+     - +15.8%
+     - +0.096
    * - top with the tile's models
-     - +0.500
-     - +0.081
-     - +12.0%
-     - +0.092
+     - 133 MHz
+     - +1.091
+     - +1.000
+     - beyond +100%
+     - +0.082
+   * - top with the tile's models
+     - 150 MHz
+     - +0.257
+     - +0.166
+     - about +26%
+     - +0.082
    * - flat, tiles and top together
-     - +0.500
-     - +0.081
-     - +12.0%
-     - +0.092
+     - 133 MHz
+     - +1.135
+     - +0.952
+     - about +63%
+     - +0.082
+   * - flat, tiles and top together
+     - 150 MHz
+     - +0.301
+     - +0.118
+     - +16.6%
+     - +0.082
 
-"Lasts to" is the uniform rise of every wire capacitance, fill included, that the setup margin with fill still covers. Both levels' worst paths with fill are recoveries of the compute reset: in the tile from its ``rst_n`` pin to a MAC product register, and at the top from the reset stage ``u_reset.logic_stage`` through its buffer tree to ``u_bank_5.u_band.q[60]``, which sets the flat margin too. The top's path loses 0.42 ns at 10% more capacitance, where release 1.4's worst lost 0.36 ns. Shift mode has over 2.5 ns of setup margin at every level and the same hold figures. Sign-off, without fill and on the same library, gives the tile +0.560 ns of setup and +0.097 ns of hold, and the top +0.733 ns and +0.087 ns. Release 1.4 had +0.433 ns with fill in the tile and flat, and +0.219 ns at 10% more capacitance at the top and flat, which lasted to 15.9% (run 37).
+"Lasts to" is the uniform rise of every wire capacitance, fill included, that the setup margin with fill still covers. Hold does not depend on the grade. In the 150 MHz grade the tile's worst path with fill is the op wavefront's input, from ``w_op_in`` to the clock gate of the op register's held fields, on the grade's input budget of 2.95 ns, and the top's is ``pix_valid`` to the pixel input's second register's clock gate, on the pixel stream's 3.4 ns. At 10% more capacitance the flat design's worst is a tile's product register, fed by its weight register. The compute reset's recovery keeps over 1.5 ns at the top and 0.68 ns in the tile in the grade. Shift mode has over 1.8 ns of setup margin at every level and the same hold figures. Sign-off, without fill and on the same library, gives the tile +0.731 and +0.289 ns of setup and +0.098 ns of hold, and the top +1.212 and +0.378 ns and +0.082 ns, at 133 and 150 MHz. Release 1.5 had +0.465 ns with fill in the tile and +0.500 ns at the top and flat at 133 MHz, and +0.081 ns at 10% more capacitance at the top and flat (run 40).
 
 Clocks
 ------
 
-``clk`` (7.5 ns) and ``pclk`` (20 ns) are asynchronous to each other. In shift mode both carry the tester's 40 ns shift clock. Inside the block ``clk`` runs from a buffer beside its pin along a balanced trunk to the six tiles and to the top's own registers and SRAMs, which are balanced to the tiles' internal latency. The clock budget is derived in the Kinghorn-VPA specification, section Clocking.
+``clk`` (7.5 ns, or 6.666 ns in the 150 MHz grade) and ``pclk`` (20 ns) are asynchronous to each other. In shift mode both carry the tester's 40 ns shift clock. Inside the block ``clk`` runs from a buffer beside its pin along a balanced trunk to the six tiles and to the top's own registers and SRAMs, which are balanced to the tiles' internal latency. The clock budget is derived in the Kinghorn-VPA specification, section Clocking.
 
 The port budgets of the Kinghorn-VPA interface count from the mean clock arrival at the block's registers, not from the pin. The SoC therefore balances the block as one sink whose registers lie, on average, the mean insertion delay behind its clock pin. It brings ``clk`` to the pin that much earlier than to the registers of the DMA engine and the post-processor that feed the op and pixel streams and take the result stream, and treats ``pclk`` the same way against its APB master.
 
-.. list-table:: Insertion delay from the clock pin, flat timing of the top and tiles with the fill grounded and 5% derates (``make handoff``, run 40)
+.. list-table:: Insertion delay from the clock pin, flat timing of the top and tiles with the fill grounded and 5% derates (``make handoff``, run 43)
    :header-rows: 1
 
    * - clock
@@ -285,39 +365,41 @@ The port budgets of the Kinghorn-VPA interface count from the mean clock arrival
      - sinks
    * - ``clk``
      - slow
-     - 2.716 ns
-     - 3.286 ns
-     - 2.978 ns
-     - 14,383
+     - 2.530 ns
+     - 3.118 ns
+     - 2.807 ns
+     - 14,401
    * - ``clk``
      - fast
-     - 1.090 ns
-     - 1.370 ns
-     - 1.223 ns
-     - 14,383
+     - 1.018 ns
+     - 1.335 ns
+     - 1.148 ns
+     - 14,401
    * - ``pclk``
      - slow
-     - 0.590 ns
-     - 0.701 ns
-     - 0.649 ns
+     - 0.603 ns
+     - 0.715 ns
+     - 0.660 ns
      - 88
    * - ``pclk``
      - fast
-     - 0.240 ns
-     - 0.294 ns
-     - 0.270 ns
+     - 0.246 ns
+     - 0.299 ns
+     - 0.274 ns
      - 88
 
-The skew over the whole ``clk`` domain, late to early, is 0.535 ns at the slow corner without fill against the specification's 0.6 ns (own clock check, insertion 3.180 ns), and 0.570 ns with the fill grounded (0.279 ns at the fast corner). The trees are built for power with slower edges than release 1.4's (Kinghorn-VPA specification, section Clock trees), so the insertion is 0.76 ns longer and the 5% derates take more of the skew budget. The top's tree is balanced at the tree stage and again on the global routes (run 40). The sinks include the 8 SRAM clock pins and the tiles' registers. Each tile's ``clk`` pin drives two ``sg13g2_buf_8`` beside it, which drive the tile's tree. The tiles' pins are reached at 1.811 to 1.880 ns at the slow corner without fill, and their registers 1.169 to 1.296 ns after their pins.
+The skew over the whole ``clk`` domain, late to early, is 0.625 ns at the slow corner without fill on sign-off's extraction of the top, over the specification's 0.6 ns (own clock check, insertion 3.075 ns), and 0.588 ns with the fill grounded (0.317 ns at the fast corner). Release 1.6 is not signed off at that target: the top's own registers are clocked at 2.898 to 3.075 ns and the tiles' at 2.76 to 2.91 ns, because the balance of the top's leaves on the global routes left the tiles' pins behind, and the item stays open for the next release. An SoC that budgets the block's skew should take 0.63 ns. The insertion delay and the skew do not depend on the grade. The trees keep release 1.5's plan, built for power (Kinghorn-VPA specification, section Clock trees), and the 5% derates take about 0.3 ns of the skew budget. The top's tree is balanced at the tree stage and again on the global routes. The sinks include the 8 SRAM clock pins and the tiles' registers. Each tile's ``clk`` pin drives ``sg13g2_buf_8`` buffers beside it, which drive the tile's tree. The tiles' pins are reached at 1.470 to 1.532 ns at the slow corner without fill, and their registers 1.292 to 1.379 ns after their pins.
 
-The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver the models with fill give 2.859 and 3.130 ns (slow) and 1.148 and 1.305 ns (fast) on ``clk``, against 2.859 and 3.130 ns (slow) and 1.148 and 1.304 ns (fast) in the flat timing with the fill grounded, without derates. ``pclk`` gives 0.621 and 0.668 ns (slow) in the models and in the flat timing. The figures are those of run 40.
+The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver the models with fill give 2.664 and 2.970 ns (slow) and 1.071 and 1.272 ns (fast) on ``clk``, the same as the flat timing with the fill grounded, without derates, within 1 ps. ``pclk`` gives 0.635 and 0.682 ns (slow) in the models and 0.634 and 0.681 ns in the flat timing. The figures are those of run 43.
 
 Resets
 ------
 
 The sequence of each reset, its minimum length and the treatment of an APB access while the compute domain is in reset are specified in the Kinghorn-VPA interface, section Resets. ``rst_n`` and ``presetn`` are asynchronous inputs, each sampled by its own synchronizer, so the SoC can drive them from any domain and release them at any time. The constraints bound each from its pin to its synchronizer at 5.0 ns and give it no hold check. In shift mode ``test_mode`` holds both internal resets inactive.
 
-From release 1.4 the bridge's request registers (``u_bridge.write``, ``u_bridge.addr`` and ``u_bridge.wdata``, 43 flip-flops) have no reset, because the compute domain samples them without a synchronizer and ``presetn`` must not change them while it may (Kinghorn-VPA interface, section Resets). They load when an access starts, so after power-up they are unknown until the first APB access, and are read only while the request is high. In release 1.4 their reset pins were tied to constant-one nets from spare gates. Release 1.5 is synthesized with them, so their reset pins are on the constant-one net of a tie cell, with every other register that has no reset. A reset-domain or X-propagation check of the SoC will find them without reset. Every other register of the APB domain is cleared by ``presetn``, and every register of the compute domain by ``rst_n``.
+From release 1.6 the compute reset's last stage is copied by region: one copy for the control units, one each for the kernel pipe, the halo feeder, the weight feed and the result output, one for each bank and one for each tile's ``rst_n``. All copies load from the stage before and release in the same cycle, so the reset sequence at the ports is release 1.5's (Kinghorn-VPA specification, section Resets). A reset-domain check of the SoC sees 19 registers that drive the logic's resets and one that drives the SRAM pin registers', all on ``clk``.
+
+From release 1.4 the bridge's request registers (``u_bridge.write``, ``u_bridge.addr`` and ``u_bridge.wdata``, 43 flip-flops) have no reset, because the compute domain samples them without a synchronizer and ``presetn`` must not change them while it may (Kinghorn-VPA interface, section Resets). They load when an access starts, so after power-up they are unknown until the first APB access, and are read only while the request is high. In release 1.4 their reset pins were tied to constant-one nets from spare gates. From release 1.5 they are synthesized without reset, so their reset pins are tied high with every other register that has no reset, from release 1.6 by tie cells of their own within 60 um. A reset-domain or X-propagation check of the SoC will find them without reset. Every other register of the APB domain is cleared by ``presetn``, and every register of the compute domain by ``rst_n``.
 
 Scan
 ----
@@ -334,7 +416,7 @@ The chains, their ports and the shift mode are specified in the Kinghorn-VPA int
    * - 0, 1, 2
      - ``clk``
      - top
-     - 2128, 2127, 2128
+     - 2134, 2133, 2134 (2128, 2127, 2128 before release 1.6)
    * - 3
      - ``pclk``
      - top
@@ -344,7 +426,7 @@ The chains, their ports and the shift mode are specified in the Kinghorn-VPA int
      - tile c (``u_tile_c``)
      - 666 each (623 before release 1.3)
 
-The longest chain takes 2128 shift cycles, 85.1 us at 25 MHz. Every chain of both levels shifts through the routed netlists (own scan check).
+The longest chain takes 2134 shift cycles, 85.4 us at 25 MHz. Every chain of both levels shifts through the routed netlists (own scan check).
 
 Port budgets, drivers and loads
 -------------------------------
@@ -367,9 +449,9 @@ The block was closed against the port timing, driver and load of the Kinghorn-VP
      - 0 ns, bounded at 5.0 ns
      -
 
-Every input presents at most 20 fF, the load that the specification allows on the SoC's side. A ``sg13g2_buf_4`` stands beside each input pin whose wire loaded the driver with more than 10 fF on the global routes, and beside each clock pin over 20 fF: in release 1.5, 96 pins (64 ``pix_data``, 14 ``op_data``, 12 ``scan_in``, ``op_valid``, ``pix_valid``, ``res_ready``, ``rst_n``, ``clk`` and ``pclk``). The long wires of ``pix_*`` and ``res_ready`` from the south corners up the side strips, up to 272 fF without the buffers, are driven by them inside the block. Release 1.1's ECO had given 98 pins such buffers.
+Every input presents at most 20 fF, the load that the specification allows on the SoC's side. A ``sg13g2_buf_4`` stands beside each input pin whose wire loaded the driver with more than 10 fF on the global routes, and beside each clock pin over 20 fF, in release 1.6 by the same rule as in release 1.5. The long wires of ``pix_*`` and ``res_ready`` from the south corners up the side strips, up to 272 fF without the buffers, are driven by them inside the block. Release 1.1's ECO had given 98 pins such buffers.
 
-.. list-table:: Largest input capacitance in the models with fill (run 40)
+.. list-table:: Largest input capacitance in the models with fill (run 43)
    :header-rows: 1
 
    * - pins
@@ -377,31 +459,31 @@ Every input presents at most 20 fF, the load that the specification allows on th
      - typical
      - fast
    * - ``clk``
-     - 5.9 fF
-     - 5.9 fF
-     - 6.0 fF
+     - 6.3 fF
+     - 6.3 fF
+     - 6.3 fF
    * - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``
-     - 18.7 fF
-     - 17.1 fF
-     - 15.6 fF
+     - 16.9 fF
+     - 15.7 fF
+     - 14.6 fF
    * - ``op_*``
-     - 16.6 fF
-     - 15.2 fF
-     - 13.9 fF
+     - 12.5 fF
+     - 11.8 fF
+     - 11.2 fF
    * - ``pix_*``
-     - 10.1 fF
-     - 9.6 fF
-     - 9.3 fF
+     - 10.7 fF
+     - 10.2 fF
+     - 9.8 fF
    * - ``apb_*``, ``pclk``, ``presetn``
-     - 8.9 fF
-     - 8.3 fF
-     - 7.8 fF
+     - 14.1 fF
+     - 13.0 fF
+     - 11.9 fF
    * - ``res_ready``
-     - 6.8 fF
-     - 6.7 fF
-     - 6.7 fF
+     - 6.2 fF
+     - 6.2 fF
+     - 6.2 fF
 
-The largest are ``scan_in[4]`` and ``op_data[6]``, which carried less than the 10 fF limit on the global routes, where the buffers are placed, and have no buffer, and more in the routed layout with its fill. ``clk`` now has a buffer beside its pin as the root of its tree, since its wire to the tree carried more than 20 fF.
+The largest are ``scan_in[0]`` and ``apb_sel``, which carried less than the 10 fF limit on the global routes, where the buffers are placed, and have no buffer, and more in the routed layout with its fill. ``clk`` has a buffer beside its pin as the root of its tree, since its wire to the tree carried more than 20 fF.
 
 Timing models
 -------------
@@ -410,7 +492,7 @@ Each corner's model of both levels is written from the extraction of that corner
 
 ``make handoff`` compares each model with the timing of its own layout on the same corner's parasitics: the top's with the top and its six tiles timed flat, and the tile's with the tile's netlist alone. Both sides get the same clocks, a ``sg13g2_buf_4`` driver on every input, 20 fF on every output, 5% derates, and each port group timed from zero at its clock pin. Setup and hold are what an input needs before and after the clock pin, output figures are clock to output, and insertion runs from the clock pin to every register and SRAM without derates. The top gives 20 figures a corner (the op, pix, res and APB groups and both clocks), the tile 34 (each of its 16 port groups and ``clk``). A figure fails when it differs from the layout's by more than 5% and by more than 5 ps.
 
-Measured on the release 1.5 layout with its fill (run 40), every figure of both levels' models is within 5% or 5 ps of the layout's at every corner. The top's models agree within 6 ps (the slow ``pix_*`` clock to output, 0.1%) and the tile's within 3 ps (the slow ``w_x_out`` clock to output). ``signoff/model_misses`` lists nothing.
+Measured on the release 1.6 layout with its fill (run 43), every figure of both levels' models is within 5% or 5 ps of the layout's at every corner, with the clocks of either grade. The top's models agree within 3 ps (the slow ``pix_*`` clock to output, 0.1%) and the tile's within 4 ps (the slow ``w_op_in`` input setup). ``signoff/model_misses`` lists nothing.
 
 In release 1.2 five of the tile's input setup figures missed by 6 to 7 ps at the typical and fast corners, because the 66 fF wire from the tile's north ``clk`` pin to the root of its tree was lumped into the pin's capacitance in the models. From release 1.3 a buffer beside the pin drives that wire, and the pin carries the buffer's 8 fF input and 1.0 fF of wire.
 
@@ -425,7 +507,7 @@ The block's input pins have no diode. Each of the 163 inputs that the design rea
 Revisions and metal-only changes
 --------------------------------
 
-Software reads the block's revision in the REVISION register at 0x014 (Kinghorn-VPA interface, section Registers): 0x00000105 in release 1.5, 0x00000104 in release 1.4, 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 answers that offset with 0 and ``apb_slverr``. The 16 revision bits come from pairs of tie cells (``u_config.g_revision[i].u_bit.u_high`` and ``u_low``), and a revision moves a bit from one cell of its pair to the other in metal alone. Release 1.2 moved bits 0 and 1 so: two loads moved, 14 nets routed again, and no cell added, removed, moved or resized (run 30). Release 1.3 moved bit 0 back: one load moved and 2 nets routed again (run 34). Release 1.4 moved bits 0 to 2 together with its other changes (run 36). Release 1.5 is laid out again, with REVISION set in its RTL and the same pairs of tie cells.
+Software reads the block's revision in the REVISION register at 0x014 (Kinghorn-VPA interface, section Registers): 0x00000106 in release 1.6, 0x00000105 in release 1.5, 0x00000104 in release 1.4, 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 answers that offset with 0 and ``apb_slverr``. The 16 revision bits come from pairs of tie cells (``u_config.g_revision[i].u_bit.u_high`` and ``u_low``), and a revision moves a bit from one cell of its pair to the other in metal alone. Release 1.2 moved bits 0 and 1 so: two loads moved, 14 nets routed again, and no cell added, removed, moved or resized (run 30). Release 1.3 moved bit 0 back: one load moved and 2 nets routed again (run 34). Release 1.4 moved bits 0 to 2 together with its other changes (run 36). Releases 1.5 and 1.6 are laid out again, with REVISION set in their RTL and the same pairs of tie cells.
 
 For such changes the top carries 147 spare gates and flip-flops in seven groups beside its units, named ``spare_GROUP_KIND_N``, and from release 1.3 each tile carries 84 more in four groups, one beside each PE row (``spare_row_N_KIND_M``, Kinghorn-VPA specification, section Revisions and spare cells). Their inputs are tied low through ``spare_GROUP_tie_N`` cells and their outputs are open. They are on no scan chain and no clock tree, and the SoC's tools should keep them (don't-touch). Release 1.4 is the first change through them: six gates of the ``config`` group drive the request registers' reset pins with a constant one, and two multiplexers of the ``sequencer`` group make KBUSY, 8 spares in all, 31 nets routed again and no cell added, removed, moved or resized (run 36). The specification, section Revisions and spare cells, lists the spares used and what each group has left. Release 1.5 lays both levels out again with every group's full mix, so all 147 spares of the top and the 84 of each tile are free. A metal-only change of the block changes Metal1 to Metal5 and their vias only, so the SoC's base layers and the block's outline, pins and TopMetal1 straps stay as delivered.
 
@@ -440,7 +522,7 @@ Not checked
 - The SDC read-back compares the project's constraints and the hand-off SDC in one kind of session, with all three corners loaded. In a session with one corner the register nearest the mean arrival can be another, which moves port slack by a few picoseconds.
 - The models are compared with the ``sg13g2_buf_4`` driver only. A stronger driver makes the differences from lumped pin capacitance smaller, and a weaker one larger.
 - The top's models are compared on the op, pix, res and APB groups and the clock tree paths. The scan, reset and test ports are not compared.
-- Release 1.5's top is placed, routed and repaired against the tile's models written with the tile's fill, but without its own fill, which is added after routing and timed only by the own checks.
+- Release 1.6's top is placed, routed and repaired against the tile's models written with the tile's fill, but without its own fill, which is added after routing and timed only by the own checks.
 - Coupling between the SoC's TopMetal2 wires and the block's TopMetal1 and Metal5 is not extracted.
 - Fill is timed as grounded metal, an upper bound for its capacitance. Coupling through floating fill, and crosstalk, are not analysed. Sign-off's own timing leaves fill out.
 - Sign-off's density check is not run, because TopMetal2 is the SoC's (Fill and density).

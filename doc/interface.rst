@@ -20,7 +20,7 @@ All signals are active high unless the name ends in ``_n``. Every stream uses a 
      - in
      - 1
      -
-     - compute clock, 7.5 ns
+     - compute clock, 7.5 ns (6.666 ns in the 150 MHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -330,7 +330,7 @@ The registers are in the compute domain and are reached through the APB bridge. 
    * - 0x014
      - REVISION
      - read
-     - 0x00000105
+     - 0x00000106
      - bits 15:8: major revision, bits 7:0: minor revision
    * - 0x040 + 4i
      - DESCi (i = 0 to 7)
@@ -394,7 +394,7 @@ In an EWISE of three micro-operations a block, every fourth block after the firs
 
 A write to a register whose access is read only (ID, KCYCLES and REVISION) has no effect and ends without ``apb_slverr``. An access to any other offset has no effect, returns 0 and ends with ``apb_slverr``.
 
-REVISION reads 0x00000105 in release 1.5, 0x00000104 in release 1.4, 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 has no REVISION register, so software that reads 0x014 there gets 0 with ``apb_slverr``, and can tell the releases apart.
+REVISION reads 0x00000106 in release 1.6 (both speed grades), 0x00000105 in release 1.5, 0x00000104 in release 1.4, 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 has no REVISION register, so software that reads 0x014 there gets 0 with ``apb_slverr``, and can tell the releases apart.
 
 An APB access takes a few cycles of both clocks, because it is forwarded to the compute domain by a four-phase request and acknowledge. ``apb_ready`` stays 0 until the acknowledge returns and the compute domain's reset state has been sampled once more, so an access takes 8 to 9 ``pclk`` cycles at the nominal clocks. Each access takes effect exactly once. The request is raised at the end of the setup phase.
 

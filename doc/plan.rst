@@ -756,7 +756,7 @@ Power
 
 The block's power figure is sign-off's power check of the top on the power window of the bench's workload run, at the typical corner (1.20 V, 25 C), without fill. The window runs from ``window_from_ns`` to ``window_to_ns``, which the workload run prints around three 64-block strips that are convolved, drained and loaded in turn, about 3,200 cycles of sustained work. The activity comes from the run on the final netlist without cell delays, so glitches are left out. The top counts each of its six tiles at the power of the tile's own sign-off run on the same window, which measures tile 0 inside the same bench. The six tiles run the same micro-operations one cycle apart, so tile 0 stands for each.
 
-Release 1.5's target is a power on the window at least 10% below release 1.4's 66.98 mW on the same window, that is at most 60.28 mW, and it stands as a goal in the top's sign-off configuration. The integration notes give the figure split into its parts, idle and in scan shift.
+Release 1.5's target is a power on the window at least 10% below release 1.4's 66.98 mW on the same window, that is at most 60.28 mW, and it stands as a goal in the top's sign-off configuration. Release 1.6 may take at most 3% more than release 1.5's 59.73 mW at 133 MHz, that is 61.52 mW, the goal of its 133 MHz configuration. At 150 MHz the power is stated, not bounded, and the workload runs at 6.666 ns for it. The integration notes give the figure split into its parts, idle and in scan shift.
 
 The registers that the window shows clocked while they hold their value load only when their value changes, from release 1.5: the op register's fields that a kernel keeps for its steps in each tile (Micro-operations, above), the fields from ``msrc`` to ``shift`` of the words in the kernel pipeline's micro-operation delay line, and bits 4 to 15 of each lane of the weight feed. Each of these has a clock gate of its own whose enable is the load condition and a difference between the new value and the held one.
 

@@ -407,3 +407,33 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (router and deck)
      - tile 213,341 (59.0%); top 677,967 (53.4%)
      - d28ddf0
+   * - :doc:`41_grade_baseline`
+     - both
+     - release 1.5's layouts timed at 6.666 ns: sign-off's timing group and the own timing with the fill grounded, before any change
+     - at 6.666 ns: tile -0.184, top -0.101; own with fill grounded: tile -0.307, flat -0.334
+     - not read
+     - tile +0.098, top +0.087; own with fill grounded: flat +0.092
+     - not run
+     - not run
+     - tile 213,341 (59.0%); top 677,967 (53.4%)
+     - 02761c7
+   * - :doc:`42_layouts_1_6`
+     - both
+     - release 1.6 laid out at 6.666 ns: reset copies with trees of their own, tie cells split among their loads, the top's repair at a higher price of area, judged at both periods on sign-off's timing group and the own timing with fill and its margin
+     - layout e at 6.666 ns: tile +0.289, top +0.378; own with fill grounded: tile +0.219, flat +0.301, at 10% more capacitance +0.084 and +0.118
+     - 0
+     - tile +0.098, top +0.082
+     - not judged
+     - 0 (router)
+     - tile 218,775 (60.5%); top 676,720 (53.4%)
+     - 461d243
+   * - :doc:`43_release_1_6`
+     - both
+     - release 1.6: make signoff in a clean clone, SIGNOFF PASS with the release bars on both levels in both grades, the frozen checks, goals, levels and record, then the own clock check failing on a skew of 0.625 ns without fill; hand-off with both grades, the kit's extra rules on the whole tile and top
+     - at 7.5 ns: tile +0.731, top +1.212; at 6.666 ns: tile +0.289, top +0.378; own with fill grounded at 6.666 ns: tile +0.219, flat +0.301
+     - 0
+     - tile +0.098, top +0.082; own with fill grounded: flat +0.082
+     - not judged
+     - 0 (router and deck)
+     - tile 218,775 (60.5%); top 676,720 (53.4%)
+     - 8b8bc1f
