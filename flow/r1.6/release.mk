@@ -25,7 +25,7 @@ fill-tile-1.6: $(TILE16_FILL)/final.gds
 TOP16_MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE16)/vpa_tile.lef
 TOP16_MAKE = $(MAKE) LEVEL=vpa_top BUILD=$(TOP16) CLK_PERIOD=$(GRADE_PERIOD) ECO= FROZEN= REVISION_FROM= SPARES_FROM= \
   DESIGN_JSON=$(R16_SOURCE)/design.json RELEASE_SETTINGS=flow/r1.6/vpa_top.tcl \
-  RELEASE_READS="flow/eco/settings.tcl flow/r1.5/vpa_top.tcl flow/r1.6/reset_tree.tcl flow/r1.6/ties.tcl flow/r1.6/vpa_top.pins" \
+  RELEASE_READS="flow/eco/settings.tcl flow/r1.5/vpa_top.tcl flow/r1.6/reset_tree.tcl flow/r1.6/ties.tcl flow/r1.6/route_balance.tcl flow/r1.6/vpa_top.pins" \
   MACRO_LEFS="$(TOP16_MACRO_LEFS)" \
   MACRO_SLOW_LIBS="$(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE16_FILL)/signoff_views/vpa_tile_slow.lib" \
   MACRO_FAST_LIBS="$(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE16_FILL)/signoff_views/vpa_tile_fast.lib" \

@@ -3,6 +3,7 @@
 source flow/r1.5/vpa_top.tcl
 source flow/r1.6/reset_tree.tcl
 source flow/r1.6/ties.tcl
+source flow/r1.6/route_balance.tcl
 
 # repair
 # At 6.666 ns the setup repair stopped where one percent of the period
@@ -42,3 +43,19 @@ proc hold_nets {} {
 }
 proc after_placement {} { release_ties }
 proc before_repair {} { split_ties }
+
+# clock balance on the global routes towards the latest sink of its first
+# round (flow/r1.6/route_balance.tcl), with a leaf that a buffer took more
+# than 0.02 ns past it set back
+set route_balance_tolerance 0.02
+proc after_global_route {} {
+  buffer_inputs
+  source flow/vpa_top/clock.tcl
+  set ::sram_clocks [instances_of $::sram_master]
+  route_balance $::balance_rounds $::route_balance_window $::route_balance_tolerance
+
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::hold_margin
+  detailed_placement
+  global_route -end_incremental
+}
