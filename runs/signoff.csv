@@ -50,19 +50,19 @@ vpa_top,bench_strip32_cycles,330
 vpa_top,bench_strip64_cycles,1051
 vpa_top,bench_window_from_ns,67518.2
 vpa_top,bench_window_to_ns,91567.5
-vpa_top,cell_area_um2,676720
+vpa_top,cell_area_um2,652484
 vpa_top,core_area_um2,4.99064e+06
 vpa_top,die_area_um2,5.0673e+06
 vpa_top,excepted_endpoints,1482
 vpa_top,exceptions,10
-vpa_top,hold_slack_ns,0.081741
+vpa_top,hold_slack_ns,0.071988
 vpa_top,max_delays_ns,12.5
 vpa_top,period_ns,7.5
-vpa_top,power_mw,61.3049
-vpa_top,setup_slack_ns,1.21182
+vpa_top,power_mw,59.7847
+vpa_top,setup_slack_ns,1.24784
 vpa_top,synth_cells,15927
 vpa_top,timed_endpoints,37935
-vpa_top,wire_length_um,3.80701e+06
+vpa_top,wire_length_um,3.78107e+06
 vpa_top.150,bench_conv3x3_cycles,662
 vpa_top.150,bench_drain_words_per_cycle,1
 vpa_top.150,bench_idle_from_ns,196871
@@ -72,16 +72,16 @@ vpa_top.150,bench_strip32_cycles,330
 vpa_top.150,bench_strip64_cycles,1051
 vpa_top.150,bench_window_from_ns,67518.2
 vpa_top.150,bench_window_to_ns,91567.5
-vpa_top.150,cell_area_um2,676720
+vpa_top.150,cell_area_um2,652484
 vpa_top.150,core_area_um2,4.99064e+06
 vpa_top.150,die_area_um2,5.0673e+06
 vpa_top.150,excepted_endpoints,1482
 vpa_top.150,exceptions,10
-vpa_top.150,hold_slack_ns,0.081741
+vpa_top.150,hold_slack_ns,0.071988
 vpa_top.150,max_delays_ns,11.666
 vpa_top.150,period_ns,6.666
-vpa_top.150,power_mw,68.8848
-vpa_top.150,setup_slack_ns,0.377817
+vpa_top.150,power_mw,67.1779
+vpa_top.150,setup_slack_ns,0.413837
 vpa_top.150,synth_cells,15927
 vpa_top.150,timed_endpoints,37935
-vpa_top.150,wire_length_um,3.80701e+06
+vpa_top.150,wire_length_um,3.78107e+06
