@@ -151,7 +151,7 @@ Sign-off's mutant draw on release 1.6's RTL left seven survivors, six of them th
 The skew
 --------
 
-The own clock check times the top on sign-off's extraction and the tile on the layout tool's, as in release 1.5. On the layout tool's extraction of both levels the same layout gave 0.531 ns, and the hand-off's flat timing with the fill grounded gives 0.588 ns. On sign-off's extraction the top's own registers come out 2.898 to 3.075 ns after the ``clk`` pin and the tiles' 2.76 to 2.91 ns (pins at 1.470 to 1.532 ns and 1.29 to 1.38 ns inside), where release 1.5's tiles and top leaves lay together at about 3.0 to 3.2 ns. The balance on the global routes raises the top's early leaves towards the latest sink and leaves the tiles' pins as the tree stage placed them, since they are balanced there. In release 1.5 its latest sink stayed at 3.039 ns through its three rounds (354, 10 and 0 buffers). In release 1.6 it moved from 2.811 to 2.979 ns after the first round, and the rounds added 755, 1,148 and 769 buffers, which took the top's leaves away from the tiles. The fix is a balance on the global routes that takes the tiles' pins along and stops when the latest sink moves, or an ECO that delays the tiles' clock pins by about 0.1 ns, followed by both levels' sign-off again. Neither was run in this release.
+The own clock check times the top on sign-off's extraction and the tile on the layout tool's, as in release 1.5. On the layout tool's extraction of both levels the same layout gave 0.531 ns, and the hand-off's flat timing with the fill grounded gives 0.588 ns. On sign-off's extraction the top's own registers come out 2.898 to 3.075 ns after the ``clk`` pin and the tiles' 2.76 to 2.91 ns (pins at 1.470 to 1.532 ns and 1.29 to 1.38 ns inside), where release 1.5's tiles and top leaves lay together at about 3.0 to 3.2 ns. The balance on the global routes raises the top's early leaves towards the latest sink and leaves the tiles' pins as the tree stage placed them, since they are balanced there. In release 1.5 its latest sink stayed at 3.039 ns through its three rounds (354, 10 and 0 buffers). In release 1.6 it moved from 2.811 to 2.979 ns after the first round, and the rounds added 755, 1,148 and 769 buffers, which took the top's leaves away from the tiles. The fix is a balance on the global routes that takes the tiles' pins along and stops when the latest sink moves, or an ECO that delays the tiles' clock pins by about 0.1 ns, followed by both levels' sign-off again. Neither was run in this release. Run 44 changes the balance so that its aim stays put, and closes the skew.
 
 Not run or open
 ---------------

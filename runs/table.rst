@@ -437,3 +437,13 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (router and deck)
      - tile 218,775 (60.5%); top 676,720 (53.4%)
      - 8b8bc1f
+   * - :doc:`44_clock_balance_1_6`
+     - both
+     - release 1.6 with the top's clock balance on the global routes kept on one aim and the top laid out again: make signoff in a clean clone, SIGNOFF PASS with the release bars on both levels in both grades and every own check passing, skew 0.554 ns; hand-off with both grades, the kit's extra rules, density and a stricter antenna deck on the top
+     - at 7.5 ns: tile +0.731, top +1.248; at 6.666 ns: tile +0.289, top +0.414; own with fill grounded at 6.666 ns: tile +0.219, flat +0.302
+     - 0
+     - tile +0.098, top +0.072; own with fill grounded: flat +0.084
+     - not judged
+     - 0 (router and deck)
+     - tile 218,775 (60.5%); top 652,484 (52.5%)
+     - 7d20c45
