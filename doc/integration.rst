@@ -105,7 +105,7 @@ Power
 
 ``VDD`` and ``VSS`` are the block's only supplies. The SRAMs' array and periphery supplies are joined to them inside. Both are pins on the block's TopMetal1 straps, which run north to south, most of them over the full height, 2.2 um wide, one pair every 49.2 um with ``VSS`` 24.6 um east of ``VDD``. The SoC's grid connects by TopMetal2 straps running east to west across them, with TopVia2 at each crossing of the same net. The LEF lists 170 ``VDD`` and 171 ``VSS`` rectangles, all on TopMetal1.
 
-The specification gives each rail a static drop of 3% of the supply inside the block, 1% to the tile and 2% to the top. The drop of the SoC's grid up to the TopMetal1 pins is the SoC's own share and is not part of these. Sign-off measured the drop at the power of the window below, at the typical corner, in each grade (run 43):
+The specification gives each rail a static drop of 3% of the supply inside the block, 1% to the tile and 2% to the top. The drop of the SoC's grid up to the TopMetal1 pins is the SoC's own share and is not part of these. Sign-off measured the drop at the power of the window below, at the typical corner, in each grade (run 44):
 
 .. list-table::
    :header-rows: 1
@@ -118,18 +118,18 @@ The specification gives each rail a static drop of 3% of the supply inside the b
    * - ``VDD``
      - 133 MHz
      - 0.014%
-     - 0.168%
-     - 0.182%
+     - 0.166%
+     - 0.180%
    * - ``VSS``
      - 133 MHz
      - 0.017%
-     - 0.082%
-     - 0.099%
+     - 0.083%
+     - 0.100%
    * - ``VDD``
      - 150 MHz
      - 0.016%
-     - 0.188%
-     - 0.204%
+     - 0.186%
+     - 0.202%
    * - ``VSS``
      - 150 MHz
      - 0.019%
@@ -138,14 +138,14 @@ The specification gives each rail a static drop of 3% of the supply inside the b
 
 The top's worst drop lies at the buffers beside the pixel pins in the rows at the south-west corner of the die (``port_buffer_pix_data_6`` on ``VDD`` at 150 MHz), where release 1.5's also lay.
 
-In scan shift, at the estimate's current below, the layout tool's grid analysis with the shift activity gives a drop of 0.114% on ``VDD`` and 0.192% on ``VSS`` in the tile, and 0.114% and 0.072% at the top, 0.227% and 0.263% for both levels added (``make shift-grid``, run 43). These figures feed each level's grid at its block pins, one source every 10 um, where sign-off feeds the top over the whole TopMetal1 straps, so they are an estimate on a model of their own. They count every scan flip-flop's output at half the shift cycles and the logic behind at what the timer propagates, with no glitches, no peak current at the clock edge and no SRAM activity in shift, and each tile as one load at its own estimate.
+In scan shift, at the estimate's current below, the layout tool's grid analysis with the shift activity gives a drop of 0.114% on ``VDD`` and 0.192% on ``VSS`` in the tile, and 0.116% and 0.073% at the top, 0.229% and 0.264% for both levels added (``make shift-grid``, run 44). These figures feed each level's grid at its block pins, one source every 10 um, where sign-off feeds the top over the whole TopMetal1 straps, so they are an estimate on a model of their own. They count every scan flip-flop's output at half the shift cycles and the logic behind at what the timer propagates, with no glitches, no peak current at the clock edge and no SRAM activity in shift, and each tile as one load at its own estimate.
 
 Power consumption
 ~~~~~~~~~~~~~~~~~
 
 The block's power is given at the typical corner (1.20 V, 25 C) on three operating points, in each grade. The power window is the sustained work of the bench's workload run between its figures ``window_from_ns`` and ``window_to_ns``: three strips of 64 blocks convolved (CONV3X3), drained and loaded in turn, about 3,200 cycles of the grade's period. Idle is 1,000 cycles at the end of that run, with the clock running and no operation or stream transfer. Scan shift is an estimate without a simulation, at the tester's 25 MHz, in which every scan flip-flop changes in half of the shift cycles and every clock gate is open.
 
-.. list-table:: Block power, typical corner, without fill, mW (run 43)
+.. list-table:: Block power, typical corner, without fill, mW (run 44)
    :header-rows: 1
 
    * - part
@@ -169,10 +169,10 @@ The block's power is given at the typical corner (1.20 V, 25 C) on three operati
      - 10.55
      - 0.01
    * - top: clock tree and gates
-     - 9.07
-     - 5.44
-     - 10.20
-     - 6.12
+     - 7.58
+     - 4.65
+     - 8.52
+     - 5.22
    * - top: registers
      - 7.81
      - 0.81
@@ -184,22 +184,22 @@ The block's power is given at the typical corner (1.20 V, 25 C) on three operati
      - 8.93
      - 0.00
    * - top: the rest
-     - 3.99
-     - 1.45
-     - 4.47
-     - 1.63
+     - 3.96
+     - 1.44
+     - 4.43
+     - 1.62
    * - block
-     - 61.31
-     - 10.40
-     - 68.89
-     - 11.68
+     - 59.79
+     - 9.59
+     - 67.18
+     - 10.77
 
-The idle split comes from ``scripts/power_split.py`` on the idle runs. The window's figure is sign-off's ``power_mw`` of the top, which counts each tile at its own run's power on the same window in the same grade (5.411 mW at 133 MHz and 6.092 mW at 150 MHz, tile 0 inside the same bench), so it is the whole block's power. At 150 MHz the workload runs at 6.666 ns. Clock tree counts the buffers that drive clock nets and the clock gates, and registers count the flip-flops with their clock pins. The activity comes from the bench on the final netlist without cell delays, so glitches are not counted. Fill is left out, because sign-off's extraction does not see it, so the wires' switching power is without the capacitance that the fill adds. Leakage is 0.01 mW at this corner. In scan shift the estimate gives 14.1 mW for each tile and 27.4 mW for the top's own logic, 112.1 mW in all in either grade (``make power-figures``). It takes the flip-flops' activity from a rule, not a pattern set, and the logic behind them the activity that the timer propagates, so it stands for random patterns only. Release 1.5 took 59.73 mW on the same window at 133 MHz and 10.09 mW idle (run 40).
+The idle split comes from ``scripts/power_split.py`` on the idle runs. The window's figure is sign-off's ``power_mw`` of the top, which counts each tile at its own run's power on the same window in the same grade (5.411 mW at 133 MHz and 6.092 mW at 150 MHz, tile 0 inside the same bench), so it is the whole block's power. At 150 MHz the workload runs at 6.666 ns. Clock tree counts the buffers that drive clock nets and the clock gates, and registers count the flip-flops with their clock pins. The activity comes from the bench on the final netlist without cell delays, so glitches are not counted. Fill is left out, because sign-off's extraction does not see it, so the wires' switching power is without the capacitance that the fill adds. Leakage is 0.01 mW at this corner. In scan shift the estimate gives 14.1 mW for each tile and 26.7 mW for the top's own logic, 111.4 mW in all in either grade (``make power-figures``). It takes the flip-flops' activity from a rule, not a pattern set, and the logic behind them the activity that the timer propagates, so it stands for random patterns only. Release 1.5 took 59.73 mW on the same window at 133 MHz and 10.09 mW idle (run 40).
 
 Current density
 ~~~~~~~~~~~~~~~
 
-Each level's own grid (rails, stripes, straps and the vias between them) was checked against the kit's DC current-density limits (technology LEF: 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1, 0.4 mA a cut on Via1 to Via4 and 1.4 mA on TopVia1) at the current of sign-off's IR analysis on the power window at 133 MHz. The worst ratio of current to limit is 0.042 in the tile and 0.124 at the top, both on Metal1 rails, the top's beside the pixel pins' buffers at the south-west corner (``make own-current-density``, run 43). At the scan shift estimate's current the worst ratios are 0.074 in the tile, on a Metal5 strap, and 0.022 at the top, on a Via1 (``make shift-grid``). The cells' and the SRAMs' own pins are the kit's and are not checked. Sign-off's IR model feeds the grid over the whole TopMetal1 straps, so the straps themselves carry almost no current in it. The current at the SoC's TopVia2 connections, and its electromigration, is the SoC's to check.
+Each level's own grid (rails, stripes, straps and the vias between them) was checked against the kit's DC current-density limits (technology LEF: 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1, 0.4 mA a cut on Via1 to Via4 and 1.4 mA on TopVia1) at the current of sign-off's IR analysis on the power window at 133 MHz. The worst ratio of current to limit is 0.042 in the tile and 0.127 at the top, both on Metal1 rails, the top's beside the pixel pins' buffers at the south-west corner (``make own-current-density``, run 44). At the scan shift estimate's current the worst ratios are 0.074 in the tile, on a Metal5 strap, and 0.022 at the top, on a Via1 (``make shift-grid``). The cells' and the SRAMs' own pins are the kit's and are not checked. Sign-off's IR model feeds the grid over the whole TopMetal1 straps, so the straps themselves carry almost no current in it. The current at the SoC's TopVia2 connections, and its electromigration, is the SoC's to check.
 
 Routing over the block
 ----------------------
@@ -211,7 +211,7 @@ Fill and density
 
 The block is delivered filled on every layer that it owns. The tile fills Activ, GatPoly and Metal1 to Metal5 inside its outline. The top fills the same layers outside the tiles, and TopMetal1 over its whole outline, the tiles included. TopMetal2 is empty and left to the SoC. Metal fill is held in each level's database and DEF, so the router's check, sign-off's trace and the GDS see the same shapes, and it is streamed on datatype 22. Activ and GatPoly fill is in the GDS alone, in each level's top cell, at least 1.1 um from every instance. The fill distances and their derivation are given in the Kinghorn-VPA specification, section Views and fill.
 
-.. list-table:: Density of each layer with fill, in percent of the area (``make own-density``, run 43)
+.. list-table:: Density of each layer with fill, in percent of the area (``make own-density``, run 44)
    :header-rows: 1
 
    * - layer
@@ -225,58 +225,58 @@ The block is delivered filled on every layer that it owns. The tile fills Activ,
      - 35 to 55
      - 25 to 65
      - 37.32
-     - 38.47
-     - 35.79 to 40.57
+     - 38.39
+     - 35.71 to 40.42
      - 482, 16,029
    * - GatPoly
      - 15 minimum
      -
      - 21.88
-     - 22.02
+     - 22.12
      -
      - 0, 366
    * - Metal1
      - 35 to 60
      - 25 to 75
      - 36.90
-     - 39.02
-     - 36.98 to 42.18
-     - 7,623, 113,840
+     - 39.00
+     - 36.98 to 42.16
+     - 7,623, 115,179
    * - Metal2
      - 35 to 60
      - 25 to 75
      - 35.44
-     - 41.87
-     - 36.41 to 48.98
-     - 15,001, 188,663
+     - 42.19
+     - 36.38 to 49.27
+     - 15,001, 189,559
    * - Metal3
      - 35 to 60
      - 25 to 75
      - 35.39
-     - 43.23
-     - 35.94 to 53.32
-     - 10,224, 137,307
+     - 43.26
+     - 35.83 to 53.52
+     - 10,224, 136,963
    * - Metal4
      - 35 to 60
      - 25 to 75
      - 39.62
-     - 39.60
-     - 31.93 to 48.58
-     - 4,901, 87,432
+     - 39.84
+     - 32.02 to 48.86
+     - 4,901, 88,380
    * - Metal5
      - 35 to 60
      - 25 to 75
      - 39.74
      - 37.55
-     - 32.97 to 41.07
-     - 6,551, 77,912
+     - 33.01 to 41.00
+     - 6,551, 78,053
    * - TopMetal1
      - 25 to 70
      -
      - not filled
-     - 44.46
+     - 44.52
      -
-     - 0, 27,430
+     - 0, 27,493
    * - TopMetal2
      - 25 to 70
      -
@@ -285,9 +285,9 @@ The block is delivered filled on every layer that it owns. The tile fills Activ,
      -
      - none
 
-The kit's density deck (``run_drc.py --density_only``) on release 1.6's top GDS, with the tiles and SRAMs merged, marks only TM2.c, the global TopMetal2 minimum, at 0.00% (run 43). No window of any layer fails. The tile is 420 um wide, narrower than one window, so the deck checks only its global figures, which fail only on TM1.c and TM2.c, the layers that the tile does not own. The tile's windows rest on ``make own-density``, which cuts them to its outline, and which fails a filled layer under its minimum or over its maximum.
+The kit's density deck (``run_drc.py --density_only``) on release 1.6's top GDS, with the tiles and SRAMs merged, marks only TM2.c, the global TopMetal2 minimum, at 0.00% (runs 43 and 44). No window of any layer fails. The tile is 420 um wide, narrower than one window, so the deck checks only its global figures, which fail only on TM1.c and TM2.c, the layers that the tile does not own. The tile's windows rest on ``make own-density``, which cuts them to its outline, and which fails a filled layer under its minimum or over its maximum.
 
-Sign-off's own density check (``[decks] density``) is not set for either level and is not checked. It would judge TopMetal2 on the block alone, which stays empty for the SoC and cannot reach 25% before the SoC's fill. Sign-off's drc runs the fill width and spacing rules (AFil, GFil, MnFil, TM1Fil) and passed on both levels. The top's whole runs leave out the kit's extra rules, as for a release of over 10,000 cells, so a drc run of its own with the extra rules (``make drc-extra-rules``) checks the whole filled top: no marker, in 24 minutes on release 1.6 and in 25 minutes on release 1.5 (runs 40 and 43).
+Sign-off's own density check (``[decks] density``) is not set for either level and is not checked. It would judge TopMetal2 on the block alone, which stays empty for the SoC and cannot reach 25% before the SoC's fill. Sign-off's drc runs the fill width and spacing rules (AFil, GFil, MnFil, TM1Fil) and passed on both levels. The top's whole runs leave out the kit's extra rules, as for a release of over 10,000 cells, so a drc run of its own with the extra rules (``make drc-extra-rules``) checks the whole filled top: no marker, in 24 minutes on release 1.6 and in 25 minutes on release 1.5 (runs 40, 43 and 44).
 
 The SoC's fill must meet the following over the block:
 
@@ -299,7 +299,7 @@ The block's own fill keeps the kit's distances from every wire and a wider one f
 
 Sign-off's extraction leaves fill shapes out (run 28), so sign-off's timing of both levels is without fill, except that the top's run reads the tile's models written with fill. The project's own extraction repeats sign-off's with every fill shape taken as grounded metal, which is an upper bound for floating fill. The hand-off SPEF files and timing models come from it. On it, with the kit's cell library and 5% derates:
 
-.. list-table:: Worst slack with the fill grounded, slow corner setup and fast corner hold, in ns (``make own-fill-timing``, ``make fill-margin``, ``make fill-margin-150``, run 43)
+.. list-table:: Worst slack with the fill grounded, slow corner setup and fast corner hold, in ns (``make own-fill-timing``, ``make fill-margin``, ``make fill-margin-150``, run 44)
    :header-rows: 1
 
    * - timing
@@ -322,30 +322,30 @@ Sign-off's extraction leaves fill shapes out (run 28), so sign-off's timing of b
      - +0.096
    * - top with the tile's models
      - 133 MHz
-     - +1.091
-     - +1.000
-     - beyond +100%
-     - +0.082
+     - +1.220
+     - +1.125
+     - about +65%
+     - +0.084
    * - top with the tile's models
      - 150 MHz
-     - +0.257
-     - +0.166
-     - about +26%
-     - +0.082
+     - +0.386
+     - +0.291
+     - about +24%
+     - +0.084
    * - flat, tiles and top together
      - 133 MHz
-     - +1.135
+     - +1.136
      - +0.952
      - about +63%
-     - +0.082
+     - +0.084
    * - flat, tiles and top together
      - 150 MHz
-     - +0.301
+     - +0.302
      - +0.118
      - +16.6%
-     - +0.082
+     - +0.084
 
-"Lasts to" is the uniform rise of every wire capacitance, fill included, that the setup margin with fill still covers. Hold does not depend on the grade. In the 150 MHz grade the tile's worst path with fill is the op wavefront's input, from ``w_op_in`` to the clock gate of the op register's held fields, on the grade's input budget of 2.95 ns, and the top's is ``pix_valid`` to the pixel input's second register's clock gate, on the pixel stream's 3.4 ns. At 10% more capacitance the flat design's worst is a tile's product register, fed by its weight register. The compute reset's recovery keeps over 1.5 ns at the top and 0.68 ns in the tile in the grade. Shift mode has over 1.8 ns of setup margin at every level and the same hold figures. Sign-off, without fill and on the same library, gives the tile +0.731 and +0.289 ns of setup and +0.098 ns of hold, and the top +1.212 and +0.378 ns and +0.082 ns, at 133 and 150 MHz. Release 1.5 had +0.465 ns with fill in the tile and +0.500 ns at the top and flat at 133 MHz, and +0.081 ns at 10% more capacitance at the top and flat (run 40).
+"Lasts to" is the uniform rise of every wire capacitance, fill included, that the setup margin with fill still covers. Hold does not depend on the grade. In the 150 MHz grade the tile's worst path with fill is the op wavefront's input, from ``w_op_in`` to the clock gate of the op register's held fields, on the grade's input budget of 2.95 ns, and the top's is bank 5's SRAM read into its read data register. At 10% more capacitance the flat design's worst is a tile's product register, fed by its weight register. The compute reset's recovery keeps over 1.5 ns at the top and 0.68 ns in the tile in the grade. Shift mode has over 1.8 ns of setup margin at every level and the same hold figures. Sign-off, without fill and on the same library, gives the tile +0.731 and +0.289 ns of setup and +0.098 ns of hold, and the top +1.248 and +0.414 ns and +0.072 ns, at 133 and 150 MHz. Release 1.5 had +0.465 ns with fill in the tile and +0.500 ns at the top and flat at 133 MHz, and +0.081 ns at 10% more capacitance at the top and flat (run 40).
 
 Clocks
 ------
@@ -354,7 +354,7 @@ Clocks
 
 The port budgets of the Kinghorn-VPA interface count from the mean clock arrival at the block's registers, not from the pin. The SoC therefore balances the block as one sink whose registers lie, on average, the mean insertion delay behind its clock pin. It brings ``clk`` to the pin that much earlier than to the registers of the DMA engine and the post-processor that feed the op and pixel streams and take the result stream, and treats ``pclk`` the same way against its APB master.
 
-.. list-table:: Insertion delay from the clock pin, flat timing of the top and tiles with the fill grounded and 5% derates (``make handoff``, run 43)
+.. list-table:: Insertion delay from the clock pin, flat timing of the top and tiles with the fill grounded and 5% derates (``make handoff``, run 44)
    :header-rows: 1
 
    * - clock
@@ -365,32 +365,32 @@ The port budgets of the Kinghorn-VPA interface count from the mean clock arrival
      - sinks
    * - ``clk``
      - slow
-     - 2.530 ns
-     - 3.118 ns
-     - 2.807 ns
+     - 2.455 ns
+     - 3.032 ns
+     - 2.729 ns
      - 14,401
    * - ``clk``
      - fast
-     - 1.018 ns
-     - 1.335 ns
-     - 1.148 ns
+     - 0.987 ns
+     - 1.303 ns
+     - 1.112 ns
      - 14,401
    * - ``pclk``
      - slow
-     - 0.603 ns
-     - 0.715 ns
-     - 0.660 ns
+     - 0.604 ns
+     - 0.717 ns
+     - 0.663 ns
      - 88
    * - ``pclk``
      - fast
-     - 0.246 ns
+     - 0.247 ns
      - 0.299 ns
-     - 0.274 ns
+     - 0.275 ns
      - 88
 
-The skew over the whole ``clk`` domain, late to early, is 0.625 ns at the slow corner without fill on sign-off's extraction of the top, over the specification's 0.6 ns (own clock check, insertion 3.075 ns), and 0.588 ns with the fill grounded (0.317 ns at the fast corner). Release 1.6 is not signed off at that target: the top's own registers are clocked at 2.898 to 3.075 ns and the tiles' at 2.76 to 2.91 ns, because the balance of the top's leaves on the global routes left the tiles' pins behind, and the item stays open for the next release. An SoC that budgets the block's skew should take 0.63 ns. The insertion delay and the skew do not depend on the grade. The trees keep release 1.5's plan, built for power (Kinghorn-VPA specification, section Clock trees), and the 5% derates take about 0.3 ns of the skew budget. The top's tree is balanced at the tree stage and again on the global routes. The sinks include the 8 SRAM clock pins and the tiles' registers. Each tile's ``clk`` pin drives ``sg13g2_buf_8`` buffers beside it, which drive the tile's tree. The tiles' pins are reached at 1.470 to 1.532 ns at the slow corner without fill, and their registers 1.292 to 1.379 ns after their pins.
+The skew over the whole ``clk`` domain, late to early, is 0.554 ns at the slow corner without fill on sign-off's extraction of the top (own clock check, insertion 2.981 ns), and 0.577 ns with the fill grounded (0.316 ns at the fast corner), within the specification's 0.6 ns. The insertion delay and the skew do not depend on the grade. The trees keep release 1.5's plan, built for power (Kinghorn-VPA specification, section Clock trees), and the 5% derates take about 0.3 ns of the skew budget. The top's tree is balanced at the tree stage and again on the global routes, towards one aim. The sinks include the 8 SRAM clock pins and the tiles' registers. Each tile's ``clk`` pin drives ``sg13g2_buf_8`` buffers beside it, which drive the tile's tree. The tiles' pins are reached at 1.454 to 1.525 ns at the slow corner without fill, and their registers 1.292 to 1.379 ns after their pins. The top's own registers are reached at 2.719 to 2.981 ns. Release 1.6's first layout had a skew of 0.625 ns without fill (run 43), which its second layout, the one delivered, no longer has.
 
-The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver the models with fill give 2.664 and 2.970 ns (slow) and 1.071 and 1.272 ns (fast) on ``clk``, the same as the flat timing with the fill grounded, without derates, within 1 ps. ``pclk`` gives 0.635 and 0.682 ns (slow) in the models and 0.634 and 0.681 ns in the flat timing. The figures are those of run 43.
+The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, without derates. A clock tree tool that reads these arcs can balance the pin from the models alone. At the project's driver the models with fill give 2.584 and 2.888 ns (slow) and 1.039 and 1.241 ns (fast) on ``clk``, the same as the flat timing with the fill grounded, without derates, within 1 ps. ``pclk`` gives 0.636 and 0.683 ns (slow) in the models and in the flat timing. The figures are those of run 44.
 
 Resets
 ------
@@ -451,7 +451,7 @@ The block was closed against the port timing, driver and load of the Kinghorn-VP
 
 Every input presents at most 20 fF, the load that the specification allows on the SoC's side. A ``sg13g2_buf_4`` stands beside each input pin whose wire loaded the driver with more than 10 fF on the global routes, and beside each clock pin over 20 fF, in release 1.6 by the same rule as in release 1.5. The long wires of ``pix_*`` and ``res_ready`` from the south corners up the side strips, up to 272 fF without the buffers, are driven by them inside the block. Release 1.1's ECO had given 98 pins such buffers.
 
-.. list-table:: Largest input capacitance in the models with fill (run 43)
+.. list-table:: Largest input capacitance in the models with fill (run 44)
    :header-rows: 1
 
    * - pins
@@ -463,25 +463,25 @@ Every input presents at most 20 fF, the load that the specification allows on th
      - 6.3 fF
      - 6.3 fF
    * - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``
-     - 16.9 fF
-     - 15.7 fF
-     - 14.6 fF
+     - 17.8 fF
+     - 16.6 fF
+     - 15.4 fF
    * - ``op_*``
-     - 12.5 fF
-     - 11.8 fF
-     - 11.2 fF
-   * - ``pix_*``
-     - 10.7 fF
-     - 10.2 fF
-     - 9.8 fF
-   * - ``apb_*``, ``pclk``, ``presetn``
-     - 14.1 fF
      - 13.0 fF
-     - 11.9 fF
+     - 12.2 fF
+     - 11.6 fF
+   * - ``pix_*``
+     - 10.5 fF
+     - 10.0 fF
+     - 9.6 fF
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - 13.4 fF
+     - 12.3 fF
+     - 11.4 fF
    * - ``res_ready``
-     - 6.2 fF
-     - 6.2 fF
-     - 6.2 fF
+     - 6.5 fF
+     - 6.4 fF
+     - 6.4 fF
 
 The largest are ``scan_in[0]`` and ``apb_sel``, which carried less than the 10 fF limit on the global routes, where the buffers are placed, and have no buffer, and more in the routed layout with its fill. ``clk`` has a buffer beside its pin as the root of its tree, since its wire to the tree carried more than 20 fF.
 
@@ -492,7 +492,7 @@ Each corner's model of both levels is written from the extraction of that corner
 
 ``make handoff`` compares each model with the timing of its own layout on the same corner's parasitics: the top's with the top and its six tiles timed flat, and the tile's with the tile's netlist alone. Both sides get the same clocks, a ``sg13g2_buf_4`` driver on every input, 20 fF on every output, 5% derates, and each port group timed from zero at its clock pin. Setup and hold are what an input needs before and after the clock pin, output figures are clock to output, and insertion runs from the clock pin to every register and SRAM without derates. The top gives 20 figures a corner (the op, pix, res and APB groups and both clocks), the tile 34 (each of its 16 port groups and ``clk``). A figure fails when it differs from the layout's by more than 5% and by more than 5 ps.
 
-Measured on the release 1.6 layout with its fill (run 43), every figure of both levels' models is within 5% or 5 ps of the layout's at every corner, with the clocks of either grade. The top's models agree within 3 ps (the slow ``pix_*`` clock to output, 0.1%) and the tile's within 4 ps (the slow ``w_op_in`` input setup). ``signoff/model_misses`` lists nothing.
+Measured on the release 1.6 layout with its fill (run 44), every figure of both levels' models is within 5% or 5 ps of the layout's at every corner, with the clocks of either grade. The top's models agree within 5 ps (the slow ``pix_*`` clock to output, 0.1%) and the tile's within 4 ps (the slow ``w_op_in`` input setup). ``signoff/model_misses`` lists nothing.
 
 In release 1.2 five of the tile's input setup figures missed by 6 to 7 ps at the typical and fast corners, because the 66 fF wire from the tile's north ``clk`` pin to the root of its tree was lumped into the pin's capacitance in the models. From release 1.3 a buffer beside the pin drives that wire, and the pin carries the buffer's 8 fF input and 1.0 fF of wire.
 

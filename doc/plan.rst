@@ -684,6 +684,8 @@ The skew over the whole domain is the sum of the spreads that the levels leave a
 
 The tile's tree builder leaves up to eleven loads on its root net, where no fanout limit binds it. The loads are grouped by position into groups of at most eight, and each group takes its own ``sg13g2_buf_8`` beside the ``clk`` pin. The top's clock arrivals at the placement's estimate follow those of sign-off's extraction with a correlation of only 0.54, and those on the global routes with 0.976, so the top's own leaves are balanced a second time there. The tiles' latency at 1.15 ns, under the 1.17 to 1.30 ns of the routed tile, makes up for the top's leaves coming out later in sign-off's extraction than at the estimate.
 
+From release 1.6 the balance on the global routes keeps one aim, the latest sink of its first round, through all its rounds, and a leaf that one of its buffers takes more than 0.02 ns past that aim loses the buffer again. Aimed each round at the latest sink of that round, it chased one clock gate that a buffer and the rerouting of its 530 um leaf net had moved 0.37 ns later, added 2,672 buffers and took the top's own registers 0.3 ns past the tiles' (skew 0.625 ns, run 43). With one aim 784 of its buffers stay, and the skew is 0.554 ns (run 44).
+
 The compute reset's last stage drives 5,786 reset pins. From release 1.5 the top's tree builder builds its buffer tree too, after the clock tree: 884 buffers in 6 levels, in place of the placer's tree of up to 25 levels, whose recovery paths had the least margin of the top.
 
 Speed grades
