@@ -8,9 +8,9 @@ Kinghorn-VPA is the pixel-parallel vision and CNN array of a micro-robot navigat
 
 This is release 1.6 of Kinghorn-VPA, which adds a 150 MHz speed grade beside the 133 MHz part, from the same layouts, outlines and pins, with its function unchanged. Both levels are laid out again from release 1.6's sources at the grade's period of 6.666 ns, the tile in release 1.2's outline with its pins and pin order and the top in its outline with release 1.5's pins, each with its spare cells, and both are signed off at 6.666 ns and at the specification's 7.5 ns. The constraints take the grade's period from `CLK_PERIOD`, and the hand-off has constraints for each grade and mode. The compute reset's last stage is copied by region and by tile, each copy with a balanced tree of its own (M1), tie cells are split among their loads (M2), `make fill-keepout` is gone (M3), the grid is checked at the scan shift estimate's current (M4), and each level's configurations share one file of common settings (M5). The equivalence checker proves the tile and the top's own logic equal to release 1.5's at every output in every cycle after a reset of 10 cycles (`make changes-1.6`). REVISION reads 0x00000106.
 
-Release 1.6 is commit 8b8bc1f. In a clean clone with an empty build, the layouts of releases 1.0 to 1.6 were built at commit 0370083, every DEF and GDS of releases 1.5 and 1.6 byte for byte as in the working build, and `make signoff` then ran at commit 5796c05, which changes no layout input. The commits after it change the records, the documents, `signoff/pending` and the idle split of `make power-figures`, and the steps after the own checks were run at 8b8bc1f in the same build. It gave SIGNOFF PASS with the release bars on `vpa_tile` and `vpa_tile.150` (30 checks each, the record included) and on `vpa_top` and `vpa_top.150` (32 checks each, the frozen check against release 1.5's top, the goals, the levels and the record included). The own checks then failed on one target: the skew over the `clk` domain without fill is 0.625 ns on sign-off's extraction of the top, against the specification's 0.6 ns, so release 1.6 is not signed off and `signoff/pending` lists that check with its figure and cause. The other own checks passed, 13 of 14 at 7.5 ns and 3 of 4 in the grade's folder, where the same clock check fails, and `signoff/model_misses` lists nothing. The figures below come from that run (run 43) unless another is named.
+Release 1.6 is commit 7d20c45. Its top is laid out again with a clock balance on the global routes that keeps one aim (run 44), since the first layout of release 1.6 missed the skew target (run 43). In a clean clone with an empty build, the layouts of releases 1.0 to 1.6 were built at commit 4b64ad7, every DEF and GDS of releases 1.5 and 1.6 byte for byte as in the working build, and `make signoff` then ran at commit 7d20c45, which changes no layout input. It gave SIGNOFF PASS with the release bars on `vpa_tile` and `vpa_tile.150` (30 checks each, the record included) and on `vpa_top` and `vpa_top.150` (32 checks each, the frozen check against release 1.5's top, the goals, the levels and the record included), and every own check passed: 14 of 14 at 7.5 ns and 4 of 4 in the grade's folder. `make fill-margin fill-margin-150` and `make handoff` passed in the same build. Nothing is pending, and `signoff/model_misses` lists nothing. The figures below come from that run (run 44) unless another is named. The commits after 7d20c45 change only the records and the documents.
 
-On the window at 133 MHz the block takes 61.31 mW, under the release's goal of 61.52 mW (3% above release 1.5's 59.73 mW), and 68.89 mW at 150 MHz.
+On the window at 133 MHz the block takes 59.79 mW, under the release's goal of 61.52 mW (3% above release 1.5's 59.73 mW), and 67.18 mW at 150 MHz.
 
 Which figures include fill: sign-off's extraction leaves fill shapes out, so sign-off's timing, power and IR figures are without fill, except that the top's sign-off times the tiles through the tile's models written with fill. The own checks `make own-fill-timing`, `make fill-margin` and the hand-off's models and SPEF files repeat sign-off's extraction with every fill shape as grounded metal, an upper bound for floating fill. `make own-flat-timing` and the clock checks are without fill.
 
@@ -18,49 +18,49 @@ The hand-off views are built by `make handoff` into `build/handoff/` and read ba
 
 | target | limit | measured | source |
 |---|---|---|---|
-| compute clock, slow corner, 5% OCV | 7.5 ns, and 6.666 ns in the 150 MHz grade | sign-off without fill: tile +0.731 and +0.289 ns, top +1.212 and +0.378 ns. With the fill grounded: tile +0.702 and +0.219 ns, top +1.091 and +0.257 ns, flat +1.135 and +0.301 ns. At 10% more wire capacitance: tile +0.568 and +0.084 ns, flat +0.952 and +0.118 ns, lasting to about 52% and 15.8% (tile) and about 63% and 16.6% (flat) | run 43 |
-| hold, fast corner | 0 ns | sign-off, without fill: tile +0.098 ns, top +0.082 ns. With fill grounded: tile +0.096 ns, top and flat +0.082 ns | run 43 |
-| shift mode | setup and hold positive | with fill grounded: setup +2.673 ns at the top and flat (+1.839 ns with the grade's bound on the crossings), hold as in the functional mode | run 43 |
-| power on the window, typical corner, without fill | at most 61.52 mW at 133 MHz | 61.31 mW for the block at 133 MHz, each tile 5.411 mW, idle 10.40 mW. 68.89 mW at 150 MHz, each tile 6.092 mW, idle 11.68 mW. Scan shift estimated at 112.1 mW | run 43 |
-| 3x3 convolution, 64 blocks | 700 cycles | 662 cycles (`FIGURE conv3x3_cycles`), KCYCLES as the interface defines it, in both grades | run 43, workload run |
-| LOAD and DRAIN rates | one word per cycle | 1.000 and 1.000 words per cycle, alone with the partner ready | run 43, workload run |
-| cells | about 98,000 | release 1.6: tile 13,028 at synthesis and 15,395 routed, the top's own 15,927 at synthesis and 31,837 routed, six tiles and the top 124,207 routed (fill and antenna diodes apart) | run 43 |
-| insertion delay, with OCV | 4.6 ns | 3.075 ns from the clk pin to any flop, tiles included, without fill, and 3.118 ns with the fill grounded | run 43, own clock check, hand-off |
-| skew, with OCV | 0.6 ns | not met without fill: 0.625 ns over the whole domain on sign-off's extraction of the top (pending). 0.588 ns with the fill grounded | run 43, own clock check, hand-off |
-| tile utilization, aspect | 58%, 2.0 to 2.2:1 | 60.5%, 2.115:1 (420.00 x 888.30 um, 373,086 um2, release 1.2's outline) | run 43, own floorplan check |
-| top utilization, aspect | 52%, about 1.5:1 | 53.4% of the top's own area, 1.49:1 (2747.04 x 1844.64 um, 5,067,300 um2) | run 43, own floorplan check |
+| compute clock, slow corner, 5% OCV | 7.5 ns, and 6.666 ns in the 150 MHz grade | sign-off without fill: tile +0.731 and +0.289 ns, top +1.248 and +0.414 ns. With the fill grounded: tile +0.702 and +0.219 ns, top +1.220 and +0.386 ns, flat +1.136 and +0.302 ns. At 10% more wire capacitance: tile +0.568 and +0.084 ns, flat +0.952 and +0.118 ns, lasting to about 52% and 15.8% (tile) and about 63% and 16.6% (flat) | run 44 |
+| hold, fast corner | 0 ns | sign-off, without fill: tile +0.098 ns, top +0.072 ns. With fill grounded: tile +0.096 ns, top and flat +0.084 ns | run 44 |
+| shift mode | setup and hold positive | with fill grounded: setup +2.653 ns at the top and flat (+1.819 ns with the grade's bound on the crossings), hold as in the functional mode | run 44 |
+| power on the window, typical corner, without fill | at most 61.52 mW at 133 MHz | 59.79 mW for the block at 133 MHz, each tile 5.411 mW, idle 9.59 mW. 67.18 mW at 150 MHz, each tile 6.092 mW, idle 10.77 mW. Scan shift estimated at 111.4 mW | run 44 |
+| 3x3 convolution, 64 blocks | 700 cycles | 662 cycles (`FIGURE conv3x3_cycles`), KCYCLES as the interface defines it, in both grades | run 44, workload run |
+| LOAD and DRAIN rates | one word per cycle | 1.000 and 1.000 words per cycle, alone with the partner ready | run 44, workload run |
+| cells | about 98,000 | release 1.6: tile 13,028 at synthesis and 15,395 routed, the top's own 15,927 at synthesis and 29,077 routed, six tiles and the top 121,447 routed (fill and antenna diodes apart) | run 44 |
+| insertion delay, with OCV | 4.6 ns | 2.981 ns from the clk pin to any flop, tiles included, without fill, and 3.032 ns with the fill grounded | run 44, own clock check, hand-off |
+| skew, with OCV | 0.6 ns | 0.554 ns over the whole domain without fill, on sign-off's extraction of the top, and 0.577 ns with the fill grounded | run 44, own clock check, hand-off |
+| tile utilization, aspect | 58%, 2.0 to 2.2:1 | 60.5%, 2.115:1 (420.00 x 888.30 um, 373,086 um2, release 1.2's outline) | run 44, own floorplan check |
+| top utilization, aspect | 52%, about 1.5:1 | 52.5% of the top's own area, 1.49:1 (2747.04 x 1844.64 um, 5,067,300 um2) | run 44, own floorplan check |
 | channels | 20 um | 19.68 um | run 20, floorplan check |
 | pin alignment | east offsets equal west | every crossing net straight | run 20, floorplan check |
-| hold buffers | under 8% of cell area | tile 0.36%, top 4.76% | run 43, own hold-share check |
-| static IR drop | 3% per rail (tile 1%, top 2%) | on the window at 133 MHz: tile 0.014%, top 0.168% (VDD), both levels added 0.182%. At 150 MHz: tile 0.016%, top 0.188%. In scan shift, estimated: tile 0.114%, top 0.114% (VDD) | run 43, own IR check, `make shift-grid` |
-| grid current density | the kit's DC limits | worst ratio to the limit 0.042 in the tile and 0.124 at the top on the window at 133 MHz, 0.074 and 0.022 in scan shift | run 43, own check, `make shift-grid` |
-| density | the kit's rules, global and per 800 um window | every filled layer within its range at both levels, globally and in every window: the tile's metal layers at 35.39% (Metal3) to 39.74% (Metal5), the top's at 37.55% (Metal5) to 43.23% (Metal3) and TopMetal1 at 44.46%, TopMetal2 empty for the SoC | run 43, own density check |
-| TopMetal2 | none | none in either GDS | run 43, own check |
-| scan | 2 chains a tile, 4 at the top | 16 chains shift through the routed netlists | run 43, own scan check |
-| coverage | 90% of lines and branches | tile 99.4% and 98.9%, top 99.8% and 99.6% | run 43 |
-| mutants | 26 of 30 and 14 of 20 in control | tile 29 and 18, top 27 and 19 | run 43 |
+| hold buffers | under 8% of cell area | tile 0.36%, top 3.85% | run 44, own hold-share check |
+| static IR drop | 3% per rail (tile 1%, top 2%) | on the window at 133 MHz: tile 0.014%, top 0.166% (VDD), both levels added 0.180%. At 150 MHz: tile 0.016%, top 0.186%. In scan shift, estimated: tile 0.114%, top 0.116% (VDD) | run 44, own IR check, `make shift-grid` |
+| grid current density | the kit's DC limits | worst ratio to the limit 0.042 in the tile and 0.127 at the top on the window at 133 MHz, 0.074 and 0.022 in scan shift | run 44, own check, `make shift-grid` |
+| density | the kit's rules, global and per 800 um window | every filled layer within its range at both levels, globally and in every window: the tile's metal layers at 35.39% (Metal3) to 39.74% (Metal5), the top's at 37.55% (Metal5) to 43.26% (Metal3) and TopMetal1 at 44.52%, TopMetal2 empty for the SoC | run 44, own density check |
+| TopMetal2 | none | none in either GDS | run 44, own check |
+| scan | 2 chains a tile, 4 at the top | 16 chains shift through the routed netlists | run 44, own scan check |
+| coverage | 90% of lines and branches | tile 99.4% and 98.9%, top 99.8% and 99.6% | run 44 |
+| mutants | 26 of 30 and 14 of 20 in control | tile 29 and 18, top 27 and 19 | run 44 |
 
 Closed at this release:
-- The 150 MHz grade: both levels closed at 6.666 ns, with SIGNOFF PASS at 6.666 ns and at 7.5 ns from the same layouts and every own check but the skew's passing, with the constraints, budgets and clock plan of the grade in the specification, section Speed grades, and in the integration notes (runs 41 to 43). The whole bench passes at 6.666 ns on the RTL (`make bench-150`), and the power check runs the workload at 6.666 ns on the netlist.
+- The 150 MHz grade: both levels closed at 6.666 ns, with SIGNOFF PASS at 6.666 ns and at 7.5 ns from the same layouts and every own check passing in both grades, with the constraints, budgets and clock plan of the grade in the specification, section Speed grades, and in the integration notes (runs 41 to 44). The whole bench passes at 6.666 ns on the RTL (`make bench-150`), and the power check runs the workload at 6.666 ns on the netlist.
 - M1: the compute reset's last stage is copied for the control units, the kernel pipe, the halo feeder, the weight feed, the result output, each bank and each tile, all loaded from the stage before, with an assertion that they agree. Each copy and the tile's `rst_n` get a balanced tree of their own. The reset's recovery is no longer the worst class of either level (run 42).
 - M2: tie cells are held through the global placement and split by position into groups of at most 8 loads and 40 um across, and `make own-tie-cells` holds every tie cell to the fanout limit within 60 um of its loads with no buffer on a constant net, failing on release 1.5's top (`make own-tie-cells-fails`).
 - M3: `make fill-keepout` and the timing of release 1.1 that only it read are removed. The keep-out lists are kept by hand and stay empty, as the integration notes say.
 - M4: `make shift-grid` gives each level's IR drop and the grid's worst current-density ratio at the scan shift estimate's current, against each level's share and the kit's limits, and fails on a tile over its share (`make shift-grid-fails`).
 - M5: release 1.6's configurations of each level include one file of common settings and hold 10 to 20 lines each.
+- The skew over the `clk` domain: the first layout of release 1.6 missed it (0.625 ns without fill, run 43), because the top's balance on the global routes took the latest sink of each round as its aim, and after its first round one clock gate's registers had moved 0.37 ns later. The balance now keeps the latest sink of its first round as its aim and takes out a buffer that took a leaf past it (`flow/r1.6/route_balance.tcl`): 784 balance buffers where there were 2,672, skew 0.554 ns without fill and 0.577 ns with the fill grounded, and the block's power at 133 MHz 59.79 mW where it was 61.31 mW (run 44).
 
 Open, and listed here as weaknesses:
-- The skew over the `clk` domain without fill is 0.625 ns on sign-off's extraction of the top, over the specification's 0.6 ns (`signoff/pending`), and 0.588 ns with the fill grounded. The top's own leaves were balanced on the global routes towards a latest sink that moved from 2.811 to 2.979 ns between rounds, with 2,672 buffers where release 1.5 took 364, and reached 2.898 to 3.075 ns, while that balance leaves the tiles' pins as the tree stage placed them, so the tiles' registers stayed at 2.76 to 2.91 ns. The next step is a balance on the global routes that takes the tiles' pins along and stops when the latest sink moves, or an ECO that delays the tiles' clock pins, and both levels' sign-off again. The extra buffers also cost the top's clock tree 2.06 mW.
+- The skew keeps 46 ps to the specification's 0.6 ns without fill and 23 ps with the fill grounded. At the layout tool's estimate the top's latest sink is a kernel pipe clock gate on a leaf net of about 530 um, whose delay rose by about 0.24 ns once its global route was made again, for a reason not followed further (run 44).
 - In the 150 MHz grade the margins at 10% more wire capacitance are thin: +0.084 ns in the tile, on the op wavefront's input to the held fields' clock gate, and +0.118 ns flat, lasting to 15.8% and 16.6%.
-- The block's power at 133 MHz, 61.31 mW, is within 0.4% of the release's goal, since the top's setup repair at the grade's higher price of area grew the top's cells by 5%.
 - The tile's utilization is 60.5% against the specification's 58%: its synthesis for 6.666 ns has 373 cells more than release 1.5's in release 1.2's outline.
 - Fill is timed as grounded metal, the upper bound. Floating fill's real effect and crosstalk through it are not analysed.
 - The scan shift power and the grid's figures in scan shift are estimates from a toggle rule, not from patterns, on the layout tool's own source model of the grid.
 - The comparison of releases 1.5 and 1.6 starts after a reset of 10 cycles and does not compare what happens while the reset is held, and it compares the top as a shell whose other units are black boxes.
-- Seven mutants survive while the bars pass (G2): sign-off's mutant runs read the RTL without assertions and simulate a flattened netlist (run 24). Six are release 1.5's. The seventh is new in release 1.6's top: the weight feed's reset copy held at 1, which the bench does not see. The bench is locked, so the better test stands beside it: the comparison with release 1.5 refutes that mutant (`make changes-1.6-fails`, run 43).
+- Seven mutants survive while the bars pass (G2): sign-off's mutant runs read the RTL without assertions and simulate a flattened netlist (run 24). Six are release 1.5's. The seventh is new in release 1.6's top: the weight feed's reset copy held at 1, which the bench does not see. The bench is locked, so the better test stands beside it: the comparison with release 1.5 refutes that mutant (`make changes-1.6-fails`, runs 43 and 44).
 - The bench's checks that look inside the design run only in `make bench-probes`, since sign-off builds the bench without them. Zero-delay simulation cannot show a partial asynchronous clear. The STATUS sweeps do not cover a LOAD or DRAIN beside a kernel, QUEUED while another operation waits, or stalled streams (run 36).
 - The reset-domain check recognizes synchronizers by their structure, sees nothing inside the tiles and SRAMs, and stops at a clock multiplexer. It allows the read response (`u_config.rdata`, `u_config.error`), because the bridge then answers with an error (run 36).
 - After power-up the bridge's request fields are unknown until the first APB access (run 36).
-- The top uses 53.4% of its own area against the specification's 52%, since the outline was frozen before the result output grew (runs 20 and 24).
+- The top uses 52.5% of its own area against the specification's 52% (run 44), in an outline frozen before the result output grew (runs 20 and 24).
 - The top's west side strip is 70 um, not the plan's 40 um, because tile 0's west inputs and the pixel stream share it (run 04).
 - The RTL checks are not full proofs: some compare points of both levels rest on random cycles, and the equivalence checks pass in function mode (scan_en and test_mode at 0, scan outputs not compared).
 - The APB bridge starts a transfer on `apb_sel` and leaves `apb_enable` unread, so it relies on the master keeping to the APB protocol.
