@@ -825,6 +825,7 @@ RELEASE_CHAIN_r1.3 := r1.1 r1.2 r1.3
 RELEASE_CHAIN_r1.4 := r1.1 r1.2 r1.3 r1.4
 RELEASE_CHAIN_r1.5 := r1.1 r1.2 r1.3 r1.4 r1.5
 RELEASE_CHAIN_r1.6 := r1.1 r1.2 r1.3 r1.4 r1.5 r1.6
+RELEASE_CHAIN_r1.7 := r1.1 r1.2 r1.3 r1.4 r1.5 r1.6 r1.7
 # release 1.4 with release 1.5's power window in the bench, for the power
 # baseline on release 1.4's layouts
 RELEASE_CHAIN_r1.4-window := $(RELEASE_CHAIN_r1.4)
