@@ -859,6 +859,7 @@ include flow/r1.3/release.mk
 include flow/r1.4/release.mk
 include flow/r1.5/release.mk
 include flow/r1.6/release.mk
+include flow/r1.7/release.mk
 
 # landing checks
 .PHONY: ci early-tile early-top

@@ -1,0 +1,23 @@
+# release 1.7: the top laid out again for area in its outline, with release
+# 1.6's pins and the tiles among the leaves of the balance on the global
+# routes
+source flow/r1.6/vpa_top.tcl
+source flow/r1.7/route_balance.tcl
+
+# repair on the global routes
+# Release 1.6 repaired setup on the global routes towards 0.9 ns of slack,
+# which the SRAM read paths, at about 0.44 ns, never reach, so the repair
+# spent area on every path under 0.9 ns. Sign-off then read 0.05 ns better
+# than the global routes on the worst path (+0.414 against +0.359 ns). The
+# repair keeps 0.3 ns, as the tile's does.
+set setup_margins {-setup_margin 0.3}
+
+# tie cells
+# The check holds every tie cell within 60 um of its loads, and each tie
+# stands at the middle of its group, so a group may span 90 um.
+set tie_span 90
+
+# tiles in the balance on the global routes, with a buf_8 of about 0.08 ns
+# at a tile's clock pin
+set route_tile_window 0.1
+set route_tile_step 0.08
