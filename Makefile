@@ -15,7 +15,16 @@ export LEVEL ?= vpa_tile
 export BUILD := build/$(patsubst vpa_%,%,$(LEVEL))
 export SDC := constraints/$(LEVEL).flow.sdc
 DESIGN_JSON := $(if $(filter vpa_top,$(LEVEL)),design.json,designs/$(LEVEL).json)
-RTL_FILES ?= $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON))
+
+# Lists of a design description, which may be a release's sources that the
+# build makes. make reads them as it reads this file, before any rule has run,
+# so a missing file gives an empty list and no message. A rule that needs the
+# file makes it in an earlier step, or fails without it.
+json_command = python3 -c 'import functools, json, sys; print(*functools.reduce(dict.get, sys.argv[2:], json.load(open(sys.argv[1]))))' $(1) $(2)
+json_list = $(if $(wildcard $(1)),$(shell $(call json_command,$(1),$(2))))
+design_files = $(call json_list,$(1)/design.json,files)
+bench_files = $(call json_list,$(1)/design.json,bench files)
+RTL_FILES ?= $(call json_list,$(DESIGN_JSON),files)
 
 ifeq ($(LEVEL),vpa_tile)
 RESETS := rst_n
@@ -680,8 +689,7 @@ own-scan-shift-fails:
 	grep -E 'bits came out wrong' $(CHECKS)/cases/scan_cut.log
 
 # no control output unknown after reset, from X, in the RTL and the netlists
-TOP_RTL_FILES := $(shell test -f $(RELEASE_SOURCE)/design.json && \
-  python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(RELEASE_SOURCE)/design.json)
+TOP_RTL_FILES := $(call design_files,$(RELEASE_SOURCE))
 $(CHECKS)/reset_x/rtl.log: $(RELEASE_SOURCE)/design.json $(TOP_RTL_FILES) tb/reset_x_tb.sv
 	mkdir -p $(@D)
 	$(call simulate,reset_x_tb) $(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL_FILES) tb/reset_x_tb.sv > $@.part 2>&1 \
@@ -764,8 +772,6 @@ reset-domains-r1.3: build/top13_fill/final.v
 # 1.3's RTL both runs must fail where its findings say.
 PROBE_TESTS := apb resets
 PROBE_MODELS := $(CELL_MODELS) $(SRAM_MODELS)
-design_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(1)/design.json)
-bench_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(1)/design.json)
 
 # $(call bench_probes,RTL SOURCES,BENCH SOURCES,TEST,LOG)
 define bench_probes

@@ -127,15 +127,19 @@ fill-margin-150:
 
 # The whole bench, every run that sign-off makes, on release 1.6's RTL at
 # the 150 MHz grade's period; sign-off's own bench runs at the first clock's
-# 7.5 ns, and its power check runs the workload at 6.666 ns on the netlist
+# 7.5 ns, and its power check runs the workload at 6.666 ns on the netlist.
+# The file lists are read as the runs start, since make expands the whole
+# recipe before its first step makes the sources.
 .PHONY: bench-150
 bench-150:
 	$(MAKE) release-source RELEASE=r1.6
 	mkdir -p $(GRADE_CHECKS)/bench
-	@python3 -c 'import json; print(*json.load(open("$(R16_SOURCE)/design.json"))["bench"]["plusargs"], sep="\n")' | \
+	@files="$$($(call json_command,$(R16_SOURCE)/design.json,files) && $(call json_command,$(R16_SOURCE)/design.json,bench files))" \
+	  || exit 1; \
+	python3 -c 'import json; print(*json.load(open("$(R16_SOURCE)/design.json"))["bench"]["plusargs"], sep="\n")' | \
 	{ status=0; while read -r plusargs; do \
 	  log=$(GRADE_CHECKS)/bench/$$(echo $$plusargs | tr -d '+' | tr ' =' ',_').log; \
-	  $(call simulate,vpa_tb) $(PROBE_MODELS) $(call design_files,$(R16_SOURCE)) $(call bench_files,$(R16_SOURCE)) $$plusargs \
+	  $(call simulate,vpa_tb) $(PROBE_MODELS) $$files $$plusargs \
 	    +period_ns=$(GRADE_PERIOD) > $$log 2>&1; \
 	  if grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then echo "pass  $$plusargs at $(GRADE_PERIOD) ns"; \
 	  else tail -3 $$log; echo "FAIL  $$plusargs at $(GRADE_PERIOD) ns"; status=1; fi; \
