@@ -752,12 +752,16 @@ own-reset-domains-fails:
 	  --clock clk_a clk_b --static test_mode > $(CHECKS)/cases/reset_domain_tied.txt \
 	  || { cat $(CHECKS)/cases/reset_domain_tied.txt; echo "the reset domain check failed registers without reset"; exit 1; }
 
-# release 1.3's top, whose request fields the APB reset clears
+# Release 1.3's top, whose request fields the APB reset clears. Its netlist
+# is the revision's, which the top's fill copies unchanged.
 .PHONY: reset-domains-r1.3
-reset-domains-r1.3: build/top13_fill/final.v
+reset-domains-r1.3:
+	$(MAKE) release-1.1
+	$(MAKE) tile-1.3
+	$(MAKE) revision-top-1.3
 	mkdir -p $(CHECKS)/cases
-	status=0; $(PYTHON_EXE) scripts/check_reset_domains.py $< --lef $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(SRAM).lef \
-	  build/tile13/vpa_tile.lef --clock clk pclk --static test_mode scan_en --config scripts/check_reset_domains.vpa_top.toml \
+	status=0; $(PYTHON_EXE) scripts/check_reset_domains.py $(TOP13)/final.v --lef $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(SRAM).lef \
+	  $(TILE13)/vpa_tile.lef --clock clk pclk --static test_mode scan_en --config scripts/check_reset_domains.vpa_top.toml \
 	  > $(CHECKS)/cases/reset_domains_r1.3.txt || status=$$?; \
 	if [ $$status -ne 1 ]; then \
 	  cat $(CHECKS)/cases/reset_domains_r1.3.txt; echo "the reset domain check ended with $$status on release 1.3's top, not 1"; exit 1; fi
@@ -889,8 +893,17 @@ early-top:
 # each release's layouts from committed files: 1.0 in build/tile and
 # build/top, 1.1 in build/top_eco, 1.2 in build/tile_fill and build/top_fill,
 # 1.3 in build/tile13_fill and build/top13_fill, 1.4 in build/top14_fill with
-# the tiles of 1.3
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 fill-views-tile
+# the tiles of 1.3, 1.5 in build/tile15_fill and build/top15_fill, 1.6 in
+# build/tile16_fill and build/top16_fill
+.PHONY: releases release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 tile-1.2 fill-views-tile
+releases:
+	$(MAKE) release-1.0
+	$(MAKE) release-1.1
+	$(MAKE) release-1.2
+	$(MAKE) release-1.3
+	$(MAKE) release-1.4
+	$(MAKE) release-1.5
+	$(MAKE) release-1.6
 release-1.0:
 	$(MAKE) LEVEL=vpa_tile gds views
 	$(MAKE) LEVEL=vpa_top gds views
@@ -899,8 +912,7 @@ release-1.1:
 	$(MAKE) eco-top
 release-1.2:
 	$(MAKE) release-source RELEASE=r1.2
-	$(MAKE) LEVEL=vpa_tile gds views
-	$(MAKE) fill-tile
+	$(MAKE) tile-1.2
 	$(MAKE) fill-views-tile TILE_FINAL=build/tile_fill TOP_FINAL=build/top_fill TILE_ROUTED=build/tile CHECKS=build/checks_r1.2
 	$(MAKE) revision-top
 	$(MAKE) fill-top
@@ -914,25 +926,36 @@ release-1.4: release-1.3
 	$(MAKE) top-1.4
 	$(MAKE) fill-top-1.4
 
+# release 1.2's tile, which is release 1.0's with fill
+tile-1.2:
+	$(MAKE) LEVEL=vpa_tile gds views
+	$(MAKE) fill-tile
+
 # the tile's models with its fill, which the top's sign-off reads
 fill-views-tile:
 	$(MAKE) $(foreach corner,$(VIEW_CORNERS),$(TILE_FINAL)/signoff_views/vpa_tile_$(corner).lib)
 
-# every level from a clean checkout to GDS, then sign-off at both periods
-# with the release bars, so that nothing may be open, and the own checks; the
-# tile's [frozen] table compares with release 1.2's tile, the top's with
-# release 1.5's filled top
+# The current release from a clean checkout to GDS, its sign-off at both
+# periods with the release bars, so that nothing may be open, the comparison
+# with the release before and the own checks. Of the earlier releases it
+# builds only the layouts that the [frozen] tables and the comparison read.
+# The failing cases of the revision points and reset domain checks build the
+# tops of releases 1.0 to 1.3 themselves.
+SIGNOFF_RELEASE := 1.6
+SIGNOFF_FROZEN := tile-1.2 release-1.5
+SIGNOFF_CHANGES := changes-1.6 changes-1.6-fails
 .PHONY: signoff handoff drc-extra-rules
-signoff: release-1.4
-	$(MAKE) revision-points-fails reset-domains-r1.3 bench-probes-r1.3 bench-probes-fails bench-probes bench-150
-	$(MAKE) release-1.5
-	$(MAKE) tile-1.6
-	$(MAKE) fill-tile-1.6 fill-views-tile
+signoff:
+	$(MAKE) bench-probes-r1.3 bench-probes-fails bench-probes bench-150
+	$(MAKE) revision-points-fails reset-domains-r1.3
+	$(MAKE) $(SIGNOFF_FROZEN)
+	$(MAKE) tile-$(SIGNOFF_RELEASE)
+	$(MAKE) fill-tile-$(SIGNOFF_RELEASE) fill-views-tile
 	signoff run signoff/vpa_tile.toml --release --out build/signoff/vpa_tile
 	signoff run signoff/vpa_tile.150.toml --release --out build/signoff/vpa_tile.150
-	$(MAKE) top-1.6
-	$(MAKE) tile-changes-1.6 top-changes-1.6 changes-1.6-fails
-	$(MAKE) fill-top-1.6
+	$(MAKE) top-$(SIGNOFF_RELEASE)
+	$(MAKE) $(SIGNOFF_CHANGES)
+	$(MAKE) fill-top-$(SIGNOFF_RELEASE)
 	signoff run signoff/vpa_top.toml --release --out build/signoff/vpa_top
 	signoff run signoff/vpa_top.150.toml --release --out build/signoff/vpa_top.150
 	$(MAKE) own-checks

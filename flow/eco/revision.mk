@@ -20,10 +20,13 @@ revision-top:
 	$(REVISION_MAKE) $(REVISION_TOP)/final.gds
 
 # the point reader fails on a point left open and on a run without an
-# answer, and the stage on a point that no revision bit makes
+# answer, and the stage on a point that no revision bit makes, on release
+# 1.1's routed top and release 1.2's synthesis
 POINTS_BAD := tests/cases/points_bad
 .PHONY: revision-points-fails
 revision-points-fails:
+	$(MAKE) release-1.1
+	$(MAKE) revision-top
 	mkdir -p build/syn
 	if $(PYTHON_EXE) scripts/eco_points.py read --report $(POINTS_BAD)/undecided.json --status 1 \
 	    --netlist $(POINTS_BAD)/new.v --out build/syn/points_undecided.txt > build/syn/points_undecided.log 2>&1; then \
