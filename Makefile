@@ -577,7 +577,7 @@ own-tie-cells:
 	  --distance $(TIE_DISTANCE) || status=1; \
 	exit $$status
 own-tie-cells-fails:
-	$(MAKE) --no-print-directory fill-top-1.5
+	$(MAKE) --no-print-directory top-1.5
 	mkdir -p $(CHECKS)/cases
 	if $(PYTHON_EXE) scripts/check_tie_cells.py --level vpa_top --def build/top15/final.def --fanout $(TIE_FANOUT) \
 	    --distance $(TIE_DISTANCE) > $(CHECKS)/cases/tie_cells_r1.5.txt; then \
