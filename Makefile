@@ -1271,9 +1271,11 @@ handoff-liberty-fails:
 	  cat $(HANDOFF_WORK)/liberty_stale.txt; echo "the Liberty comparison passed a listed figure that does not miss"; exit 1; fi
 	grep -E '^FAIL  1 listed figures do not miss' $(HANDOFF_WORK)/liberty_stale.txt
 
-# views refused on a SPEF that leaves the routed nets bare, and parasitics
-# refused from a sign-off run of another layout
-handoff-signoff-views-fails:
+# Views refused on a SPEF that leaves the routed nets bare, and parasitics
+# refused from a sign-off run of another layout. The second case would pass
+# on a missing report, so sign-off's extraction of release 1.0's tile, which
+# both cases read, is made first.
+handoff-signoff-views-fails: build/signoff/handoff_vpa_tile/report.json
 	rm -rf $(HANDOFF_WORK)/views_bad
 	mkdir -p $(HANDOFF_WORK)/views_bad
 	if LEVEL=vpa_tile BUILD=build/tile SDC=constraints/vpa_tile.flow.sdc MACRO_SLOW_LIBS= MACRO_TYP_LIBS= MACRO_FAST_LIBS= \
