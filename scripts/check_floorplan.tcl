@@ -39,8 +39,8 @@ if {![info exists utilization_rule] || $utilization_rule ne "own"} {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set used [expr {$cell_area / $core_area}]
-  check [expr {abs($used - $utilization) <= $utilization_tolerance}] \
-    [format "utilization %.3f, target %.2f within %.2f" $used $utilization $utilization_tolerance]
+  check [expr {$used <= $utilization && $used >= $utilization - $utilization_tolerance}] \
+    [format "utilization %.3f, target at most %.2f and at least %.2f" $used $utilization [expr {$utilization - $utilization_tolerance}]]
 }
 
 # aspect of the outline

@@ -130,8 +130,9 @@ set first [[lindex $by_x 0] getBBox]
 set last [[lindex $by_x end] getBBox]
 set own_area [expr {[um [$core dx]] * [um [$core dy]] - [um [expr {[$last xMax] - [$first xMin]}]] * [um [$first dy]]}]
 set own_used [expr {$own_cells / $own_area}]
-check [expr {abs($own_used - $utilization) <= $utilization_tolerance}] \
-  [format "utilization over the top's own area %.3f, target %.2f within %.2f" $own_used $utilization $utilization_tolerance]
+check [expr {$own_used <= $utilization && $own_used >= $utilization - $utilization_tolerance}] \
+  [format "utilization over the top's own area %.3f, target at most %.2f and at least %.2f" $own_used $utilization \
+    [expr {$utilization - $utilization_tolerance}]]
 
 # stream pins in the south corners outside the tile row, clk at the tile band
 set sram_bottom [tcl::mathfunc::min {*}[lmap bank $banks {[$bank getBBox] yMin}]]

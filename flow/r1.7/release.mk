@@ -123,3 +123,19 @@ $(AREA)/%.txt: $(foreach stage,$(AREA_STAGES),$(AREA)/%/$(stage).v) build/%/synt
 	  --synth build/$*/synth.v --lef $(AREA_LEFS) --depth $(if $(findstring tile,$*),3,1) \
 	  --core $(AREA_CORE_$(call area_level,$*)) --macros $(AREA_MACROS_$(call area_level,$*)) > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
+
+# The floorplan check holds each level to at most the specification's
+# utilization, and must fail on release 1.6's routed tile and top, which took
+# 60.5% and 52.5%.
+.PHONY: utilization-1.6-fails
+utilization-1.6-fails:
+	$(MAKE) release-1.6
+	mkdir -p $(CHECKS)/cases
+	if LEVEL=vpa_tile DESIGN=$(TILE16)/11_final.odb CHAINS=$(TILE16)/chains.json \
+	    $(call layout_check,scripts/check_floorplan.tcl) > $(CHECKS)/cases/utilization_tile16.txt 2>&1; then \
+	  echo "the floorplan check passed release 1.6's tile"; exit 1; fi
+	grep -E '^FAIL  utilization 0\.605' $(CHECKS)/cases/utilization_tile16.txt
+	if LEVEL=vpa_top DESIGN=$(TOP16_FILL)/11_final.odb CHAINS=$(TOP16_FILL)/chains.json \
+	    $(call layout_check,scripts/check_floorplan.tcl) > $(CHECKS)/cases/utilization_top16.txt 2>&1; then \
+	  echo "the floorplan check passed release 1.6's top"; exit 1; fi
+	grep -E "^FAIL  utilization over the top's own area 0\.525" $(CHECKS)/cases/utilization_top16.txt
