@@ -55,17 +55,17 @@ include tools/tools.mk
 # Release 1.1 is an ECO on the routed release 1.0 top. Release 1.2 changes
 # it in metal alone and fills both levels, release 1.3 builds the tile again,
 # release 1.4 changes the top through its spare cells, release 1.5 lays
-# both levels out again, and release 1.6 lays them out again for the 150 MHz
-# grade. Each release's sources are the frozen ones with its patches
-# applied, in a copy.
-RELEASE := r1.6
+# both levels out again, release 1.6 lays them out again for the 150 MHz
+# grade and release 1.7 lays them out again for area. Each release's sources
+# are the frozen ones with its patches applied, in a copy.
+RELEASE := r1.7
 RELEASE_SOURCE := build/$(RELEASE)
 ECO_SOURCE := build/r1.1
 ECO_TOP := build/top_eco
-TILE_FINAL := build/tile16_fill
-TOP_FINAL := build/top16_fill
-TILE_ROUTED := build/tile16
-TOP_PLACED := build/top16
+TILE_FINAL := build/tile17_fill
+TOP_FINAL := build/top17_fill
+TILE_ROUTED := build/tile17
+TOP_PLACED := build/top17
 FILL_TOP_FROM := build/top_rev
 
 .PHONY: synth-tile place-tile synth-top place-top ci-flow equiv-tile check-floorplan-fails flow-checks-fails
@@ -82,7 +82,7 @@ place-top:
 
 equiv-tile:
 	$(MAKE) release-source
-	$(TILE16_MAKE) equiv
+	$(TILE17_MAKE) equiv
 route-tile:
 	$(MAKE) LEVEL=vpa_tile route
 gds-tile:
@@ -94,7 +94,7 @@ views-tile:
 # and their failures on bad inputs
 ci-flow:
 	$(MAKE) release-source
-	$(TILE16_MAKE) place flow-checks check-floorplan flow-checks-fails check-floorplan-fails
+	$(TILE17_MAKE) place flow-checks check-floorplan flow-checks-fails check-floorplan-fails
 
 synth: $(BUILD)/synth.v
 place: $(BUILD)/7_detail_place.odb
@@ -880,15 +880,15 @@ ci:
 # placed and on its top's synthesis
 early-tile:
 	$(MAKE) release-source
-	$(TILE16_MAKE) place
-	signoff run signoff/vpa_tile.toml --early $(TILE16)/7_detail_place.def --out build/signoff/early_tile
+	$(TILE17_MAKE) place
+	signoff run signoff/vpa_tile.toml --early $(TILE17)/7_detail_place.def --out build/signoff/early_tile
 
 early-top:
 	$(MAKE) release-source
-	$(MAKE) tile-1.6 fill-tile-1.6
+	$(MAKE) tile-1.7 fill-tile-1.7
 	$(MAKE) fill-views-tile
-	$(TOP16_MAKE) synth
-	signoff run signoff/vpa_top.toml --early $(TOP16)/synth.v --out build/signoff/early_top
+	$(TOP17_MAKE) synth
+	signoff run signoff/vpa_top.toml --early $(TOP17)/synth.v --out build/signoff/early_top
 
 # each release's layouts from committed files: 1.0 in build/tile and
 # build/top, 1.1 in build/top_eco, 1.2 in build/tile_fill and build/top_fill,
@@ -904,6 +904,7 @@ releases:
 	$(MAKE) release-1.4
 	$(MAKE) release-1.5
 	$(MAKE) release-1.6
+	$(MAKE) release-1.7
 release-1.0:
 	$(MAKE) LEVEL=vpa_tile gds views
 	$(MAKE) LEVEL=vpa_top gds views
@@ -941,9 +942,9 @@ fill-views-tile:
 # builds only the layouts that the [frozen] tables and the comparison read.
 # The failing cases of the revision points and reset domain checks build the
 # tops of releases 1.0 to 1.3 themselves.
-SIGNOFF_RELEASE := 1.6
-SIGNOFF_FROZEN := tile-1.2 release-1.5
-SIGNOFF_CHANGES := changes-1.6 changes-1.6-fails
+SIGNOFF_RELEASE := 1.7
+SIGNOFF_FROZEN := tile-1.2 release-1.6
+SIGNOFF_CHANGES := changes-1.7 changes-1.7-fails utilization-1.6-fails
 .PHONY: signoff handoff drc-extra-rules
 signoff:
 	$(MAKE) bench-probes-r1.3 bench-probes-fails bench-probes bench-150

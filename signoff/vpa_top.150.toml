@@ -1,12 +1,12 @@
 include = ["signoff/vpa_top.common.toml"]
-# release 1.6's top in the 150 MHz grade (6.666 ns)
+# release 1.7's top in the 150 MHz grade (6.666 ns)
 [vars]
-source = "build/r1.6"
-top = "build/top16"
-top_fill = "build/top16_fill"
-tile_fill = "build/tile16_fill"
+source = "build/r1.7"
+top = "build/top17"
+top_fill = "build/top17_fill"
+tile_fill = "build/tile17_fill"
 tile_run = "build/signoff/vpa_tile.150"
-frozen_top = "build/top15_fill"
+frozen_top = "build/top16_fill"
 period = "6.666"
 
 # the grade's functional period

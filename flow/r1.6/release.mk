@@ -125,18 +125,18 @@ fill-margin-150:
 	$(MAKE) --no-print-directory fill-parasitics
 	$(GRADE_MAKE) fill-margin
 
-# The whole bench, every run that sign-off makes, on release 1.6's RTL at
+# The whole bench, every run that sign-off makes, on the release's RTL at
 # the 150 MHz grade's period; sign-off's own bench runs at the first clock's
 # 7.5 ns, and its power check runs the workload at 6.666 ns on the netlist.
 # The file lists are read as the runs start, since make expands the whole
 # recipe before its first step makes the sources.
 .PHONY: bench-150
 bench-150:
-	$(MAKE) release-source RELEASE=r1.6
+	$(MAKE) release-source
 	mkdir -p $(GRADE_CHECKS)/bench
-	@files="$$($(call json_command,$(R16_SOURCE)/design.json,files) && $(call json_command,$(R16_SOURCE)/design.json,bench files))" \
+	@files="$$($(call json_command,$(RELEASE_SOURCE)/design.json,files) && $(call json_command,$(RELEASE_SOURCE)/design.json,bench files))" \
 	  || exit 1; \
-	python3 -c 'import json; print(*json.load(open("$(R16_SOURCE)/design.json"))["bench"]["plusargs"], sep="\n")' | \
+	python3 -c 'import json; print(*json.load(open("$(RELEASE_SOURCE)/design.json"))["bench"]["plusargs"], sep="\n")' | \
 	{ status=0; while read -r plusargs; do \
 	  log=$(GRADE_CHECKS)/bench/$$(echo $$plusargs | tr -d '+' | tr ' =' ',_').log; \
 	  $(call simulate,vpa_tb) $(PROBE_MODELS) $$files $$plusargs \
