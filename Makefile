@@ -941,7 +941,8 @@ fill-views-tile:
 # with the release before and the own checks. Of the earlier releases it
 # builds only the layouts that the [frozen] tables and the comparison read.
 # The failing cases of the revision points and reset domain checks build the
-# tops of releases 1.0 to 1.3 themselves.
+# tops of releases 1.0 to 1.3 themselves. The own checks run last, so that a
+# miss in them, which signoff/pending lists, leaves every figure made.
 SIGNOFF_RELEASE := 1.7
 SIGNOFF_FROZEN := tile-1.2 release-1.6
 SIGNOFF_CHANGES := changes-1.7 changes-1.7-fails utilization-1.6-fails
@@ -959,9 +960,9 @@ signoff:
 	$(MAKE) fill-top-$(SIGNOFF_RELEASE)
 	signoff run signoff/vpa_top.toml --release --out build/signoff/vpa_top
 	signoff run signoff/vpa_top.150.toml --release --out build/signoff/vpa_top.150
-	$(MAKE) own-checks
 	$(MAKE) own-checks-150
 	$(MAKE) power-figures power-figures-150 tree-power shift-grid
+	$(MAKE) own-checks
 
 # the kit's extra rules on the whole filled tile and top, which their
 # sign-off leaves out as a release of over 10,000 cells does; they run on
