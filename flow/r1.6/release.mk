@@ -35,7 +35,7 @@ top-1.6:
 	$(MAKE) release-source RELEASE=r1.6
 	$(MAKE) tile-1.6
 	$(MAKE) fill-tile-1.6
-	$(MAKE) fill-views-tile TILE_FINAL=$(TILE16_FILL) TILE_ROUTED=$(TILE16)
+	$(MAKE) fill-views-tile TILE_FINAL=$(TILE16_FILL) TILE_ROUTED=$(TILE16) CHECKS=build/checks_r1.6
 	$(TOP16_MAKE) gds views
 
 TOP16_FILL_MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE16_FILL)/vpa_tile.lef
