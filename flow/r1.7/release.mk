@@ -18,7 +18,7 @@ tile-1.7:
 	$(MAKE) release-source RELEASE=r1.7
 	$(TILE17_MAKE) gds views
 
-$(eval $(call fill_level,tile17_fill,vpa_tile,$(TILE17),,,flow/r1.3/fill.toml))
+$(eval $(call fill_level,tile17_fill,vpa_tile,$(TILE17),,,flow/r1.7/fill.toml))
 fill-tile-1.7: $(TILE17_FILL)/final.gds
 
 # the top reads the filled tile's models, as its sign-off does
