@@ -181,11 +181,21 @@ def fill_layer(name, distance, drawn, metal, keep, timing):
     if held_layer(name):
         area -= held.sized(d)
     free = area - metal.sized(d) - keep - timing
+    horizontal = rule["direction"] == "horizontal"
     boxes = pack(free, microns(rule["width"][0]), microns(rule["width"][1]), microns(rule["space"]),
-                 rule["direction"] == "horizontal", microns(settings["grid"]))
+                 horizontal, microns(settings["grid"]))
     fill = db.Region()
     for box in boxes:
         fill.insert(box)
+
+    # a second pass across the layer's direction, in what the channels left
+    if rule.get("across", False):
+        rest = free - fill.sized(microns(rule["space"]))
+        across = pack(rest, microns(rule["width"][0]), microns(rule["width"][1]), microns(rule["space"]),
+                      not horizontal, microns(settings["grid"]))
+        for box in across:
+            fill.insert(box)
+        boxes += across
     density = (drawn & die).merged().area() / die_area
     return boxes, density, fill.area() / die_area
 
