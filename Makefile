@@ -894,7 +894,8 @@ early-top:
 # build/top, 1.1 in build/top_eco, 1.2 in build/tile_fill and build/top_fill,
 # 1.3 in build/tile13_fill and build/top13_fill, 1.4 in build/top14_fill with
 # the tiles of 1.3, 1.5 in build/tile15_fill and build/top15_fill, 1.6 in
-# build/tile16_fill and build/top16_fill
+# build/tile16_fill and build/top16_fill, 1.7 in build/tile17_fill and
+# build/top17_fill
 .PHONY: releases release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 tile-1.2 fill-views-tile
 releases:
 	$(MAKE) release-1.0
@@ -1049,7 +1050,7 @@ HANDOFF_MODES := func shift func_150 shift_150
 .PHONY: handoff-views handoff-fails handoff-lef-fails handoff-sdc-fails handoff-liberty-fails handoff-signoff-views-fails
 
 # every view of both filled levels
-handoff: release-1.6
+handoff: release-1.7
 	$(MAKE) fill-views
 	$(MAKE) handoff-fails
 	$(MAKE) handoff-views
