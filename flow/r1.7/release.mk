@@ -26,7 +26,7 @@ TOP17_MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE17)/vpa_tile.lef
 TOP17_MAKE = $(MAKE) LEVEL=vpa_top BUILD=$(TOP17) CLK_PERIOD=$(GRADE_PERIOD) ECO= FROZEN= REVISION_FROM= SPARES_FROM= \
   DESIGN_JSON=$(R17_SOURCE)/design.json RELEASE_SETTINGS=flow/r1.7/vpa_top.tcl \
   RELEASE_READS="flow/eco/settings.tcl flow/r1.5/vpa_top.tcl flow/r1.6/vpa_top.tcl flow/r1.6/reset_tree.tcl flow/r1.6/ties.tcl \
-    flow/r1.6/route_balance.tcl flow/r1.6/vpa_top.pins flow/r1.7/route_balance.tcl" \
+    flow/r1.6/route_balance.tcl flow/r1.6/vpa_top.pins flow/r1.7/route_balance.tcl flow/r1.7/ties.tcl" \
   MACRO_LEFS="$(TOP17_MACRO_LEFS)" \
   MACRO_SLOW_LIBS="$(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE17_FILL)/signoff_views/vpa_tile_slow.lib" \
   MACRO_FAST_LIBS="$(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE17_FILL)/signoff_views/vpa_tile_fast.lib" \

@@ -3,6 +3,7 @@
 # routes
 source flow/r1.6/vpa_top.tcl
 source flow/r1.7/route_balance.tcl
+source flow/r1.7/ties.tcl
 
 # repair on the global routes
 # Release 1.6 repaired setup on the global routes towards 0.9 ns of slack,
@@ -21,3 +22,14 @@ set tie_span 90
 # at a tile's clock pin
 set route_tile_window 0.1
 set route_tile_step 0.08
+
+# tie loads that the groups left beyond the tie check's 60 um, with room
+# for legalization
+rename after_global_route balance_on_routes
+proc after_global_route {} {
+  balance_on_routes
+  global_route -start_incremental
+  reach_ties 50
+  detailed_placement
+  global_route -end_incremental
+}
