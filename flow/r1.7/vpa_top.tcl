@@ -23,11 +23,24 @@ set tie_span 90
 set route_tile_window 0.1
 set route_tile_step 0.08
 
+# The tree stage takes the tiles' registers 1.15 ns after their pins, early
+# against the flat timing's 1.29 to 1.38 ns, to make up for the top's own
+# leaves coming out later on sign-off's wires than at the placement's
+# estimate. The global routes follow sign-off's wires closely, so their
+# balance takes the tiles at 1.33 ns. At 1.15 ns it clocked the tiles' registers
+# after the top's own, and with the fill grounded in the 150 MHz grade the op
+# stream's inputs then failed by 0.084 ns against budgets that count from the
+# mean arrival of every register.
+set route_tile_latency 1.33
+
 # tie loads that the groups left beyond the tie check's 60 um, with room
 # for legalization
 rename after_global_route balance_on_routes
 proc after_global_route {} {
+  set tree_latency $::tile_latency
+  set ::tile_latency $::route_tile_latency
   balance_on_routes
+  set ::tile_latency $tree_latency
   global_route -start_incremental
   reach_ties 50
   detailed_placement
