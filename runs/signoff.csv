@@ -72,16 +72,16 @@ vpa_top.150,bench_strip32_cycles,330
 vpa_top.150,bench_strip64_cycles,1051
 vpa_top.150,bench_window_from_ns,67518.2
 vpa_top.150,bench_window_to_ns,91567.5
-vpa_top.150,cell_area_um2,652484
+vpa_top.150,cell_area_um2,645222
 vpa_top.150,core_area_um2,4.99064e+06
 vpa_top.150,die_area_um2,5.0673e+06
 vpa_top.150,excepted_endpoints,1482
 vpa_top.150,exceptions,10
-vpa_top.150,hold_slack_ns,0.071988
+vpa_top.150,hold_slack_ns,0.087074
 vpa_top.150,max_delays_ns,11.666
 vpa_top.150,period_ns,6.666
-vpa_top.150,power_mw,67.1779
-vpa_top.150,setup_slack_ns,0.413837
-vpa_top.150,synth_cells,15927
+vpa_top.150,power_mw,67.129
+vpa_top.150,setup_slack_ns,0.078059
+vpa_top.150,synth_cells,15945
 vpa_top.150,timed_endpoints,37935
-vpa_top.150,wire_length_um,3.78107e+06
+vpa_top.150,wire_length_um,3.81184e+06
