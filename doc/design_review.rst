@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who worked concrete cases through it. The first round gave findings R1 to R13. A second round, from the requirements and the plan alone, gave cases S1 to S5. The signed-off design, read again at RTL freeze from its records, constraints and layouts, gave findings F1 to F3. Release 1.0, read again from its records and views, gave findings G1 to G4, which release 1.1 answers. Release 1.1, read again the same way, gave findings H1 to H3, which release 1.2 answers but for H2. Release 1.2, rebuilt from a clean checkout and read again, gave findings J1 to J3, which release 1.3 answers together with H2. Release 1.3's sources, read against the interface and the specification, and its records gave findings K1 to K5, which release 1.4 answers. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose covering test or run has not yet passed says so.
+The plan was reviewed before design work by reviewers who worked concrete cases through it. The first round gave findings R1 to R13. A second round, from the requirements and the plan alone, gave cases S1 to S5. The signed-off design, read again at RTL freeze from its records, constraints and layouts, gave findings F1 to F3. Release 1.0, read again from its records and views, gave findings G1 to G4, which release 1.1 answers. Release 1.1, read again the same way, gave findings H1 to H3, which release 1.2 answers but for H2. Release 1.2, rebuilt from a clean checkout and read again, gave findings J1 to J3, which release 1.3 answers together with H2. Release 1.3's sources, read against the interface and the specification, and its records gave findings K1 to K5, which release 1.4 answers. Release 1.6, rebuilt from a clean checkout and read again, gave findings N1 to N5, which release 1.7 answers but for the utilization of N2, the skew's aims of N1 and the flat margin of N3. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose covering test or run has not yet passed says so.
 
 The testbench runs are named by their ``+test`` plusarg. The run records are in ``runs/``.
 
@@ -244,3 +244,28 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
      - minor
      - Release 1.6's configurations of each level include one file of common settings (``signoff/vpa_tile.common.toml``, ``signoff/vpa_top.common.toml``) and the tile's port budgets of its grade, and hold only the release's folders, the period, the power window and the goals, 10 to 20 lines each. Earlier releases' configurations stay as released.
      - every configuration of release 1.6 in ``make signoff`` (run 43)
+   * - N1
+     - The skew over the ``clk`` domain kept 46 ps to the specification's 0.6 ns without fill and 23 ps with the fill grounded (0.554 and 0.577 ns, run 44). The top's latest sink was a kernel pipe clock gate 527 um from its leaf buffer, though the clusters are set to 200 um, and its arrival rose by 0.24 ns once its global route was made again.
+     - moderate
+     - The tree builder groups clock gates by the delay behind them and hung that gate on a leaf across an SRAM stack, and after the balance took its buffer out again the net was routed round the stack, 2,506 um against 608 um between the pins (run 46). Moving far sinks to nets within reach made the balance worse on release 1.7's placements, so release 1.7 keeps the builder's clusters. Its balance on the global routes takes the tiles' pins among its leaves, where before it moved only the top's own, so that the tiles' registers, which came out up to 0.5 ns early, meet the top's. 17 leaf drivers still have a load beyond 200 um, and the skew is 0.532 ns without fill and 0.630 ns with the fill grounded, over the aims of 0.50 and 0.55 ns and, with fill, over the specification's 0.6 ns (run 46). Open.
+     - own clock check at both periods, ``make handoff`` (run 46)
+   * - N2
+     - The specification's utilization is 58% for the tile and 52% for the top. Release 1.6 measured 60.5% and 52.5%, and the floorplan check passed any utilization within 0.05 of the target.
+     - moderate
+     - The floorplan check holds each level to at most its target and fails on release 1.6's routed levels. Release 1.7's ALU and write-back test saturation on a prefix of the bits that differ from the sign in place of wide shifts, the top repairs setup on the global routes to 0.3 ns in place of 0.9 ns, and tie groups span up to 90 um. The tile comes to 58.95% and the top to 52.19%, both still over, and the specification's area budget by class shows where (the plan, section Area budget).
+     - ``make own-floorplan``, ``make utilization-1.6-fails``, ``make area-classes`` (runs 45 and 46); open, listed in ``signoff/pending``
+   * - N3
+     - In the 150 MHz grade the margins at 10% more wire capacitance were +0.084 ns in the tile, from ``w_op_in`` to the held fields' clock gate, and +0.118 ns flat.
+     - minor
+     - The held fields' clock gate is clocked 0.9 ns before its registers, and its enable came through a single-strength input buffer on 106 fF. Release 1.7's layout keeps 0.2 ns more setup on that gate.
+     - ``make fill-margin-150`` (run 46): the tile keeps +0.214 ns at 10% more wire capacitance. The flat design and the top fail there (-0.160 and -0.125 ns) on the op stream's inputs, whose registers a later clock tree reaches; open
+   * - N4
+     - A clean ``make signoff`` printed Python tracebacks for release sources that the build had not yet made, because the Makefile read their file lists as it was parsed.
+     - minor
+     - The file lists are read through one reader that gives an empty list, silently, while the file does not exist, and ``make bench-150`` reads them as its runs start.
+     - ``make -n signoff`` and ``make release-source`` from an empty build print no traceback (run 46)
+   * - N5
+     - From an empty build, ``make signoff`` built releases 1.0 to 1.5 before release 1.6 (114 minutes).
+     - minor
+     - ``make signoff`` builds the current release and of the earlier ones only what its checks read: release 1.2's filled tile and release 1.6's filled top for the frozen tables, release 1.6's tile for the comparison and the utilization case, and the tops of releases 1.0 to 1.3 that the revision point and reset domain cases read. ``make releases`` builds releases 1.0 to 1.7.
+     - ``make signoff`` and ``make releases`` from an empty build (run 46)

@@ -444,7 +444,7 @@ Synthesis comes to 10% under the planned 98,000, because a tile maps to 12,104 c
 
 Release 1.3 builds the tile again with the control copies, a synthesis derate of 20% and 108 spare cells: 12,653 cells at synthesis, 14,167 placed and 14,843 routed with 5 antenna diodes, which brings the routed total of six tiles and the top, with release 1.1's ECO, to 121,083, antenna diodes apart. Its outline is release 1.2's.
 
-Release 1.5 lays both levels out again from its sources. Counted from the final layouts, with fill cells, antenna diodes, tiles and SRAMs apart, the tile has 12,655 cells at synthesis and 15,069 routed, with no antenna diode, and the top's own logic 15,881 at synthesis and 32,758 routed, with 1,321 antenna diodes, so six tiles and the top come to 123,172. Release 1.4's layouts give 14,859 a tile and 32,025 at the top by the same count, 121,179 in all.
+Release 1.5 lays both levels out again from its sources. Counted from the final layouts, with fill cells, antenna diodes, tiles and SRAMs apart, the tile has 12,655 cells at synthesis and 15,069 routed, with no antenna diode, and the top's own logic 15,881 at synthesis and 32,758 routed, with 1,321 antenna diodes, so six tiles and the top come to 123,172. Release 1.4's layouts give 14,859 a tile and 32,025 at the top by the same count, 121,179 in all. By the same count release 1.6 has 13,028 cells in the tile at synthesis and 15,395 routed, and 15,927 and 29,077 at the top, 121,447 in all (run 44), and release 1.7 12,249 and 14,788 in the tile and 15,945 and 28,431 at the top, with 1 and 1,320 antenna diodes, 117,159 in all (run 46). Release 1.7's ALU and write-back test a saturating shift on a prefix of the bits that differ from the sign, in place of wide shifts, and its ALU adds and subtracts on one adder, which takes 779 cells off each tile's synthesis.
 
 Release 1.1 changes the top by an ECO on the routed release 1.0 layout, so the counts above stay those of release 1.0. The tiles do not change. The functional patch of the REVISION register replaces the read data cones of 17 registers and removes 182 cells of the old cones (1,733 um2). The ECO adds the cells below to the top's own logic.
 
@@ -475,6 +475,108 @@ Release 1.1 changes the top by an ECO on the routed release 1.0 layout, so the c
    * - all
      - 585
      - 6,670 um2
+
+Area budget
+-----------
+
+The specification's utilization counts every standard cell, fill and decap cells apart, and at the top the SRAMs, over the core, and at the top over the core less the tile row. It allows the tile 209,645 um2 of cells in its 361,456 um2 core, and the top 640,207 um2 of its own cells beside the SRAMs' 745,444 um2 in its own area of 2,664,713 um2. The budget below shares that out by class. The registers with their scan flops, the clock gates and the spare cells are set by the function, full scan and the spare pools. The other classes are what synthesis and layout add, at sizes that release 1.6's layouts showed to be needed (run 45). Logic counts at its synthesized size with what repair rebuilt or upsized.
+
+.. list-table:: Area budget by class, um2 (release 1.6 from run 45, release 1.7 from run 46)
+   :header-rows: 1
+
+   * - class
+     - tile: budget
+     - release 1.6
+     - release 1.7
+     - top: budget
+     - release 1.6
+     - release 1.7
+   * - registers and their scan flops
+     - 84,600
+     - 84,587
+     - 84,587
+     - 412,100
+     - 412,077
+     - 412,077
+   * - logic, rebuilt and upsized
+     - 99,400
+     - 108,176
+     - 101,654
+     - 84,000
+     - 86,071
+     - 87,097
+   * - clock gates
+     - 1,974
+     - 1,974
+     - 1,974
+     - 10,765
+     - 10,765
+     - 10,765
+   * - clock tree with its balance
+     - 4,000
+     - 3,972
+     - 3,861
+     - 32,000
+     - 35,698
+     - 33,884
+   * - reset trees
+     - 2,000
+     - 2,266
+     - 1,885
+     - 7,000
+     - 7,659
+     - 7,122
+   * - port buffers
+     - 4,200
+     - 4,155
+     - 4,280
+     - 2,300
+     - 2,313
+     - 1,996
+   * - repair buffers
+     - 10,000
+     - 10,505
+     - 10,886
+     - 50,000
+     - 56,281
+     - 48,230
+   * - hold cells
+     - 2,000
+     - 1,671
+     - 2,498
+     - 27,000
+     - 25,917
+     - 29,558
+   * - tie cells
+     - 0
+     - 0
+     - 0
+     - 4,500
+     - 5,973
+     - 4,768
+   * - spares and antenna diodes
+     - 1,470
+     - 1,468
+     - 1,462
+     - 9,730
+     - 9,731
+     - 9,725
+   * - all
+     - 209,644
+     - 218,775
+     - 213,089
+     - 639,395
+     - 652,484
+     - 645,222
+   * - utilization
+     - 58.0%
+     - 60.5%
+     - 58.95%
+     - 52.0%
+     - 52.46%
+     - 52.19%
+
+In release 1.7 the tile's logic comes to 2,250 um2 over its budget, in the multiplier and accumulator that the 150 MHz grade sizes for speed, and its hold and repair buffers to 1,400 um2 over. The top's logic comes to 3,100 um2 over, its hold cells to 2,600 um2 and its clock tree to 1,900 um2, in front of the SRAMs' data inputs and on the op and pixel stream inputs, whose registers a clock tree 0.38 ns later than release 1.6's reaches with more on-chip variation.
 
 Revisions and spare cells
 -------------------------
@@ -684,7 +786,7 @@ The skew over the whole domain is the sum of the spreads that the levels leave a
 
 The tile's tree builder leaves up to eleven loads on its root net, where no fanout limit binds it. The loads are grouped by position into groups of at most eight, and each group takes its own ``sg13g2_buf_8`` beside the ``clk`` pin. The top's clock arrivals at the placement's estimate follow those of sign-off's extraction with a correlation of only 0.54, and those on the global routes with 0.976, so the top's own leaves are balanced a second time there. The tiles' latency at 1.15 ns, under the 1.17 to 1.30 ns of the routed tile, makes up for the top's leaves coming out later in sign-off's extraction than at the estimate.
 
-From release 1.6 the balance on the global routes keeps one aim, the latest sink of its first round, through all its rounds, and a leaf that one of its buffers takes more than 0.02 ns past that aim loses the buffer again. Aimed each round at the latest sink of that round, it chased one clock gate that a buffer and the rerouting of its 530 um leaf net had moved 0.37 ns later, added 2,672 buffers and took the top's own registers 0.3 ns past the tiles' (skew 0.625 ns, run 43). With one aim 784 of its buffers stay, and the skew is 0.554 ns (run 44).
+From release 1.6 the balance on the global routes keeps one aim, the latest sink of its first round, through all its rounds, and a leaf that one of its buffers takes more than 0.02 ns past that aim loses the buffer again. Aimed each round at the latest sink of that round, it chased one clock gate that a buffer and the rerouting of its 530 um leaf net had moved 0.37 ns later, added 2,672 buffers and took the top's own registers 0.3 ns past the tiles' (skew 0.625 ns, run 43). With one aim 784 of its buffers stay, and the skew is 0.554 ns (run 44). From release 1.7 it takes the tiles' pins among its leaves, with the tiles' registers 1.33 ns after their pins, as flat timing gives them, where the tree stage takes 1.15 ns: with release 1.7's tile the tiles came out 0.1 to 0.5 ns before the top's own registers, which the balance on its own leaves alone chased with 3,247 buffers. A tile more than 0.1 ns before the aim takes a ``sg13g2_buf_8`` in front of its pin. Release 1.7's tree reaches the top's own registers at 3.17 to 3.33 ns, 0.35 to 0.45 ns later than release 1.6's, and its skew is 0.532 ns without fill and 0.630 ns with the fill grounded (run 46). The tree builder groups the top's clock gates by the delay behind them rather than by place, and 17 leaf drivers of release 1.7's top have a load more than 200 um away.
 
 The compute reset's last stage drives 5,786 reset pins. From release 1.5 the top's tree builder builds its buffer tree too, after the clock tree: 884 buffers in 6 levels, in place of the placer's tree of up to 25 levels, whose recovery paths had the least margin of the top.
 
@@ -813,6 +915,6 @@ A fill shape adds capacitance to the wires beside, above and below it, and in re
      - 3.0
      - top only, 44.49%
 
-Metal2 and Metal3 keep only the kit's minimum of 0.42 um (MnFil.c), because at 0.5 um the tile falls under 35% on both. Fill also keeps 1.0 um from clock nets on their own layer and leaves the layers directly above and below them unfilled within that distance, to hold the skew against uneven fill. Metal3 takes no such distance, because the tile's Metal3 reaches 35% only with fill at 0.42 um from every wire. Nets that the timing with fill finds near failing can be given the same distance in ``flow/fill/LEVEL.keepout``; no path needed it. Fill is never thinned below a density minimum to save a path.
+Metal2 and Metal3 keep only the kit's minimum of 0.42 um (MnFil.c), because at 0.5 um the tile falls under 35% on both. Fill also keeps 1.0 um from clock nets on their own layer and leaves the layers directly above and below them unfilled within that distance, to hold the skew against uneven fill. Metal3 takes no such distance, because the tile's Metal3 reaches 35% only with fill at 0.42 um from every wire. Nets that the timing with fill finds near failing can be given the same distance in ``flow/fill/LEVEL.keepout``; no path needed it. Fill is never thinned below a density minimum to save a path. Release 1.7's tile draws less Metal3, and its channels of Metal3 fill at 0.42 um left 34.93% of the die, so its Metal3 fill takes a second pass across the layer's direction in what the channels leave, within the same rules, for 35.08% (``flow/r1.7/fill.toml``, run 46).
 
 Sign-off's extraction leaves fill out, so the project extracts each level again with every fill shape taken as grounded metal, which bounds the capacitance of floating fill from above. Both levels and the flat design are timed on that extraction, and each level's Liberty models are written from it, one corner a session: the slow model at maximum RC, the typical at typical RC and the fast at minimum RC. The top's sign-off times the tiles through the tile's models so written. Release 1.1's ECO read the tile's models written from sign-off's extraction without fill, and is rebuilt with them unchanged.

@@ -447,3 +447,24 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (router and deck)
      - tile 218,775 (60.5%); top 652,484 (52.5%)
      - 7d20c45
+   * - :doc:`45_area_baseline_1_7`
+     - both
+     - release 1.6's layouts read again
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release 1.6 by class at each stage: tile 218,775 (60.5%); top 652,484 (52.5%)
+     - 94e520d
+   * - :doc:`46_release_1_7`
+     - both
+     - release 1.7 for area: the ALU and write-back on a prefix test of their saturation, the top's repair margin, tie groups and tiles in the balance on the global routes, the tile's Metal3 fill in two passes; SIGNOFF PASS on both levels in both grades, the own checks passing but for utilization
+     - at 7.5 ns: tile +0.728, top +0.912; at 6.666 ns: tile +0.444, top +0.078; own with fill grounded at 6.666 ns: tile +0.372, flat +0.010
+     - 0
+     - tile +0.086, top +0.087; own with fill grounded: flat +0.088
+     - not judged
+     - 0 (router and deck)
+     - tile 213,089 (58.95%); top 645,222 (52.19%)
+     - @COMMIT@
+
