@@ -30,13 +30,13 @@ Layout adds little that the library's rules and the flow's margins do not ask fo
      - 218,477 um2
      - +0.449 ns
    * - release 1.7's ALU and write-back (``eco/r1.7/03_unit_area.patch``)
-     - 213,143 um2 (59.0%)
-     - +0.491 ns
+     - 213,089 um2 (58.95%)
+     - +0.497 ns
    * - the same with the operand selects and register file port B decoded a cycle ahead
      - 211,984 um2 (58.6%)
      - +0.498 ns
 
-Run 45 points at the ALU and the write-back. The write-back shifts the 41-bit accumulator right by up to 63 places and tests the upper 25 bits of the result for saturation, and the ALU shifts a 16-bit operand left into 31 bits to test its saturation. In release 1.7 both test whether every bit that the shift moves through the sign equals the sign, from a prefix OR of the bits that differ from it, and the ALU adds and subtracts on one 17-bit adder. Each unit, synthesized alone, is proved equal to release 1.6's register by register, and the whole tile's synthesis netlist is proved equal to release 1.6's at every output in every cycle after a reset (``make changes-1.7``). The change saves 5,600 um2 at global route. Decoding the operand selects and port B's address a cycle ahead saved 1,200 um2 more and 0.13 ns on the product path at placement, but the equivalence checker left that tile undecided within its budget of 1,800 s (6,652 compare points), so release 1.7 does not take it.
+Run 45 points at the ALU and the write-back. The write-back shifts the 41-bit accumulator right by up to 63 places and tests the upper 25 bits of the result for saturation, and the ALU shifts a 16-bit operand left into 31 bits to test its saturation. In release 1.7 both test whether every bit that the shift moves through the sign equals the sign, from a prefix OR of the bits that differ from it, and the ALU adds and subtracts on one 17-bit adder. Each unit, synthesized alone, is proved equal to release 1.6's register by register, and the whole tile's synthesis netlist is proved equal to release 1.6's at every output in every cycle after a reset (``make changes-1.7``). The change saves 5,700 um2 at global route. Decoding the operand selects and port B's address a cycle ahead saved 1,200 um2 more and 0.13 ns on the product path at placement, but the equivalence checker left that tile undecided within its budget of 1,800 s (6,652 compare points), so release 1.7 does not take it.
 
 The held fields' clock gate is clocked about 0.9 ns before its registers, and its enable comes from ``w_op_in`` through a single-strength input buffer on 106 fF. At 10% more wire capacitance in the grade that path kept +0.084 ns in release 1.6. Release 1.7's layout constraints keep 0.2 ns more setup on that gate, through a clock uncertainty on its clock pin, since the gate's own check is the library's.
 
@@ -104,7 +104,21 @@ The runs
 
 The tile's layout was recorded with ``--record`` in both grades and the top's in both grades (``runs/signoff.csv``), each SIGNOFF PASS. The top's records are of its final layout, after two earlier top layouts of this release had been taken through the top's sign-off and dropped: one on the tile with the illegal Metal3 fill, and one that took the tiles at 1.15 ns in the balance on the global routes.
 
-@CLEAN@
+In a clean clone with an empty build and an empty ``HOME``, ``make signoff`` ran at commit c795dc4 in 65 minutes at 6 threads, with ``runs/signoff.csv`` brought to commit 2c1eeac, which adds the top's record in the grade, before the top's runs. Its log holds no traceback. It built the bench's checks and their failures, the bench at 6.666 ns, the revision point and reset domain cases, release 1.2's filled tile and release 1.6's layouts, and release 1.7's, every DEF and GDS of releases 1.6 and 1.7 byte for byte as in the working build::
+
+    SIGNOFF PASS vpa_tile: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS vpa_tile.150: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS vpa_top: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS vpa_top.150: 32 passed; not applicable: rebuilt, faults
+
+each with the release bars and the record check, the top's with the frozen check against release 1.6's routed top (ports, pins, pin order, outline, TopVia2, TopMetal2) and the goals on the power at 133 MHz (59.732 mW against 60.38 mW) and on the period in the grade. ``make changes-1.7`` proved the tile and the top's shell equal to release 1.6's, and ``make changes-1.7-fails`` found both bad cases different. The own checks passed 4 of 4 in the grade's folder and 13 of 14 at 7.5 ns, where the floorplan check failed on utilization at both levels, as ``signoff/pending`` lists::
+
+    FAIL  utilization 0.590, target at most 0.58 and at least 0.53
+    FAIL  utilization over the top's own area 0.522, target at most 0.52 and at least 0.47
+    clock pass  insertion 3.359 ns, limit 4.6 ns
+    clock pass  skew 0.532 ns, limit 0.6 ns
+
+so ``make signoff`` ended failing at its last step, after the power figures of both grades, the tree power and the grid in scan shift. ``make fill-margin fill-margin-150`` and ``make handoff`` then passed in the same build, every model within 5% or 5 ps of its layout's timing at every corner in both grades, and every figure of the power, the fill margins and the hand-off equal to the working build's. In another clean clone at commit bf202ec, ``make releases`` rebuilt releases 1.0 to 1.6 in 46 minutes at 4 threads, and each of their 40 DEF and GDS files came out byte for byte as in the working build, with no traceback in its log; that commit's release 1.7 predates the tile's final fill and is not this release.
 
 Release 1.6 against release 1.7
 -------------------------------

@@ -466,5 +466,5 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - not judged
      - 0 (router and deck)
      - tile 213,089 (58.95%); top 645,222 (52.19%)
-     - @COMMIT@
+     - f244aac
 

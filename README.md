@@ -8,7 +8,9 @@ Kinghorn-VPA is the pixel-parallel vision and CNN array of a micro-robot navigat
 
 This is release 1.7 of Kinghorn-VPA, which lays both levels out again for area in the same outlines and pins, the tile in release 1.2's outline with its pins and pin order and the top in its outline with release 1.6's pins, keeps both speed grades, and signs both off at 7.5 ns and at the 150 MHz grade's 6.666 ns. The ALU and the write-back test a saturating shift on a prefix of the bits that differ from the sign in place of wide shifts, and the ALU adds and subtracts on one adder (`eco/r1.7/03_unit_area.patch`). The top repairs setup on the global routes to 0.3 ns in place of 0.9 ns, groups its tie loads over up to 90 um, and its balance on the global routes takes the tiles' pins among its leaves. The floorplan check now holds each level to at most the specification's utilization, `make signoff` builds only what the current release's checks read (`make releases` builds every release), and a clean build prints no traceback. The equivalence checker proves the tile equal to release 1.6's at every output in every cycle after a reset, and the top's own logic as a shell with its other units as black boxes (`make changes-1.7`). REVISION reads 0x00000107.
 
-@STATUS@
+Release 1.7's layouts come from commit f244aac, and the commits after it change only the records and the documents. In a clean clone with an empty build, `make signoff` ran at commit c795dc4, whose `runs/signoff.csv` was brought to 2c1eeac, which adds the top's record in the grade, before the top's runs, in 65 minutes: SIGNOFF PASS with the release bars on `vpa_tile` and `vpa_tile.150` (30 checks each, the record included) and on `vpa_top` and `vpa_top.150` (32 checks each, the frozen check against release 1.6's top, the goals, the levels and the record included), every layout byte for byte as in the working build. The own checks passed 4 of 4 in the grade's folder and 13 of 14 at 7.5 ns: the floorplan check fails on utilization at both levels (58.95% in the tile and 52.19% at the top against 58% and 52%), which `signoff/pending` lists, so `make signoff` ends failing there, after every figure is made. Release 1.7 is therefore signed off by sign-off at both levels in both grades but not on the specification's utilization. `make fill-margin fill-margin-150` and `make handoff` passed in the same build. In another clean clone `make releases` rebuilt releases 1.0 to 1.6 with every DEF and GDS as before (46 minutes). The figures below come from these runs (run 46) unless another is named.
+
+On the window at 133 MHz the block takes 59.73 mW, under the release's goal of 60.38 mW (1% above release 1.6's 59.79 mW), and 67.13 mW at 150 MHz.
 
 Which figures include fill: sign-off's extraction leaves fill shapes out, so sign-off's timing, power and IR figures are without fill, except that the top's sign-off times the tiles through the tile's models written with fill. The own checks `make own-fill-timing`, `make fill-margin` and the hand-off's models and SPEF files repeat sign-off's extraction with every fill shape as grounded metal, an upper bound for floating fill. `make own-flat-timing` and the clock checks are without fill.
 
@@ -38,7 +40,7 @@ The hand-off views are built by `make handoff` into `build/handoff/` and read ba
 | coverage | 90% of lines and branches | tile 99.4% and 98.9%, top 99.8% and 99.6% | run 46 |
 | mutants | 26 of 30 and 14 of 20 in control | tile 29 and 18, top 27 and 19 | run 46 |
 Closed at this release:
-- N2, in part: release 1.6's cell area is sorted by class at each layout stage (`make area-classes`, run 45), the specification's area budget by class stands in the plan, section Area budget, and the floorplan check holds each level to at most its target and fails on release 1.6's routed levels (`make utilization-1.6-fails`). The ALU and the write-back test a saturating shift on a prefix of the bits that differ from the sign, and the ALU adds and subtracts on one adder, which saves 5,600 um2 in the tile. The top repairs setup on the global routes to 0.3 ns where 0.9 ns spent area on paths that never reach it, and shares tie cells over groups of up to 90 um. The tile takes 58.95% where it took 60.5%, and the top 52.19% where it took 52.46% (run 46).
+- N2, in part: release 1.6's cell area is sorted by class at each layout stage (`make area-classes`, run 45), the specification's area budget by class stands in the plan, section Area budget, and the floorplan check holds each level to at most its target and fails on release 1.6's routed levels (`make utilization-1.6-fails`). The ALU and the write-back test a saturating shift on a prefix of the bits that differ from the sign, and the ALU adds and subtracts on one adder, which saves 5,700 um2 in the tile. The top repairs setup on the global routes to 0.3 ns where 0.9 ns spent area on paths that never reach it, and shares tie cells over groups of up to 90 um. The tile takes 58.95% where it took 60.5%, and the top 52.19% where it took 52.46% (run 46).
 - N3 in the tile: the held fields' clock gate keeps 0.2 ns more setup in layout, and the tile's margin at 10% more wire capacitance in the grade is +0.214 ns where it was +0.084 ns.
 - N4: a clean build prints no traceback, since the Makefile reads a release's file lists only where they exist.
 - N5: `make signoff` builds the current release and of the earlier ones only what its checks read, and `make releases` builds every release from committed files.
@@ -49,6 +51,7 @@ Open, and listed here as weaknesses:
 - The clock tree: the top's tree reaches its registers 0.35 to 0.45 ns later than release 1.6's (insertion 3.359 ns against 2.981 ns), and the skew is 0.532 ns without fill, under the specification's 0.6 ns but over this release's aim of 0.50 ns, and 0.630 ns with the fill grounded, the upper bound for floating fill, over the specification's 0.6 ns (0.577 ns in release 1.6). The tree builder groups clock gates by the delay behind them, not by place, and 17 of the top's leaf drivers still have a load more than 200 um away. Moving far sinks to nets within reach made the balance worse on release 1.7's placements and is not used (run 46).
 - In the 150 MHz grade with the fill grounded, the op stream's inputs keep +0.010 ns flat and the top's own timing +0.078 ns, and at 10% more wire capacitance they fail (-0.160 and -0.125 ns), below release 1.6's +0.118 ns. Their registers sit early in a clock window 0.38 ns later than release 1.6's, against port budgets that count from the mean arrival of every register (run 46).
 - The top's layout moves by tenths of a nanosecond and thousands of um2 with small changes to its inputs, such as the tile's models or the tie groups, through the tree builder (run 46).
+- The kit's extra DRC rules, its density deck and the stricter copy of its antenna deck were not run on release 1.7's layouts, and the models' input capacitances and clock tree paths in the integration notes are release 1.6's (run 46).
 - Fill is timed as grounded metal, the upper bound. Floating fill's real effect and crosstalk through it are not analysed.
 - The scan shift power and the grid's figures in scan shift are estimates from a toggle rule, not from patterns, on the layout tool's own source model of the grid.
 - The comparison of releases 1.6 and 1.7 starts after a reset and does not compare what happens while the reset is held, and it compares the top as a shell whose other units are black boxes. Decoding the tile's operand selects a cycle ahead saved 1,200 um2 more, but the comparison left it undecided within its budget, so release 1.7 does not take it (run 46).
