@@ -256,7 +256,7 @@ For CNN, region ``aux`` is a weight region and its descriptor's ``south`` field 
 Region descriptors
 ------------------
 
-Eight descriptors, DESC0 to DESC7, are held in the configuration registers. An operation captures the descriptors it names when it is accepted on the op stream, so an APB write to a descriptor affects only operations accepted after the write has completed.
+Eight descriptors, DESC0 to DESC7, are held in the configuration registers. An operation captures the descriptors it names when it is accepted on the op stream, so an APB write to a descriptor affects only operations accepted after the ``clk`` cycle in which the write is performed, which comes before the access completes.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +281,7 @@ Eight descriptors, DESC0 to DESC7, are held in the configuration registers. An o
      - the strip below is present; otherwise row 4 reads as 0
    * - 26
      - ``weights``
-     - the region is in the weight banks
+     - the region is in the weight banks, read for LOAD and DRAIN only. Kernels take ``src``, ``dst`` and EWISE's ``aux`` in the column banks and the ``aux`` of CONV3X3 and CNN in the weight banks, whatever the flag.
    * - 29:27
      - ``abank``
      - column bank of the activation words (CNN source, 0 to 5)
@@ -316,12 +316,12 @@ The registers are in the compute domain and are reached through the APB bridge. 
      - KCYCLES
      - read
      - 0
-     - bits 15:0: cycles of the last kernel operation that finished
+     - bits 15:0: cycles of the last kernel operation that finished, bits 31:16 read as 0
    * - 0x00C
      - CONVMAX
      - read, write clears
      - 0
-     - bits 15:0: the largest KCYCLES of any CONV3X3 since reset or the last write
+     - bits 15:0: the largest KCYCLES of any CONV3X3 since reset or the last write, bits 31:16 read as 0. A write performed in the cycle in which a CONV3X3 finishes leaves that operation's count.
    * - 0x010
      - SCRATCH
      - read and write
@@ -330,8 +330,8 @@ The registers are in the compute domain and are reached through the APB bridge. 
    * - 0x014
      - REVISION
      - read
-     - 0x00000106
-     - bits 15:8: major revision, bits 7:0: minor revision
+     - 0x00000107
+     - bits 15:8: major revision, bits 7:0: minor revision, bits 31:16 read as 0
    * - 0x040 + 4i
      - DESCi (i = 0 to 7)
      - read and write
@@ -359,9 +359,15 @@ The registers are in the compute domain and are reached through the APB bridge. 
    * - 4
      - IDLE
      - bits 0 to 3 are all 0
+   * - 7:5
+     -
+     - read as 0
    * - 8
      - BADOP
-     - an operation with a reserved opcode was accepted; sticky
+     - an operation with a reserved opcode has finished (from the cycle after DONE counts it), sticky. A write of 1 performed in the cycle in which a reserved opcode finishes leaves it set.
+   * - 15:9
+     -
+     - read as 0
    * - 31:16
      - DONE
      - count of operations finished since reset, NOPs and reserved opcodes included, modulo 65536
@@ -394,9 +400,9 @@ In an EWISE of three micro-operations a block, every fourth block after the firs
 
 A write to a register whose access is read only (ID, KCYCLES and REVISION) has no effect and ends without ``apb_slverr``. An access to any other offset has no effect, returns 0 and ends with ``apb_slverr``.
 
-REVISION reads 0x00000106 in release 1.6 (both speed grades), 0x00000105 in release 1.5, 0x00000104 in release 1.4, 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 has no REVISION register, so software that reads 0x014 there gets 0 with ``apb_slverr``, and can tell the releases apart.
+REVISION reads 0x00000107 in release 1.7 and 0x00000106 in release 1.6 (each in both speed grades), 0x00000105 in release 1.5, 0x00000104 in release 1.4, 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 has no REVISION register, so software that reads 0x014 there gets 0 with ``apb_slverr``, and can tell the releases apart.
 
-An APB access takes a few cycles of both clocks, because it is forwarded to the compute domain by a four-phase request and acknowledge. ``apb_ready`` stays 0 until the acknowledge returns and the compute domain's reset state has been sampled once more, so an access takes 8 to 9 ``pclk`` cycles at the nominal clocks. Each access takes effect exactly once. The request is raised at the end of the setup phase.
+An APB access takes a few cycles of both clocks, because it is forwarded to the compute domain by a four-phase request and acknowledge. ``apb_ready`` stays 0 until the acknowledge returns and the compute domain's reset state has been sampled once more, so an access takes 8 to 9 ``pclk`` cycles, counted from the cycle of the setup phase to the one in which ``apb_ready`` is 1, with ``pclk`` at 20 ns and ``clk`` at 7.5 ns or 6.666 ns. Each access takes effect exactly once. The request is raised at the end of the setup phase.
 
 Kernel timing
 -------------
@@ -442,11 +448,11 @@ Operations take effect in the order in which they are accepted. The sequencer st
 Resets
 ------
 
-``rst_n`` resets the compute domain. It may be asserted at any time. The block samples it on ``clk``, and the reset takes effect three ``clk`` cycles after the first edge that sees it low. From then on every compute register is cleared, the queues, the streams and the running operations are dropped, the configuration registers return to their reset values, and ``op_ready``, ``pix_ready`` and ``res_valid`` are 0. The bank contents survive: a bank write either completes with its whole word at its own address or does not happen, and no other word changes. A transfer accepted in the cycles between ``rst_n`` falling and the reset taking effect is dropped. After ``rst_n`` rises, the domain leaves reset at the fourth ``clk`` edge that sees it high. ``op_ready`` rises after the fifth, so the first transfer can happen at the sixth. An APB access is served normally once its setup phase ends at or after the third ``pclk`` edge after the domain has left reset, which is at most four ``clk`` and three ``pclk`` cycles after ``rst_n`` rises. ``rst_n`` must stay low for at least 10 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer.
+``rst_n`` resets the compute domain. It may be asserted at any time. The block samples it on ``clk``, and the reset takes effect three ``clk`` cycles after the first edge that sees it low. From then on every compute register is cleared, the queues, the streams and the running operations are dropped, the configuration registers return to their reset values, and ``op_ready``, ``pix_ready`` and ``res_valid`` are 0. The bank contents survive: a bank write either completes with its whole word at its own address or does not happen, and no other word changes. A transfer accepted in the cycles between ``rst_n`` falling and the reset taking effect is dropped. Its operation does not complete, but a bank write that it causes may still happen, with its whole word. After ``rst_n`` rises, the domain leaves reset at the fourth ``clk`` edge that sees it high. ``op_ready`` rises after the fifth, so the first transfer can happen at the sixth. An APB access is served normally once its setup phase ends at or after the third ``pclk`` edge after the domain has left reset, which is at most four ``clk`` and three ``pclk`` cycles after ``rst_n`` rises. ``rst_n`` must stay low for at least 10 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer.
 
-``presetn`` resets the APB domain alone. The bridge's handshake is cleared as soon as ``presetn`` falls, so ``apb_ready`` is 0 while it is low. The address, direction and write data of the last forwarded access are not reset. They keep their values until the bridge starts the next access, so an access that was forwarded before ``presetn`` falls either takes its whole effect or has none, and never writes a mix of old and new bits or another register. Such an access can still be performed in the compute domain up to and including the ``clk`` cycle that begins at the second rising edge of ``clk`` after ``presetn`` falls. It is performed if the compute domain sampled the request at a rising edge of ``clk`` before ``presetn`` fell, and it may be performed if ``presetn`` falls close to such an edge. An access that is not performed by that cycle has no effect. The master gets no response to it in either case. ``presetn`` must stay low for at least 2 ``pclk`` cycles and 3 ``clk`` cycles. The first access after ``presetn`` rises completes normally.
+``presetn`` resets the APB domain alone. The bridge's handshake is cleared as soon as ``presetn`` falls, so ``apb_ready`` is 0 while it is low. The address, direction and write data of the last forwarded access are not reset. They keep their values until the bridge starts the next access, so an access that was forwarded before ``presetn`` falls either takes its whole effect or has none, and never writes a mix of old and new bits or another register. Such an access can still be performed in the compute domain up to and including the ``clk`` cycle that begins at the second rising edge of ``clk`` after ``presetn`` falls. It is performed if the compute domain sampled the request at a rising edge of ``clk`` before ``presetn`` fell, and it may be performed if ``presetn`` falls close to such an edge. An access that is not performed by that cycle has no effect. The master gets no response to it in either case. ``presetn`` must stay low for at least 2 ``pclk`` cycles and 3 ``clk`` cycles. The first access after ``presetn`` rises completes normally, but one whose setup phase begins within two ``pclk`` cycles of the rise can take one ``pclk`` cycle more.
 
-While the compute domain is in reset, an APB access completes at once with ``apb_slverr``, reads 0 and has no effect. An access that is waiting for its acknowledge when the compute domain enters reset completes the same way.
+While the compute domain is in reset, an APB access whose setup phase begins at or after the third ``pclk`` edge after the reset has taken effect completes with no wait state (two ``pclk`` cycles) with ``apb_slverr``, reads 0 and has no effect. An access that is waiting for its acknowledge when the compute domain enters reset completes the same way.
 
 Scan
 ----
