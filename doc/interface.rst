@@ -251,7 +251,7 @@ In the formulas below, ``I(y, x)`` is a pixel of the source image around block b
    * - LOAD, DRAIN
      - the word itself
 
-For CNN, region ``aux`` is a weight region and its descriptor's ``south`` field gives the number of taps K (0 means 256). ``W(c, k)`` is the weight of output column c at tap k. ``act(b, k, r)`` is lane r of the activation word at address ``base + K x b + k`` of column bank ``abank`` of region ``src``. ``S0`` is 0 unless ``func`` bit 0 (KEEP) is set, in which case it is the sum that the PE holds from the previous CNN operation. With ``func`` bit 1 (NOWB) set, no result is written and the sums are kept for the next operation. KEEP and NOWB are meant for layers of more than 256 taps, in passes of one block (``count`` = 1) between which the weight banks are reloaded. With a larger count, every block of the operation starts from the previous block's sum when KEEP is set.
+For CNN, region ``aux`` is a weight region and its descriptor's ``south`` field gives the number of taps K (0 means 256). ``W(c, k)`` is the weight of output column c at tap k. ``act(b, k, r)`` is lane r of the activation word at address ``base + K x b + k`` of column bank ``abank`` of region ``src``. ``S0`` is 0 unless ``func`` bit 0 (KEEP) is set, in which case it is the sum that the PE holds from the previous CNN operation (its last block's sum), whatever other operations ran since, and 0 after a reset or before the first CNN. With ``func`` bit 1 (NOWB) set, no result is written and the sums are kept for the next CNN operation. KEEP and NOWB are meant for layers of more than 256 taps, in passes of one block (``count`` = 1) between which the weight banks are reloaded. With a larger count, every block of the operation starts from the previous block's sum when KEEP is set.
 
 Region descriptors
 ------------------

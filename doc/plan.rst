@@ -32,6 +32,9 @@ Array
    * - ACC
      - 40
      - accumulator, wraps
+   * - CS
+     - 40
+     - CNN sum, which only CNN steps load and add to, so that KEEP starts from the last CNN operation's sums whatever kernels ran since
    * - R
      - 16
      - write-back result, sent north as one lane of ``n_wdata``
@@ -52,9 +55,12 @@ From release 1.3 each PE row reads its own copies of the controls, so that no co
    * - ``g_execute[ROW].read_a``
      - 7
      - bit N set when the op register's ``ra`` is N, for N of 1 to 7, loaded from the incoming op; read port A reads entry 0 when no bit is set
-   * - ``g_product[ROW].msrc``, ``.rb``, ``.accumulate``
-     - 2, 3, 1
-     - ``product_msrc``, ``product_rb`` and ``acc_accumulate``, for rows 1 to 3; row 0 reads those registers
+   * - ``g_product[ROW].msrc``, ``.rb``
+     - 2, 3
+     - ``product_msrc`` and ``product_rb``, for rows 1 to 3; row 0 reads those registers
+   * - ``g_product[ROW].add_acc``, ``.add_sum``, ``.cnn``
+     - 1, 1, 1
+     - ``acc_add_acc``, ``acc_add_sum`` and ``acc_cnn``, for rows 1 to 3; row 0 reads those registers
 
 Micro-operations
 ----------------
@@ -121,13 +127,13 @@ Execution of micro-operation k in tile c, with ``E`` as above:
    * - ``E + 1``
      - P is written from X, A and RF[``rb``] as they stand after k, and the weight register
    * - ``E + 2``
-     - ACC is written
+     - ACC is written, and CS too for a CNN step
    * - ``E + 3``
      - R is written with the write-back of ACC when ``wb`` is set, and ``n_wvalid`` is set for one cycle
    * - ``E + 4``
      - ``n_wvalid`` is 1 and ``n_wdata`` carries R (lane r is row r)
 
-Each register of the tile loads at the rising edge of ``clk`` that ends its cycle in this table, and only when the micro-operation asks for it. X loads when ``xsel`` is not hold, A when ``asel`` is 1, and register-file entry ``rf_wa`` when ``rf_we`` is 1. The weight register, P and ACC load only for a micro-operation whose ``mac`` is not 0, and R only for one with ``wb`` set. XE loads in the cycle after X loads. The op register's fields and the north input registers load only for a valid micro-operation, so an idle micro-operation loads no register of the tile apart from the valid bits. The valid bits that carry each micro-operation down the pipeline load only in a cycle in which one of them is 1 or ``w_op_in`` carries a valid micro-operation. In functional mode a register holds its value with its clock stopped in every other cycle, even where a load would store the same value. From release 1.5 the op register's fields that a kernel seldom changes between its steps (``msrc``, ``alu``, ``ra``, ``rb``, ``rf_we``, ``rf_wa``, ``rf_wsrc`` and ``shift``), and the row copies of ``alu``, ``shift`` and the decoded ``ra``, load only for a valid micro-operation whose fields differ from those held, on a gated clock of their own. They hold the value that a load would have stored, so every register of the tile holds in every cycle what it held in release 1.4.
+Each register of the tile loads at the rising edge of ``clk`` that ends its cycle in this table, and only when the micro-operation asks for it. X loads when ``xsel`` is not hold, A when ``asel`` is 1, and register-file entry ``rf_wa`` when ``rf_we`` is 1. The weight register, P and ACC load only for a micro-operation whose ``mac`` is not 0, CS only for such a micro-operation with ``msrc`` 1, and R only for one with ``wb`` set. XE loads in the cycle after X loads. The op register's fields and the north input registers load only for a valid micro-operation, so an idle micro-operation loads no register of the tile apart from the valid bits. The valid bits that carry each micro-operation down the pipeline load only in a cycle in which one of them is 1 or ``w_op_in`` carries a valid micro-operation. In functional mode a register holds its value with its clock stopped in every other cycle, even where a load would store the same value. From release 1.5 the op register's fields that a kernel seldom changes between its steps (``msrc``, ``alu``, ``ra``, ``rb``, ``rf_we``, ``rf_wa``, ``rf_wsrc`` and ``shift``), and the row copies of ``alu``, ``shift`` and the decoded ``ra``, load only for a valid micro-operation whose fields differ from those held, on a gated clock of their own. They hold the value that a load would have stored, so every register of the tile holds in every cycle what it held in release 1.4.
 
 The ALU takes ``a`` = RF[``ra``] and ``b`` = X. Add, sub (``a - b``) and absdiff are computed on 17 bits and saturated. Min and max are signed. Shl gives ``sat16(a << shift[3:0])`` and asr ``a >>> shift[3:0]``. Pass gives ``a``.
 
@@ -235,7 +241,7 @@ WINDOW takes the same walk with ``msrc``, ``mac`` and the coefficients left out,
 
 EWISE loads the first source into RF0 and the second into X. For add, sub, absdiff, min and max: m0 X <= bank (``src``), m1 X <= bank (``aux``) and RF0 <= X, m2 X <= ALU(RF0, X) with mac start, ``msrc`` 3, ``wb`` and ``shift`` 0. For mul, m2 is mac start with ``msrc`` 2, ``rb`` 0, ``wb`` and the operation's shift. For shl and asr, m1 only writes RF0 <= X, m2 is X <= ALU(RF0) with the operation's shift, and m3 is mac start, ``msrc`` 3, ``wb``, ``shift`` 0.
 
-CNN runs K steps per block, one per tap k. Each step loads A from the activation chain (``asel`` 1) and multiplies A by the column's weight (``msrc`` 1). Step 0 starts the sum (or accumulates when KEEP is set), the other steps accumulate, and step K-1 carries ``wb`` unless NOWB is set.
+CNN runs K steps per block, one per tap k. Each step loads A from the activation chain (``asel`` 1) and multiplies A by the column's weight (``msrc`` 1). Step 0 starts the sum (or accumulates when KEEP is set), the other steps accumulate, and step K-1 carries ``wb`` unless NOWB is set. A CNN step is the only micro-operation with ``msrc`` 1. In the accumulate stage such a step adds its product to CS rather than ACC and loads both, and every other MAC adds to ACC and leaves CS alone. CS is therefore the last CNN operation's sum whatever kernels, loads and drains ran since, and reset clears it.
 
 Top level
 ---------
