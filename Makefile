@@ -56,16 +56,17 @@ include tools/tools.mk
 # it in metal alone and fills both levels, release 1.3 builds the tile again,
 # release 1.4 changes the top through its spare cells, release 1.5 lays
 # both levels out again, release 1.6 lays them out again for the 150 MHz
-# grade and release 1.7 lays them out again for area. Each release's sources
-# are the frozen ones with its patches applied, in a copy.
-RELEASE := r1.7
+# grade, release 1.7 lays them out again for area and release 1.8 lays them
+# out again for the PEs' CNN sum. Each release's sources are the frozen ones
+# with its patches applied, in a copy.
+RELEASE := r1.8
 RELEASE_SOURCE := build/$(RELEASE)
 ECO_SOURCE := build/r1.1
 ECO_TOP := build/top_eco
-TILE_FINAL := build/tile17_fill
-TOP_FINAL := build/top17_fill
-TILE_ROUTED := build/tile17
-TOP_PLACED := build/top17
+TILE_FINAL := build/tile18_fill
+TOP_FINAL := build/top18_fill
+TILE_ROUTED := build/tile18
+TOP_PLACED := build/top18
 FILL_TOP_FROM := build/top_rev
 
 .PHONY: synth-tile place-tile synth-top place-top ci-flow equiv-tile check-floorplan-fails flow-checks-fails
@@ -82,7 +83,7 @@ place-top:
 
 equiv-tile:
 	$(MAKE) release-source
-	$(TILE17_MAKE) equiv
+	$(TILE18_MAKE) equiv
 route-tile:
 	$(MAKE) LEVEL=vpa_tile route
 gds-tile:
@@ -94,7 +95,7 @@ views-tile:
 # and their failures on bad inputs
 ci-flow:
 	$(MAKE) release-source
-	$(TILE17_MAKE) place flow-checks check-floorplan flow-checks-fails check-floorplan-fails
+	$(TILE18_MAKE) place flow-checks check-floorplan flow-checks-fails check-floorplan-fails
 
 synth: $(BUILD)/synth.v
 place: $(BUILD)/7_detail_place.odb
@@ -836,6 +837,7 @@ RELEASE_CHAIN_r1.4 := r1.1 r1.2 r1.3 r1.4
 RELEASE_CHAIN_r1.5 := r1.1 r1.2 r1.3 r1.4 r1.5
 RELEASE_CHAIN_r1.6 := r1.1 r1.2 r1.3 r1.4 r1.5 r1.6
 RELEASE_CHAIN_r1.7 := r1.1 r1.2 r1.3 r1.4 r1.5 r1.6 r1.7
+RELEASE_CHAIN_r1.8 := r1.1 r1.2 r1.3 r1.4 r1.5 r1.6 r1.7 r1.8
 # release 1.4 with release 1.5's power window in the bench, for the power
 # baseline on release 1.4's layouts
 RELEASE_CHAIN_r1.4-window := $(RELEASE_CHAIN_r1.4)
@@ -870,6 +872,8 @@ include flow/r1.4/release.mk
 include flow/r1.5/release.mk
 include flow/r1.6/release.mk
 include flow/r1.7/release.mk
+include flow/r1.8/release.mk
+include flow/r1.8/bench.mk
 
 # landing checks
 .PHONY: ci early-tile early-top
@@ -880,22 +884,22 @@ ci:
 # placed and on its top's synthesis
 early-tile:
 	$(MAKE) release-source
-	$(TILE17_MAKE) place
-	signoff run signoff/vpa_tile.toml --early $(TILE17)/7_detail_place.def --out build/signoff/early_tile
+	$(TILE18_MAKE) place
+	signoff run signoff/vpa_tile.toml --early $(TILE18)/7_detail_place.def --out build/signoff/early_tile
 
 early-top:
 	$(MAKE) release-source
-	$(MAKE) tile-1.7 fill-tile-1.7
+	$(MAKE) tile-1.8 fill-tile-1.8
 	$(MAKE) fill-views-tile
-	$(TOP17_MAKE) synth
-	signoff run signoff/vpa_top.toml --early $(TOP17)/synth.v --out build/signoff/early_top
+	$(TOP18_MAKE) synth
+	signoff run signoff/vpa_top.toml --early $(TOP18)/synth.v --out build/signoff/early_top
 
 # each release's layouts from committed files: 1.0 in build/tile and
 # build/top, 1.1 in build/top_eco, 1.2 in build/tile_fill and build/top_fill,
 # 1.3 in build/tile13_fill and build/top13_fill, 1.4 in build/top14_fill with
 # the tiles of 1.3, 1.5 in build/tile15_fill and build/top15_fill, 1.6 in
 # build/tile16_fill and build/top16_fill, 1.7 in build/tile17_fill and
-# build/top17_fill
+# build/top17_fill, 1.8 in build/tile18_fill and build/top18_fill
 .PHONY: releases release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 tile-1.2 fill-views-tile
 releases:
 	$(MAKE) release-1.0
@@ -906,6 +910,7 @@ releases:
 	$(MAKE) release-1.5
 	$(MAKE) release-1.6
 	$(MAKE) release-1.7
+	$(MAKE) release-1.8
 release-1.0:
 	$(MAKE) LEVEL=vpa_tile gds views
 	$(MAKE) LEVEL=vpa_top gds views
@@ -944,9 +949,9 @@ fill-views-tile:
 # The failing cases of the revision points and reset domain checks build the
 # tops of releases 1.0 to 1.3 themselves. The own checks run last, so that a
 # miss in them, which signoff/pending lists, leaves every figure made.
-SIGNOFF_RELEASE := 1.7
-SIGNOFF_FROZEN := tile-1.2 release-1.6
-SIGNOFF_CHANGES := changes-1.7 changes-1.7-fails utilization-1.6-fails
+SIGNOFF_RELEASE := 1.8
+SIGNOFF_FROZEN := tile-1.2 release-1.7
+SIGNOFF_CHANGES := top-changes-1.8 bench-keep bench-keep-1.7-fails utilization-1.6-fails
 .PHONY: signoff handoff drc-extra-rules
 signoff:
 	$(MAKE) bench-probes-r1.3 bench-probes-fails bench-probes bench-150
@@ -1050,7 +1055,7 @@ HANDOFF_MODES := func shift func_150 shift_150
 .PHONY: handoff-views handoff-fails handoff-lef-fails handoff-sdc-fails handoff-liberty-fails handoff-signoff-views-fails
 
 # every view of both filled levels
-handoff: release-1.7
+handoff: release-1.8
 	$(MAKE) fill-views
 	$(MAKE) handoff-fails
 	$(MAKE) handoff-views

@@ -1,10 +1,10 @@
 include = ["signoff/vpa_tile.common.toml", "signoff/vpa_tile.ports150.toml"]
-# release 1.7's tile in the 150 MHz grade (6.666 ns), idle, for the integration
+# release 1.8's tile in the 150 MHz grade (6.666 ns), idle, for the integration
 # notes
 [vars]
-source = "build/r1.7"
-tile = "build/tile17"
-tile_fill = "build/tile17_fill"
+source = "build/r1.8"
+tile = "build/tile18"
+tile_fill = "build/tile18_fill"
 period = "6.666"
 
 # the grade's functional period

@@ -1,9 +1,9 @@
 include = ["signoff/vpa_tile.common.toml", "signoff/vpa_tile.ports.toml"]
-# release 1.7's tile at 7.5 ns (133 MHz), idle, for the integration notes
+# release 1.8's tile at 7.5 ns (133 MHz), idle, for the integration notes
 [vars]
-source = "build/r1.7"
-tile = "build/tile17"
-tile_fill = "build/tile17_fill"
+source = "build/r1.8"
+tile = "build/tile18"
+tile_fill = "build/tile18_fill"
 period = "7.5"
 
 # power on the workload run's idle window: the clock running, no operation or

@@ -1,13 +1,13 @@
 include = ["signoff/vpa_top.common.toml"]
-# release 1.7's top in the 150 MHz grade (6.666 ns), idle, for the integration
+# release 1.8's top in the 150 MHz grade (6.666 ns), idle, for the integration
 # notes
 [vars]
-source = "build/r1.7"
-top = "build/top17"
-top_fill = "build/top17_fill"
-tile_fill = "build/tile17_fill"
+source = "build/r1.8"
+top = "build/top18"
+top_fill = "build/top18_fill"
+tile_fill = "build/tile18_fill"
 tile_run = "build/signoff/vpa_tile.150_idle"
-frozen_top = "build/top16_fill"
+frozen_top = "build/top17_fill"
 period = "6.666"
 
 # the grade's functional period

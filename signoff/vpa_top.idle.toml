@@ -1,12 +1,12 @@
 include = ["signoff/vpa_top.common.toml"]
-# release 1.7's top at 7.5 ns (133 MHz), idle, for the integration notes
+# release 1.8's top at 7.5 ns (133 MHz), idle, for the integration notes
 [vars]
-source = "build/r1.7"
-top = "build/top17"
-top_fill = "build/top17_fill"
-tile_fill = "build/tile17_fill"
+source = "build/r1.8"
+top = "build/top18"
+top_fill = "build/top18_fill"
+tile_fill = "build/tile18_fill"
 tile_run = "build/signoff/vpa_tile_idle"
-frozen_top = "build/top16_fill"
+frozen_top = "build/top17_fill"
 period = "7.5"
 
 # power on the workload run's idle window: the clock running, no operation or

@@ -1,19 +1,20 @@
 include = ["signoff/vpa_top.common.toml"]
-# release 1.7's top at 7.5 ns (133 MHz)
+# release 1.8's top at 7.5 ns (133 MHz)
 [vars]
-source = "build/r1.7"
-top = "build/top17"
-top_fill = "build/top17_fill"
-tile_fill = "build/tile17_fill"
+source = "build/r1.8"
+top = "build/top18"
+top_fill = "build/top18_fill"
+tile_fill = "build/tile18_fill"
 tile_run = "build/signoff/vpa_tile"
-frozen_top = "build/top16_fill"
+frozen_top = "build/top17_fill"
 period = "7.5"
 
-# the release's own target: the block's power on the window at most 1% above
-# release 1.6's 59.785 mW on the same window
+# the release's own target: the block's power on the window at most 3% above
+# release 1.7's 59.732 mW on the same window, since the CNN sum registers'
+# inputs follow every accumulator load though their clock runs for CNN alone
 [[goal]]
 figure = "power_mw"
-max = 60.38
+max = 61.52
 
 # power on the workload run's window of sustained work, with each tile at
 # the power of its own run at 7.5 ns

@@ -36,7 +36,7 @@ top-1.7:
 	$(MAKE) release-source RELEASE=r1.7
 	$(MAKE) tile-1.7
 	$(MAKE) fill-tile-1.7
-	$(MAKE) fill-views-tile TILE_FINAL=$(TILE17_FILL) TILE_ROUTED=$(TILE17)
+	$(MAKE) fill-views-tile TILE_FINAL=$(TILE17_FILL) TILE_ROUTED=$(TILE17) CHECKS=build/checks_r1.7
 	$(TOP17_MAKE) gds views
 
 TOP17_FILL_MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE17_FILL)/vpa_tile.lef

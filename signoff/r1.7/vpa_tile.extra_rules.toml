@@ -1,0 +1,10 @@
+include = ["signoff/vpa_tile.common.toml", "signoff/vpa_tile.ports.toml"]
+# release 1.7's tile with the kit's extra rules, in a run of its own
+[vars]
+source = "build/r1.7"
+tile = "build/tile17"
+tile_fill = "build/tile17_fill"
+period = "7.5"
+
+[decks]
+extra_rules = true

@@ -1,0 +1,22 @@
+include = ["signoff/vpa_top.common.toml"]
+# release 1.7's top in the 150 MHz grade (6.666 ns)
+[vars]
+source = "build/r1.7"
+top = "build/top17"
+top_fill = "build/top17_fill"
+tile_fill = "build/tile17_fill"
+tile_run = "build/signoff/vpa_tile.150"
+frozen_top = "build/top16_fill"
+period = "6.666"
+
+# the grade's functional period
+[[goal]]
+figure = "period_ns"
+max = 6.666
+
+# power on the workload run at the grade's period, on its window of sustained
+# work, with each tile at the power of its own run in the grade
+[power]
+workload = "test=workload +period_ns=6.666"
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
