@@ -1,13 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -79,6 +79,7 @@
-       "+test=config",
-       "+test=writeback",
-       "+test=cnn",
-+      "+test=keep",
-       "+test=backpressure",
-       "+test=apb",
-       "+test=harris",
 --- a/model/vpa_model_pkg.sv
 +++ b/model/vpa_model_pkg.sv
 @@ -283,11 +283,11 @@
@@ -329,10 +319,18 @@
      // random valid and ready on every stream, with long stalls
  
      task test_backpressure();
-@@ -2085,6 +2233,7 @@
+@@ -2084,7 +2232,14 @@
+         "resets": test_resets();
          "config": test_config();
          "writeback": test_writeback();
-         "cnn": test_cnn();
+-        "cnn": test_cnn();
++        "cnn": begin
++          test_cnn();
++          wait_idle("cnn test");
++          pulse_rst_n(rst_n_minimum());
++          apb_first_after_reset(0, ADDR_ID, 0, "rst_n between the cnn and keep tests");
++          test_keep();
++        end
 +        "keep": test_keep();
          "backpressure": test_backpressure();
          "apb": test_apb();
