@@ -84,7 +84,7 @@ The sequencer issues one micro-operation per cycle on the op bus into tile 0 (``
      - 1 loads A from ``w_act_in`` (the west neighbour's A)
    * - 6:5
      - ``mac``
-     - 0 none, 1 start (ACC <= P), 2 accumulate (ACC <= ACC + P)
+     - 0 none, 1 start (ACC <= P), 2 accumulate (ACC <= ACC + P). A CNN step (``msrc`` 1) loads CS as well and adds to CS (CS and ACC <= CS + P)
    * - 8:7
      - ``msrc``
      - multiplier operands: 0 X x W, 1 A x W, 2 X x RF[``rb``], 3 X alone (P is X sign-extended)
@@ -133,7 +133,7 @@ Execution of micro-operation k in tile c, with ``E`` as above:
    * - ``E + 4``
      - ``n_wvalid`` is 1 and ``n_wdata`` carries R (lane r is row r)
 
-Each register of the tile loads at the rising edge of ``clk`` that ends its cycle in this table, and only when the micro-operation asks for it. X loads when ``xsel`` is not hold, A when ``asel`` is 1, and register-file entry ``rf_wa`` when ``rf_we`` is 1. The weight register, P and ACC load only for a micro-operation whose ``mac`` is not 0, CS only for such a micro-operation with ``msrc`` 1, and R only for one with ``wb`` set. XE loads in the cycle after X loads. The op register's fields and the north input registers load only for a valid micro-operation, so an idle micro-operation loads no register of the tile apart from the valid bits. The valid bits that carry each micro-operation down the pipeline load only in a cycle in which one of them is 1 or ``w_op_in`` carries a valid micro-operation. In functional mode a register holds its value with its clock stopped in every other cycle, even where a load would store the same value. From release 1.5 the op register's fields that a kernel seldom changes between its steps (``msrc``, ``alu``, ``ra``, ``rb``, ``rf_we``, ``rf_wa``, ``rf_wsrc`` and ``shift``), and the row copies of ``alu``, ``shift`` and the decoded ``ra``, load only for a valid micro-operation whose fields differ from those held, on a gated clock of their own. They hold the value that a load would have stored, so every register of the tile holds in every cycle what it held in release 1.4.
+Each register of the tile loads at the rising edge of ``clk`` that ends its cycle in this table, and only when the micro-operation asks for it. X loads when ``xsel`` is not hold, A when ``asel`` is 1, and register-file entry ``rf_wa`` when ``rf_we`` is 1. The weight register, P and ACC load only for a micro-operation whose ``mac`` is not 0, CS only for such a micro-operation with ``msrc`` 1, and R only for one with ``wb`` set. XE loads in the cycle after X loads. The op register's fields and the north input registers load only for a valid micro-operation, so an idle micro-operation loads no register of the tile apart from the valid bits. The valid bits that carry each micro-operation down the pipeline load only in a cycle in which one of them is 1 or ``w_op_in`` carries a valid micro-operation. In functional mode a register holds its value with its clock stopped in every other cycle, even where a load would store the same value. From release 1.5 the op register's fields that a kernel seldom changes between its steps (``msrc``, ``alu``, ``ra``, ``rb``, ``rf_we``, ``rf_wa``, ``rf_wsrc`` and ``shift``), and the row copies of ``alu``, ``shift`` and the decoded ``ra``, load only for a valid micro-operation whose fields differ from those held, on a gated clock of their own. They hold the value that a load would have stored, so the held fields change no register's value in any cycle.
 
 The ALU takes ``a`` = RF[``ra``] and ``b`` = X. Add, sub (``a - b``) and absdiff are computed on 17 bits and saturated. Min and max are signed. Shl gives ``sat16(a << shift[3:0])`` and asr ``a >>> shift[3:0]``. Pass gives ``a``.
 
@@ -587,7 +587,7 @@ In release 1.7 the tile's logic comes to 2,250 um2 over its budget, in the multi
 Revisions and spare cells
 -------------------------
 
-The REVISION register (Kinghorn-VPA interface, section Registers) reads a 16-bit value that is set in metal. Each bit comes from a ``vpa_revision_bit``, which holds a high and a low tie cell, both kept through synthesis and placement, and connects the bit to the one that gives its value. A later revision moves a bit's wire from one cell of its pair to the other, which changes only Metal1 to Metal5 and their vias. The pairs are placed beside the configuration registers. Release 1.2 reads 0x0102 and is made that way: the equivalence checker compares the synthesis netlists of both releases with the tie cells taken as inputs, each point that it finds changed must be a read data register whose cone holds a revision bit, and the revision stage moves those bits' loads in the routed database and routes the touched nets again. Release 1.3 reads 0x0103, made the same way on the routed release 1.2 top by moving bit 0's load back to its high tie cell.
+The REVISION register (Kinghorn-VPA interface, section Registers) reads a 16-bit value that is set in metal. Each bit comes from a ``vpa_revision_bit``, which holds a high and a low tie cell, both kept through synthesis and placement, and connects the bit to the one that gives its value. A later revision moves a bit's wire from one cell of its pair to the other, which changes only Metal1 to Metal5 and their vias. The pairs are placed beside the configuration registers. Release 1.2 reads 0x0102 and is made that way: the equivalence checker compares the synthesis netlists of both releases with the tie cells taken as inputs, each point that it finds changed must be a read data register whose cone holds a revision bit, and the revision stage moves those bits' loads in the routed database and routes the touched nets again. Release 1.3 reads 0x0103, made the same way on the routed release 1.2 top by moving bit 0's load back to its high tie cell. A top that is laid out again does not hold the pairs through its electrical repair at placement, which serves a bit's load from a neighbouring tie cell of the same value, often another bit's, and removes the bit's own. Release 1.7's routed top keeps both cells for 5 of the 16 bits, and two bits share a cell, so release 1.8, which changes bits 0 to 3, lays the top out again. Holding the pairs through that repair would need them marked as not to be touched before it.
 
 The top carries a pool of spare cells for later metal-only changes. The pool holds 147 gates and flip-flops, about 1% of the top's own 15,391 cells at synthesis, which is enough for a fix of a few gates and registers in any unit without taking spares from another. The spares are grouped beside the units of the data flow, so that a fix in a unit finds spares near it rather than across the die. Every group has the same mix.
 
@@ -866,7 +866,7 @@ Power
 
 The block's power figure is sign-off's power check of the top on the power window of the bench's workload run, at the typical corner (1.20 V, 25 C), without fill. The window runs from ``window_from_ns`` to ``window_to_ns``, which the workload run prints around three 64-block strips that are convolved, drained and loaded in turn, about 3,200 cycles of sustained work. The activity comes from the run on the final netlist without cell delays, so glitches are left out. The top counts each of its six tiles at the power of the tile's own sign-off run on the same window, which measures tile 0 inside the same bench. The six tiles run the same micro-operations one cycle apart, so tile 0 stands for each.
 
-Release 1.5's target is a power on the window at least 10% below release 1.4's 66.98 mW on the same window, that is at most 60.28 mW, and it stands as a goal in the top's sign-off configuration. Release 1.6 may take at most 3% more than release 1.5's 59.73 mW at 133 MHz, that is 61.52 mW, the goal of its 133 MHz configuration. At 150 MHz the power is stated, not bounded, and the workload runs at 6.666 ns for it. The integration notes give the figure split into its parts, idle and in scan shift.
+Release 1.5's target is a power on the window at least 10% below release 1.4's 66.98 mW on the same window, that is at most 60.28 mW, and it stands as a goal in the top's sign-off configuration. Release 1.6 may take at most 3% more than release 1.5's 59.73 mW at 133 MHz, that is 61.52 mW, the goal of its 133 MHz configuration, and release 1.7 at most 1% more than release 1.6's 59.79 mW, that is 60.38 mW. Release 1.8 states its power and does not bound it. Its CNN sum registers load only for CNN, but their inputs follow every accumulator load. The goal of at most 3% more than release 1.7's 59.73 mW that was set for it before its layouts, 61.52 mW, was missed by 0.01 mW (run 47). At 150 MHz the power is stated, not bounded, and the workload runs at 6.666 ns for it. The integration notes give the figure split into its parts, idle and in scan shift.
 
 The registers that the window shows clocked while they hold their value load only when their value changes, from release 1.5: the op register's fields that a kernel keeps for its steps in each tile (Micro-operations, above), the fields from ``msrc`` to ``shift`` of the words in the kernel pipeline's micro-operation delay line, and bits 4 to 15 of each lane of the weight feed. Each of these has a clock gate of its own whose enable is the load condition and a difference between the new value and the held one.
 

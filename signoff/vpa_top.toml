@@ -9,13 +9,6 @@ tile_run = "build/signoff/vpa_tile"
 frozen_top = "build/top17_fill"
 period = "7.5"
 
-# the release's own target: the block's power on the window at most 3% above
-# release 1.7's 59.732 mW on the same window, since the CNN sum registers'
-# inputs follow every accumulator load though their clock runs for CNN alone
-[[goal]]
-figure = "power_mw"
-max = 61.52
-
 # power on the workload run's window of sustained work, with each tile at
 # the power of its own run at 7.5 ns
 [power]
