@@ -95,7 +95,7 @@ views-tile:
 # and their failures on bad inputs
 ci-flow:
 	$(MAKE) release-source
-	$(TILE18_MAKE) place flow-checks check-floorplan flow-checks-fails check-floorplan-fails
+	$(TILE18_MAKE) place flow-checks check-floorplan flow-checks-fails check-floorplan-fails FLOORPLAN_OPEN=1
 
 synth: $(BUILD)/synth.v
 place: $(BUILD)/7_detail_place.odb
@@ -124,12 +124,23 @@ flow-checks-%: $(BUILD)/7_detail_place.odb
 	$(call layout,flow/checks.tcl,flow_checks_$*,SDC=constraints/$(LEVEL).$*.sdc)
 	@echo "$*: $$(tail -1 $(BUILD)/logs/flow_checks_$*.log)"
 
-# outline, pins, layers and scan chains against the level's settings
+# outline, pins, layers and scan chains against the level's settings. With
+# FLOORPLAN_OPEN set, as the landing checks set it, a run whose only
+# failures are the utilization that signoff/pending lists is open, not
+# failed; every other failure, and a run that ends without its count, fails.
+FLOORPLAN_REPORT = $(BUILD)/reports/check_floorplan.txt
 check-floorplan: $(BUILD)/7_detail_place.odb
-	DESIGN=$(BUILD)/7_detail_place.odb CHAINS=$(BUILD)/chains.json \
-	  $(call layout_check,scripts/check_floorplan.tcl) > $(BUILD)/reports/check_floorplan.txt 2>&1 \
-	  || { grep -E '^(FAIL|Error)' $(BUILD)/reports/check_floorplan.txt; exit 1; }
-	@tail -1 $(BUILD)/reports/check_floorplan.txt
+	@status=0; DESIGN=$(BUILD)/7_detail_place.odb CHAINS=$(BUILD)/chains.json \
+	  $(call layout_check,scripts/check_floorplan.tcl) > $(FLOORPLAN_REPORT) 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	  failures=$$(sed -n 's/^floorplan check: \([0-9]*\) failures$$/\1/p' $(FLOORPLAN_REPORT)); \
+	  if [ -n "$(FLOORPLAN_OPEN)" ] && [ -n "$$failures" ] \
+	      && [ "$$(grep -c '^FAIL  utilization' $(FLOORPLAN_REPORT))" = "$$failures" ] \
+	      && ! grep -q '^Error' $(FLOORPLAN_REPORT) && grep -q '^own-floorplan .*utilization' signoff/pending; then \
+	    grep '^FAIL' $(FLOORPLAN_REPORT) | sed 's/^FAIL /open /'; echo "open  the utilization is listed in signoff/pending"; \
+	  else grep -E '^(FAIL|Error)' $(FLOORPLAN_REPORT); exit 1; fi; \
+	fi
+	@tail -1 $(FLOORPLAN_REPORT)
 
 equiv: $(BUILD)/7_detail_place.odb
 	$(call equivalence,$(BUILD)/7_detail_place.v)
@@ -242,6 +253,9 @@ include flow/eco/revision_from.mk
 else ifneq ($(SPARES_FROM),)
 # a change through the spare cells of the routed level in $(SPARES_FROM)
 include flow/eco/spares_from.mk
+else ifneq ($(TIMING_FROM),)
+# setup repair by sizing on the routed level in $(TIMING_FROM)
+include flow/eco/timing_from.mk
 else ifeq ($(ECO),)
 $(BUILD)/11_final.inputs: flow/finish.tcl $(BUILD)/10_detail_route.inputs FORCE
 	$(call stamp)

@@ -38,10 +38,29 @@ top-1.8:
 	$(MAKE) fill-tile-1.8
 	$(MAKE) fill-views-tile TILE_FINAL=$(TILE18_FILL) TILE_ROUTED=$(TILE18)
 	$(TOP18_MAKE) gds views
+	$(MAKE) $(TOP18_BASE_PARASITICS)/vpa_top_slow.spef
+	$(TOP18_ECO_MAKE) gds views
+
+# The layout missed setup at 6.666 ns by 0.0001 ns in sign-off, from bank 5's
+# band register to the result output across the top, and with the fill
+# grounded by 0.2 ns. The routed top is filled and extracted with the fill
+# grounded, and cells on the paths under 0.12 ns on that extraction take a
+# larger size on the routed database (flow/eco/timing.tcl). Their nets are
+# routed again, and the top is filled again. The flat timing of the op
+# stream's inputs reads about 0.07 ns less than the top's own, since the
+# port budgets count from the mean arrival of every register, tiles
+# included, so the margin is 0.12 ns where 0.05 ns left them at -0.014 ns.
+TOP18_ECO := build/top18_eco
+TOP18_BASE_PARASITICS := $(TOP18_ECO)/parasitics
+TOP18_ECO_MAKE = $(TOP18_MAKE) BUILD=$(TOP18_ECO) TIMING_FROM=$(TOP18) TIMING_MARGIN=0.12 \
+  TIMING_SDC=constraints/vpa_top.func.sdc TIMING_SPEF=$(TOP18_BASE_PARASITICS)/vpa_top_slow.spef
 
 TOP18_FILL_MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE18_FILL)/vpa_tile.lef
 TOP18_FILL_MACRO_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds $(TILE18_FILL)/final.gds
-$(eval $(call fill_level,top18_fill,vpa_top,$(TOP18),$(TOP18_FILL_MACRO_LEFS),$(TOP18_FILL_MACRO_GDS)))
+$(eval $(call fill_level,top18_fill,vpa_top,$(TOP18_ECO),$(TOP18_FILL_MACRO_LEFS),$(TOP18_FILL_MACRO_GDS)))
+$(eval $(call fill_level,top18_base_fill,vpa_top,$(TOP18),$(TOP18_FILL_MACRO_LEFS),$(TOP18_FILL_MACRO_GDS)))
+$(TOP18_BASE_PARASITICS)/vpa_top_slow.spef: build/top18_base_fill/final.def scripts/fill_parasitics.tcl
+	$(call fill_extraction,vpa_top,$<,$(@D),$(@D)/extraction.log)
 fill-top-1.8: $(TOP18_FILL)/final.gds
 
 release-1.8:
