@@ -133,11 +133,7 @@ check-floorplan: $(BUILD)/7_detail_place.odb
 	@status=0; DESIGN=$(BUILD)/7_detail_place.odb CHAINS=$(BUILD)/chains.json \
 	  $(call layout_check,scripts/check_floorplan.tcl) > $(FLOORPLAN_REPORT) 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ]; then \
-	  failures=$$(sed -n 's/^floorplan check: \([0-9]*\) failures$$/\1/p' $(FLOORPLAN_REPORT)); \
-	  if [ -n "$(FLOORPLAN_OPEN)" ] && [ -n "$$failures" ] \
-	      && [ "$$(grep -c '^FAIL  utilization' $(FLOORPLAN_REPORT))" = "$$failures" ] \
-	      && ! grep -q '^Error' $(FLOORPLAN_REPORT) && grep -q '^own-floorplan .*utilization' signoff/pending; then \
-	    grep '^FAIL' $(FLOORPLAN_REPORT) | sed 's/^FAIL /open /'; echo "open  the utilization is listed in signoff/pending"; \
+	  if [ -n "$(FLOORPLAN_OPEN)" ]; then scripts/floorplan_open.sh $(FLOORPLAN_REPORT) || exit 1; \
 	  else grep -E '^(FAIL|Error)' $(FLOORPLAN_REPORT); exit 1; fi; \
 	fi
 	@tail -1 $(FLOORPLAN_REPORT)
@@ -153,6 +149,8 @@ check-floorplan-fails:
 	  echo "the floorplan check passed a bad floorplan"; exit 1; fi
 	grep -E '^FAIL' build/syn/check_floorplan_bad.txt
 	test $$(grep -c '^FAIL' build/syn/check_floorplan_bad.txt) -ge 6
+	if scripts/floorplan_open.sh build/syn/check_floorplan_bad.txt > build/syn/check_floorplan_bad_open.txt; then \
+	  echo "the floorplan check's open rule passed failures other than the listed utilization"; exit 1; fi
 
 flow-checks-fails: $(BUILD)/7_detail_place.odb
 	mkdir -p build/syn/reports
