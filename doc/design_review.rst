@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who worked concrete cases through it. The first round gave findings R1 to R13. A second round, from the requirements and the plan alone, gave cases S1 to S5. The signed-off design, read again at RTL freeze from its records, constraints and layouts, gave findings F1 to F3. Release 1.0, read again from its records and views, gave findings G1 to G4, which release 1.1 answers. Release 1.1, read again the same way, gave findings H1 to H3, which release 1.2 answers but for H2. Release 1.2, rebuilt from a clean checkout and read again, gave findings J1 to J3, which release 1.3 answers together with H2. Release 1.3's sources, read against the interface and the specification, and its records gave findings K1 to K5, which release 1.4 answers. Release 1.6, rebuilt from a clean checkout and read again, gave findings N1 to N5, which release 1.7 answers but for the utilization of N2, the skew's aims of N1 and the flat margin of N3. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose covering test or run has not yet passed says so.
+The plan was reviewed before design work by reviewers who worked concrete cases through it. The first round gave findings R1 to R13. A second round, from the requirements and the plan alone, gave cases S1 to S5. The signed-off design, read again at RTL freeze from its records, constraints and layouts, gave findings F1 to F3. Release 1.0, read again from its records and views, gave findings G1 to G4, which release 1.1 answers. Release 1.1, read again the same way, gave findings H1 to H3, which release 1.2 answers but for H2. Release 1.2, rebuilt from a clean checkout and read again, gave findings J1 to J3, which release 1.3 answers together with H2. Release 1.3's sources, read against the interface and the specification, and its records gave findings K1 to K5, which release 1.4 answers. Release 1.6, rebuilt from a clean checkout and read again, gave findings N1 to N5, which release 1.7 answers but for the utilization of N2, the skew's aims of N1 and the flat margin of N3. Release 1.7's sources, read against the interface, gave finding P1. Release 1.8's answer to it, a CNN sum register in every PE, was reviewed from the requirements, the specification and the interface alone, which gave P2 to P6. Release 1.8 answers them but for the utilization of P2. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A row whose covering test or run has not yet passed says so.
 
 The testbench runs are named by their ``+test`` plusarg. The run records are in ``runs/``.
 
@@ -269,3 +269,33 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
      - minor
      - ``make signoff`` builds the current release and of the earlier ones only what its checks read: release 1.2's filled tile and release 1.6's filled top for the frozen tables, release 1.6's tile for the comparison and the utilization case, and the tops of releases 1.0 to 1.3 that the revision point and reset domain cases read. ``make releases`` builds releases 1.0 to 1.7.
      - ``make signoff`` and ``make releases`` from an empty build (run 46)
+   * - P1
+     - CNN NOWB, then a CONV3X3 of two blocks on other regions, then CNN KEEP and a DRAIN: release 1.7 drains 0x0008000B000B0008 (0x0006000800080006 in column 5), the CONV3X3's last sums plus the second pass, where the interface's rule gives 0x0004000400040004. A WINDOW or an EWISE in place of the CONV3X3 gives its last result plus 2 in the same way.
+     - serious
+     - Each PE had one accumulator that every MAC loaded. From release 1.8 each PE holds CS, a 40-bit CNN sum that CNN steps alone add to and load, and KEEP starts from it (``eco/r1.8/03_cnn_sum.patch``). The model's wavefront carries the same sum and is compared with the direct formula after every kernel.
+     - ``keep``, ``make bench-keep`` and ``make bench-keep-1.7-fails`` (run 47)
+   * - P2
+     - The tile takes 224,824 um2 of cells in its 361,456 um2 core, 62.2% against the specification's 58%. CS and its controls add 169 registers and four clock gates to each tile, about 10,900 um2 with their scan, so even with every other class at its budget the tile would take 61.0%.
+     - serious
+     - None within the tile's outline, which has stood since release 1.2 so that the top's floorplan and routing stand. The interface's rule is not narrowed, since a layer's partial sums are lost otherwise. The area is listed with its figure (run 47).
+     - ``make own-floorplan``; open, listed in ``signoff/pending``
+   * - P3
+     - The function seen at the ports changes, but REVISION read 0x00000107 as in release 1.7, so software could not tell which CNN result it gets.
+     - moderate
+     - REVISION reads 0x00000108 (``eco/r1.8/01_revision.patch``). Release 1.7's top keeps a tie cell of one value only for most REVISION bits, so the change cannot be made in metal on it, and release 1.8 lays the top out again.
+     - ``apb``, ``config`` and ``resets`` read REVISION (run 47)
+   * - P4
+     - The specification names the 40-bit accumulate loop a single-cycle risk, and release 1.8 puts a select in front of its adder and adds a loop through CS, with no figure for it at 6.666 ns.
+     - moderate
+     - Timed on the filled layouts at 6.666 ns with the fill grounded: the accumulator keeps +0.663 ns and CS +0.651 ns, against release 1.7's +0.490 ns into the accumulator. The select replaces the multiplexer that stood behind the adder.
+     - ``make mac-timing-1.8`` (run 47)
+   * - P5
+     - The specification's ``mac`` field said accumulate is ACC <= ACC + P with no exception for CNN, and said that every tile register holds in every cycle what it held in release 1.4.
+     - minor
+     - The ``mac`` row gives the CNN step's CS, and the held fields' sentence says only that they change no register's value.
+     - the specification, sections Array and Micro-operations
+   * - P6
+     - The interface said S0 is 0 after a reset without naming which, and ``presetn`` alone leaves CS as it is.
+     - minor
+     - The interface names a reset of the compute domain (``rst_n``).
+     - the interface, section Results; ``keep`` resets with ``rst_n`` between passes

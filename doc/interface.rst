@@ -251,7 +251,7 @@ In the formulas below, ``I(y, x)`` is a pixel of the source image around block b
    * - LOAD, DRAIN
      - the word itself
 
-For CNN, region ``aux`` is a weight region and its descriptor's ``south`` field gives the number of taps K (0 means 256). ``W(c, k)`` is the weight of output column c at tap k. ``act(b, k, r)`` is lane r of the activation word at address ``base + K x b + k`` of column bank ``abank`` of region ``src``. ``S0`` is 0 unless ``func`` bit 0 (KEEP) is set, in which case it is the sum that the PE holds from the previous CNN operation (its last block's sum), whatever other operations ran since, and 0 after a reset or before the first CNN. With ``func`` bit 1 (NOWB) set, no result is written and the sums are kept for the next CNN operation. KEEP and NOWB are meant for layers of more than 256 taps, in passes of one block (``count`` = 1) between which the weight banks are reloaded. With a larger count, every block of the operation starts from the previous block's sum when KEEP is set.
+For CNN, region ``aux`` is a weight region and its descriptor's ``south`` field gives the number of taps K (0 means 256). ``W(c, k)`` is the weight of output column c at tap k. ``act(b, k, r)`` is lane r of the activation word at address ``base + K x b + k`` of column bank ``abank`` of region ``src``. ``S0`` is 0 unless ``func`` bit 0 (KEEP) is set, in which case it is the sum that the PE holds from the previous CNN operation (its last block's sum), whatever other operations ran since, and 0 after a reset of the compute domain (``rst_n``) or before the first CNN. With ``func`` bit 1 (NOWB) set, no result is written and the sums are kept for the next CNN operation. KEEP and NOWB are meant for layers of more than 256 taps, in passes of one block (``count`` = 1) between which the weight banks are reloaded. With a larger count, every block of the operation starts from the previous block's sum when KEEP is set.
 
 Region descriptors
 ------------------
@@ -330,7 +330,7 @@ The registers are in the compute domain and are reached through the APB bridge. 
    * - 0x014
      - REVISION
      - read
-     - 0x00000107
+     - 0x00000108
      - bits 15:8: major revision, bits 7:0: minor revision, bits 31:16 read as 0
    * - 0x040 + 4i
      - DESCi (i = 0 to 7)
@@ -400,7 +400,7 @@ In an EWISE of three micro-operations a block, every fourth block after the firs
 
 A write to a register whose access is read only (ID, KCYCLES and REVISION) has no effect and ends without ``apb_slverr``. An access to any other offset has no effect, returns 0 and ends with ``apb_slverr``.
 
-REVISION reads 0x00000107 in release 1.7 and 0x00000106 in release 1.6 (each in both speed grades), 0x00000105 in release 1.5, 0x00000104 in release 1.4, 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 has no REVISION register, so software that reads 0x014 there gets 0 with ``apb_slverr``, and can tell the releases apart.
+REVISION reads 0x00000108 in release 1.8, 0x00000107 in release 1.7 and 0x00000106 in release 1.6 (each in both speed grades), 0x00000105 in release 1.5, 0x00000104 in release 1.4, 0x00000103 in release 1.3, 0x00000102 in release 1.2 and 0x00000101 in release 1.1. Release 1.0 has no REVISION register, so software that reads 0x014 there gets 0 with ``apb_slverr``, and can tell the releases apart.
 
 An APB access takes a few cycles of both clocks, because it is forwarded to the compute domain by a four-phase request and acknowledge. ``apb_ready`` stays 0 until the acknowledge returns and the compute domain's reset state has been sampled once more, so an access takes 8 to 9 ``pclk`` cycles, counted from the cycle of the setup phase to the one in which ``apb_ready`` is 1, with ``pclk`` at 20 ns and ``clk`` at 7.5 ns or 6.666 ns. Each access takes effect exactly once. The request is raised at the end of the setup phase.
 

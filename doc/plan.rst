@@ -487,102 +487,102 @@ Area budget
 
 The specification's utilization counts every standard cell, fill and decap cells apart, and at the top the SRAMs, over the core, and at the top over the core less the tile row. It allows the tile 209,645 um2 of cells in its 361,456 um2 core, and the top 640,207 um2 of its own cells beside the SRAMs' 745,444 um2 in its own area of 2,664,713 um2. The budget below shares that out by class. The registers with their scan flops, the clock gates and the spare cells are set by the function, full scan and the spare pools. The other classes are what synthesis and layout add, at sizes that release 1.6's layouts showed to be needed (run 45). Logic counts at its synthesized size with what repair rebuilt or upsized.
 
-.. list-table:: Area budget by class, um2 (release 1.6 from run 45, release 1.7 from run 46)
+.. list-table:: Area budget by class, um2 (release 1.7 from run 46, release 1.8 from run 47, before the top's sizing stage)
    :header-rows: 1
 
    * - class
      - tile: budget
-     - release 1.6
      - release 1.7
+     - release 1.8
      - top: budget
-     - release 1.6
      - release 1.7
+     - release 1.8
    * - registers and their scan flops
      - 84,600
      - 84,587
-     - 84,587
+     - 95,320
      - 412,100
      - 412,077
      - 412,077
    * - logic, rebuilt and upsized
      - 99,400
-     - 108,176
      - 101,654
+     - 103,698
      - 84,000
-     - 86,071
      - 87,097
+     - 85,502
    * - clock gates
      - 1,974
      - 1,974
-     - 1,974
+     - 2,097
      - 10,765
      - 10,765
      - 10,765
    * - clock tree with its balance
      - 4,000
-     - 3,972
      - 3,861
+     - 3,781
      - 32,000
-     - 35,698
      - 33,884
+     - 33,857
    * - reset trees
      - 2,000
-     - 2,266
      - 1,885
+     - 2,094
      - 7,000
-     - 7,659
      - 7,122
+     - 7,307
    * - port buffers
      - 4,200
-     - 4,155
      - 4,280
+     - 4,111
      - 2,300
-     - 2,313
      - 1,996
+     - 2,635
    * - repair buffers
      - 10,000
-     - 10,505
      - 10,886
+     - 10,453
      - 50,000
-     - 56,281
      - 48,230
+     - 45,251
    * - hold cells
      - 2,000
-     - 1,671
      - 2,498
+     - 1,818
      - 27,000
-     - 25,917
      - 29,558
+     - 41,062
    * - tie cells
      - 0
      - 0
      - 0
      - 4,500
-     - 5,973
      - 4,768
+     - 4,696
    * - spares and antenna diodes
      - 1,470
-     - 1,468
      - 1,462
+     - 1,452
      - 9,730
-     - 9,731
+     - 9,725
      - 9,725
    * - all
      - 209,644
-     - 218,775
      - 213,089
+     - 224,824
      - 639,395
-     - 652,484
      - 645,222
+     - 652,876
    * - utilization
      - 58.0%
-     - 60.5%
      - 58.95%
+     - 62.20%
      - 52.0%
-     - 52.46%
      - 52.19%
+     - 52.48%
 
-In release 1.7 the tile's logic comes to 2,250 um2 over its budget, in the multiplier and accumulator that the 150 MHz grade sizes for speed, and its hold and repair buffers to 1,400 um2 over. The top's logic comes to 3,100 um2 over, its hold cells to 2,600 um2 and its clock tree to 1,900 um2, in front of the SRAMs' data inputs and on the op and pixel stream inputs, whose registers a clock tree 0.38 ns later than release 1.6's reaches with more on-chip variation.
+Release 1.8's CNN sum registers are set by the function, as the interface's rule for KEEP needs them, and take 10,733 um2 more of the tile with their scan flops, 8,303 um2 of registers and 2,430 um2 of scan multiplexing. The tile's budget of 58% cannot hold them in its outline: with every other class at its budget the tile would take 61.0%, and it takes 62.20%. Its other classes lie within 2,100 um2 of release 1.7's. The top's hold cells come to 14,100 um2 over their budget, on paths between registers of one unit after the balance on the global routes, and its sizing stage after routing adds 98 um2 (run 47).
 
 Revisions and spare cells
 -------------------------
@@ -782,7 +782,7 @@ The skew over the whole domain is the sum of the spreads that the levels leave a
      - 1,600 at the tree stage, 1,095 of them leaves, then 28 ``sg13g2_buf_2`` balancing early leaves at the tree stage, 364 on the global routes, 23 to the SRAM clocks and one at the ``clk`` pin: 2,016 on ``clk``, and 19 on ``pclk``
    * - balance
      - the tree builder's, within 0.1 ns
-     - leaves into 0.2 ns at the placement's estimate, then into 0.15 ns on the global routes, and the tiles' pins into 0.05 ns, with the tiles' latency taken at 1.15 ns
+     - leaves into 0.2 ns at the placement's estimate, then into 0.15 ns on the global routes, and the tiles' pins into 0.05 ns, with the tiles' latency taken at 1.15 ns (1.03 ns from release 1.8)
    * - tree power on the window at the tree stage, at the placement's estimate
      - 1.02 mW, and 0.18 mW in the clock gates
      - 5.46 mW, and 1.00 mW in the clock gates
@@ -792,7 +792,7 @@ The skew over the whole domain is the sum of the spreads that the levels leave a
 
 The tile's tree builder leaves up to eleven loads on its root net, where no fanout limit binds it. The loads are grouped by position into groups of at most eight, and each group takes its own ``sg13g2_buf_8`` beside the ``clk`` pin. The top's clock arrivals at the placement's estimate follow those of sign-off's extraction with a correlation of only 0.54, and those on the global routes with 0.976, so the top's own leaves are balanced a second time there. The tiles' latency at 1.15 ns, under the 1.17 to 1.30 ns of the routed tile, makes up for the top's leaves coming out later in sign-off's extraction than at the estimate.
 
-From release 1.6 the balance on the global routes keeps one aim, the latest sink of its first round, through all its rounds, and a leaf that one of its buffers takes more than 0.02 ns past that aim loses the buffer again. Aimed each round at the latest sink of that round, it chased one clock gate that a buffer and the rerouting of its 530 um leaf net had moved 0.37 ns later, added 2,672 buffers and took the top's own registers 0.3 ns past the tiles' (skew 0.625 ns, run 43). With one aim 784 of its buffers stay, and the skew is 0.554 ns (run 44). From release 1.7 it takes the tiles' pins among its leaves, with the tiles' registers 1.33 ns after their pins, as flat timing gives them, where the tree stage takes 1.15 ns: with release 1.7's tile the tiles came out 0.1 to 0.5 ns before the top's own registers, which the balance on its own leaves alone chased with 3,247 buffers. A tile more than 0.1 ns before the aim takes a ``sg13g2_buf_8`` in front of its pin. Release 1.7's tree reaches the top's own registers at 3.17 to 3.33 ns, 0.35 to 0.45 ns later than release 1.6's, and its skew is 0.532 ns without fill and 0.630 ns with the fill grounded (run 46). The tree builder groups the top's clock gates by the delay behind them rather than by place, and 17 leaf drivers of release 1.7's top have a load more than 200 um away.
+From release 1.6 the balance on the global routes keeps one aim, the latest sink of its first round, through all its rounds, and a leaf that one of its buffers takes more than 0.02 ns past that aim loses the buffer again. Aimed each round at the latest sink of that round, it chased one clock gate that a buffer and the rerouting of its 530 um leaf net had moved 0.37 ns later, added 2,672 buffers and took the top's own registers 0.3 ns past the tiles' (skew 0.625 ns, run 43). With one aim 784 of its buffers stay, and the skew is 0.554 ns (run 44). From release 1.7 it takes the tiles' pins among its leaves, with the tiles' registers 1.33 ns after their pins, as flat timing gives them, where the tree stage takes 1.15 ns: with release 1.7's tile the tiles came out 0.1 to 0.5 ns before the top's own registers, which the balance on its own leaves alone chased with 3,247 buffers. A tile more than 0.1 ns before the aim takes a ``sg13g2_buf_8`` in front of its pin. Release 1.7's tree reaches the top's own registers at 3.17 to 3.33 ns, 0.35 to 0.45 ns later than release 1.6's, and its skew is 0.532 ns without fill and 0.630 ns with the fill grounded (run 46). The tree builder groups the top's clock gates by the delay behind them rather than by place, and 17 leaf drivers of release 1.7's top have a load more than 200 um away. Release 1.8's tile clocks its registers about 0.12 ns sooner after its pin than release 1.7's, so the top takes its tiles' registers 1.03 ns after their pins at the tree stage and 1.21 ns on the global routes. Its tree reaches the top's own registers at 3.19 to 3.35 ns, and its skew is 0.573 ns without fill and 0.644 ns with the fill grounded (run 47).
 
 The compute reset's last stage drives 5,786 reset pins. From release 1.5 the top's tree builder builds its buffer tree too, after the clock tree: 884 buffers in 6 levels, in place of the placer's tree of up to 25 levels, whose recovery paths had the least margin of the top.
 

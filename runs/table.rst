@@ -467,4 +467,13 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (router and deck)
      - tile 213,089 (58.95%); top 645,222 (52.19%)
      - f244aac
-
+   * - :doc:`47_release_1_8`
+     - both
+     - release 1.8: the CNN sum in every PE, both levels laid out again, the top's sizing stage after routing; SIGNOFF PASS on both levels in both grades, the own checks passing but for utilization and the tile's Metal3 density alone
+     - at 7.5 ns: tile +0.858, top +0.948; at 6.666 ns: tile +0.417, top +0.114; own with fill grounded at 6.666 ns: tile +0.324, flat +0.044
+     - 0
+     - tile +0.077, top +0.063; own with fill grounded: flat +0.063
+     - not judged
+     - 0 (router and deck)
+     - tile 224,824 (62.20%); top 652,974 (52.48%)
+     - 262d646
