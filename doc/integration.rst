@@ -413,7 +413,7 @@ The chains, their ports and the shift mode are specified in the Kinghorn-VPA int
    * - 0, 1, 2
      - ``clk``
      - top
-     - 2134, 2133, 2134 (2128, 2127, 2128 before release 1.6)
+     - 2134, 2133, 2134
    * - 3
      - ``pclk``
      - top
@@ -421,7 +421,7 @@ The chains, their ports and the shift mode are specified in the Kinghorn-VPA int
    * - 4 + 2c, 5 + 2c
      - ``clk``
      - tile c (``u_tile_c``)
-     - 666 each (623 before release 1.3)
+     - 751 on bit 4 + 2c, 750 on bit 5 + 2c
 
 The longest chain takes 2134 shift cycles, 85.4 us at 25 MHz. Every chain of both levels shifts through the routed netlists (own scan check).
 
