@@ -901,7 +901,7 @@ early-tile:
 
 early-top:
 	$(MAKE) release-source
-	$(MAKE) tile-1.8 fill-tile-1.8
+	$(MAKE) tile-1.8 tile-1.8-layout-views fill-tile-1.8
 	$(MAKE) fill-views-tile
 	$(TOP18_MAKE) synth
 	signoff run signoff/vpa_top.toml --early $(TOP18)/synth.v --out build/signoff/early_top

@@ -6,7 +6,7 @@ import tomllib
 
 import klayout.db as db
 
-from pack import pack
+from pack import pack, pack_polygons
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
@@ -182,6 +182,23 @@ def fill_layer(name, distance, drawn, metal, keep, timing):
         area -= held.sized(d)
     free = area - metal.sized(d) - keep - timing
     horizontal = rule["direction"] == "horizontal"
+    density = (drawn & die).merged().area() / die_area
+
+    # fill that follows the free area as polygons, each streamed as the
+    # rectangles that make it up
+    if rule.get("follow", False):
+        fill = db.Region()
+        for polygon in pack_polygons(free, microns(rule["width"][0]), microns(rule["width"][1]),
+                                     microns(rule["space"]), horizontal, microns(settings["grid"])):
+            fill.insert(polygon)
+        boxes = []
+        for polygon in fill.decompose_trapezoids_to_region(
+                db.Polygon.TD_htrapezoids if horizontal else db.Polygon.TD_vtrapezoids).each():
+            if not polygon.is_box():
+                sys.exit(f"fill: {name} fill holds a shape that is no rectangle: {polygon}")
+            boxes.append(polygon.bbox())
+        return boxes, density, fill.area() / die_area
+
     boxes = pack(free, microns(rule["width"][0]), microns(rule["width"][1]), microns(rule["space"]),
                  horizontal, microns(settings["grid"]))
     fill = db.Region()
@@ -196,7 +213,6 @@ def fill_layer(name, distance, drawn, metal, keep, timing):
         for box in across:
             fill.insert(box)
         boxes += across
-    density = (drawn & die).merged().area() / die_area
     return boxes, density, fill.area() / die_area
 
 

@@ -121,3 +121,79 @@ def legal(boxes, free, gap):
             kept.setdefault(key, []).append(box)
         result.append(box)
     return result
+
+
+def even_cuts(low, high, longest, gap, grid):
+    """Where the gaps start that part low to high into equal pieces of at
+    most longest, on the grid."""
+    count = -(-(high - low + gap) // (longest + gap))
+    part = (high - low - (count - 1) * gap) / count
+    return [int(low + i * (part + gap) - gap) // grid * grid for i in range(1, count)]
+
+
+def pack_polygons(free, shortest, longest, gap, horizontal, grid):
+    """Legal fill polygons inside free, in database units, that follow its
+    outline: each is at least shortest wide, lies in a box of at most longest
+    a side and keeps the gap from the others. A piece whose box is too long is
+    cut by gaps spaced evenly across it, along the layer's direction first.
+    Pieces that an opening parted closer than the gap are cut back from the
+    larger ones."""
+    work = list(opened(free.merged(), shortest).each())
+    pieces = []
+    while work:
+        polygon = work.pop()
+        box = polygon.bbox()
+        wide, tall = box.width() > longest, box.height() > longest
+        if not wide and not tall:
+            pieces.append(polygon)
+            continue
+        cuts = db.Region()
+        if wide and (horizontal or not tall):
+            for x in even_cuts(box.left, box.right, longest, gap, grid):
+                cuts.insert(db.Box(x, box.bottom, x + gap, box.top))
+        else:
+            for y in even_cuts(box.bottom, box.top, longest, gap, grid):
+                cuts.insert(db.Box(box.left, y, box.right, y + gap))
+        work.extend(opened(db.Region(polygon) - cuts, shortest).each())
+
+    cell = 10 * longest
+    kept = {}
+    result = []
+    for polygon in sorted(pieces, key=lambda polygon: polygon.area(), reverse=True):
+        reach = polygon.bbox().enlarged(gap, gap)
+        keys = [(x, y) for x in range(reach.left // cell, reach.right // cell + 1)
+                for y in range(reach.bottom // cell, reach.top // cell + 1)]
+        near = db.Region()
+        for key in keys:
+            for other in kept.get(key, ()):
+                if other.bbox().overlaps(reach):
+                    near.insert(other)
+        parts = [polygon]
+        if not near.is_empty():
+            parts = list(opened(db.Region(polygon) - near.sized(gap), shortest).each())
+        for part in parts:
+            result.append(part)
+            box = part.bbox()
+            for x in range(box.left // cell, box.right // cell + 1):
+                for y in range(box.bottom // cell, box.top // cell + 1):
+                    kept.setdefault((x, y), []).append(part)
+    return checked(result, shortest, longest, gap)
+
+
+def checked(polygons, shortest, longest, gap):
+    """The polygons less those that the kit's width and space checks, which
+    also measure across corners, or the box limit would find at fault. A
+    staircase of squares that an opening keeps can be narrower across its
+    step than either square."""
+    region = db.Region()
+    for polygon in polygons:
+        region.insert(polygon)
+    while True:
+        markers = region.width_check(shortest).polygons(1) + region.space_check(gap).polygons(1)
+        keep = [polygon for polygon in region.not_interacting(markers).each()
+                if polygon.bbox().width() <= longest and polygon.bbox().height() <= longest]
+        if len(keep) == region.count():
+            return keep
+        region = db.Region()
+        for polygon in keep:
+            region.insert(polygon)

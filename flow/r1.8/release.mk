@@ -19,22 +19,33 @@ tile-1.8:
 	$(MAKE) release-source RELEASE=r1.8
 	$(TILE18_MAKE) gds views
 
-$(eval $(call fill_level,tile18_fill,vpa_tile,$(TILE18),,,flow/r1.7/fill.toml))
+# The tile is filled with polygons on Metal3 (flow/r1.8/fill.toml). The top
+# was laid out to the models of the tile filled as release 1.7 fills it, in
+# rectangles, which are written in a folder of checks of their own.
+$(eval $(call fill_level,tile18_fill,vpa_tile,$(TILE18),,,flow/r1.8/fill.toml))
 fill-tile-1.8: $(TILE18_FILL)/final.gds
+TILE18_LAYOUT_FILL := build/tile18_layout_fill
+TILE18_LAYOUT_CHECKS := build/checks_r1.8_layout
+$(eval $(call fill_level,tile18_layout_fill,vpa_tile,$(TILE18),,,flow/r1.7/fill.toml))
+.PHONY: tile-1.8-layout-views
+tile-1.8-layout-views:
+	$(MAKE) $(TILE18_LAYOUT_FILL)/final.gds
+	$(MAKE) fill-views-tile TILE_FINAL=$(TILE18_LAYOUT_FILL) TILE_ROUTED=$(TILE18) CHECKS=$(TILE18_LAYOUT_CHECKS)
 
-# the top reads the filled tile's models, as its sign-off does
+# the top reads the models of the tile filled in rectangles
 TOP18_MAKE = $(MAKE) LEVEL=vpa_top BUILD=$(TOP18) CLK_PERIOD=$(GRADE_PERIOD) ECO= FROZEN= REVISION_FROM= SPARES_FROM= \
   DESIGN_JSON=$(R18_SOURCE)/design.json RELEASE_SETTINGS=flow/r1.8/vpa_top.tcl \
   RELEASE_READS="flow/eco/settings.tcl flow/r1.5/vpa_top.tcl flow/r1.6/vpa_top.tcl flow/r1.6/reset_tree.tcl flow/r1.6/ties.tcl \
     flow/r1.6/route_balance.tcl flow/r1.6/vpa_top.pins flow/r1.7/route_balance.tcl flow/r1.7/ties.tcl flow/r1.7/vpa_top.tcl" \
   MACRO_LEFS="$(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE18)/vpa_tile.lef" \
-  MACRO_SLOW_LIBS="$(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE18_FILL)/signoff_views/vpa_tile_slow.lib" \
-  MACRO_FAST_LIBS="$(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE18_FILL)/signoff_views/vpa_tile_fast.lib" \
-  MACRO_TYP_LIBS="$(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib $(TILE18_FILL)/signoff_views/vpa_tile_typ.lib" \
+  MACRO_SLOW_LIBS="$(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE18_LAYOUT_FILL)/signoff_views/vpa_tile_slow.lib" \
+  MACRO_FAST_LIBS="$(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE18_LAYOUT_FILL)/signoff_views/vpa_tile_fast.lib" \
+  MACRO_TYP_LIBS="$(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib $(TILE18_LAYOUT_FILL)/signoff_views/vpa_tile_typ.lib" \
   MACRO_GDS="$(KIT)/sg13g2_sram/gds/$(SRAM).gds $(TILE18)/final.gds"
 top-1.8:
 	$(MAKE) release-source RELEASE=r1.8
 	$(MAKE) tile-1.8
+	$(MAKE) tile-1.8-layout-views
 	$(MAKE) fill-tile-1.8
 	$(MAKE) fill-views-tile TILE_FINAL=$(TILE18_FILL) TILE_ROUTED=$(TILE18)
 	$(TOP18_MAKE) gds views
@@ -58,7 +69,10 @@ TOP18_ECO_MAKE = $(TOP18_MAKE) BUILD=$(TOP18_ECO) TIMING_FROM=$(TOP18) TIMING_MA
 TOP18_FILL_MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE18_FILL)/vpa_tile.lef
 TOP18_FILL_MACRO_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds $(TILE18_FILL)/final.gds
 $(eval $(call fill_level,top18_fill,vpa_top,$(TOP18_ECO),$(TOP18_FILL_MACRO_LEFS),$(TOP18_FILL_MACRO_GDS)))
-$(eval $(call fill_level,top18_base_fill,vpa_top,$(TOP18),$(TOP18_FILL_MACRO_LEFS),$(TOP18_FILL_MACRO_GDS)))
+# the fill of the top before the sizing stage, with the tile that it was laid out to
+TOP18_BASE_FILL_MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE18_LAYOUT_FILL)/vpa_tile.lef
+TOP18_BASE_FILL_MACRO_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds $(TILE18_LAYOUT_FILL)/final.gds
+$(eval $(call fill_level,top18_base_fill,vpa_top,$(TOP18),$(TOP18_BASE_FILL_MACRO_LEFS),$(TOP18_BASE_FILL_MACRO_GDS)))
 $(TOP18_BASE_PARASITICS)/vpa_top_slow.spef: build/top18_base_fill/final.def scripts/fill_parasitics.tcl
 	$(call fill_extraction,vpa_top,$<,$(@D),$(@D)/extraction.log)
 fill-top-1.8: $(TOP18_FILL)/final.gds
