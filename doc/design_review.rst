@@ -287,8 +287,8 @@ The testbench runs are named by their ``+test`` plusarg. The run records are in 
    * - P4
      - The specification names the 40-bit accumulate loop a single-cycle risk, and release 1.8 puts a select in front of its adder and adds a loop through CS, with no figure for it at 6.666 ns.
      - moderate
-     - Timed on the filled layouts at 6.666 ns with the fill grounded: the accumulator keeps +0.663 ns and CS +0.651 ns, against release 1.7's +0.490 ns into the accumulator. The select replaces the multiplexer that stood behind the adder.
-     - ``make mac-timing-1.8`` (run 47)
+     - Timed on the filled layouts at 6.666 ns with the fill grounded: the accumulator keeps +0.659 ns and CS +0.648 ns, against release 1.7's +0.490 ns into the accumulator. The select replaces the multiplexer that stood behind the adder.
+     - ``make mac-timing-1.8`` (run 48)
    * - P5
      - The specification's ``mac`` field said accumulate is ACC <= ACC + P with no exception for CNN, and said that every tile register holds in every cycle what it held in release 1.4.
      - minor

@@ -1,7 +1,7 @@
 Kinghorn-VPA integration
 ========================
 
-Kinghorn-VPA is delivered to the SoC as one hard macro, ``vpa_top``, on IHP SG13G2. Its six column tiles (``vpa_tile``) and eight SRAMs are already placed, routed and merged into its layout, so the SoC places one block, connects its supplies on TopMetal1, and routes over it on TopMetal2 only. The ports, operation, registers, resets and port timing seen by software and verification are specified in the Kinghorn-VPA interface. This manual gives what physical design and timing closure of the SoC need, for release 1.8. Release 1.8 is sold in two speed grades from the same layouts: the 133 MHz part (``clk`` at 7.5 ns) and the 150 MHz part (6.666 ns). Both levels are laid out again from release 1.8's sources at 6.666 ns in the same outlines, with the same pins and power pins as release 1.7. Its function is release 1.7's, apart from REVISION and CNN with KEEP, which starts from the previous CNN operation's sums whatever kernels ran between (Kinghorn-VPA interface, section Results). Figures are from run 47, the sign-off and hand-off of release 1.8, unless another run is named.@@GRADE@@
+Kinghorn-VPA is delivered to the SoC as one hard macro, ``vpa_top``, on IHP SG13G2. Its six column tiles (``vpa_tile``) and eight SRAMs are already placed, routed and merged into its layout, so the SoC places one block, connects its supplies on TopMetal1, and routes over it on TopMetal2 only. The ports, operation, registers, resets and port timing seen by software and verification are specified in the Kinghorn-VPA interface. This manual gives what physical design and timing closure of the SoC need, for release 1.8. Release 1.8 is sold in two speed grades from the same layouts: the 133 MHz part (``clk`` at 7.5 ns) and the 150 MHz part (6.666 ns). Both levels are laid out again from release 1.8's sources at 6.666 ns in the same outlines, with the same pins and power pins as release 1.7. Its function is release 1.7's, apart from REVISION and CNN with KEEP, which starts from the previous CNN operation's sums whatever kernels ran between (Kinghorn-VPA interface, section Results). Figures are from run 47, the layout, sign-off and hand-off of release 1.8, and those with the tile's fill from run 48, which filled the tile's Metal3 again and signed both levels off again with run 47's sign-off figures, unless another run is named.@@GRADE@@
 
 Speed grades
 ------------
@@ -206,7 +206,7 @@ Fill and density
 
 The block is delivered filled on every layer that it owns. The tile fills Activ, GatPoly and Metal1 to Metal5 inside its outline. The top fills the same layers outside the tiles, and TopMetal1 over its whole outline, the tiles included. TopMetal2 is empty and left to the SoC. Metal fill is held in each level's database and DEF, so the router's check, sign-off's trace and the GDS see the same shapes, and it is streamed on datatype 22. Activ and GatPoly fill is in the GDS alone, in each level's top cell, at least 1.1 um from every instance. The fill distances and their derivation are given in the Kinghorn-VPA specification, section Views and fill.
 
-.. list-table:: Density of each layer with fill, in percent of the area (``make own-density``, run 47)
+.. list-table:: Density of each layer with fill, in percent of the area (``make own-density``, run 48)
    :header-rows: 1
 
    * - layer
@@ -247,10 +247,10 @@ The block is delivered filled on every layer that it owns. The tile fills Activ,
    * - Metal3
      - 35 to 60
      - 25 to 75
-     - 34.61
-     - 43.34
-     - 35.65 to 54.00
-     - 9,953, 136,345
+     - 36.32
+     - 44.10
+     - 36.64 to 54.00
+     - 15,014, 166,711
    * - Metal4
      - 35 to 60
      - 25 to 75
@@ -280,11 +280,11 @@ The block is delivered filled on every layer that it owns. The tile fills Activ,
      -
      -
 
-Release 1.8's tile routes more Metal3 than release 1.7's in narrow gaps, where fill of at least 1 um at 0.42 um from drawn metal has no room, so the tile alone takes 34.61% of its die on Metal3 against the kit's global minimum of 35%, with the fill's second pass across the layer's direction (18.32% drawn and 16.29% fill). Its windows, 34.47% to 34.76%, are within range, and the top with its tiles takes 43.34% on Metal3 and lies within range in every window. Further passes of the fill gain 0.02 points. The tile's global figure is listed as open (run 47).
+The tile's Metal3 fill is made of polygons that follow the free area, each at least 1 um wide and within a box of 5 um a side, 18.01% of the die beside 18.32% drawn, and its windows lie at 36.19% to 36.51%. Each polygon is held in the DEF and the GDS as the abutting rectangles that make it up, of which 2,852 are narrower than 1 um on their own, so the fill rules hold on the merged shapes, as the kit's decks read them. Every other layer of both levels is filled with separate rectangles.
 
-The kit's density deck (``run_drc.py --density_only``) on release 1.8's top GDS, with the tiles and SRAMs merged, marks only TM2.c, the global TopMetal2 minimum, at 0.00%, as on release 1.6's (runs 43, 44 and 47). No window of any layer fails. The tile is 420 um wide, narrower than one window, so the deck checks only its global figures. On release 1.8's tile it marks TM1.c and TM2.c, the layers that the tile does not own, and M3.j, the Metal3 global minimum above. The tile's windows rest on ``make own-density``, which cuts them to its outline, and which fails a filled layer under its minimum or over its maximum.
+The kit's density deck (``run_drc.py --density_only``) on release 1.8's top GDS, with the tiles and SRAMs merged, marks only TM2.c, the global TopMetal2 minimum, at 0.00%, as on release 1.6's (runs 43, 44, 47 and 48). No window of any layer fails. The tile is 420 um wide, narrower than one window, so the deck checks only its global figures. On release 1.8's tile it marks TM1.c and TM2.c, the layers that the tile does not own. The tile's windows rest on ``make own-density``, which cuts them to its outline, and which fails a filled layer under its minimum or over its maximum.
 
-Sign-off's own density check (``[decks] density``) is not set for either level and is not checked. It would judge TopMetal2 on the block alone, which stays empty for the SoC and cannot reach 25% before the SoC's fill. Sign-off's drc runs the fill width and spacing rules (AFil, GFil, MnFil, TM1Fil) and passed on both levels. The top's whole runs leave out the kit's extra rules, as for a release of over 10,000 cells, so a drc run of its own with the extra rules (``make drc-extra-rules``) checks the whole filled top and the tile: no marker on release 1.8's, in 30 minutes for the top and 3 minutes for the tile (run 47), as on releases 1.5 and 1.6. A stricter copy of the kit's antenna deck, which takes no gate as protected by a driver that only a higher metal joins, marks nothing on release 1.8's filled top with its tiles merged (run 47).
+Sign-off's own density check (``[decks] density``) is not set for either level and is not checked. It would judge TopMetal2 on the block alone, which stays empty for the SoC and cannot reach 25% before the SoC's fill. Sign-off's drc runs the fill width and spacing rules (AFil, GFil, MnFil, TM1Fil) and passed on both levels. The top's whole runs leave out the kit's extra rules, as for a release of over 10,000 cells, so a drc run of its own with the extra rules (``make drc-extra-rules``) checks the whole filled top and the tile: no marker on release 1.8's, in 34 minutes for the top and 3 minutes for the tile (run 48), as on releases 1.5 and 1.6. A stricter copy of the kit's antenna deck, which takes no gate as protected by a driver that only a higher metal joins, marks nothing on release 1.8's filled top with its tiles merged (run 47).
 
 The SoC's fill must meet the following over the block:
 
@@ -296,7 +296,7 @@ The block's own fill keeps the kit's distances from every wire and a wider one f
 
 Sign-off's extraction leaves fill shapes out (run 28), so sign-off's timing of both levels is without fill, except that the top's run reads the tile's models written with fill. The project's own extraction repeats sign-off's with every fill shape taken as grounded metal, which is an upper bound for floating fill. The hand-off SPEF files and timing models come from it. On it, with the kit's cell library and 5% derates:
 
-.. list-table:: Worst slack with the fill grounded, slow corner setup and fast corner hold, in ns (``make own-fill-timing``, ``make fill-margin``, ``make fill-margin-150``, run 47)
+.. list-table:: Worst slack with the fill grounded, slow corner setup and fast corner hold, in ns (``make own-fill-timing``, ``make fill-margin``, ``make fill-margin-150``, run 48)
    :header-rows: 1
 
    * - timing
@@ -307,16 +307,16 @@ Sign-off's extraction leaves fill shapes out (run 28), so sign-off's timing of b
      - hold
    * - tile
      - 133 MHz
-     - +0.688
-     - +0.577
-     - beyond +100%
-     - +0.085
+     - +0.664
+     - +0.609
+     - about +66%
+     - +0.080
    * - tile
      - 150 MHz
-     - +0.324
+     - +0.314
      - +0.186
      - about +24%
-     - +0.085
+     - +0.080
    * - top with the tile's models
      - 133 MHz
      - +0.948
@@ -331,15 +331,15 @@ Sign-off's extraction leaves fill shapes out (run 28), so sign-off's timing of b
      - +0.063
    * - flat, tiles and top together
      - 133 MHz
-     - +0.878
+     - +0.882
      - +0.632
      - about +25%
      - +0.063
    * - flat, tiles and top together
      - 150 MHz
-     - +0.044
+     - +0.048
      - -0.202
-     - +1.8%
+     - +1.9%
      - +0.063
 
 "Lasts to" is the uniform rise of every wire capacitance, fill included, that the setup margin with fill still covers. In the 150 MHz grade the flat design's worst path with fill is the op stream's input into ``u_op_input``, whose registers sit early in the clock window, on the stream's input budget of 3.8 ns counted from the mean arrival of every register, and at 10% more capacitance the top's long path from bank 5's band register to the result output fails, so the SoC should not take margin from the op stream's budget in that grade. The top is sized on that path after routing, on the extraction with the fill grounded (run 47). The tile's worst is its product register. Shift mode has over 1.7 ns of setup margin at every level and the same hold figures. Sign-off, without fill and on the same library, gives the tile +0.858 and +0.417 ns of setup and +0.077 ns of hold, and the top +0.948 and +0.114 ns and +0.063 ns, at 133 and 150 MHz. Release 1.7 had +0.078 ns at the top and +0.010 ns flat with fill at 150 MHz, and -0.125 and -0.160 ns at 10% more capacitance (run 46).
@@ -351,7 +351,7 @@ Clocks
 
 The port budgets of the Kinghorn-VPA interface count from the mean clock arrival at the block's registers, not from the pin. The SoC therefore balances the block as one sink whose registers lie, on average, the mean insertion delay behind its clock pin. It brings ``clk`` to the pin that much earlier than to the registers of the DMA engine and the post-processor that feed the op and pixel streams and take the result stream, and treats ``pclk`` the same way against its APB master.
 
-.. list-table:: Insertion delay from the clock pin, flat timing of the top and tiles with the fill grounded and 5% derates (``make handoff``, run 47)
+.. list-table:: Insertion delay from the clock pin, flat timing of the top and tiles with the fill grounded and 5% derates (``make handoff``, run 48)
    :header-rows: 1
 
    * - clock
@@ -363,7 +363,7 @@ The port budgets of the Kinghorn-VPA interface count from the mean clock arrival
    * - ``clk``
      - slow
      - 2.872 ns
-     - 3.515 ns
+     - 3.516 ns
      - 3.186 ns
      - 15,415
    * - ``clk``
@@ -489,7 +489,7 @@ Each corner's model of both levels is written from the extraction of that corner
 
 ``make handoff`` compares each model with the timing of its own layout on the same corner's parasitics: the top's with the top and its six tiles timed flat, and the tile's with the tile's netlist alone. Both sides get the same clocks, a ``sg13g2_buf_4`` driver on every input, 20 fF on every output, 5% derates, and each port group timed from zero at its clock pin. Setup and hold are what an input needs before and after the clock pin, output figures are clock to output, and insertion runs from the clock pin to every register and SRAM without derates. The top gives 20 figures a corner (the op, pix, res and APB groups and both clocks), the tile 34 (each of its 16 port groups and ``clk``). A figure fails when it differs from the layout's by more than 5% and by more than 5 ps.
 
-Measured on the release 1.8 layout with its fill (run 47), every figure of both levels' models is within 5% or 5 ps of the layout's at every corner, with the clocks of either grade. The top's models agree within 4 ps (the slow ``op_*`` output, 0.1%) and the tile's within 2 ps. ``signoff/model_misses`` lists nothing.
+Measured on the release 1.8 layout with its fill (run 48), every figure of both levels' models is within 5% or 5 ps of the layout's at every corner, with the clocks of either grade. The top's models agree within 4 ps (the slow ``op_*`` output, 0.1%) and the tile's within 2 ps. ``signoff/model_misses`` lists nothing.
 
 In release 1.2 five of the tile's input setup figures missed by 6 to 7 ps at the typical and fast corners, because the 66 fF wire from the tile's north ``clk`` pin to the root of its tree was lumped into the pin's capacitance in the models. From release 1.3 a buffer beside the pin drives that wire, and the pin carries the buffer's 8 fF input and 1.0 fF of wire.
 

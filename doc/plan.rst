@@ -921,6 +921,6 @@ A fill shape adds capacitance to the wires beside, above and below it, and in re
      - 3.0
      - top only, 44.49%
 
-Metal2 and Metal3 keep only the kit's minimum of 0.42 um (MnFil.c), because at 0.5 um the tile falls under 35% on both. Fill also keeps 1.0 um from clock nets on their own layer and leaves the layers directly above and below them unfilled within that distance, to hold the skew against uneven fill. Metal3 takes no such distance, because the tile's Metal3 reaches 35% only with fill at 0.42 um from every wire. Nets that the timing with fill finds near failing can be given the same distance in ``flow/fill/LEVEL.keepout``; no path needed it. Fill is never thinned below a density minimum to save a path. Release 1.7's tile draws less Metal3, and its channels of Metal3 fill at 0.42 um left 34.93% of the die, so its Metal3 fill takes a second pass across the layer's direction in what the channels leave, within the same rules, for 35.08% (``flow/r1.7/fill.toml``, run 46).
+Metal2 and Metal3 keep only the kit's minimum of 0.42 um (MnFil.c), because at 0.5 um the tile falls under 35% on both. Fill also keeps 1.0 um from clock nets on their own layer and leaves the layers directly above and below them unfilled within that distance, to hold the skew against uneven fill. Metal3 takes no such distance, because the tile's Metal3 reaches 35% only with fill at 0.42 um from every wire. Nets that the timing with fill finds near failing can be given the same distance in ``flow/fill/LEVEL.keepout``; no path needed it. Fill is never thinned below a density minimum to save a path. Release 1.8's tile fills Metal3 with polygons that follow the free area, each at least 1 um wide (MnFil.a1) and within a box of 5 um a side (MnFil.a2), cut by 0.42 um gaps spaced evenly along the layer's direction, for 36.32% of its die (``flow/r1.8/fill.toml``, run 48). Rectangles, which must also keep 0.42 um from each other wherever the free area jogs around a via or a wire's end, leave that tile under 35%. Every other layer, and the top on every layer, is filled with rectangles in channels along the layer's direction.
 
-Sign-off's extraction leaves fill out, so the project extracts each level again with every fill shape taken as grounded metal, which bounds the capacitance of floating fill from above. Both levels and the flat design are timed on that extraction, and each level's Liberty models are written from it, one corner a session: the slow model at maximum RC, the typical at typical RC and the fast at minimum RC. The top's sign-off times the tiles through the tile's models so written. Release 1.1's ECO read the tile's models written from sign-off's extraction without fill, and is rebuilt with them unchanged.
+Sign-off's extraction leaves fill out, so the project extracts each level again with every fill shape taken as grounded metal, which bounds the capacitance of floating fill from above. Both levels and the flat design are timed on that extraction, and each level's Liberty models are written from it, one corner a session: the slow model at maximum RC, the typical at typical RC and the fast at minimum RC. The top's sign-off times the tiles through the tile's models so written. Release 1.8's top was laid out to the models of its tile filled in rectangles on every layer, and its sign-off and hand-off read the models of the tile as delivered. Release 1.1's ECO read the tile's models written from sign-off's extraction without fill, and is rebuilt with them unchanged.

@@ -477,3 +477,13 @@ Slacks are sign-off's: WNS and TNS at the slow corner, hold at the fast corner. 
      - 0 (router and deck)
      - tile 224,824 (62.20%); top 652,974 (52.48%)
      - 262d646
+   * - :doc:`48_tile_metal3_fill`
+     - both
+     - release 1.8's tile filled again, its Metal3 in polygons (36.32% against the kit's 35%); SIGNOFF PASS on both levels in both grades with the release bars, the own checks passing but for utilization
+     - as run 47; own with fill grounded at 6.666 ns: tile +0.314, flat +0.048
+     - 0
+     - as run 47; own with fill grounded: tile +0.080, flat +0.063
+     - not judged
+     - 0 (router and deck)
+     - as run 47
+     - 37ce32c
